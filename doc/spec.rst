@@ -1,0 +1,95 @@
+.. ===========================================================================
+.. spec.rst : Riseland-ARS specification and implementation plan
+.. ===========================================================================
+
+=============================
+Riseland-ARS specification
+=============================
+
+1 Design
+========
+
+Riseland-ARS is the gradient dequantize-reduce-requantize engine of one packet
+pipeline of a training-fabric switch. Six identical slices (``ars_slice``,
+instances ``u_slice0`` to ``u_slice5``) do the arithmetic, and a shared top
+(``ars_top``) holds the ingress crossbar, the egress arbiter, the
+configuration slave, the clock divider, the TAP and the BIST controller. The
+process is ASAP7, and core_clk runs at 1.11 GHz at the SS corner (0.63 V,
+100 C). What is seen at the ports and registers is specified in the interface
+document (Riseland-ARS interface). This document gives the internal structure,
+the slice boundary, the pipelines, the clocking and the floorplan.
+
+2 Slice boundary
+================
+
+Every signal between the top and a slice is registered on both sides of the
+slice boundary, with no logic between a slice pin and its register. Streams
+across the boundary use valid plus a returned credit, so no ready signal
+crosses it.
+
+2.1 Slice ports
+---------------
+
+The slice has the ports below. ``SLICE_CHAINS`` is the slice's scan chain
+count, set from synthesis.
+
+======================== ===== ===============================================
+Port                     Dir   Description
+======================== ===== ===============================================
+core_clk                 in    Engine clock
+rst_n                    in    Core reset from the top, active low, registered
+                               at the top, synchronous
+test_mode                in    Test mode
+scan_en                  in    Scan shift enable
+scan_in[SLICE_CHAINS-1:0] in   Scan chain inputs
+scan_out[SLICE_CHAINS-1:0] out Scan chain outputs (ends of the chains)
+in_valid                 in    Contribution present (one cycle per flit)
+in_slot[4:0]             in    Local slot
+in_data[279:0]           in    Flit bits 279:0 (values, scale, zero-point)
+in_credit                out   One-cycle pulse for each staging entry freed
+out_valid                out   Finished block present (one cycle per block)
+out_block[287:0]         out   Block; bits 279:272 hold the local slot (0-31)
+out_credit               in    One-cycle pulse for each top buffer entry freed
+cfg_req                  in    Configuration access, one-cycle pulse
+cfg_write                in    1 for a write
+cfg_address[9:0]         in    Word address within the slice window
+cfg_wdata[31:0]          in    Write data
+cfg_ack                  out   Access done, one-cycle pulse
+cfg_error                out   With cfg_ack: no register at the address
+cfg_rdata[31:0]          out   With cfg_ack: read data (0 for a write)
+bist_start               in    One-cycle pulse: start March C-
+bist_done                out   Level: the slice's BIST has finished
+bist_fail[3:0]           out   Level: sticky fail bit of each macro
+======================== ===== ===============================================
+
+2.2 Boundary protocol
+---------------------
+
+The top starts with four ingress credits for each slice and sends a flit only
+while it holds one. The slice returns a credit on ``in_credit`` when an entry
+of its staging FIFO is freed. The slice starts with two egress credits, one
+for each entry of the top's egress buffer for that slice, and the top returns
+one on ``out_credit`` when an entry is freed. A core reset returns every
+credit on both sides to its reset count.
+
+The top sends at most one configuration access at a time and waits for
+``cfg_ack``. The slice answers every ``cfg_req`` with exactly one ``cfg_ack``
+two cycles after it registers the request, so the whole access takes a fixed
+number of core_clk cycles. A register write acts in the cycle in which the
+slice's request register holds the access, and a read samples the register in
+the same cycle.
+
+``bist_start`` clears ``bist_done`` and ``bist_fail`` in the slice, and
+``bist_done`` rises when its March C- engine has finished with all four
+macros. ``bist_fail`` is kept through a core reset and cleared only by the next
+``bist_start``.
+
+2.3 Reset
+---------
+
+The top synchronizes ``rst_n`` with two core_clk stages and drives each slice's
+``rst_n`` from a register, which the slice registers once more. The slices
+therefore leave reset two cycles after the top's own core logic, and every path
+from an ingress pin to a slice's staging FIFO is at least four registers deep,
+so a flit accepted in the first cycle after the top leaves reset reaches a
+slice that is already out of reset.
