@@ -188,8 +188,9 @@ Each value of a flit is dequantized as d[i] = (q[i] - z) x S, where q[i] and z
   infinity with the product's sign. This happens only for |S| above about
   2^120.
 
-A flit with any value whose d[i] is infinite or NaN is counted once in
-ERR_DEQ, and is otherwise processed normally.
+A contribution with any value whose d[i] is infinite or NaN is counted once in
+ERR_DEQ when it issues, and is otherwise processed normally. Flits dropped for
+a nonexistent slot or a fan-in of 0 are not counted there.
 
 4.2 Accumulation
 ----------------
@@ -211,8 +212,9 @@ A[0..31] are requantized.
   scale +0 (0x0000) and all values 0.
 * Otherwise the block's scale S is the smallest positive BF16 number with
   127 x S >= M (the exact quotient M / 127 rounded towards plus infinity to
-  BF16, subnormal numbers included). SUBNORMAL is set when S is a BF16
-  subnormal number, which happens for M below 127 x 2^-126 (about 1.49e-36).
+  BF16, subnormal numbers included). SUBNORMAL is set exactly when S is a
+  BF16 subnormal number, which happens for M up to 127 x 127 x 2^-133 (about
+  1.48e-36).
   S is never infinite, because M / 127 is below the largest BF16 number.
 
 4.4 Reciprocal
@@ -223,7 +225,7 @@ The requantizer multiplies by an approximate reciprocal of S from a table of
 
     R[f] = round(2^24 / (128 + f)),  f = 0 .. 127
 
-(the quotient is never exactly halfway). R[0] = 131072 and R[127] = 65794.
+(the quotient is never exactly halfway). R[0] = 131072 and R[127] = 65793.
 Write the scale as S = (128 + f) x 2^(e - 7), with f from 0 to 127 and an
 integer e. For a normal BF16 scale, f is its fraction field and e its unbiased
 exponent. A subnormal scale is normalized first (its fraction shifted left

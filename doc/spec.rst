@@ -93,3 +93,76 @@ therefore leave reset two cycles after the top's own core logic, and every path
 from an ingress pin to a slice's staging FIFO is at least four registers deep,
 so a flit accepted in the first cycle after the top leaves reset reaches a
 slice that is already out of reset.
+
+3 Top units
+===========
+
+The top's own logic is listed below in data-flow order, with its instance
+names.
+
+=================== ================= ==========================================
+Unit                Instance          Function
+=================== ================= ==========================================
+ars_ingress         u_ingress0, 1     Two-entry skid buffer at the west edge,
+                                      slot decode, drop of nonexistent slots
+ars_xbar            u_xbar            Per-slice round-robin choice, four credits
+                                      per slice, register stages to the slices
+ars_egress_arb      u_egress          Two-entry buffer per slice, six-way round
+                                      robin, global slot, east output register
+ars_axi_regs        u_axi             AXI4-Lite slave on cfg_clk, global
+                                      registers, forwarding to the slices
+ars_clk_div         u_clk_div         cfg_clk gate and ``cfg_phase``
+ars_tap             u_tap             IEEE 1149.1 TAP on tck
+ars_mbist_ctrl      u_mbist_ctrl      BIST start, done and the 24 fail bits
+=================== ================= ==========================================
+
+4 Slice units and the accumulator loop
+======================================
+
+The slice units are listed below.
+
+=================== ================= ==========================================
+Unit                Instance          Function
+=================== ================= ==========================================
+ars_stage_fifo      u_fifo            Four-flit staging FIFO, credit return
+ars_accum           u_accum           Slot table, issue, dequantize lanes, macro
+                                      read, forwarding, FP32 add, write-back
+ars_complete        u_complete        Completion buffers, max-abs, scale,
+                                      reciprocal, requantize lanes
+ars_out_buf         u_out_buf         Nine finished blocks, sent on credit
+ars_slice_regs      u_regs            Fan-in table, seeds, error counters
+ars_mbist_engine    u_mbist           March C- over the four macros
+ars_sram_128x64     u_sram0 to 3      One macro with its BIST multiplexer
+=================== ================= ==========================================
+
+A contribution of 32 values is processed in 32/LANES beats. The word map of
+the four macros depends on the lane count, as the table shows. Macro m holds
+lanes 2m (bits 31:0) and 2m+1 (bits 63:32) at eight lanes.
+
+======= ==================================== ==================================
+LANES   Beat b of local slot s               Words used by slot s
+======= ==================================== ==================================
+8       word 4s+b of all four macros         4s to 4s+3
+4       word 4s + b div 2 of macro pair      4s and 4s+1 of each pair
+        b mod 2 (macros 0,1 or 2,3)
+======= ==================================== ==================================
+
+The accumulator loop is six cycles from read address to write-back.
+
+======= =======================================================================
+Cycle   Stage
+======= =======================================================================
+0       Read address and enable driven from registers
+1       Macro read data, forwarding multiplexer, operand registers
+2 to 4  FP32 addition in three stages
+5       Write address and data driven from registers, written at the end
+======= =======================================================================
+
+Beats of one slot issue at least four cycles apart, because a contribution
+takes four consecutive issue cycles. A read issued four cycles after the
+previous beat of its word takes the sum from the write register of cycle 5. A
+read issued five cycles after it takes the sum from a register that holds the
+last written word for one more cycle, because a read and a write of one word
+on the same edge return the old word. Reads six or more cycles later see the
+macro. The first contribution of a round adds to +0.0 in place of the read
+data.

@@ -1,0 +1,191 @@
+.. ===========================================================================
+.. design_review.rst : findings against the plan and their cover
+.. ===========================================================================
+
+=====================
+Design review table
+=====================
+
+The plan was read against the requirements by readers who had no part in it,
+each working concrete cases through it. Every finding below was shown with a
+failing case and changed the plan. The last column names the testbench run
+(``+test=NAME``), assertion, script or flow run that covers it. Findings R1 to
+R17 came from the first reading, and S1 to S5 from a second reading of the plan
+against the requirements.
+
+1 Findings
+==========
+
+The findings are listed with their severity and cover.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 7 28 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+   * - R1
+     - Two completion buffers, each held about 14 cycles, let a slice finish
+       only one block in 7 cycles when last contributions come every 4, so
+       the engine falls to about 35 accumulations a cycle.
+     - High
+     - The completion path has a cycle table in the specification and enough
+       buffers for one completion every 4 cycles.
+     - ``workload`` (back-to-back last contributions, figure at least 47.5)
+   * - R2
+     - A registered ``egr_ready`` sees a one-cycle stall a cycle late, so a
+       block is lost or sent twice.
+     - High
+     - ``egr_ready`` is the load enable of the egress output register.
+     - ``egress_stall``; egress output budget timed at sign-off
+   * - R3
+     - Slot s in slice s/32 puts consecutive slots on one slice, 8
+       accumulations a cycle instead of 48.
+     - High
+     - Slot s lives in slice s mod 6 at local slot s div 6, and the egress
+       rebuilds the global slot.
+     - ``workload`` over consecutive slots; global slot of every block checked
+   * - R4
+     - At four lanes, word 4s+b lets beat 4 of slot s alias beat 0 of slot
+       s+1, and slot 31 runs past word 127.
+     - Medium
+     - The word map is written for both legal lane counts.
+     - Specification section 4; bench at eight lanes; rerun if LANES changes
+   * - R5
+     - The first add stage after the macro read in cycle 1, with write-back
+       moved to cycle 4, breaks the forwarding distances.
+     - Medium
+     - Cycle 1 holds only the read, the forwarding multiplexer and the operand
+       registers; write-back stays in cycle 5.
+     - ``forwarding`` (4, 5, 6 and 7 cycles apart); loop-length assertion
+   * - R6
+     - With the cfg_clk gate opened by a reset synchronized on cfg_clk,
+       cfg_clk may never start, and a core reset alone stops it.
+     - High
+     - ``cfg_rst_n`` is synchronized on core_clk, resets the toggle and holds
+       the gate open; ``rst_n`` never reaches the divider.
+     - ``reset_all``, ``reset_core``, ``reset_cfg``; four-state reset check
+   * - R7
+     - The first cfg_clk period after the configuration reset could be
+       0.9009 ns, where every cfg_clk path is timed at 1.8018 ns.
+     - High
+     - The release gives a full first period.
+     - ``reset_cfg`` checks every period after the reset; RTL assertion
+   * - R8
+     - Fail bits and done synchronized bit by bit can read a fail at the last
+       address as a pass at the first done.
+     - High
+     - Fail bits are sticky and stable before done rises, only done is
+       synchronized, and the TAP takes the fail bits only with done.
+     - ``bist`` with a stuck bit at address 127, read at the first done;
+       routed-netlist BIST simulation
+   * - R9
+     - A core reset during a forwarded slice access hangs the AXI4-Lite slave,
+       and a short configuration reset lets a stale response end a new access.
+     - High
+     - An access lost to a core reset ends with SLVERR, no access is taken
+       during a core reset, and the configuration reset's minimum length
+       covers the round trip.
+     - ``reset_core`` and ``reset_cfg`` (reset in every cycle of an access)
+   * - R10
+     - A max-abs below about 1.5e-36 gives a subnormal BF16 scale and a
+       reciprocal beyond FP32, and an input scale above about 2^120
+       overflows on dequantize.
+     - High
+     - The reciprocal is a table significand with a wide exponent, and the
+       specification defines subnormal scales and dequantize overflow.
+     - ``numerics`` (max-abs 1e-37, 2^-133 and near FLT_MAX; input scales
+       2^-133 and 2^121); reference model tests, which also cover max-abs
+       2^-149 (it cannot arise at the ports, because every sum is a multiple
+       of 2^-133)
+   * - R11
+     - At fan-in 1 the single egress stream caps the engine at 32
+       accumulations a cycle.
+     - Medium
+     - 48 a cycle is specified for fan-in 2 and more, and the fan-in 1 rate is
+       stated.
+     - ``fanin1`` prints its own rate
+   * - R12
+     - An 85 by 115 um slice holds its cells and macros only at 87%
+       utilization.
+     - High
+     - The slice outline is computed from the projected area at 66%.
+     - Floorplan script; placed utilization at each level
+   * - R13
+     - Without a latency target at the slice clock pins, boundary registers
+       need about 8,000 hold buffers.
+     - High
+     - The top's tree delivers each slice clock pin early by the slice's
+       insertion delay, at each corner.
+     - Flat timing across both levels; hold-buffer area figure
+   * - R14
+     - About 6,900 top registers cannot sit in 7 chains of 900.
+     - Medium
+     - The top's chain count is set from synthesis.
+     - Chain report at each level
+   * - R15
+     - A 50 um band for the top's logic breaks the 10 um channel limit and
+       grows the die by about 16%.
+     - High
+     - No top region: the top's logic stands in 10 um channels, with buses
+       spread over the south, middle and north channels.
+     - Top floorplan script; floorplan check in CI; congestion map
+   * - R16
+     - The top's IR check includes its own channel cells, so spending 1.6% from
+       the bumps to the slice pins fails.
+     - Medium
+     - The top grid holds the channel rails within 1.6%.
+     - Top sign-off IR check
+   * - R17
+     - Holding the gate open during the configuration reset gives 0.9 ns
+       cfg_clk cycles, which no mode times.
+     - Low
+     - No change: no transfer is in progress while the AXI4-Lite reset is
+       asserted, and every control register takes its reset value at the
+       first edge.
+     - ``reset_cfg`` (reset in every cycle of an AXI write)
+   * - S1
+     - An 8-bit reciprocal significand is up to 0.39% high (scale fraction
+       127), which biases stochastic rounding by up to half an output step in
+       the same direction for every such block.
+     - High
+     - The reciprocal table holds 17-bit significands, so the bias is below
+       0.001 of a step.
+     - Reference model test of the mean of q times scale against the exact
+       sum; ``numerics`` cases with scale fraction 127
+   * - S2
+     - At fan-in 2 with one child's sweep after the other's, every flit of the
+       second sweep finishes a block, 1.5 blocks a cycle meet one egress block
+       a cycle, and the engine falls to about 43 accumulations a cycle.
+     - High
+     - Each slice holds nine finished blocks in its output buffer and the top
+       two more, eleven in all, included in the slice area before the outline
+       is fixed.
+     - ``workload`` with sequential sweeps
+   * - S3
+     - In scan capture the configuration reset synchronizer could hold the
+       cfg_clk gate open, so cfg_clk pulses on two consecutive core_clk edges
+       and a path timed at 1.8018 ns is captured at 0.9009 ns.
+     - High
+     - ``test_mode`` masks the reset's hold-open term, and ``scan_en`` alone
+       opens the gate in shift.
+     - RTL assertion on consecutive cfg_clk edges; ``reset_cfg`` with
+       ``test_mode`` at 1
+   * - S4
+     - A release synchronizer on ``trst_n`` keeps the TAP in reset for two tck
+       edges, so a standard sequence after reset misses Shift-IR.
+     - Medium
+     - The TAP flops are reset directly by ``trst_n``, and ``tms`` is 1 at its
+       release.
+     - ``reset_all`` and ``tap`` (TMS 0,1,1,0,0 straight after release)
+   * - S5
+     - A core reset just before Capture-DR of MBIST_STATUS clears the fail bits
+       while the synchronized done is still 1, so a failing macro reads as
+       good.
+     - High
+     - The fail bits are cleared only by the next BIST start, never by the
+       core reset.
+     - ``bist_fault`` with a core reset before the status read
