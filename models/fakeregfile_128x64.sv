@@ -27,29 +27,33 @@ module fakeregfile_128x64 (
   int          fault_address;
   int          fault_bit;
   int          fault_value;
+  string       fault_wanted;
+  string       own_name;
 
   function automatic string strip_name(input string name);
     string result;
     result = "";
     for (int index = 0; index < name.len(); index++) begin
-      if (name[index] != "\\" && name[index] != " ") begin
+      if (name[index] == "/") begin
+        result = {result, "."};
+      end else if (name[index] != "\\" && name[index] != " ") begin
         result = {result, name.substr(index, index)};
       end
     end
     return result;
   endfunction
 
+  // The strings live at module scope, because Verilator names an unnamed
+  // block's scope into %m and the instance path would never match.
   initial begin
-    string wanted;
-    string own;
     fault_enable  = 1'b0;
     fault_address = 0;
     fault_bit     = 0;
     fault_value   = 0;
-    if ($value$plusargs("sram_fault_inst=%s", wanted)) begin
-      own = strip_name($sformatf("%m"));
-      if (own.len() >= wanted.len() &&
-          own.substr(own.len() - wanted.len(), own.len() - 1) == wanted) begin
+    if ($value$plusargs("sram_fault_inst=%s", fault_wanted)) begin
+      own_name = strip_name($sformatf("%m"));
+      if (own_name.len() >= fault_wanted.len() &&
+          own_name.substr(own_name.len() - fault_wanted.len(), own_name.len() - 1) == fault_wanted) begin
         fault_enable = 1'b1;
         void'($value$plusargs("sram_fault_addr=%d", fault_address));
         void'($value$plusargs("sram_fault_bit=%d", fault_bit));

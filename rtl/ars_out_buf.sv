@@ -1,0 +1,129 @@
+// ============================================================================
+// ars_out_buf.sv : finished block FIFO and egress boundary register
+// ============================================================================
+
+module ars_out_buf (
+  input  logic         clk,
+  input  logic         rst_n,
+
+  // completion side
+  output logic         block_space,
+  input  logic         block_reserve,
+  input  logic         block_valid,
+  input  logic [287:0] block_data,
+
+  // slice boundary
+  input  logic         out_credit,
+  output logic         out_valid,
+  output logic [287:0] out_block
+);
+
+  localparam int DEPTH          = 9;
+  localparam int EGRESS_CREDITS = 2;
+  localparam int POINTER_BITS   = $clog2(DEPTH);
+  localparam int COUNT_BITS     = $clog2(DEPTH + 1);
+  localparam int CREDIT_BITS    = $clog2(EGRESS_CREDITS + 1);
+
+  // ==========================================================================
+  // Storage
+  // ==========================================================================
+
+  // The reserved bits 287:284 and 279:277 of a block are not stored.
+  logic [280:0]            entries [DEPTH];
+  logic [280:0]            head_entry;
+  logic [POINTER_BITS-1:0] write_pointer;
+  logic [POINTER_BITS-1:0] read_pointer;
+  logic [COUNT_BITS-1:0]   stored;
+  logic [COUNT_BITS-1:0]   reserved;
+  logic [CREDIT_BITS-1:0]  credits;
+  logic                    send;
+
+  function automatic logic [POINTER_BITS-1:0] next_pointer(input logic [POINTER_BITS-1:0] pointer);
+    return (pointer == POINTER_BITS'(DEPTH - 1)) ? '0 : pointer + 1'b1;
+  endfunction
+
+  always_ff @(posedge clk) begin
+    if (block_valid) begin
+      entries[write_pointer] <= {block_data[283:280], block_data[276:0]};
+    end
+  end
+
+  always_comb begin
+    head_entry = '0;
+    for (int entry = 0; entry < DEPTH; entry++) begin
+      if (read_pointer == POINTER_BITS'(entry)) begin
+        head_entry = entries[entry];
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Reservation, occupancy and credits
+  // ==========================================================================
+
+  // The completion unit reserves an entry when it starts a block, so a
+  // finished block always has a place and the requantize lanes never stall.
+  assign block_space = reserved != COUNT_BITS'(DEPTH);
+  assign send        = (stored != '0) && (credits != '0);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_pointer <= '0;
+      read_pointer  <= '0;
+      stored        <= '0;
+      reserved      <= '0;
+      credits       <= CREDIT_BITS'(EGRESS_CREDITS);
+    end else begin
+      if (block_valid) begin
+        write_pointer <= next_pointer(write_pointer);
+      end
+      if (send) begin
+        read_pointer <= next_pointer(read_pointer);
+      end
+      stored   <= stored + COUNT_BITS'(block_valid) - COUNT_BITS'(send);
+      reserved <= reserved + COUNT_BITS'(block_reserve) - COUNT_BITS'(send);
+      credits  <= credits + CREDIT_BITS'(out_credit) - CREDIT_BITS'(send);
+    end
+  end
+
+  // ==========================================================================
+  // Boundary register
+  // ==========================================================================
+
+  logic [3:0]   out_flags;
+  logic [276:0] out_body;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      out_valid <= 1'b0;
+    end else begin
+      out_valid <= send;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (send) begin
+      out_flags <= head_entry[280:277];
+      out_body  <= head_entry[276:0];
+    end
+  end
+
+  assign out_block = {4'd0, out_flags, 3'd0, out_body};
+
+  // ==========================================================================
+  // Checks
+  // ==========================================================================
+
+  reserved_bits_zero : assert property (@(posedge clk) disable iff (!rst_n)
+    block_valid |-> block_data[287:284] == '0 && block_data[279:277] == '0);
+
+  reserve_has_space : assert property (@(posedge clk) disable iff (!rst_n)
+    block_reserve |-> block_space);
+
+  block_was_reserved : assert property (@(posedge clk) disable iff (!rst_n)
+    block_valid |-> reserved != stored);
+
+  credit_in_range : assert property (@(posedge clk) disable iff (!rst_n)
+    out_credit |-> send || credits != CREDIT_BITS'(EGRESS_CREDITS));
+
+endmodule
