@@ -21,6 +21,28 @@ lib   = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib"
 model = ["models/fakeregfile_128x64.sv"]
 
 # ----------------------------------------------------------------------------
+# Port budgets
+# ----------------------------------------------------------------------------
+
+# A slice's pin paths take at most 25% of the period, the top's side the rest.
+[[timing.port]]
+name       = "*"
+modes      = ["func", "capture", "bist"]
+input_pct  = [0, 75]
+output_pct = [0, 75]
+
+[[timing.port]]
+name       = "*"
+modes      = ["shift"]
+input_pct  = [0, 40]
+output_pct = [0, 40]
+
+[[timing.port]]
+name    = "*"
+driver  = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+# ----------------------------------------------------------------------------
 # Modes
 # ----------------------------------------------------------------------------
 

@@ -25,7 +25,7 @@ model = ["models/fakeregfile_128x64.sv"]
 name = "ars_slice"
 lef  = "build/slice/views/ars_slice.lef"
 gds  = "build/slice/final/ars_slice.gds"
-lib  = { slow = "build/slice/views/ars_slice_slow.lib", typical = "build/slice/views/ars_slice_typical.lib", fast = "build/slice/views/ars_slice_fast.lib" }
+lib  = { slow = "build/slice/views/ars_slice_slow.lib", typical = "build/slice/views/ars_slice_typ.lib", fast = "build/slice/views/ars_slice_fast.lib" }
 
 # ----------------------------------------------------------------------------
 # Modes
@@ -46,6 +46,37 @@ sdc  = ["constraints/ars_top_capture.sdc"]
 [[mode]]
 name = "bist"
 sdc  = ["constraints/ars_top_bist.sdc"]
+
+# ----------------------------------------------------------------------------
+# Clock-domain crossings
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["rst_n", "cfg_rst_n"]
+modes  = ["func"]
+reason = "asynchronous reset inputs, each into a two-stage synchronizer on core_clk"
+
+[[crossing]]
+scheme = "other"
+from   = ["trst_n"]
+reason = "TAP reset acts directly on the TAP's asynchronous resets; tms is 1 while it rises, so the TAP stays in Test-Logic-Reset"
+
+[[crossing]]
+scheme   = "synchroniser"
+from     = ["u_tap.mbist_start"]
+gated_by = ["test_mode"]
+reason   = "BIST start toggle on tck into a two-stage synchronizer on core_clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_mbist_ctrl.mbist_done"]
+reason = "BIST done flag into a two-stage synchronizer on tck"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_mbist_ctrl.fail_return"]
+reason = "fail bits are stable from before done rises until the next start, and the TAP captures them only once its synchronized done is 1"
 
 # ----------------------------------------------------------------------------
 # Test logic

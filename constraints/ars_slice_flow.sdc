@@ -1,0 +1,10 @@
+# ============================================================================
+# ars_slice_flow.sdc : slice constraints for synthesis and layout
+# ============================================================================
+
+# Functional clocking with test_mode and scan_en left free, so that one
+# layout covers the paths of every mode.
+set mode        flow
+set core_period 900.9
+
+source [file join [file dirname [info script]] ars_slice.sdc]
