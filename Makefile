@@ -14,6 +14,35 @@ help:
 	@echo "targets: synth-slice synth-top place-slice abstract-slice place-top eqcheck-slice eqcheck-top check test"
 
 # ----------------------------------------------------------------------------
+# Checks run on every landing
+# ----------------------------------------------------------------------------
+
+SIGNOFF        ?= signoff
+FUNCTION_CHECKS ?= lock,design,bench
+
+.PHONY: test model-test function-slice function-top early-slice early-top flow-test
+
+test: model-test function-top function-slice flow-test
+
+model-test:
+	python3 -m pytest -q tests/test_model.py
+	python3 scripts/gen_vectors.py --check
+
+function-top:
+	$(SIGNOFF) run signoff/ars_top.toml --only $(FUNCTION_CHECKS)
+
+function-slice:
+	$(SIGNOFF) run signoff/ars_slice.toml --only $(FUNCTION_CHECKS)
+
+early-slice: place-slice
+	$(SIGNOFF) run signoff/ars_slice.toml --early $(BUILD)/slice/placed.def
+
+early-top: place-top
+	$(SIGNOFF) run signoff/ars_top.toml --early $(BUILD)/top/placed.def
+
+flow-test: synth-slice eqcheck-slice place-slice early-slice abstract-slice synth-top eqcheck-top place-top early-top check-floorplan
+
+# ----------------------------------------------------------------------------
 # Tool-specific rules
 # ----------------------------------------------------------------------------
 

@@ -166,3 +166,43 @@ last written word for one more cycle, because a read and a write of one word
 on the same edge return the old word. Reads six or more cycles later see the
 macro. The first contribution of a round adds to +0.0 in place of the read
 data.
+
+5 Completion path
+=================
+
+The completion path is timed from cycle i, in which the accumulator issues the
+last contribution of a round and samples ``cmp_ready``.
+
+=============== ===============================================================
+Cycle           Step
+=============== ===============================================================
+i               Last contribution issues, a completion buffer must be free
+i+1             Buffer allocated
+i+6 to i+9      Sums of beats 0 to 3 written into the buffer, max-abs of each
+                group of four
+i+10            Max-abs of the block final
+i+11            Start, when the output buffer has a free entry: the entry is
+                reserved and the completion buffer is released
+i+12 to i+15    Scale (quotient by 127 rounded up, BF16 encoding), reciprocal
+i+16 to i+19    Beats 0 to 3 read into the requantize lanes
+i+20 to i+25    Random numbers drawn, products, rounding and clamping
+i+26            Block written into the output buffer
+i+28            ``out_valid`` at the slice pin, if an egress credit is held
+=============== ===============================================================
+
+A completion buffer is held for 11 cycles, from issue to start. At one last
+contribution every 4 cycles three buffers cover 12 cycles, so the slice keeps
+its full rate with three. A buffer released at i+11 can be written again at
+i+17 at the earliest, one cycle after its beat 0 was read, and an assertion
+checks this order. The output buffer counts reserved and stored blocks against
+its nine entries, so a block never starts without room. With the output buffer
+full, the completion buffers fill and ``cmp_ready`` falls, which stops only the
+last contributions at issue.
+
+6 Configuration access in the slice
+===================================
+
+A ``cfg_req`` at the slice pin in cycle 0 is held by the request register in
+cycle 1, where a write takes effect and a read samples its register. ``cfg_ack``
+reaches the slice pin in cycle 3. An error-counter event in cycle 1 is not
+seen by a read in that cycle, and a clear in that cycle leaves the counter at 1.

@@ -1,0 +1,63 @@
+# ============================================================================
+# abstract.tcl : LEF and one corner's Liberty of a placed block
+# ============================================================================
+
+# The make target runs this once for each corner with CORNERS naming that
+# corner alone. With several corners loaded, every view would get the slow
+# corner's clock-to-output and hide hold misses at the top.
+
+set view_corner $::env(CORNERS)
+set stage   3_6_place_repair_timing
+if {[info exists ::env(ABSTRACT_SOURCE)] && $::env(ABSTRACT_SOURCE) ne ""} {
+  set stage $::env(ABSTRACT_SOURCE)
+}
+set view_dir $::env(VIEW_DIR)
+file mkdir $view_dir
+
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/$stage.odb
+
+# ----------------------------------------------------------------------------
+# Constraints without driving cells
+# ----------------------------------------------------------------------------
+
+# write_timing_model counts an input's driving cell into every arc from it,
+# which would make the top read hold at the slice about 25 ps better than
+# flat timing does.
+set sdc_in  [open $::env(RESULTS_DIR)/3_place.sdc]
+set sdc_out [open $::env(OBJECTS_DIR)/abstract_$view_corner.sdc w]
+foreach line [split [read $sdc_in] "\n"] {
+  if {![string match "set_driving_cell*" [string trim $line]]} {
+    puts $sdc_out $line
+  }
+}
+close $sdc_in
+close $sdc_out
+read_sdc $::env(OBJECTS_DIR)/abstract_$view_corner.sdc
+
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+# ----------------------------------------------------------------------------
+# Parasitics
+# ----------------------------------------------------------------------------
+
+set spef $::env(RESULTS_DIR)/$stage.spef
+if {[file exists $spef]} {
+  read_spef $spef
+} else {
+  estimate_parasitics -placement
+}
+
+if {[string index $stage 0] >= 4} {
+  set_propagated_clock [all_clocks]
+}
+set_clock_latency -source 0 [all_clocks]
+
+# ----------------------------------------------------------------------------
+# Views
+# ----------------------------------------------------------------------------
+
+write_timing_model -corner $view_corner -library_name $::env(DESIGN_NAME)_$view_corner \
+  $view_dir/$::env(DESIGN_NAME)_$view_corner.lib
+write_abstract_lef -bloat_occupied_layers $view_dir/$::env(DESIGN_NAME).lef

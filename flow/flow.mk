@@ -1,0 +1,116 @@
+# ============================================================================
+# flow.mk : floorplan, power grid and placement of slice and top
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Inputs
+# ----------------------------------------------------------------------------
+
+FLOW_HOME     ?= /opt/orfs/flow
+OPENROAD_EXE  ?= $(shell command -v openroad)
+PICTURE_EXE   ?= $(shell command -v openroad)
+
+SLICE_NETLIST ?= $(BUILD)/slice/synth/ars_slice.v
+SLICE_SDC     ?= $(BUILD)/slice/synth/ars_slice.sdc
+TOP_NETLIST   ?= $(BUILD)/top/synth/ars_top.v
+TOP_SDC       ?= $(BUILD)/top/synth/ars_top.sdc
+
+# The platform sets its own list, so this one goes on the command line. Plain
+# flops with a Q output have no scan twin, and the low-drive cells crowd pins.
+FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* ICG* SDFL*
+
+FLOW_RUN = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+           NUM_CORES=$(THREADS) OPENROAD_EXE=$(OPENROAD_EXE) \
+           DONT_USE_CELLS="$(FLOW_DONT_USE)" $(FLOW_TOOL_ARGS)
+
+# ----------------------------------------------------------------------------
+# Levels
+# ----------------------------------------------------------------------------
+
+SLICE_WORK    := $(BUILD)/slice
+SLICE_RESULTS := $(SLICE_WORK)/results/asap7/ars_slice/base
+SLICE_FLOW     = $(FLOW_RUN) DESIGN_CONFIG=$(ROOT)/flow/slice/config.mk \
+                 WORK_HOME=$(SLICE_WORK) SDC_FILE=$(SLICE_SDC) \
+                 SYNTH_NETLIST_FILES=$(SLICE_NETLIST)
+
+TOP_WORK      := $(BUILD)/top
+TOP_RESULTS   := $(TOP_WORK)/results/asap7/ars_top/base
+TOP_FLOW       = $(FLOW_RUN) DESIGN_CONFIG=$(ROOT)/flow/top/config.mk \
+                 WORK_HOME=$(TOP_WORK) SDC_FILE=$(TOP_SDC) \
+                 SYNTH_NETLIST_FILES=$(TOP_NETLIST) SLICE_VIEWS=$(SLICE_WORK)/views
+
+# Hand the netlist and its SDC to the flow as its synthesis result, and -o
+# keeps the flow from synthesizing again. A changed netlist, SDC or flow script
+# removes the database built from the old ones, so every step runs again.
+define netlist_handover
+	@mkdir -p $(2)
+	@for pair in "$(1):1_2_yosys.v" "$(3):1_2_yosys.sdc"; do \
+	  source=$${pair%%:*}; target=$(2)/$${pair##*:}; \
+	  if ! cmp -s $$source $$target; then \
+	    cp -p $$source $$target; rm -f $(2)/1_synth.odb; \
+	  fi; \
+	done
+	@if [ -e $(2)/1_synth.odb ] && [ -n "$$(find $(ROOT)/flow -type f -newer $(2)/1_synth.odb)" ]; then \
+	  rm -f $(2)/1_synth.odb; \
+	fi
+endef
+
+FLOW_KEEP = -o $(1)/1_2_yosys.v -o $(1)/1_2_yosys.sdc
+
+# The router prints its overflow only to the log.
+define overflow_lines
+	@grep -h "GRT-9038\|GRT-9011" $(1)/logs/asap7/*/base/report_place.log \
+	  | sed 's/^/global route: /' >> $$(ls $(1)/reports/asap7/*/base/placed.txt)
+	@cat $(1)/reports/asap7/*/base/placed.txt
+endef
+
+.PHONY: place-slice abstract-slice place-top picture check-floorplan
+
+# ----------------------------------------------------------------------------
+# Slice
+# ----------------------------------------------------------------------------
+
+place-slice: $(SLICE_NETLIST) $(SLICE_SDC)
+	$(call netlist_handover,$(SLICE_NETLIST),$(SLICE_RESULTS),$(SLICE_SDC))
+	$(SLICE_FLOW) $(call FLOW_KEEP,$(SLICE_RESULTS)) place_repair_timing
+	$(SLICE_FLOW) run RUN_SCRIPT=$(ROOT)/flow/report_place.tcl \
+	  RUN_LOG_NAME_STEM=report_place PLACED_DEF=$(SLICE_WORK)/placed.def
+	$(call overflow_lines,$(SLICE_WORK))
+
+# One session for each corner, so that each view holds its own corner's
+# clock-to-output and setup and hold times.
+abstract-slice: $(SLICE_RESULTS)/3_6_place_repair_timing.odb
+	@mkdir -p $(SLICE_WORK)/views
+	for corner in slow typ fast; do \
+	  $(SLICE_FLOW) run RUN_SCRIPT=$(ROOT)/flow/abstract.tcl CORNERS=$$corner \
+	    RUN_LOG_NAME_STEM=abstract_$$corner VIEW_DIR=$(SLICE_WORK)/views || exit 1; \
+	done
+
+# ----------------------------------------------------------------------------
+# Top
+# ----------------------------------------------------------------------------
+
+place-top: $(TOP_NETLIST) $(TOP_SDC)
+	$(call netlist_handover,$(TOP_NETLIST),$(TOP_RESULTS),$(TOP_SDC))
+	$(TOP_FLOW) $(call FLOW_KEEP,$(TOP_RESULTS)) place_repair_timing
+	$(TOP_FLOW) run RUN_SCRIPT=$(ROOT)/flow/report_place.tcl \
+	  RUN_LOG_NAME_STEM=report_place PLACED_DEF=$(TOP_WORK)/placed.def
+	$(call overflow_lines,$(TOP_WORK))
+
+# ----------------------------------------------------------------------------
+# Pictures and checks
+# ----------------------------------------------------------------------------
+
+picture:
+	$(SLICE_FLOW) run RUN_SCRIPT=$(ROOT)/flow/picture.tcl OPENROAD_EXE=$(PICTURE_EXE) \
+	  RUN_LOG_NAME_STEM=picture PLACED_DEF=$(SLICE_WORK)/placed.def \
+	  PICTURE=$(SLICE_WORK)/placed.png QT_QPA_PLATFORM=offscreen
+	$(TOP_FLOW) run RUN_SCRIPT=$(ROOT)/flow/picture.tcl OPENROAD_EXE=$(PICTURE_EXE) \
+	  RUN_LOG_NAME_STEM=picture PLACED_DEF=$(TOP_WORK)/placed.def \
+	  PICTURE=$(TOP_WORK)/placed.png PICTURE_DENSITY=1 QT_QPA_PLATFORM=offscreen
+
+check-floorplan:
+	python3 scripts/check_floorplan.py --slice-def $(SLICE_WORK)/placed.def \
+	  --top-def $(TOP_WORK)/placed.def --slice-config flow/slice/config.mk \
+	  --top-config flow/top/config.mk --lef "$(FLOW_HOME)/platforms/asap7/lef/*.lef" \
+	  --lef $(SLICE_WORK)/views/ars_slice.lef

@@ -1,0 +1,56 @@
+# ============================================================================
+# config.mk : flow settings of the slice (ars_slice)
+# ============================================================================
+
+FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+include $(FLOW_DIR)/common.mk
+
+# ----------------------------------------------------------------------------
+# Design
+# ----------------------------------------------------------------------------
+
+export DESIGN_NAME                      = ars_slice
+export DESIGN_NICKNAME                  = ars_slice
+
+export ADDITIONAL_LEFS                  = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+export ADDITIONAL_LIBS                  = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+export GDS_ALLOW_EMPTY                  = fake.*
+
+# The macro has a typical view only, which every corner reads.
+export SLOW_LIB_FILES                   = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES                   = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export TYP_LIB_FILES                    = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+export PRE_FLOORPLAN_TCL                = $(FLOW_DIR)/slice/outline.tcl
+export POST_FLOORPLAN_TCL               = $(FLOW_DIR)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL              = $(FLOW_DIR)/slice/macros.tcl
+export PDN_TCL                          = $(FLOW_DIR)/slice/pdn.tcl
+export POST_PDN_TCL                     = $(FLOW_DIR)/slice/supply_pins.tcl
+
+export MACRO_PLACE_HALO                 = 2 2
+export MACRO_ROWS_HALO_X                = 2.0
+export MACRO_ROWS_HALO_Y                = 2.16
+
+export MIN_ROUTING_LAYER                = M2
+export MAX_ROUTING_LAYER                = M6
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+
+export PRE_IO_PLACEMENT_TCL             = $(FLOW_DIR)/slice/pins.tcl
+export IO_PLACER_H                      = M4
+export IO_PLACER_V                      = M5
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+export GPL_TIMING_DRIVEN                = 1
+export GPL_ROUTABILITY_DRIVEN           = 1
+export PLACE_DENSITY_LB_ADDON           = 0.20
+export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_DIR)/dont_use.tcl

@@ -1,0 +1,269 @@
+# ============================================================================
+# regions.tcl : top units fenced into their channels
+# ============================================================================
+
+# The top has no placement area of its own. Each unit is fenced into the
+# channels beside the pins and slices that it serves, found by the instance
+# names of the units and the logic that feeds their registers. Port and
+# repair buffers belong to no unit and stand wherever their nets need them.
+
+set block [ord::get_db_block]
+set die   [$block getDieArea]
+
+set die_width  [ord::dbu_to_microns [$die dx]]
+set die_height [ord::dbu_to_microns [$die dy]]
+set cx $::env(TOP_CHANNEL_X)
+set cy $::env(TOP_CHANNEL_Y)
+
+set slice  [[ord::get_db] findMaster ars_slice]
+set height [ord::dbu_to_microns [$slice getHeight]]
+
+# ----------------------------------------------------------------------------
+# Channels
+# ----------------------------------------------------------------------------
+
+set middle_y0 [expr {$cy + $height}]
+set middle_y1 [expr {$middle_y0 + $cy}]
+set centre_x  [expr {$die_width / 2.0}]
+set south_x0  [expr {$centre_x - 40.0}]
+set south_x1  [expr {$centre_x + 40.0}]
+
+set egress_y0 [expr {($middle_y0 + $middle_y1 - $::env(TOP_EGRESS_SPAN)) / 2.0}]
+set egress_y1 [expr {$egress_y0 + $::env(TOP_EGRESS_SPAN)}]
+
+# Each region is a list of boxes {x0 y0 x1 y1} in microns.
+set regions [dict create]
+
+# ingress skid buffers beside their pins on the west edge, stream 0 beside
+# the south row and stream 1 beside the north row
+dict set regions ingress0 units {u_ingress0}
+dict set regions ingress0 boxes [list [list 0 0 $cx $middle_y0]]
+dict set regions ingress1 units {u_ingress1}
+dict set regions ingress1 boxes [list [list 0 $middle_y1 $cx $die_height]]
+
+# stream pipelines along the south and north margins, from which each stream
+# crosses the slices on M7 to the middle channel
+dict set regions stream0 units {}
+dict set regions stream0 boxes [list \
+  [list $cx 0 $south_x0 $cy] \
+  [list $south_x1 0 $die_width $cy]]
+dict set regions stream1 units {}
+dict set regions stream1 boxes [list \
+  [list $cx [expr {$die_height - $cy}] $die_width $die_height]]
+
+# crossbar choice and boundary registers, egress merge chain, and the egress
+# skid buffer on the east edge beside its pins. The channels between the
+# columns lend the middle channel 40 um on either side, because it holds
+# most of the top's cells.
+set width [ord::dbu_to_microns [$slice getWidth]]
+set reach 40.0
+set middle_boxes [list \
+  [list 0 $middle_y0 $die_width $middle_y1] \
+  [list [expr {$die_width - $cx}] $egress_y0 $die_width $middle_y0] \
+  [list [expr {$die_width - $cx}] $middle_y1 $die_width $egress_y1]]
+foreach column {1 2} {
+  set x0 [expr {$column * ($width + $cx)}]
+  lappend middle_boxes \
+    [list $x0 [expr {$middle_y0 - $reach}] [expr {$x0 + $cx}] $middle_y0] \
+    [list $x0 $middle_y1 [expr {$x0 + $cx}] [expr {$middle_y1 + $reach}]]
+}
+dict set regions middle units {u_xbar u_egress}
+dict set regions middle boxes $middle_boxes
+
+# configuration slave, TAP, BIST controller, clock divider and reset
+# synchronizers beside the south pins
+dict set regions control units {u_axi u_tap u_mbist_ctrl u_clk_div u_reset_sync}
+dict set regions control boxes [list \
+  [list $south_x0 0 $south_x1 $cy]]
+
+# ----------------------------------------------------------------------------
+# Members by name
+# ----------------------------------------------------------------------------
+
+# Synthesis keeps the unit's name on its registers only, so the names place
+# the registers and their logic follows them below.
+proc region_of_name {name regions} {
+  dict for {region_name spec} $regions {
+    foreach unit [dict get $spec units] {
+      if {[string match "${unit}.*" $name] || $name eq $unit} {
+        return $region_name
+      }
+    }
+  }
+  return ""
+}
+
+proc is_cell {inst} {
+  set master [$inst getMaster]
+  return [expr {[$master getType] eq "CORE" && ![$master isFiller]}]
+}
+
+set home [dict create]
+foreach inst [$block getInsts] {
+  if {![is_cell $inst]} {
+    continue
+  }
+  set region_name [region_of_name [$inst getName] $regions]
+  if {$region_name ne ""} {
+    dict set home [$inst getName] $region_name
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Stream registers
+# ----------------------------------------------------------------------------
+
+# A crossbar register that is fed from one ingress stream alone is a stage
+# of that stream's pipeline along its margin channel.
+proc source_units {inst} {
+  set sources {}
+  set visited [dict create [$inst getName] 1]
+  set frontier [list $inst]
+  for {set depth 0} {$depth < 24 && [llength $frontier] > 0} {incr depth} {
+    set next {}
+    foreach cell $frontier {
+      foreach iterm [$cell getITerms] {
+        if {![$iterm isInputSignal] || [$iterm isClocked]} {
+          continue
+        }
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+          continue
+        }
+        foreach driver [$net getITerms] {
+          if {![$driver isOutputSignal]} {
+            continue
+          }
+          set source [$driver getInst]
+          if {[dict exists $visited [$source getName]]} {
+            continue
+          }
+          dict set visited [$source getName] 1
+          if {[[$source getMaster] isSequential]} {
+            lappend sources [lindex [split [$source getName] .] 0]
+          } else {
+            lappend next $source
+          }
+        }
+      }
+    }
+    set frontier $next
+  }
+  return [lsort -unique $sources]
+}
+
+set streams [dict create u_ingress0 stream0 u_ingress1 stream1]
+set stage_count 0
+foreach inst [$block getInsts] {
+  if {![string match "u_xbar.*" [$inst getName]] || ![[$inst getMaster] isSequential]} {
+    continue
+  }
+  set units [source_units $inst]
+  if {[llength $units] == 1 && [dict exists $streams [lindex $units 0]]} {
+    dict set home [$inst getName] [dict get $streams [lindex $units 0]]
+    incr stage_count
+  }
+}
+puts "regions: $stage_count crossbar registers fed by one stream join its margin"
+
+# ----------------------------------------------------------------------------
+# Logic cones
+# ----------------------------------------------------------------------------
+
+# A cell without a home takes the region of the cells that it drives, or
+# else of the cells that drive it, where those agree on one region. Logic
+# shared by two regions stays free.
+proc neighbour_regions {inst home direction} {
+  set found {}
+  foreach iterm [$inst getITerms] {
+    if {$direction eq "out" ? ![$iterm isOutputSignal] : ![$iterm isInputSignal]} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      set name [[$other getInst] getName]
+      if {$name ne [$inst getName] && [dict exists $home $name]} {
+        lappend found [dict get $home $name]
+      }
+    }
+  }
+  return [lsort -unique $found]
+}
+
+set free {}
+foreach inst [$block getInsts] {
+  if {[is_cell $inst] && ![dict exists $home [$inst getName]]} {
+    lappend free $inst
+  }
+}
+for {set round 0} {$round < 30} {incr round} {
+  set left {}
+  set moved 0
+  foreach inst $free {
+    set found [neighbour_regions $inst $home out]
+    if {[llength $found] == 0} {
+      set found [neighbour_regions $inst $home in]
+    }
+    if {[llength $found] == 1} {
+      dict set home [$inst getName] [lindex $found 0]
+      incr moved
+    } else {
+      lappend left $inst
+    }
+  }
+  set free $left
+  if {$moved == 0} {
+    break
+  }
+}
+puts "regions: [llength $free] cells left free after $round rounds"
+
+# ----------------------------------------------------------------------------
+# Fences
+# ----------------------------------------------------------------------------
+
+# The regions are inclusive: their members stay inside, and free logic and
+# the buffers of later repair may stand there too.
+dict for {region_name spec} $regions {
+  set region [odb::dbRegion_create $block $region_name]
+  $region setRegionType INCLUSIVE
+  set area 0.0
+  foreach box [dict get $spec boxes] {
+    lassign $box x0 y0 x1 y1
+    odb::dbBox_create $region \
+      [ord::microns_to_dbu $x0] [ord::microns_to_dbu $y0] \
+      [ord::microns_to_dbu $x1] [ord::microns_to_dbu $y1]
+    set area [expr {$area + ($x1 - $x0) * ($y1 - $y0)}]
+  }
+  dict set spec group [odb::dbGroup_create $region $region_name]
+  dict set spec area $area
+  dict set regions $region_name $spec
+}
+
+set members   [dict create]
+set cell_area [dict create]
+dict for {name region_name} $home {
+  set inst [$block findInst $name]
+  [dict get $regions $region_name group] addInst $inst
+  set master [$inst getMaster]
+  dict incr members $region_name
+  if {![dict exists $cell_area $region_name]} {
+    dict set cell_area $region_name 0.0
+  }
+  dict set cell_area $region_name [expr {[dict get $cell_area $region_name] + \
+    [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+}
+
+dict for {region_name spec} $regions {
+  if {![dict exists $members $region_name]} {
+    utl::warn FLW 751 "region $region_name has no cells"
+    continue
+  }
+  set area [dict get $spec area]
+  puts [format "region %-9s %6d cells %8.1f um2 in %8.1f um2 (%.0f%%)" $region_name \
+    [dict get $members $region_name] [dict get $cell_area $region_name] $area \
+    [expr {100.0 * [dict get $cell_area $region_name] / $area}]]
+}
