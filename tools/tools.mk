@@ -20,7 +20,7 @@ RTL_DIR       ?= rtl
 RTL_FILES     := $(sort $(wildcard $(RTL_DIR)/*.sv))
 SDC_FILES     := $(wildcard constraints/*.sdc)
 
-.PHONY: synth-slice synth-top eqcheck-slice eqcheck-top
+.PHONY: synth-slice synth-top equiv-slice equiv-top
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -60,7 +60,7 @@ $(BUILD)/top/synth/ars_top.sdc: constraints/ars_top_flow.sdc constraints/ars_top
 EQ_SLICE_NETLIST ?= $(BUILD)/slice/synth/ars_slice.v
 EQ_TOP_NETLIST   ?= $(BUILD)/top/synth/ars_top.v
 
-eqcheck-slice: $(EQ_SLICE_NETLIST)
+equiv-slice: $(EQ_SLICE_NETLIST)
 	rm -rf $(BUILD)/slice/eqcheck
 	mkdir -p $(BUILD)/slice/eqcheck/in
 	$(GATESYN) ref --top ars_slice $(addprefix --lib ,$(ASAP7_LIBS) $(MACRO_LIB)) --ignore-assertions \
@@ -72,7 +72,7 @@ eqcheck-slice: $(EQ_SLICE_NETLIST)
 	  --remove scan_out --wall $(EQ_WALL) --threads $(THREADS)
 	cd $$(realpath $(BUILD)/slice/eqcheck) && $(EQCHECK) --config job.yaml
 
-eqcheck-top: $(EQ_TOP_NETLIST)
+equiv-top: $(EQ_TOP_NETLIST)
 	rm -rf $(BUILD)/top/eqcheck
 	mkdir -p $(BUILD)/top/eqcheck/in
 	$(GATESYN) ref --top ars_top $(addprefix --lib ,$(ASAP7_LIBS)) --blackbox ars_slice --ignore-assertions \
