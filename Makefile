@@ -11,7 +11,7 @@ THREADS    ?= 4
 all: place
 
 help:
-	@echo "targets: synth-slice synth-top place-slice abstract-slice place-top eqcheck-slice eqcheck-top check test"
+	@echo "targets: synth-slice synth-top place-slice abstract-slice place-top equiv-slice equiv-top check test"
 
 # ----------------------------------------------------------------------------
 # Checks run on every landing
@@ -40,7 +40,7 @@ early-slice: place-slice
 early-top: place-top
 	$(SIGNOFF) run signoff/ars_top.toml --early $(BUILD)/top/placed.def
 
-flow-test: synth-slice eqcheck-slice place-slice early-slice abstract-slice synth-top eqcheck-top place-top early-top check-floorplan
+flow-test: synth-slice equiv-slice place-slice early-slice abstract-slice synth-top equiv-top place-top early-top check-floorplan
 
 # ----------------------------------------------------------------------------
 # Tool-specific rules
