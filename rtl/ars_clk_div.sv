@@ -1,0 +1,60 @@
+// ============================================================================
+// ars_clk_div.sv : cfg_clk divide-by-two gate and phase flag
+// ============================================================================
+
+module ars_clk_div (
+  input  logic core_clk,
+  input  logic cfg_reset,
+  input  logic test_mode,
+  input  logic scan_en,
+
+  output logic cfg_clk,
+  output logic cfg_phase
+);
+
+  logic toggle;
+  logic gate_enable;
+
+  // ---------------------------------------------------------------------------
+  // Divider
+  // ---------------------------------------------------------------------------
+
+  // The toggle resets to 0, so the edge at which the reset ends is followed
+  // by a blocked edge and the first cfg_clk period after release is full.
+  always_ff @(posedge core_clk) begin
+    if (cfg_reset) begin
+      toggle <= 1'b0;
+    end else begin
+      toggle <= ~toggle;
+    end
+  end
+
+  // The reset holds the gate open only outside test mode, so scan capture
+  // never gives cfg_clk two consecutive core_clk edges.
+  assign gate_enable = toggle | (cfg_reset & ~test_mode);
+
+  ars_clock_gate u_gate (
+    .clk         (core_clk),
+    .enable      (gate_enable),
+    .test_enable (scan_en),
+    .gated_clk   (cfg_clk)
+  );
+
+  // ---------------------------------------------------------------------------
+  // Phase flag
+  // ---------------------------------------------------------------------------
+
+  always_ff @(posedge core_clk) begin
+    cfg_phase <= gate_enable;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Assertions
+  // ---------------------------------------------------------------------------
+
+  // no two consecutive cfg_clk edges outside the configuration reset
+  cfg_period_full : assert property (
+    @(posedge core_clk) (cfg_phase && !cfg_reset && !test_mode) |-> !gate_enable
+  );
+
+endmodule
