@@ -1,0 +1,70 @@
+.. ===========================================================================
+.. runs.rst : table of implementation runs
+.. ===========================================================================
+
+======
+Runs
+======
+
+Every run that decided something is listed below, failed ones too. Slack is
+setup at the SS corner in the flow's functional mode, before the clock tree
+with ideal clocks unless the stage says otherwise. Overflow is the global
+router's remaining overflow in tracks. Area is standard-cell area without
+macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - 01
+     - slice
+     - synthesis
+     - -57 (estimate)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 7,588
+     - `01_first_synthesis`_
+   * - 01
+     - top
+     - synthesis
+     - -2 (estimate)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 4,661
+     - `01_first_synthesis`_
+   * - 02
+     - slice
+     - placement
+     - +21.1
+     - 0
+     - +1.6
+     - 0
+     - not routed
+     - 8,964
+     - `02_first_placement`_
+   * - 02
+     - top
+     - placement
+     - -169.9
+     - -5,756
+     - +0.1
+     - 777,854
+     - not routed
+     - 7,894
+     - `02_first_placement`_
+
+.. _01_first_synthesis: 01_first_synthesis.rst
+.. _02_first_placement: 02_first_placement.rst
