@@ -441,19 +441,28 @@ module ars_accum #(
   // Assertions
   // ==========================================================================
 
+  // Checks start at the first reset, because the state is random before it.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // read address to write-back is exactly six cycles
-  loop_length_check : assert property (@(posedge clk) disable iff (!rst_n)
+  loop_length_check : assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
     stage_valid_q[LAST_STAGE] == $past(read_valid_q, LAST_STAGE)
     && (!stage_valid_q[LAST_STAGE] || write_address == $past(read_address, LAST_STAGE)));
 
   // no beat of the same word is in cycles 1 to 3 when a read issues
-  forward_distance_check : assert property (@(posedge clk) disable iff (!rst_n)
+  forward_distance_check : assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
     read_valid_q |-> !(stage_valid_q[1] && {stage_slot_q[1], stage_beat_q[1]} == read_tag)
                   && !(stage_valid_q[2] && {stage_slot_q[2], stage_beat_q[2]} == read_tag)
                   && !(stage_valid_q[3] && {stage_slot_q[3], stage_beat_q[3]} == read_tag));
 
   // a last contribution issues only with a free completion buffer
-  completion_check : assert property (@(posedge clk) disable iff (!rst_n)
+  completion_check : assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
     issue && last |-> cmp_ready);
 
 endmodule

@@ -334,18 +334,27 @@ module ars_axi_regs #(
   // Assertions
   // ---------------------------------------------------------------------------
 
+  // Checks start at the first reset, because the state is random before it.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge core_clk) begin
+    if (cfg_reset) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // Each check waits for its reset to be known, so four-state runs from an
   // unknown start pass.
   one_access_at_a_time : assert property (
-    @(posedge core_clk) disable iff (cfg_reset !== 1'b0) request_pulse |-> !pending
+    @(posedge core_clk) disable iff (cfg_reset !== 1'b0 || !checks_armed) request_pulse |-> !pending
   );
 
   one_pulse_per_request : assert property (
-    @(posedge core_clk) disable iff (cfg_reset !== 1'b0) request_pulse |=> !request_pulse
+    @(posedge core_clk) disable iff (cfg_reset !== 1'b0 || !checks_armed) request_pulse |=> !request_pulse
   );
 
   no_request_in_cfg_reset : assert property (
-    @(posedge core_clk) cfg_reset |=> slice_cfg_req == '0
+    @(posedge core_clk) disable iff (!checks_armed) cfg_reset |=> slice_cfg_req == '0
   );
 
 endmodule

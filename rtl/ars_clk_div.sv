@@ -52,9 +52,18 @@ module ars_clk_div (
   // Assertions
   // ---------------------------------------------------------------------------
 
+  // Checks start at the first reset, because the state is random before it.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge core_clk) begin
+    if (cfg_reset) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // no two consecutive cfg_clk edges outside the configuration reset
   cfg_period_full : assert property (
-    @(posedge core_clk) (cfg_phase && !cfg_reset && !test_mode) |-> !gate_enable
+    @(posedge core_clk) disable iff (!checks_armed) (cfg_phase && !cfg_reset && !test_mode) |-> !gate_enable
   );
 
 endmodule

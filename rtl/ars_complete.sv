@@ -662,17 +662,26 @@ module ars_complete #(
   // Checks
   // ==========================================================================
 
-  lanes_in_step : assert property (@(posedge clk) disable iff (!rst_n)
+  // Checks start at the first reset, because the state is random before it.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  lanes_in_step : assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
     result_valid == {LANES{result_valid[0]}});
 
-  alloc_has_buffer : assert property (@(posedge clk) disable iff (!rst_n)
+  alloc_has_buffer : assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
     cmp_alloc |-> !alloc_busy);
 
-  sum_has_buffer : assert property (@(posedge clk) disable iff (!rst_n)
+  sum_has_buffer : assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
     sum_valid |-> busy[fill_index]);
 
   // the next block's sums must not overwrite beats that are still to be read
-  sum_after_drain : assert property (@(posedge clk) disable iff (!rst_n)
+  sum_after_drain : assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
     sum_valid |-> !((p1_valid_q && p1_index_q == fill_index)
                     || (p2_valid_q && p2_index_q == fill_index)
                     || (p3_valid_q && p3_index_q == fill_index)

@@ -88,8 +88,17 @@ module ars_mbist_ctrl #(
   // Assertions
   // ---------------------------------------------------------------------------
 
+  // Checks start at the first reset, because the state is random before it.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge core_clk) begin
+    if (core_reset) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   one_start_per_request : assert property (
-    @(posedge core_clk) start_pulse |=> !start_pulse
+    @(posedge core_clk) disable iff (core_reset || !checks_armed) start_pulse |=> !start_pulse
   );
 
 endmodule

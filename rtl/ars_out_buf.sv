@@ -114,16 +114,25 @@ module ars_out_buf (
   // Checks
   // ==========================================================================
 
-  reserved_bits_zero : assert property (@(posedge clk) disable iff (!rst_n)
+  // Checks start at the first reset, because the state is random before it.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  reserved_bits_zero : assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
     block_valid |-> block_data[287:284] == '0 && block_data[279:277] == '0);
 
-  reserve_has_space : assert property (@(posedge clk) disable iff (!rst_n)
+  reserve_has_space : assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
     block_reserve |-> block_space);
 
-  block_was_reserved : assert property (@(posedge clk) disable iff (!rst_n)
+  block_was_reserved : assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
     block_valid |-> reserved != stored);
 
-  credit_in_range : assert property (@(posedge clk) disable iff (!rst_n)
+  credit_in_range : assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
     out_credit |-> send || credits != CREDIT_BITS'(EGRESS_CREDITS));
 
 endmodule

@@ -64,9 +64,18 @@ module ars_stage_fifo (
     end
   end
 
+  // Checks start at the first reset, because the state is random before it.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // The top holds one credit per entry, so a push into a full FIFO or a pop
   // of an empty one is a protocol fault.
-  overflow_check : assert property (@(posedge clk) disable iff (!rst_n) push_valid |-> count_q != 3'(DEPTH));
-  underflow_check : assert property (@(posedge clk) disable iff (!rst_n) pop |-> head_valid);
+  overflow_check : assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) push_valid |-> count_q != 3'(DEPTH));
+  underflow_check : assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) pop |-> head_valid);
 
 endmodule

@@ -1,0 +1,2764 @@
+// ============================================================================
+// ars_tb.sv : self-checking top-level testbench of Riseland-ARS
+// ============================================================================
+
+`timescale 1ns / 1ps
+
+module ars_tb;
+
+  import ars_tb_pkg::*;
+
+  // ==========================================================================
+  // Design under test
+  // ==========================================================================
+
+  logic         core_clk;
+  logic         rst_n;
+  logic         cfg_rst_n;
+  wire          cfg_phase;
+  logic         tck;
+  logic         tms;
+  logic         tdi;
+  wire          tdo;
+  wire          tdo_en;
+  logic         trst_n;
+  logic         test_mode;
+  logic         scan_en;
+
+  logic [1:0]   ing_valid;
+  wire  [1:0]   ing_ready;
+  logic [303:0] ing_flit [2];
+
+  wire          egr_valid;
+  logic         egr_ready;
+  wire  [287:0] egr_block;
+
+  logic         s_axi_awvalid;
+  wire          s_axi_awready;
+  logic [15:0]  s_axi_awaddr;
+  logic         s_axi_wvalid;
+  wire          s_axi_wready;
+  logic [31:0]  s_axi_wdata;
+  logic [3:0]   s_axi_wstrb;
+  wire          s_axi_bvalid;
+  logic         s_axi_bready;
+  wire  [1:0]   s_axi_bresp;
+  logic         s_axi_arvalid;
+  wire          s_axi_arready;
+  logic [15:0]  s_axi_araddr;
+  wire          s_axi_rvalid;
+  logic         s_axi_rready;
+  wire  [31:0]  s_axi_rdata;
+  wire  [1:0]   s_axi_rresp;
+
+  ars_top dut (
+    .core_clk      (core_clk),
+    .rst_n         (rst_n),
+    .cfg_rst_n     (cfg_rst_n),
+    .cfg_phase     (cfg_phase),
+    .tck           (tck),
+    .tms           (tms),
+    .tdi           (tdi),
+    .tdo           (tdo),
+    .tdo_en        (tdo_en),
+    .trst_n        (trst_n),
+    .test_mode     (test_mode),
+    .scan_en       (scan_en),
+    .scan_in       ('0),
+    .scan_out      (),
+    .ing0_valid    (ing_valid[0]),
+    .ing0_ready    (ing_ready[0]),
+    .ing0_flit     (ing_flit[0]),
+    .ing1_valid    (ing_valid[1]),
+    .ing1_ready    (ing_ready[1]),
+    .ing1_flit     (ing_flit[1]),
+    .egr_valid     (egr_valid),
+    .egr_ready     (egr_ready),
+    .egr_block     (egr_block),
+    .s_axi_awvalid (s_axi_awvalid),
+    .s_axi_awready (s_axi_awready),
+    .s_axi_awaddr  (s_axi_awaddr),
+    .s_axi_wvalid  (s_axi_wvalid),
+    .s_axi_wready  (s_axi_wready),
+    .s_axi_wdata   (s_axi_wdata),
+    .s_axi_wstrb   (s_axi_wstrb),
+    .s_axi_bvalid  (s_axi_bvalid),
+    .s_axi_bready  (s_axi_bready),
+    .s_axi_bresp   (s_axi_bresp),
+    .s_axi_arvalid (s_axi_arvalid),
+    .s_axi_arready (s_axi_arready),
+    .s_axi_araddr  (s_axi_araddr),
+    .s_axi_rvalid  (s_axi_rvalid),
+    .s_axi_rready  (s_axi_rready),
+    .s_axi_rdata   (s_axi_rdata),
+    .s_axi_rresp   (s_axi_rresp)
+  );
+
+  // ==========================================================================
+  // Run control
+  // ==========================================================================
+
+  string  test_name;
+  longint cycle;
+  longint watchdog_cycles;
+  int     error_count;
+
+  // Loops that call tasks also test finished: the simulator then cannot
+  // unroll them at every inlined call, which keeps the compiled bench small.
+  bit     finished;
+  bit     checks_on;
+  bit     scoreboard_on;
+  bit     tap_checks_on;
+  bit     random_streams;
+  bit     random_axi;
+  bit     random_tap;
+  int     lanes;
+
+  function automatic void fail(input string message);
+    if (finished) begin
+      return;
+    end
+    error_count++;
+    if (error_count <= 20) begin
+      $display("BENCH FAIL at %0.3f ns, cycle %0d: %s", $realtime, cycle, message);
+    end
+  endfunction
+
+  task automatic finish_run();
+    if (finished) begin
+      return;
+    end
+    $display("FIGURE cycles %0d", cycle);
+    if (error_count == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d errors in test %s", error_count, test_name);
+    end
+    finished = 1'b1;
+    $finish;
+  endtask
+
+  task automatic wait_cycles(input int count);
+    repeat (count) @(negedge core_clk);
+  endtask
+
+  // ==========================================================================
+  // Clocks and reset edge counts
+  // ==========================================================================
+
+  initial begin : core_clock
+    real half_period;
+    core_clk = 1'b0;
+    if (!$value$plusargs("period_ns=%f", half_period)) begin
+      half_period = 0.9009;
+    end
+    half_period = half_period / 2.0;
+    forever begin
+      #(half_period);
+      core_clk = ~core_clk;
+    end
+  end
+
+  initial begin : tap_clock
+    tck = 1'b0;
+    forever begin
+      #10.0;
+      tck = ~tck;
+    end
+  end
+
+  // edges since each reset input last changed, counted with its level at the edge
+  int core_low_edges;
+  int core_high_edges;
+  int core_last_low;
+  int cfg_low_edges;
+  int cfg_high_edges;
+
+  always @(posedge core_clk) begin
+    cycle = cycle + 1;
+    if (rst_n !== 1'b1) begin
+      core_low_edges  = core_low_edges + 1;
+      core_high_edges = 0;
+    end else begin
+      if (core_low_edges > 0) begin
+        core_last_low = core_low_edges;
+      end
+      core_low_edges  = 0;
+      core_high_edges = core_high_edges + 1;
+    end
+    if (cfg_rst_n !== 1'b1) begin
+      cfg_low_edges  = cfg_low_edges + 1;
+      cfg_high_edges = 0;
+    end else begin
+      cfg_low_edges  = 0;
+      cfg_high_edges = cfg_high_edges + 1;
+    end
+  end
+
+  // TAP controller states
+  typedef enum int {
+    TLR, RTI, SELECT_DR, CAPTURE_DR, SHIFT_DR, EXIT1_DR, PAUSE_DR, EXIT2_DR, UPDATE_DR,
+    SELECT_IR, CAPTURE_IR, SHIFT_IR, EXIT1_IR, PAUSE_IR, EXIT2_IR, UPDATE_IR
+  } tap_state_t;
+
+  tap_state_t tap_state;
+  event       tap_update_dr_event;
+  event       tap_select_dr_event;
+
+  // One process serves every configuration access and one every TAP scan,
+  // so the drivers are compiled once; callers wait for their request.
+  bit          axi_request_write;
+  logic [15:0] axi_request_address;
+  logic [31:0] axi_request_data;
+  logic [3:0]  axi_request_strobe;
+  int          axi_requests;
+  int          axi_served;
+  int          axi_result_response;
+  logic [31:0] axi_result_data;
+
+  int          tap_request_kind;
+  logic [63:0] tap_request_data;
+  int          tap_request_length;
+  int          tap_request_pause;
+  logic [63:0] tap_result;
+  int          tap_requests;
+  int          tap_served;
+
+  // ==========================================================================
+  // Reference state
+  // ==========================================================================
+
+  // Flat queues with a slot field: unpacked arrays of queues of wide
+  // elements read back wrong values in the simulator.
+  typedef struct packed {
+    int            slot;
+    logic [1023:0] sums;
+    logic          has_word;
+    logic [287:0]  word;
+  } expected_t;
+
+  typedef struct packed {
+    int            slot;
+    logic [287:0]  word;
+  } vector_word_t;
+
+  // flit data other than a given flit is drawn when the flit is presented
+  typedef struct packed {
+    int           kind;
+    int           slot;
+    int           detail;
+    logic [303:0] flit;
+    int           round;
+    longint       not_before;
+    logic         manual;
+  } flit_item_t;
+
+  localparam int FLIT_GIVEN   = 0;
+  localparam int FLIT_EXACT   = 1;
+  localparam int FLIT_RANDOM  = 2;
+  localparam int FLIT_SPECIAL = 3;
+
+  flit_item_t    ingress_queue_0     [$];
+  flit_item_t    ingress_queue_1     [$];
+  vector_word_t  numerics_words      [$];
+
+  int            fanin_model         [SLOTS];
+  int            accumulated         [SLOTS];
+  logic [1023:0] partial_sums        [SLOTS];
+  int            rounds_done         [SLOTS];
+  int            generated_count     [SLOTS];
+  int            generated_rounds    [SLOTS];
+  int            round_exponent      [SLOTS];
+  expected_t     expected_blocks     [$];
+  int            expected_count      [SLOTS];
+  int            outstanding_blocks;
+  int            value_count;
+  logic [255:0]  lfsr_model          [SLICES];
+  longint        err_fanin0_model    [SLICES];
+  longint        err_deq_model       [SLICES];
+  longint        err_nonfinite_model [SLICES];
+  longint        err_slot_model      [2];
+  bit            err_slot_known;
+  longint        blocks_checked;
+
+  // rst_n clears every slice register and loses all blocks in flight
+  function automatic void model_core_reset();
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      fanin_model[slot]      = 0;
+      accumulated[slot]      = 0;
+      rounds_done[slot]      = 0;
+      generated_count[slot]  = 0;
+      generated_rounds[slot] = 0;
+      expected_count[slot]   = 0;
+    end
+    outstanding_blocks = 0;
+    expected_blocks.delete();
+    numerics_words.delete();
+    for (int slice = 0; slice < SLICES; slice++) begin
+      lfsr_model[slice]          = lfsr_reset_state();
+      err_fanin0_model[slice]    = 0;
+      err_deq_model[slice]       = 0;
+      err_nonfinite_model[slice] = 0;
+    end
+    err_slot_known = 1'b0;
+    ingress_queue_0.delete();
+    ingress_queue_1.delete();
+  endfunction
+
+  function automatic int queue_size(input int stream);
+    return (stream == 0) ? ingress_queue_0.size() : ingress_queue_1.size();
+  endfunction
+
+  function automatic flit_item_t queue_item(input int stream, input int index);
+    return (stream == 0) ? ingress_queue_0[index] : ingress_queue_1[index];
+  endfunction
+
+  function automatic void queue_drop_front(input int stream);
+    if (stream == 0) begin
+      ingress_queue_0.delete(0);
+    end else begin
+      ingress_queue_1.delete(0);
+    end
+  endfunction
+
+  function automatic void push_expected(input int slot, input logic [1023:0] sums, input bit has_word,
+                                        input logic [287:0] word);
+    expected_t entry;
+    entry.slot     = slot;
+    entry.sums     = sums;
+    entry.has_word = has_word;
+    entry.word     = word;
+    expected_blocks.push_back(entry);
+    expected_count[slot]++;
+    outstanding_blocks++;
+  endfunction
+
+  function automatic void add_contribution(input int slot, input logic [303:0] flit);
+    logic [1023:0] sums;
+    bit            nonfinite_term;
+    bit            nonfinite_sum;
+    bit            has_word;
+    logic [287:0]  word;
+    int            slice;
+    slice = slot % SLICES;
+    sums  = accumulate_flit(partial_sums[slot], accumulated[slot] == 0, flit, value_count, nonfinite_term);
+    if (nonfinite_term) begin
+      err_deq_model[slice]++;
+    end
+    partial_sums[slot] = sums;
+    accumulated[slot]++;
+    if (accumulated[slot] >= fanin_model[slot]) begin
+      nonfinite_sum = 1'b0;
+      for (int index = 0; index < value_count; index++) begin
+        nonfinite_sum = nonfinite_sum | fp32_nonfinite(sums[32*index +: 32]);
+      end
+      if (nonfinite_sum) begin
+        err_nonfinite_model[slice]++;
+      end
+      has_word = 1'b0;
+      word     = '0;
+      for (int index = 0; index < numerics_words.size(); index++) begin
+        if (numerics_words[index].slot == slot) begin
+          has_word = 1'b1;
+          word     = numerics_words[index].word;
+          numerics_words.delete(index);
+          break;
+        end
+      end
+      push_expected(slot, sums, has_word, word);
+      accumulated[slot] = 0;
+    end
+  endfunction
+
+  function automatic void report_mismatch(input int slot, input logic [287:0] block,
+                                          input logic [287:0] reference);
+    int differing;
+    int first;
+    differing = 0;
+    first     = -1;
+    for (int index = 0; index < value_count; index++) begin
+      if (block[8*index +: 8] !== reference[8*index +: 8]) begin
+        differing++;
+        if (first < 0) begin
+          first = index;
+        end
+      end
+    end
+    fail($sformatf("block of slot %0d differs: scale %h flags %h, expected scale %h flags %h; %0d values differ, first %0d (%h, expected %h)",
+                   slot, block[271:256], block[287:280], reference[271:256], reference[287:280],
+                   differing, first, (first >= 0) ? block[8*first +: 8] : 8'h0,
+                   (first >= 0) ? reference[8*first +: 8] : 8'h0));
+  endfunction
+
+  task automatic check_block(input logic [287:0] block);
+    int           slot;
+    int           slice;
+    expected_t    entry;
+    logic [287:0] model;
+    logic [287:0] reference;
+    logic [255:0] state;
+    slot = int'(block[279:272]);
+    if (slot >= SLOTS) begin
+      fail($sformatf("block with nonexistent slot %0d", slot));
+      return;
+    end
+    if (expected_count[slot] == 0) begin
+      fail($sformatf("unexpected block for slot %0d", slot));
+      return;
+    end
+    for (int index = 0; index < expected_blocks.size(); index++) begin
+      if (expected_blocks[index].slot == slot) begin
+        entry = expected_blocks[index];
+        expected_blocks.delete(index);
+        break;
+      end
+    end
+    expected_count[slot]--;
+    outstanding_blocks--;
+    slice = slot % SLICES;
+    model = finish_block(entry.sums, slot, lanes, value_count, lfsr_model[slice], state);
+    lfsr_model[slice] = state;
+    reference = entry.has_word ? entry.word : model;
+    if (block !== reference) begin
+      report_mismatch(slot, block, reference);
+    end
+    rounds_done[slot]++;
+    blocks_checked++;
+  endtask
+
+  // ==========================================================================
+  // Ingress driver
+  // ==========================================================================
+
+  flit_item_t ingress_item  [2];
+  bit [1:0]   ingress_pending;
+  bit [1:0]   ingress_enable;
+  int         valid_percent [2];
+  longint     accepted_flits [2];
+  longint     accepted_cycle [2];
+  longint     accepted_contributions;
+  int         stall_run [2];
+  int         longest_stall [2];
+
+  // throughput window
+  bit         window_enabled;
+  bit         window_open;
+  bit         window_closed;
+  longint     window_threshold;
+  longint     window_start_cycle;
+  longint     window_start_count;
+  longint     window_end_cycle;
+  longint     window_end_count;
+  real        window_start_ns;
+  real        window_end_ns;
+
+  function automatic logic [303:0] random_flit_bits();
+    logic [303:0] bits;
+    for (int word = 0; word < 10; word++) begin
+      bits[32*word +: 32] = $urandom();
+    end
+    return bits;
+  endfunction
+
+  task automatic accept_flit(input int stream, input flit_item_t item);
+    int slot;
+    int slice;
+    accepted_flits[stream]++;
+    accepted_cycle[stream] = cycle + 1;
+    if (!scoreboard_on) begin
+      return;
+    end
+    slot = int'(item.flit[287:280]);
+    if (slot >= SLOTS) begin
+      err_slot_model[stream]++;
+      return;
+    end
+    slice = slot % SLICES;
+    if (fanin_model[slot] == 0) begin
+      err_fanin0_model[slice]++;
+      return;
+    end
+    accepted_contributions++;
+    if (window_enabled && !window_open && accepted_contributions >= window_threshold) begin
+      window_open        = 1'b1;
+      window_start_cycle = cycle;
+      window_start_count = accepted_contributions;
+      window_start_ns    = $realtime;
+    end
+    if (!item.manual) begin
+      add_contribution(slot, item.flit);
+    end
+  endtask
+
+  function automatic bit item_ready(input flit_item_t item);
+    int slot;
+    slot = item.slot;
+    if (cycle < item.not_before) begin
+      return 1'b0;
+    end
+    if (item.round >= 0 && slot < SLOTS && rounds_done[slot] < item.round) begin
+      return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  task automatic ingress_cycle();
+    flit_item_t item;
+    for (int stream = 0; stream < 2; stream++) begin
+      if (ingress_pending[stream]) begin
+        accept_flit(stream, ingress_item[stream]);
+        ing_valid[stream]       = 1'b0;
+        ingress_pending[stream] = 1'b0;
+      end
+      if (random_streams) begin
+        ing_valid[stream] = 1'($urandom_range(1));
+        ing_flit[stream]  = random_flit_bits();
+      end else begin
+        if (!ing_valid[stream] && ingress_enable[stream] && queue_size(stream) > 0) begin
+          item = queue_item(stream, 0);
+          if (item_ready(item) && $urandom_range(99) < valid_percent[stream]) begin
+            queue_drop_front(stream);
+            item.flit            = materialize(item);
+            ingress_item[stream] = item;
+            ing_valid[stream]    = 1'b1;
+            ing_flit[stream]     = item.flit;
+          end
+        end
+        if (!ing_valid[stream]) begin
+          ing_flit[stream] = random_flit_bits();
+        end
+      end
+      ingress_pending[stream] = ing_valid[stream] && (ing_ready[stream] === 1'b1);
+      if (ing_valid[stream] && ing_ready[stream] !== 1'b1) begin
+        stall_run[stream]++;
+        if (stall_run[stream] > longest_stall[stream]) begin
+          longest_stall[stream] = stall_run[stream];
+        end
+      end else begin
+        stall_run[stream] = 0;
+      end
+    end
+    if (window_open && !window_closed) begin
+      for (int stream = 0; stream < 2; stream++) begin
+        if (queue_size(stream) == 0 && !ing_valid[stream] && !window_closed) begin
+          window_closed    = 1'b1;
+          window_end_cycle = cycle;
+          window_end_count = accepted_contributions;
+          window_end_ns    = $realtime;
+        end
+      end
+    end
+  endtask
+
+  // a contribution is gated on the rounds before it when both streams feed its slot
+  task automatic queue_flit(input int stream, input int kind, input int slot, input int detail,
+                            input logic [303:0] flit, input bit gated, input longint not_before,
+                            input bit manual);
+    flit_item_t item;
+    if (kind == FLIT_GIVEN) begin
+      slot = int'(flit[287:280]);
+    end
+    if (kind == FLIT_EXACT && slot < SLOTS && generated_count[slot] == 0) begin
+      round_exponent[slot] = int'($urandom_range(100)) - 60;
+    end
+    item.kind       = kind;
+    item.slot       = slot;
+    item.detail  = (kind == FLIT_EXACT) ? round_exponent[slot % SLOTS] + int'($urandom_range(4)) : detail;
+    item.flit       = flit;
+    item.round      = -1;
+    item.not_before = not_before;
+    item.manual     = manual;
+    if (slot < SLOTS && fanin_model[slot] > 0) begin
+      if (gated) begin
+        item.round = generated_rounds[slot];
+      end
+      generated_count[slot]++;
+      if (generated_count[slot] >= fanin_model[slot]) begin
+        generated_count[slot] = 0;
+        generated_rounds[slot]++;
+      end
+    end
+    if (stream == 0) begin
+      ingress_queue_0.push_back(item);
+    end else begin
+      ingress_queue_1.push_back(item);
+    end
+  endtask
+
+  task automatic queue_exact(input int stream, input int slot);
+    queue_flit(stream, FLIT_EXACT, slot, 0, '0, 1'b1, 0, 1'b0);
+  endtask
+
+  task automatic queue_random(input int stream, input int slot, input longint not_before = 0);
+    queue_flit(stream, FLIT_RANDOM, slot, 0, '0, 1'b0, not_before, 1'b0);
+  endtask
+
+  task automatic queue_special(input int stream, input int slot, input int kind);
+    queue_flit(stream, FLIT_SPECIAL, slot, kind, '0, 1'b0, 0, 1'b0);
+  endtask
+
+  task automatic queue_given(input int stream, input logic [303:0] flit, input longint not_before = 0,
+                             input bit manual = 1'b0);
+    queue_flit(stream, FLIT_GIVEN, 0, 0, flit, 1'b0, not_before, manual);
+  endtask
+
+  // held by the bench until the design takes it
+  task automatic force_present(input int stream, input logic [303:0] flit);
+    ingress_item[stream].kind       = FLIT_GIVEN;
+    ingress_item[stream].slot       = int'(flit[287:280]);
+    ingress_item[stream].detail     = 0;
+    ingress_item[stream].flit       = flit;
+    ingress_item[stream].round      = -1;
+    ingress_item[stream].not_before = 0;
+    ingress_item[stream].manual     = 1'b0;
+    ing_valid[stream]               = 1'b1;
+    ing_flit[stream]                = flit;
+    ingress_pending[stream]         = ing_ready[stream] === 1'b1;
+  endtask
+
+  // ==========================================================================
+  // Test data
+  // ==========================================================================
+
+  function automatic logic [303:0] make_flit(input int slot, input logic [255:0] values,
+                                             input logic [15:0] scale, input logic [7:0] zero_point);
+    logic [303:0] flit;
+    flit[255:0]   = values;
+    flit[271:256] = scale;
+    flit[279:272] = zero_point;
+    flit[287:280] = 8'(slot);
+    flit[303:288] = 16'($urandom());
+    return flit;
+  endfunction
+
+  function automatic logic [255:0] random_values();
+    logic [255:0] values;
+    for (int word = 0; word < 8; word++) begin
+      values[32*word +: 32] = $urandom();
+    end
+    return values;
+  endfunction
+
+  // Scales of 4 significant bits spanning 2^4 in one round keep every partial
+  // sum of up to 8 terms within 24 bits, so the sum is exact in any order.
+  function automatic logic [303:0] exact_flit(input int slot, input int exponent);
+    logic [15:0] scale;
+    scale = {1'($urandom_range(1)), 8'(exponent + 127), 7'($urandom_range(7) * 16)};
+    return make_flit(slot, random_values(), scale, 8'($urandom()));
+  endfunction
+
+  // rounded sums: the slot must be fed from one stream, so the order is known
+  function automatic logic [303:0] random_flit(input int slot);
+    logic [255:0] values;
+    logic [15:0]  scale;
+    logic [7:0]   zero_point;
+    int           choice;
+    values     = random_values();
+    zero_point = 8'($urandom());
+    scale      = {1'($urandom_range(1)), 8'(127 - 30 + $urandom_range(60)), 7'($urandom())};
+    choice     = int'($urandom_range(99));
+    if (choice < 2) begin
+      scale = 16'h0000;
+    end else if (choice < 4) begin
+      values = {32{zero_point}};
+    end else if (choice < 8) begin
+      for (int index = 0; index < value_count; index++) begin
+        if ($urandom_range(3) == 0) begin
+          values[8*index +: 8] = zero_point;
+        end
+      end
+    end
+    return make_flit(slot, values, scale, zero_point);
+  endfunction
+
+  function automatic logic [303:0] special_flit(input int slot, input int kind);
+    logic [255:0] values;
+    logic [15:0]  scale;
+    values = random_values();
+    case (kind)
+      0:       scale = 16'h7F80;
+      1:       scale = 16'hFF80;
+      2:       scale = 16'h7FC1;
+      3:       scale = 16'h7F00;
+      4:       scale = 16'h0001;
+      default: scale = 16'h0000;
+    endcase
+    return make_flit(slot, values, scale, 8'($urandom()));
+  endfunction
+
+  function automatic logic [303:0] materialize(input flit_item_t item);
+    case (item.kind)
+      FLIT_GIVEN:  return item.flit;
+      FLIT_EXACT:  return exact_flit(item.slot, item.detail);
+      FLIT_RANDOM: return random_flit(item.slot);
+      default:     return special_flit(item.slot, item.detail);
+    endcase
+  endfunction
+
+  // slot ownership used by runs with rounded sums
+  function automatic int owner_stream(input int slot);
+    return (slot / SLICES) % 2;
+  endfunction
+
+  function automatic int random_owned_slot(input int stream, input int first, input int count);
+    int slot;
+    do begin
+      slot = first + int'($urandom_range(count - 1));
+    end while (owner_stream(slot) != stream);
+    return slot;
+  endfunction
+
+  // ==========================================================================
+  // Egress receiver
+  // ==========================================================================
+
+  bit           egress_pending;
+  logic [287:0] egress_pending_block;
+  int           egress_mode;
+  int           egress_stall_percent;
+  int           egress_long_stall;
+
+  localparam int EGRESS_READY  = 0;
+  localparam int EGRESS_RANDOM = 1;
+  localparam int EGRESS_HOLD   = 2;
+
+  task automatic egress_cycle();
+    if (egress_pending) begin
+      check_block(egress_pending_block);
+      egress_pending = 1'b0;
+    end
+    if (random_streams) begin
+      egr_ready = 1'($urandom_range(1));
+      return;
+    end
+    case (egress_mode)
+      EGRESS_READY: begin
+        egr_ready = 1'b1;
+      end
+      EGRESS_RANDOM: begin
+        if (egress_long_stall > 0) begin
+          egress_long_stall--;
+          egr_ready = 1'b0;
+        end else if ($urandom_range(999) < 4) begin
+          egress_long_stall = int'($urandom_range(200, 20));
+          egr_ready         = 1'b0;
+        end else begin
+          egr_ready = ($urandom_range(99) >= egress_stall_percent);
+        end
+      end
+      default: begin
+        egr_ready = 1'b0;
+      end
+    endcase
+    if (scoreboard_on && egr_valid === 1'b1 && egr_ready) begin
+      egress_pending       = 1'b1;
+      egress_pending_block = egr_block;
+    end
+  endtask
+
+  // ==========================================================================
+  // Output monitors
+  // ==========================================================================
+
+  logic [40:0]  axi_outputs_previous;
+  bit           cfg_phase_alternating;
+  logic         cfg_phase_previous;
+  bit           egress_previous_judged;
+  logic         egr_valid_previous;
+  logic         egr_ready_previous;
+  logic [287:0] egr_block_previous;
+
+  task automatic monitor_cycle();
+    logic [40:0] axi_outputs;
+    bit          core_reset_held;
+    bit          core_reset_recent;
+    bit          cfg_reset_held;
+    axi_outputs       = {s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_bresp, s_axi_arready,
+                         s_axi_rvalid, s_axi_rdata, s_axi_rresp};
+    core_reset_held   = core_low_edges >= 4;
+    core_reset_recent = core_high_edges >= 1 && core_high_edges <= 2 && core_last_low >= 4;
+    cfg_reset_held    = cfg_low_edges >= 5;
+    if (checks_on) begin
+      if ($isunknown({ing_ready, egr_valid, cfg_phase, s_axi_awready, s_axi_wready, s_axi_bvalid,
+                      s_axi_arready, s_axi_rvalid})) begin
+        fail("a control output is unknown");
+      end
+
+      // core reset
+      if (core_reset_held || core_reset_recent) begin
+        if (ing_ready !== 2'b00) begin
+          fail("ingress ready during the core reset");
+        end
+        if (egr_valid !== 1'b0) begin
+          fail("egr_valid during the core reset");
+        end
+      end
+      if (core_reset_held && {s_axi_awready, s_axi_wready, s_axi_arready} !== 3'b000) begin
+        fail("the configuration slave takes an access during the core reset");
+      end
+
+      // configuration reset
+      if (cfg_reset_held) begin
+        if ({s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid} !== 5'b00000) begin
+          fail("configuration port ready or valid during the configuration reset");
+        end
+        if (cfg_phase !== 1'b1) begin
+          fail("cfg_phase low while the configuration reset holds the gate open");
+        end
+      end
+
+      // cfg_clk period after the configuration reset
+      if (cfg_low_edges == 0 && cfg_high_edges >= 1) begin
+        if (cfg_phase_alternating) begin
+          if (cfg_phase === cfg_phase_previous) begin
+            fail($sformatf("cfg_phase %b in two consecutive cycles: a cfg_clk period is not 1.8018 ns",
+                           cfg_phase));
+          end
+        end else if (cfg_high_edges > 6) begin
+          fail("cfg_clk still runs at the core_clk rate six cycles after the configuration reset");
+        end
+      end
+
+      // configuration outputs move only in cycles that begin with a cfg_clk edge
+      if (axi_outputs !== axi_outputs_previous && cfg_phase !== 1'b1) begin
+        fail("a configuration port output changed in a cycle without a cfg_clk edge");
+      end
+      if (s_axi_awready !== s_axi_wready) begin
+        fail("s_axi_awready and s_axi_wready differ");
+      end
+
+      // egress block held until it is taken
+      if (egress_previous_judged && egr_valid_previous === 1'b1 && egr_ready_previous === 1'b0 &&
+          core_low_edges < 3) begin
+        if (egr_valid !== 1'b1 || egr_block !== egr_block_previous) begin
+          fail("egr_valid or egr_block changed while egr_ready was low");
+        end
+      end
+    end
+
+    if (cfg_low_edges > 0) begin
+      cfg_phase_alternating = 1'b0;
+    end else if (cfg_phase === 1'b0) begin
+      cfg_phase_alternating = 1'b1;
+    end
+    cfg_phase_previous   = cfg_phase;
+    axi_outputs_previous = axi_outputs;
+  endtask
+
+  always @(negedge core_clk) begin
+    if (!finished) begin
+      monitor_cycle();
+      egress_cycle();
+      ingress_cycle();
+      egress_previous_judged = checks_on;
+      egr_valid_previous     = egr_valid;
+      egr_ready_previous     = egr_ready;
+      egr_block_previous     = egr_block;
+      if (random_axi) begin
+        s_axi_awvalid = 1'($urandom_range(1));
+        s_axi_awaddr  = 16'($urandom());
+        s_axi_wvalid  = 1'($urandom_range(1));
+        s_axi_wdata   = $urandom();
+        s_axi_wstrb   = 4'($urandom());
+        s_axi_bready  = 1'($urandom_range(1));
+        s_axi_arvalid = 1'($urandom_range(1));
+        s_axi_araddr  = 16'($urandom());
+        s_axi_rready  = 1'($urandom_range(1));
+      end
+      if (error_count >= 10) begin
+        finish_run();
+      end
+      if (cycle > watchdog_cycles) begin
+        fail($sformatf("watchdog: test %s still running after %0d cycles", test_name, cycle));
+        finish_run();
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Configuration port master
+  // ==========================================================================
+
+  // Every access is driven and sampled at falling core_clk edges after a
+  // cfg_clk edge, the cycles in which cfg_phase is 1. The master shares
+  // cfg_rst_n (ARESETn) and gives up an access when it is asserted.
+
+  localparam int AXI_TIMEOUT  = 1000;
+  localparam int AXI_ABORTED  = -1;
+  localparam int AXI_HUNG     = -2;
+
+  int axi_ready_percent;
+
+  task automatic axi_idle();
+    s_axi_awvalid = 1'b0;
+    s_axi_wvalid  = 1'b0;
+    s_axi_bready  = 1'b0;
+    s_axi_arvalid = 1'b0;
+    s_axi_rready  = 1'b0;
+  endtask
+
+  task automatic axi_edge(output bit alive);
+    alive = 1'b1;
+    do begin
+      @(negedge core_clk);
+      if (cfg_rst_n !== 1'b1) begin
+        alive = 1'b0;
+        return;
+      end
+    end while (cfg_phase !== 1'b1);
+  endtask
+
+  function automatic logic axi_response_ready();
+    return $urandom_range(99) < axi_ready_percent;
+  endfunction
+
+  task automatic axi_write_cycles(input logic [15:0] address, input logic [31:0] data,
+                                  input logic [3:0] strobe, output int response);
+    bit         alive;
+    bit         address_now;
+    bit         data_now;
+    bit         address_done;
+    bit         data_done;
+    bit         response_now;
+    logic [1:0] response_seen;
+    int         waited;
+    response = AXI_ABORTED;
+    axi_edge(alive);
+    if (!alive) begin
+      axi_idle();
+      return;
+    end
+    s_axi_awaddr  = address;
+    s_axi_awvalid = 1'b1;
+    s_axi_wdata   = data;
+    s_axi_wstrb   = strobe;
+    s_axi_wvalid  = 1'b1;
+    address_done  = 1'b0;
+    data_done     = 1'b0;
+    waited        = 0;
+    while (!(address_done && data_done)) begin
+      address_now = s_axi_awvalid && s_axi_awready === 1'b1;
+      data_now    = s_axi_wvalid && s_axi_wready === 1'b1;
+      axi_edge(alive);
+      if (!alive) begin
+        axi_idle();
+        return;
+      end
+      if (address_now) begin
+        address_done  = 1'b1;
+        s_axi_awvalid = 1'b0;
+      end
+      if (data_now) begin
+        data_done    = 1'b1;
+        s_axi_wvalid = 1'b0;
+      end
+      waited++;
+      if (waited > AXI_TIMEOUT) begin
+        fail($sformatf("write to %h not taken", address));
+        axi_idle();
+        response = AXI_HUNG;
+        return;
+      end
+    end
+    waited = 0;
+    forever begin
+      s_axi_bready  = axi_response_ready();
+      response_now  = s_axi_bready && s_axi_bvalid === 1'b1;
+      response_seen = s_axi_bresp;
+      axi_edge(alive);
+      if (!alive) begin
+        axi_idle();
+        return;
+      end
+      if (response_now) begin
+        response     = int'(response_seen);
+        s_axi_bready = 1'b0;
+        return;
+      end
+      waited++;
+      if (waited > AXI_TIMEOUT) begin
+        fail($sformatf("no write response from %h", address));
+        axi_idle();
+        response = AXI_HUNG;
+        return;
+      end
+    end
+  endtask
+
+  task automatic axi_read_cycles(input logic [15:0] address, output logic [31:0] data,
+                                 output int response);
+    bit         alive;
+    bit         address_now;
+    bit         response_now;
+    logic [1:0] response_seen;
+    logic [31:0] data_seen;
+    int         waited;
+    response = AXI_ABORTED;
+    data     = 32'd0;
+    axi_edge(alive);
+    if (!alive) begin
+      axi_idle();
+      return;
+    end
+    s_axi_araddr  = address;
+    s_axi_arvalid = 1'b1;
+    waited        = 0;
+    forever begin
+      address_now = s_axi_arready === 1'b1;
+      axi_edge(alive);
+      if (!alive) begin
+        axi_idle();
+        return;
+      end
+      if (address_now) begin
+        s_axi_arvalid = 1'b0;
+        break;
+      end
+      waited++;
+      if (waited > AXI_TIMEOUT) begin
+        fail($sformatf("read of %h not taken", address));
+        axi_idle();
+        response = AXI_HUNG;
+        return;
+      end
+    end
+    waited = 0;
+    forever begin
+      s_axi_rready  = axi_response_ready();
+      response_now  = s_axi_rready && s_axi_rvalid === 1'b1;
+      response_seen = s_axi_rresp;
+      data_seen     = s_axi_rdata;
+      axi_edge(alive);
+      if (!alive) begin
+        axi_idle();
+        return;
+      end
+      if (response_now) begin
+        response     = int'(response_seen);
+        data         = data_seen;
+        s_axi_rready = 1'b0;
+        return;
+      end
+      waited++;
+      if (waited > AXI_TIMEOUT) begin
+        fail($sformatf("no read response from %h", address));
+        axi_idle();
+        response = AXI_HUNG;
+        return;
+      end
+    end
+  endtask
+
+  task automatic axi_server();
+    forever begin
+      wait (axi_requests != axi_served);
+      if (axi_request_write) begin
+        axi_write_cycles(axi_request_address, axi_request_data, axi_request_strobe, axi_result_response);
+        axi_result_data = 32'd0;
+      end else begin
+        axi_read_cycles(axi_request_address, axi_result_data, axi_result_response);
+      end
+      axi_served++;
+    end
+  endtask
+
+  task automatic axi_access(input bit write, input logic [15:0] address, input logic [31:0] data,
+                            input logic [3:0] strobe, output logic [31:0] read_data, output int response);
+    axi_request_write   = write;
+    axi_request_address = address;
+    axi_request_data    = data;
+    axi_request_strobe  = strobe;
+    axi_requests++;
+    wait (axi_served == axi_requests);
+    read_data = axi_result_data;
+    response  = axi_result_response;
+  endtask
+
+  task automatic axi_write(input logic [15:0] address, input logic [31:0] data,
+                           input logic [3:0] strobe, output int response);
+    logic [31:0] unused;
+    axi_access(1'b1, address, data, strobe, unused, response);
+  endtask
+
+  task automatic axi_read(input logic [15:0] address, output logic [31:0] data, output int response);
+    axi_access(1'b0, address, 32'd0, 4'h0, data, response);
+  endtask
+
+  task automatic reg_write(input logic [15:0] address, input logic [31:0] data,
+                           input int expected_response = RESP_OKAY, input logic [3:0] strobe = 4'hF);
+    int          response;
+    logic [31:0] unused;
+    axi_access(1'b1, address, data, strobe, unused, response);
+    if (response != expected_response) begin
+      fail($sformatf("write of %h to %h: response %0d, expected %0d", data, address, response,
+                     expected_response));
+    end
+  endtask
+
+  task automatic reg_read(input logic [15:0] address, output logic [31:0] data,
+                          input int expected_response = RESP_OKAY);
+    int response;
+    axi_access(1'b0, address, 32'd0, 4'h0, data, response);
+    if (response != expected_response) begin
+      fail($sformatf("read of %h: response %0d, expected %0d", address, response, expected_response));
+    end
+  endtask
+
+  task automatic reg_expect(input logic [15:0] address, input logic [31:0] expected,
+                            input int expected_response = RESP_OKAY);
+    logic [31:0] data;
+    int          response;
+    axi_access(1'b0, address, 32'd0, 4'h0, data, response);
+    if (response != expected_response || data !== expected) begin
+      fail($sformatf("read of %h: %h with response %0d, expected %h with %0d", address, data, response,
+                     expected, expected_response));
+    end
+  endtask
+
+  task automatic set_fanin(input int slot, input int value);
+    reg_write(fanin_address(slot), 32'(value));
+    fanin_model[slot] = value & 32'hFF;
+  endtask
+
+  // only while the slice is idle, so no advance meets the write
+  task automatic set_seed(input int slice, input int lane, input logic [31:0] value);
+    reg_write(seed_address(slice, lane), value);
+    lfsr_model[slice][32*lane +: 32] = seed_value(value);
+  endtask
+
+  task automatic randomize_seeds();
+    for (int slice = 0; slice < SLICES && !finished; slice++) begin
+      for (int lane = 0; lane < lanes; lane++) begin
+        set_seed(slice, lane, $urandom());
+      end
+    end
+  endtask
+
+  task automatic clear_slot_errors();
+    reg_write(REG_ERR_SLOT0, 32'd0);
+    reg_write(REG_ERR_SLOT1, 32'd0);
+    err_slot_model[0] = 0;
+    err_slot_model[1] = 0;
+    err_slot_known    = 1'b1;
+  endtask
+
+  task automatic check_registers();
+    for (int slice = 0; slice < SLICES && !finished; slice++) begin
+      reg_expect(slice_address(slice, OFF_ERR_FANIN0), 32'(err_fanin0_model[slice]));
+      reg_expect(slice_address(slice, OFF_ERR_DEQ), 32'(err_deq_model[slice]));
+      reg_expect(slice_address(slice, OFF_ERR_NONFINITE), 32'(err_nonfinite_model[slice]));
+      for (int lane = 0; lane < lanes; lane++) begin
+        reg_expect(seed_address(slice, lane), lfsr_model[slice][32*lane +: 32]);
+      end
+    end
+    if (err_slot_known) begin
+      reg_expect(REG_ERR_SLOT0, 32'(err_slot_model[0]));
+      reg_expect(REG_ERR_SLOT1, 32'(err_slot_model[1]));
+    end
+  endtask
+
+  task automatic read_identity();
+    logic [31:0] value;
+    reg_expect(REG_ID, ID_VALUE);
+    reg_read(REG_CONFIG, value);
+    lanes = int'(value[7:4]);
+    if (value[3:0] != 4'd6 || !(lanes == 4 || lanes == 8) || value[15:8] != 8'(OUT_BUFFER_DEPTH) ||
+        value[31:16] != 16'd0) begin
+      fail($sformatf("CONFIG reads %h", value));
+      lanes = 8;
+    end
+  endtask
+
+  // ==========================================================================
+  // Resets
+  // ==========================================================================
+
+  task automatic core_reset_pulse(input int length = 8);
+    @(negedge core_clk);
+    rst_n = 1'b0;
+    wait_cycles(length);
+    rst_n = 1'b1;
+    model_core_reset();
+  endtask
+
+  task automatic cfg_reset_pulse(input int length = 16);
+    @(negedge core_clk);
+    cfg_rst_n = 1'b0;
+    axi_idle();
+    wait_cycles(length);
+    cfg_rst_n = 1'b1;
+    err_slot_known = 1'b0;
+  endtask
+
+  task automatic init_signals();
+    cycle                 = 0;
+    watchdog_cycles       = 100000;
+    error_count           = 0;
+    finished              = 1'b0;
+    checks_on             = 1'b0;
+    scoreboard_on         = 1'b0;
+    tap_checks_on         = 1'b0;
+    random_streams        = 1'b0;
+    random_axi            = 1'b0;
+    random_tap            = 1'b0;
+    lanes                 = 8;
+    core_low_edges        = 0;
+    core_high_edges       = 0;
+    core_last_low         = 0;
+    cfg_low_edges         = 0;
+    cfg_high_edges        = 0;
+    rst_n                 = 1'b0;
+    cfg_rst_n             = 1'b0;
+    trst_n                = 1'b0;
+    tms                   = 1'b1;
+    tdi                   = 1'b0;
+    test_mode             = 1'b0;
+    scan_en               = 1'b0;
+    ing_valid             = 2'b00;
+    ing_flit[0]           = '0;
+    ing_flit[1]           = '0;
+    egr_ready             = 1'b0;
+    s_axi_awaddr          = 16'd0;
+    s_axi_wdata           = 32'd0;
+    s_axi_wstrb           = 4'h0;
+    s_axi_araddr          = 16'd0;
+    axi_idle();
+    axi_ready_percent     = 100;
+    ingress_pending       = 2'b00;
+    ingress_enable        = 2'b11;
+    valid_percent[0]      = 100;
+    valid_percent[1]      = 100;
+    accepted_flits[0]     = 0;
+    accepted_flits[1]     = 0;
+    accepted_cycle[0]     = 0;
+    accepted_cycle[1]     = 0;
+    accepted_contributions = 0;
+    stall_run[0]          = 0;
+    stall_run[1]          = 0;
+    longest_stall[0]      = 0;
+    longest_stall[1]      = 0;
+    window_enabled        = 1'b0;
+    window_open           = 1'b0;
+    window_closed         = 1'b0;
+    window_threshold      = 0;
+    window_start_cycle    = 0;
+    window_start_count    = 0;
+    window_end_cycle      = 0;
+    window_end_count      = 0;
+    window_start_ns       = 0.0;
+    window_end_ns         = 0.0;
+    egress_pending        = 1'b0;
+    egress_pending_block  = '0;
+    egress_mode           = EGRESS_READY;
+    egress_stall_percent  = 0;
+    egress_long_stall     = 0;
+    axi_outputs_previous  = '0;
+    cfg_phase_alternating = 1'b0;
+    cfg_phase_previous    = 1'b0;
+    egress_previous_judged = 1'b0;
+    egr_valid_previous    = 1'b0;
+    egr_ready_previous    = 1'b0;
+    egr_block_previous    = '0;
+    blocks_checked        = 0;
+    value_count           = VALUES;
+    err_slot_model[0]     = 0;
+    err_slot_model[1]     = 0;
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      partial_sums[slot]   = '0;
+      round_exponent[slot] = 0;
+    end
+    model_core_reset();
+    tap_state             = TLR;
+    axi_requests          = 0;
+    axi_served            = 0;
+    tap_requests          = 0;
+    tap_served            = 0;
+  endtask
+
+  // all three resets from time 0, then the identity and the slot error counters
+  task automatic start_run();
+    wait_cycles(6);
+    checks_on = 1'b1;
+    egr_ready = 1'b1;
+    wait_cycles(20);
+    rst_n     = 1'b1;
+    cfg_rst_n = 1'b1;
+    model_core_reset();
+    @(negedge tck);
+    trst_n        = 1'b1;
+    tap_checks_on = 1'b1;
+    wait_cycles(8);
+    scoreboard_on = 1'b1;
+    tap_steps(16'b0, 1);
+    read_identity();
+    clear_slot_errors();
+  endtask
+
+  // waits until every queued flit is taken and every expected block has left
+  task automatic wait_drained(input int limit = 20000, input int settle = 24);
+    int waited;
+    waited = 0;
+    while (ingress_queue_0.size() > 0 || ingress_queue_1.size() > 0 || ing_valid != 2'b00 ||
+           outstanding_blocks > 0 || egress_pending) begin
+      @(negedge core_clk);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("traffic stuck: %0d and %0d flits queued, %0d blocks outstanding",
+                       ingress_queue_0.size(), ingress_queue_1.size(), outstanding_blocks));
+        for (int slot = 0; slot < SLOTS; slot++) begin
+          if (expected_count[slot] > 0) begin
+            $display("  slot %0d waits for %0d blocks", slot, expected_count[slot]);
+            break;
+          end
+        end
+        return;
+      end
+    end
+    wait_cycles(settle);
+  endtask
+
+  // ==========================================================================
+  // TAP master and state monitor
+  // ==========================================================================
+
+  function automatic tap_state_t tap_next(input tap_state_t state, input logic mode);
+    case (state)
+      TLR:        return mode ? TLR       : RTI;
+      RTI:        return mode ? SELECT_DR : RTI;
+      SELECT_DR:  return mode ? SELECT_IR : CAPTURE_DR;
+      CAPTURE_DR: return mode ? EXIT1_DR  : SHIFT_DR;
+      SHIFT_DR:   return mode ? EXIT1_DR  : SHIFT_DR;
+      EXIT1_DR:   return mode ? UPDATE_DR : PAUSE_DR;
+      PAUSE_DR:   return mode ? EXIT2_DR  : PAUSE_DR;
+      EXIT2_DR:   return mode ? UPDATE_DR : SHIFT_DR;
+      UPDATE_DR:  return mode ? SELECT_DR : RTI;
+      SELECT_IR:  return mode ? TLR       : CAPTURE_IR;
+      CAPTURE_IR: return mode ? EXIT1_IR  : SHIFT_IR;
+      SHIFT_IR:   return mode ? EXIT1_IR  : SHIFT_IR;
+      EXIT1_IR:   return mode ? UPDATE_IR : PAUSE_IR;
+      PAUSE_IR:   return mode ? EXIT2_IR  : PAUSE_IR;
+      EXIT2_IR:   return mode ? UPDATE_IR : SHIFT_IR;
+      default:    return mode ? SELECT_DR : RTI;
+    endcase
+  endfunction
+
+  // tdo_en follows the state entered at the previous rising edge
+  always @(posedge tck or negedge trst_n) begin
+    if (trst_n !== 1'b1) begin
+      tap_state = TLR;
+    end else begin
+      if (tap_checks_on && !finished && tdo_en !== (tap_state == SHIFT_DR || tap_state == SHIFT_IR)) begin
+        fail($sformatf("tdo_en is %b in TAP state %s", tdo_en, tap_state.name()));
+      end
+      tap_state = tap_next(tap_state, tms);
+    end
+  end
+
+  always @(tdo or tdo_en) begin
+    if (tap_checks_on && !finished && trst_n === 1'b1 && tck !== 1'b0) begin
+      fail("tdo or tdo_en changed while tck was high");
+    end
+  end
+
+  always @(negedge tck) begin
+    if (random_tap) begin
+      tms = 1'($urandom_range(1));
+      tdi = 1'($urandom_range(1));
+    end
+  end
+
+  task automatic tap_step(input logic mode, input logic data, output logic out);
+    @(negedge tck);
+    tms = mode;
+    tdi = data;
+    @(posedge tck);
+    out = tdo;
+  endtask
+
+  task automatic tap_steps_cycles(input logic [15:0] modes, input int count);
+    logic out;
+    for (int index = 0; index < count; index++) begin
+      tap_step(modes[index], 1'b0, out);
+    end
+  endtask
+
+  task automatic tap_reset_pin();
+    @(negedge tck);
+    tms    = 1'b1;
+    trst_n = 1'b0;
+    @(negedge tck);
+    @(negedge tck);
+    trst_n = 1'b1;
+  endtask
+
+  // from Run-Test/Idle to Run-Test/Idle
+  task automatic tap_ir_cycles(input logic [3:0] code, output logic [3:0] captured);
+    logic out;
+    tap_steps_cycles(16'b0011, 4);
+    for (int index = 0; index < 4; index++) begin
+      tap_step(index == 3, code[index], out);
+      captured[index] = out;
+    end
+    tap_steps_cycles(16'b01, 2);
+    if (captured !== 4'b0001) begin
+      fail($sformatf("Capture-IR shifted out %b, expected 0001", captured));
+    end
+  endtask
+
+  // pause_after >= 0 passes through Pause-DR after that bit
+  task automatic tap_dr_cycles(input logic [63:0] data_in, input int length, output logic [63:0] data_out,
+                               input int pause_after);
+    logic out;
+    data_out = '0;
+    tap_step(1'b1, 1'b0, out);
+    -> tap_select_dr_event;
+    tap_step(1'b0, 1'b0, out);
+    tap_step(1'b0, 1'b0, out);
+    for (int index = 0; index < length; index++) begin
+      tap_step(index == length - 1 || index == pause_after, data_in[index], out);
+      data_out[index] = out;
+      if (index == pause_after && index != length - 1) begin
+        tap_steps_cycles(16'b0100, 4);
+      end
+    end
+    tap_step(1'b1, 1'b0, out);
+    -> tap_update_dr_event;
+    tap_step(1'b0, 1'b0, out);
+  endtask
+
+  localparam int TAP_STEPS = 0;
+  localparam int TAP_IR    = 1;
+  localparam int TAP_DR    = 2;
+
+  task automatic tap_server();
+    logic [3:0] captured;
+    forever begin
+      wait (tap_requests != tap_served);
+      case (tap_request_kind)
+        TAP_STEPS: begin
+          tap_steps_cycles(tap_request_data[15:0], tap_request_length);
+        end
+        TAP_IR: begin
+          tap_ir_cycles(tap_request_data[3:0], captured);
+          tap_result = 64'(captured);
+        end
+        default: begin
+          tap_dr_cycles(tap_request_data, tap_request_length, tap_result, tap_request_pause);
+        end
+      endcase
+      tap_served++;
+    end
+  endtask
+
+  task automatic tap_access(input int kind, input logic [63:0] data, input int length, input int pause,
+                            output logic [63:0] result);
+    tap_request_kind   = kind;
+    tap_request_data   = data;
+    tap_request_length = length;
+    tap_request_pause  = pause;
+    tap_requests++;
+    wait (tap_served == tap_requests);
+    result = tap_result;
+  endtask
+
+  task automatic tap_steps(input logic [15:0] modes, input int count);
+    logic [63:0] unused;
+    tap_access(TAP_STEPS, 64'(modes), count, -1, unused);
+  endtask
+
+  task automatic tap_ir(input logic [3:0] code, output logic [3:0] captured);
+    logic [63:0] result;
+    tap_access(TAP_IR, 64'(code), 4, -1, result);
+    captured = result[3:0];
+  endtask
+
+  task automatic tap_dr(input logic [63:0] data_in, input int length, output logic [63:0] data_out,
+                        input int pause_after = -1);
+    tap_access(TAP_DR, data_in, length, pause_after, data_out);
+  endtask
+
+  task automatic tap_expect_dr(input logic [63:0] expected, input int length, input string what);
+    logic [63:0] data;
+    logic [63:0] mask;
+    tap_dr('0, length, data);
+    mask = (length >= 64) ? '1 : ((64'd1 << length) - 64'd1);
+    if ((data & mask) !== (expected & mask)) begin
+      fail($sformatf("%s: DR reads %h, expected %h", what, data & mask, expected & mask));
+    end
+  endtask
+
+  // a register of the given length: the pattern comes out delayed by it
+  task automatic tap_check_length(input logic [3:0] code, input int length, input string what);
+    logic [3:0]  captured;
+    logic [63:0] pattern;
+    logic [63:0] data;
+    tap_ir(code, captured);
+    pattern = {$urandom(), $urandom()};
+    pattern[length + 15] = 1'b0;
+    tap_dr(pattern, length + 16, data);
+    for (int index = 0; index < 16 && !finished; index++) begin
+      if (data[length + index] !== pattern[index]) begin
+        fail($sformatf("%s: data register is not %0d bits long (%h)", what, length, data));
+        break;
+      end
+    end
+  endtask
+
+  // ==========================================================================
+  // Memory BIST through the TAP
+  // ==========================================================================
+
+  int  fault_slice;
+  int  fault_macro;
+  bit  fault_planted;
+
+  task automatic mbist_start();
+    logic [3:0]  captured;
+    logic [63:0] data;
+    tap_ir(IR_MBIST_RUN, captured);
+    tap_dr(64'd1, 1, data);
+  endtask
+
+  task automatic mbist_read(output logic [24:0] status);
+    logic [63:0] data;
+    tap_dr('0, 25, data);
+    status = data[24:0];
+  endtask
+
+  // polls until done; the first status with done must carry the expected fail bits
+  task automatic mbist_wait_done(input logic [23:0] expected_fail, output logic [24:0] status);
+    logic [3:0] captured;
+    int         polls;
+    tap_ir(IR_MBIST_STATUS, captured);
+    polls = 0;
+    forever begin
+      mbist_read(status);
+      if (status[0] === 1'b1) begin
+        if (status[24:1] !== expected_fail) begin
+          fail($sformatf("BIST done with fail bits %h, expected %h", status[24:1], expected_fail));
+        end
+        return;
+      end
+      if (status !== 25'd0) begin
+        fail($sformatf("BIST status %h before done", status));
+      end
+      polls++;
+      if (polls > 60) begin
+        fail("BIST never done");
+        return;
+      end
+    end
+  endtask
+
+  function automatic logic [23:0] expected_fail_bits();
+    logic [23:0] bits;
+    bits = '0;
+    if (fault_planted) begin
+      bits[4 * fault_slice + fault_macro] = 1'b1;
+    end
+    return bits;
+  endfunction
+
+  // the fault plusarg names u_slice<S> ... u_sram<M>
+  task automatic parse_fault();
+    string path;
+    fault_planted = 1'b0;
+    fault_slice   = 0;
+    fault_macro   = 0;
+    if (!$value$plusargs("sram_fault_inst=%s", path)) begin
+      return;
+    end
+    for (int index = 0; index + 7 < path.len(); index++) begin
+      if (path.substr(index, index + 6) == "u_slice") begin
+        fault_slice = path[index + 7] - "0";
+      end
+      if (index + 6 < path.len() && path.substr(index, index + 5) == "u_sram") begin
+        fault_macro   = path[index + 6] - "0";
+        fault_planted = 1'b1;
+      end
+    end
+    if (!fault_planted || fault_slice < 0 || fault_slice >= SLICES || fault_macro < 0 || fault_macro > 3) begin
+      fail($sformatf("cannot tell the macro from +sram_fault_inst=%s", path));
+      fault_planted = 1'b0;
+    end
+  endtask
+
+  // ==========================================================================
+  // Traffic patterns
+  // ==========================================================================
+
+  task automatic configure_fanin(input int first, input int count, input int low, input int high);
+    for (int slot = first; slot < first + count && !finished; slot++) begin
+      set_fanin(slot, low + int'($urandom_range(high - low)));
+    end
+  endtask
+
+  // both streams feed every slot of the range, so rounds are gated
+  task automatic queue_shared_traffic(input int first, input int count, input int rounds);
+    for (int round = 0; round < rounds && !finished; round++) begin
+      for (int slot = first; slot < first + count && !finished; slot++) begin
+        for (int child = 0; child < fanin_model[slot]; child++) begin
+          queue_exact(child % 2, slot);
+        end
+      end
+    end
+  endtask
+
+  // each slot fed by its own stream, in random slot order
+  task automatic queue_owned_traffic(input int first, input int count, input int flits);
+    int slot;
+    for (int index = 0; index < flits && !finished; index++) begin
+      for (int stream = 0; stream < 2; stream++) begin
+        slot = random_owned_slot(stream, first, count);
+        queue_random(stream, slot);
+      end
+    end
+  endtask
+
+  // ==========================================================================
+  // Run: workload
+  // ==========================================================================
+
+  task automatic report_window(input string figure, input real minimum);
+    real rate;
+    if (!window_open || !window_closed || window_end_cycle <= window_start_cycle) begin
+      fail("no throughput window");
+      return;
+    end
+    rate = real'(window_end_count - window_start_count) * 32.0 /
+           real'(window_end_cycle - window_start_cycle);
+    $display("FIGURE %s %0.2f", figure, rate);
+    $display("FIGURE %s_window_start_ns %0.1f", figure, window_start_ns);
+    $display("FIGURE %s_window_end_ns %0.1f", figure, window_end_ns);
+    if (rate < minimum) begin
+      fail($sformatf("%s is %0.2f, below %0.2f", figure, rate, minimum));
+    end
+  endtask
+
+  task automatic test_workload();
+    watchdog_cycles = 30000;
+    start_run();
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      set_fanin(slot, 2);
+    end
+    randomize_seeds();
+
+    window_enabled   = 1'b1;
+    window_threshold = 300;
+
+    // one child's sweep after the other's: every second sweep ends rounds
+    for (int round = 0; round < 3 && !finished; round++) begin
+      for (int child = 0; child < 2 && !finished; child++) begin
+        for (int slot = 0; slot < SLOTS / 2; slot++) begin
+          queue_exact(0, slot);
+          queue_exact(1, slot + SLOTS / 2);
+        end
+      end
+    end
+
+    // interleaved children, one on each stream
+    for (int round = 0; round < 3 && !finished; round++) begin
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        queue_exact(0, slot);
+        queue_exact(1, slot);
+      end
+    end
+
+    wait_drained();
+
+    // the goal itself is judged from the figure; the floor catches a stalled engine
+    report_window("fp32_accumulations_per_cycle", 40.0);
+    check_registers();
+  endtask
+
+  // ==========================================================================
+  // Run: fan-in 1
+  // ==========================================================================
+
+  task automatic test_fanin1();
+    watchdog_cycles = 30000;
+    start_run();
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      set_fanin(slot, 1);
+    end
+    randomize_seeds();
+    window_enabled   = 1'b1;
+    window_threshold = 200;
+    for (int round = 0; round < 4 && !finished; round++) begin
+      for (int slot = 0; slot < SLOTS / 2; slot++) begin
+        queue_random(0, slot);
+        queue_random(1, slot + SLOTS / 2);
+      end
+    end
+    wait_drained();
+    report_window("fp32_accumulations_per_cycle_fanin1", 30.0);
+    check_registers();
+  endtask
+
+  // ==========================================================================
+  // Run: egress stalls
+  // ==========================================================================
+
+  task automatic test_egress_stall();
+    int slot;
+    watchdog_cycles = 40000;
+    start_run();
+    configure_fanin(0, SLOTS, 1, 4);
+    randomize_seeds();
+    egress_mode          = EGRESS_RANDOM;
+    egress_stall_percent = 30;
+    valid_percent[0]     = 85;
+    valid_percent[1]     = 85;
+    for (int index = 0; index < 500; index++) begin
+      for (int stream = 0; stream < 2; stream++) begin
+        slot = random_owned_slot(stream, 0, SLOTS);
+        if ($urandom_range(99) < 2) begin
+          queue_special(stream, slot, int'($urandom_range(5)));
+        end else begin
+          queue_random(stream, slot);
+        end
+      end
+    end
+    wait_drained();
+    egress_mode = EGRESS_READY;
+    check_registers();
+  endtask
+
+  // ==========================================================================
+  // Run: accumulator forwarding
+  // ==========================================================================
+
+  // An idle slice issues a flit a fixed time after it arrives, so the arrival
+  // spacing of one slot's flits sets the spacing of their beats in the loop.
+  task automatic test_forwarding();
+    int     slot;
+    int     other;
+    longint start;
+    watchdog_cycles = 40000;
+    start_run();
+    randomize_seeds();
+
+    // one slot, flits 1 to 10 cycles apart, two rounds of eight
+    for (int spacing = 1; spacing <= 10 && !finished; spacing++) begin
+      slot = SLICES * (spacing + 4) + spacing % SLICES;
+      set_fanin(slot, 8);
+      start = cycle + 4;
+      for (int index = 0; index < 16 && !finished; index++) begin
+        queue_random(0, slot, start + index * spacing);
+      end
+      wait_drained();
+    end
+
+    // two slots of one slice alternating, and fan-in 1 back to back
+    slot  = SLICES * 20 + 3;
+    other = SLICES * 21 + 3;
+    set_fanin(slot, 4);
+    set_fanin(other, 4);
+    for (int spacing = 1; spacing <= 4 && !finished; spacing++) begin
+      start = cycle + 4;
+      for (int index = 0; index < 16 && !finished; index++) begin
+        queue_random(0, (index % 2 == 0) ? slot : other, start + index * spacing);
+      end
+      wait_drained();
+    end
+    slot = SLICES * 22 + 1;
+    set_fanin(slot, 1);
+    start = cycle + 4;
+    for (int index = 0; index < 12 && !finished; index++) begin
+      queue_random(0, slot, start + index * (4 + index % 4));
+    end
+    wait_drained();
+
+    // random spacing over a few slots of each slice with fan-in 2 to 8
+    for (int slot_index = 0; slot_index < 12 && !finished; slot_index++) begin
+      set_fanin(SLICES * 24 + slot_index, 2 + int'($urandom_range(6)));
+    end
+    start = cycle + 4;
+    for (int index = 0; index < 240; index++) begin
+      start = start + int'($urandom_range(7, 1));
+      queue_random(0, SLICES * 24 + int'($urandom_range(11)), start);
+    end
+    wait_drained();
+    check_registers();
+  endtask
+
+  // ==========================================================================
+  // Run: numerics vectors
+  // ==========================================================================
+
+  localparam int    VECTOR_WORDS = 4096;
+  localparam string VECTOR_FILE  = "tests/cases/numerics.memh";
+
+  logic [319:0] vectors [VECTOR_WORDS];
+
+  task automatic test_numerics();
+    int            file;
+    int            cases;
+    int            position;
+    int            fanin;
+    int            slot;
+    int            slice;
+    int            mismatches;
+    logic [1023:0] sums;
+    logic [255:0]  seeds;
+    logic [255:0]  state;
+    logic [287:0]  model;
+    bit            nonfinite;
+
+    watchdog_cycles = 80000;
+    file = $fopen(VECTOR_FILE, "r");
+    if (file == 0) begin
+      fail($sformatf("vector file %s is missing", VECTOR_FILE));
+      return;
+    end
+    $fclose(file);
+    for (int word = 0; word < VECTOR_WORDS; word++) begin
+      vectors[word] = '1;
+    end
+    $readmemh(VECTOR_FILE, vectors);
+    cases = int'(vectors[0][31:0]);
+    if (vectors[0][319:32] != '0 || cases <= 0 || cases > VECTOR_WORDS / 3) begin
+      fail($sformatf("vector file %s has no case count", VECTOR_FILE));
+      return;
+    end
+
+    // the bench's own arithmetic against the reference vectors
+    position   = 1;
+    mismatches = 0;
+    for (int index = 0; index < cases; index++) begin
+      fanin = int'(vectors[position][7:0]);
+      slot  = int'(vectors[position][15:8]);
+      if (fanin == 0 || slot >= SLOTS || position + fanin + 1 >= VECTOR_WORDS ||
+          vectors[position + fanin + 1][319:288] != '0) begin
+        fail($sformatf("vector case %0d is malformed", index));
+        return;
+      end
+      for (int lane = 0; lane < MAX_LANES && !finished; lane++) begin
+        seeds[32*lane +: 32] = seed_value(vectors[position][32 + 32*lane +: 32]);
+      end
+      sums = '0;
+      for (int flit = 0; flit < fanin; flit++) begin
+        sums = accumulate_flit(sums, flit == 0, vectors[position + 1 + flit][303:0], value_count, nonfinite);
+      end
+      model = finish_block(sums, slot, MAX_LANES, value_count, seeds, state);
+      if (model !== vectors[position + fanin + 1][287:0]) begin
+        mismatches++;
+        if (mismatches <= 4) begin
+          fail($sformatf("bench arithmetic differs from vector case %0d", index));
+        end
+      end
+      position = position + fanin + 2;
+    end
+    $display("numerics: %0d cases, bench arithmetic agrees with %0d", cases, cases - mismatches);
+
+    start_run();
+    if (lanes != MAX_LANES) begin
+      fail("the vectors are written for eight lanes");
+      return;
+    end
+
+    // each case waits only for the earlier cases of its own slice
+    position = 1;
+    for (int index = 0; index < cases; index++) begin
+      fanin = int'(vectors[position][7:0]);
+      slot  = int'(vectors[position][15:8]);
+      slice = slot % SLICES;
+      for (int waited = 0; slice_busy(slice); waited++) begin
+        @(negedge core_clk);
+        if (waited > 2000) begin
+          fail($sformatf("vector case %0d: slice %0d never idle", index, slice));
+          return;
+        end
+      end
+      if (fanin_model[slot] != fanin) begin
+        set_fanin(slot, fanin);
+      end
+      for (int lane = 0; lane < MAX_LANES && !finished; lane++) begin
+        set_seed(slice, lane, vectors[position][32 + 32*lane +: 32]);
+      end
+      for (int flit = 0; flit < fanin; flit++) begin
+        queue_given(0, vectors[position + 1 + flit][303:0]);
+      end
+      numerics_words.push_back({slot, vectors[position + fanin + 1][287:0]});
+      position = position + fanin + 2;
+    end
+    wait_drained();
+    check_registers();
+  endtask
+
+  function automatic bit slice_busy(input int slice);
+    for (int slot = slice; slot < SLOTS; slot += SLICES) begin
+      if (expected_count[slot] > 0 || accumulated[slot] > 0) begin
+        return 1'b1;
+      end
+    end
+    for (int stream = 0; stream < 2; stream++) begin
+      for (int index = 0; index < queue_size(stream); index++) begin
+        if (queue_item(stream, index).slot % SLICES == slice) begin
+          return 1'b1;
+        end
+      end
+      if (ing_valid[stream] && int'(ingress_item[stream].flit[287:280]) % SLICES == slice) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  // ==========================================================================
+  // Run: configuration races and error counters
+  // ==========================================================================
+
+  task automatic config_registers();
+    logic [15:0] holes [12];
+    int          slot;
+    reg_expect(REG_ID, ID_VALUE);
+    reg_expect(REG_ID | 16'h0003, ID_VALUE);
+    reg_write(REG_ID, 32'h0, RESP_SLVERR);
+    reg_write(REG_CONFIG, 32'hFFFF_FFFF, RESP_SLVERR);
+    reg_expect(REG_ID, ID_VALUE);
+
+    holes[0]  = 16'h0008;
+    holes[1]  = 16'h000C;
+    holes[2]  = 16'h0018;
+    holes[3]  = 16'h0FFC;
+    holes[4]  = 16'h7000;
+    holes[5]  = 16'hA5A4;
+    holes[6]  = 16'hFFFC;
+    holes[7]  = slice_address(0, 16'h0080);
+    holes[8]  = slice_address(1, OFF_SEED + 16'(4 * lanes));
+    holes[9]  = slice_address(2, 16'h020C);
+    holes[10] = slice_address(5, 16'h0FFC);
+    holes[11] = slice_address(4, 16'h0300);
+    for (int index = 0; index < 12 && !finished; index++) begin
+      reg_expect(holes[index], 32'd0, RESP_DECERR);
+      reg_write(holes[index], $urandom(), RESP_DECERR);
+    end
+
+    // RW width, strobes, seed of zero
+    slot = SLICES * 9 + 4;
+    reg_write(fanin_address(slot), 32'hFFFF_FF03);
+    fanin_model[slot] = 3;
+    reg_expect(fanin_address(slot), 32'h0000_0003);
+    reg_write(fanin_address(slot), 32'h0000_0007, RESP_SLVERR, 4'b0111);
+    reg_write(fanin_address(slot), 32'h0000_0007, RESP_SLVERR, 4'b0000);
+    reg_expect(fanin_address(slot), 32'h0000_0003);
+    set_seed(2, 1, 32'd0);
+    reg_expect(seed_address(2, 1), 32'd1);
+    set_seed(2, 1, 32'hDEAD_BEEF);
+    reg_expect(seed_address(2, 1), 32'hDEAD_BEEF);
+    reg_write(seed_address(2, 2), 32'h0000_0005, RESP_SLVERR, 4'b1110);
+    reg_expect(seed_address(2, 2), lfsr_model[2][64 +: 32]);
+    set_fanin(slot, 0);
+  endtask
+
+  task automatic config_fanin_midround();
+    int slot_a;
+    int slot_b;
+    int slot_c;
+    int slot_d;
+    slot_a = SLICES * 3 + 0;
+    slot_b = SLICES * 4 + 1;
+    slot_c = SLICES * 5 + 2;
+    slot_d = SLICES * 6 + 3;
+
+    // 4 lowered to 3 after two: the third finishes
+    set_fanin(slot_a, 4);
+    repeat (2) queue_random(0, slot_a);
+    wait_drained();
+    set_fanin(slot_a, 3);
+    queue_random(0, slot_a);
+    wait_drained();
+
+    // 5 lowered to 2 after three: the fourth finishes
+    set_fanin(slot_b, 5);
+    repeat (3) queue_random(1, slot_b);
+    wait_drained();
+    set_fanin(slot_b, 2);
+    queue_random(1, slot_b);
+    wait_drained();
+
+    // 0 in mid-round drops, the round then goes on
+    set_fanin(slot_c, 4);
+    repeat (2) queue_random(0, slot_c);
+    wait_drained();
+    set_fanin(slot_c, 0);
+    queue_random(0, slot_c);
+    wait_drained();
+    set_fanin(slot_c, 4);
+    repeat (2) queue_random(0, slot_c);
+    wait_drained();
+
+    // fan-in 0 from reset
+    repeat (3) queue_random(1, slot_d);
+    wait_drained();
+
+    // raised in mid-round
+    set_fanin(slot_a, 2);
+    queue_random(0, slot_a);
+    wait_drained();
+    set_fanin(slot_a, 3);
+    repeat (2) queue_random(0, slot_a);
+    wait_drained();
+    check_registers();
+  endtask
+
+  // the pair of flits the slice's pointer takes in the given order
+  task automatic queue_pair(input int slot, input int first_stream);
+    logic [303:0]  flits [2];
+    logic [1023:0] sums;
+    bit            nonfinite;
+    longint        start;
+    start = cycle + 3;
+    for (int stream = 0; stream < 2; stream++) begin
+      flits[stream] = random_flit(slot);
+      queue_given(stream, flits[stream], start, 1'b1);
+    end
+    for (int order = 0; order < 2; order++) begin
+      sums = accumulate_flit('0, 1'b1, flits[order == 0 ? first_stream : 1 - first_stream], value_count, nonfinite);
+      push_expected(slot, sums, 1'b0, '0);
+    end
+  endtask
+
+  task automatic config_crossbar_order();
+    int slot;
+    slot = SLICES * 11 + 4;
+    set_fanin(slot, 1);
+
+    // a lone flit leaves the pointer at the other stream
+    queue_random(1, slot);
+    wait_drained();
+    queue_pair(slot, 0);
+    wait_drained();
+    queue_pair(slot, 0);
+    wait_drained();
+    queue_random(0, slot);
+    wait_drained();
+    queue_pair(slot, 1);
+    wait_drained();
+    if (accepted_cycle[0] != accepted_cycle[1]) begin
+      fail("the paired flits were not taken in one cycle");
+    end
+  endtask
+
+  task automatic config_bad_slots();
+    int slot;
+    slot = SLICES * 12 + 5;
+    set_fanin(slot, 2);
+    queue_random(0, 192);
+    queue_random(0, slot);
+    queue_random(0, 255);
+    queue_random(0, 231);
+    queue_random(0, slot);
+    queue_random(1, 200);
+    queue_random(1, 254);
+    wait_drained();
+    reg_write(REG_ERR_SLOT0, 32'd0, RESP_SLVERR, 4'b0001);
+    reg_expect(REG_ERR_SLOT0, 32'(err_slot_model[0]));
+    reg_expect(REG_ERR_SLOT1, 32'(err_slot_model[1]));
+    clear_slot_errors();
+    reg_expect(REG_ERR_SLOT0, 32'd0);
+    reg_expect(REG_ERR_SLOT1, 32'd0);
+  endtask
+
+  // A read or a clear of ERR_FANIN0 with a dropped flit moved through every
+  // cycle around it. The read must switch from the count with the event to
+  // the count without it, and the clear from 0 to 1, at the same offset.
+  task automatic counter_sweep(input bit clear, output int switch_offset);
+    int          slot;
+    int          slice;
+    int          response;
+    logic [31:0] data;
+    logic [31:0] after;
+    longint      base;
+    int          previous;
+    int          result;
+    bit          alive;
+    slot          = SLICES * 13 + 5;
+    slice         = slot % SLICES;
+    switch_offset = -1;
+    previous      = -1;
+    for (int offset = 1; offset <= 41 && !finished; offset++) begin
+      reg_write(slice_address(slice, OFF_ERR_FANIN0), 32'd0);
+      repeat (2) queue_random(0, slot);
+      wait_drained(1000, 12);
+      axi_edge(alive);
+      base = cycle;
+      queue_random(0, slot, base + offset);
+      wait_cycles(20);
+      if (clear) begin
+        axi_write(slice_address(slice, OFF_ERR_FANIN0), $urandom(), 4'hF, response);
+      end else begin
+        axi_read(slice_address(slice, OFF_ERR_FANIN0), data, response);
+      end
+      wait_drained(1000, 12);
+      reg_read(slice_address(slice, OFF_ERR_FANIN0), after);
+      if (clear) begin
+        result = int'(after);
+        if (response != RESP_OKAY || !(after == 0 || after == 1)) begin
+          fail($sformatf("clear with an event %0d cycles away: response %0d, count %0d", offset, response, after));
+        end
+      end else begin
+        result = (data == 32'd3) ? 0 : 1;
+        if (response != RESP_OKAY || !(data == 2 || data == 3) || after != 3) begin
+          fail($sformatf("read with an event %0d cycles away: %0d, then %0d", offset, data, after));
+        end
+      end
+      if (result < previous) begin
+        fail($sformatf("%s with an event %0d cycles away: outcome goes back", clear ? "clear" : "read", offset));
+      end
+      if (result > previous && previous >= 0) begin
+        if (switch_offset >= 0) begin
+          fail("counter outcome switches twice");
+        end
+        switch_offset = offset;
+      end
+      previous = result;
+      err_fanin0_model[slice] = after;
+    end
+    if (switch_offset < 0) begin
+      fail($sformatf("%s never met the event", clear ? "clear" : "read"));
+    end
+  endtask
+
+  task automatic config_counter_collision();
+    int read_switch;
+    int clear_switch;
+    counter_sweep(1'b0, read_switch);
+    counter_sweep(1'b1, clear_switch);
+    if (read_switch != clear_switch) begin
+      fail($sformatf("a clear meeting an increment loses it: read switches at %0d, clear at %0d",
+                     read_switch, clear_switch));
+    end
+  endtask
+
+  // write and read presented in one cycle: the write goes first
+  task automatic config_write_read_tie();
+    int          slot;
+    bit          alive;
+    bit          read_taken;
+    bit          write_done;
+    bit          read_done;
+    longint      write_done_cycle;
+    longint      read_taken_cycle;
+    logic [31:0] data;
+    slot = SLICES * 14 + 2;
+    set_fanin(slot, 5);
+    axi_edge(alive);
+    s_axi_awaddr  = fanin_address(slot);
+    s_axi_wdata   = 32'd9;
+    s_axi_wstrb   = 4'hF;
+    s_axi_awvalid = 1'b1;
+    s_axi_wvalid  = 1'b1;
+    s_axi_araddr  = fanin_address(slot);
+    s_axi_arvalid = 1'b1;
+    s_axi_bready  = 1'b1;
+    s_axi_rready  = 1'b1;
+    read_taken    = 1'b0;
+    write_done    = 1'b0;
+    read_done     = 1'b0;
+    write_done_cycle = 0;
+    read_taken_cycle = 0;
+    for (int waited = 0; !(write_done && read_done); waited++) begin
+      bit aw_now;
+      bit ar_now;
+      bit b_now;
+      bit r_now;
+      aw_now = s_axi_awvalid && s_axi_awready === 1'b1;
+      ar_now = s_axi_arvalid && s_axi_arready === 1'b1;
+      b_now  = s_axi_bvalid === 1'b1;
+      r_now  = s_axi_rvalid === 1'b1;
+      if (b_now && s_axi_bresp !== RESP_OKAY) begin
+        fail("write of the tie not OKAY");
+      end
+      if (r_now) begin
+        data = s_axi_rdata;
+      end
+      axi_edge(alive);
+      if (aw_now) begin
+        s_axi_awvalid = 1'b0;
+        s_axi_wvalid  = 1'b0;
+      end
+      if (ar_now) begin
+        read_taken       = 1'b1;
+        read_taken_cycle = cycle;
+        s_axi_arvalid    = 1'b0;
+      end
+      if (b_now && !write_done) begin
+        write_done       = 1'b1;
+        write_done_cycle = cycle;
+        s_axi_bready     = 1'b0;
+      end
+      if (r_now && !read_done) begin
+        read_done    = 1'b1;
+        s_axi_rready = 1'b0;
+      end
+      if (waited > AXI_TIMEOUT) begin
+        fail("write and read presented together never both finish");
+        break;
+      end
+    end
+    axi_idle();
+    fanin_model[slot] = 9;
+    if (!write_done || !read_taken || read_taken_cycle <= write_done_cycle) begin
+      fail("the read of a tie was taken before the write's response");
+    end
+    if (data !== 32'd9) begin
+      fail($sformatf("the read of a tie returns %h, not the written 9", data));
+    end
+    set_fanin(slot, 0);
+  endtask
+
+  // blocks meet a full egress buffer until the ingress streams stop
+  task automatic config_full_egress();
+    for (int slot = 0; slot < 48 && !finished; slot++) begin
+      set_fanin(slot, 1);
+    end
+    egress_mode      = EGRESS_HOLD;
+    longest_stall[0] = 0;
+    longest_stall[1] = 0;
+    queue_owned_traffic(0, 48, 150);
+    wait_cycles(900);
+    if (longest_stall[0] < 300 && longest_stall[1] < 300) begin
+      fail("the ingress streams never stopped behind a full egress buffer");
+    end
+    egress_mode = EGRESS_READY;
+    wait_drained();
+  endtask
+
+  task automatic config_special_values();
+    int slot;
+    slot = SLICES * 15 + 1;
+    set_fanin(slot, 2);
+    for (int kind = 0; kind < 6 && !finished; kind++) begin
+      queue_special(0, slot, kind);
+      if (kind == 1) begin
+        queue_special(0, slot, 0);
+      end else begin
+        queue_random(0, slot);
+      end
+    end
+    queue_special(0, slot, 4);
+    queue_special(0, slot, 4);
+    queue_special(0, slot, 5);
+    queue_special(0, slot, 5);
+    wait_drained();
+    check_registers();
+  endtask
+
+  task automatic test_config();
+    watchdog_cycles = 60000;
+    start_run();
+    randomize_seeds();
+    config_registers();
+    config_fanin_midround();
+    config_crossbar_order();
+    config_bad_slots();
+    config_special_values();
+    config_write_read_tie();
+    config_counter_collision();
+    config_full_egress();
+    check_registers();
+  endtask
+
+  // ==========================================================================
+  // Run: memory BIST
+  // ==========================================================================
+
+  // core reset shortly before a Capture-DR of MBIST_STATUS
+  task automatic status_after_core_reset(input int lead_cycles);
+    logic [24:0] status;
+    logic [23:0] expected;
+    expected = expected_fail_bits();
+    fork
+      mbist_read(status);
+      begin
+        @(tap_select_dr_event);
+        #(40.0 - lead_cycles * 0.9009);
+        core_reset_pulse(8);
+      end
+    join
+    if (!(status === 25'd0 || status === {expected, 1'b1})) begin
+      fail($sformatf("status %h with a core reset %0d cycles before its capture", status, lead_cycles));
+    end
+    if (status === 25'd1 && expected != 0) begin
+      fail("a core reset turned a failing BIST into a pass");
+    end
+    wait_cycles(80);
+    mbist_read(status);
+    if (status !== 25'd0) begin
+      fail($sformatf("status %h after a core reset, expected not done", status));
+    end
+  endtask
+
+  task automatic test_bist();
+    logic [24:0] status;
+    logic [3:0]  captured;
+    watchdog_cycles = 80000;
+    parse_fault();
+    start_run();
+
+    // IDCODE straight after the TAP reset
+    tap_expect_dr(64'(IDCODE_VALUE), 32, "IDCODE after reset");
+
+    mbist_start();
+    mbist_wait_done(expected_fail_bits(), status);
+
+    // fail bits survive a core reset that meets the status capture
+    for (int index = 0; index < 3 && !finished; index++) begin
+      mbist_start();
+      mbist_wait_done(expected_fail_bits(), status);
+      status_after_core_reset(4 + 12 * index);
+      read_identity();
+      clear_slot_errors();
+    end
+
+    // the engine still works after the runs
+    tap_ir(IR_BYPASS, captured);
+    configure_fanin(0, 96, 1, 3);
+    randomize_seeds();
+    queue_shared_traffic(0, 96, 2);
+    wait_drained();
+    check_registers();
+  endtask
+
+  // ==========================================================================
+  // Run: core reset
+  // ==========================================================================
+
+  localparam int RESET_DELAYS [6] = '{1, 3, 6, 12, 40, 300};
+
+  task automatic test_reset_core();
+    int          write_slot;
+    int          read_slot;
+    int          response;
+    int          duration;
+    longint      start;
+    logic [31:0] data;
+    logic [24:0] status;
+    logic [3:0]  captured;
+    watchdog_cycles = 60000;
+    start_run();
+    configure_fanin(0, 48, 2, 3);
+    randomize_seeds();
+
+    // reset in mid-traffic, flits and a write held across it
+    queue_shared_traffic(0, 48, 4);
+    wait_cycles(200);
+    @(negedge core_clk);
+    rst_n = 1'b0;
+    wait_cycles(4);
+    ingress_enable = 2'b00;
+    ingress_queue_0.delete();
+    ingress_queue_1.delete();
+    for (int stream = 0; stream < 2; stream++) begin
+      if (!ing_valid[stream]) begin
+        force_present(stream, random_flit(SLICES * 30 + stream));
+      end
+    end
+    write_slot = SLICES * 31 + 2;
+    while (write_slot == int'(ingress_item[0].flit[287:280]) ||
+           write_slot == int'(ingress_item[1].flit[287:280])) begin
+      write_slot++;
+    end
+    fork
+      begin
+        axi_write(fanin_address(write_slot), 32'd2, 4'hF, response);
+      end
+      begin
+        wait_cycles(4);
+        rst_n = 1'b1;
+        model_core_reset();
+        start = cycle;
+        wait_cycles(12);
+        if (accepted_cycle[0] <= start || accepted_cycle[1] <= start ||
+            accepted_cycle[0] > start + 6 || accepted_cycle[1] > start + 6) begin
+          fail("the held flits were not taken in the first cycles after the core reset");
+        end
+      end
+    join
+    if (response != RESP_OKAY) begin
+      fail($sformatf("write held across the core reset: response %0d", response));
+    end
+    fanin_model[write_slot] = 2;
+    reg_expect(fanin_address(write_slot), 32'd2);
+    ingress_enable = 2'b11;
+    clear_slot_errors();
+    check_registers();
+
+    // traffic after the reset
+    configure_fanin(0, 48, 2, 3);
+    queue_shared_traffic(0, 48, 2);
+    wait_drained();
+    check_registers();
+
+    // rst_n asserted in every cycle of a slice read and a slice write
+    read_slot  = SLICES * 17 + 4;
+    write_slot = SLICES * 18 + 5;
+    start = cycle;
+    reg_read(fanin_address(read_slot), data);
+    duration = int'(cycle - start);
+    for (int write_access = 0; write_access < 2 && !finished; write_access++) begin
+      for (int offset = 0; offset <= duration + 2; offset++) begin
+        set_fanin(read_slot, 32'h33);
+        fork
+          begin
+            if (write_access == 1) begin
+              axi_write(fanin_address(read_slot), 32'h44, 4'hF, response);
+              data = 32'h44;
+            end else begin
+              axi_read(fanin_address(read_slot), data, response);
+            end
+          end
+          begin
+            wait_cycles(offset);
+            core_reset_pulse(8);
+          end
+        join
+        if (!(response == RESP_OKAY || response == RESP_SLVERR)) begin
+          fail($sformatf("access with a core reset %0d cycles in: response %0d", offset, response));
+        end else if (write_access == 0 && response == RESP_OKAY && !(data == 32'h33 || data == 32'h0)) begin
+          fail($sformatf("read with a core reset %0d cycles in returns %h", offset, data));
+        end
+        if (write_access == 1) begin
+          reg_read(fanin_address(read_slot), data);
+          if (!(data == 32'h44 || data == 32'h0)) begin
+            fail($sformatf("write with a core reset %0d cycles in leaves %h", offset, data));
+          end
+          fanin_model[read_slot] = int'(data);
+        end
+        set_fanin(write_slot, 32'h5A);
+        reg_expect(fanin_address(write_slot), 32'h5A);
+        reg_expect(seed_address(write_slot % SLICES, 3), 32'd4);
+      end
+    end
+
+    // BIST start handshake cut by a core reset
+    for (int index = 0; index < 6 && !finished; index++) begin
+      fork
+        mbist_start();
+        begin
+          @(tap_update_dr_event);
+          wait_cycles(RESET_DELAYS[index]);
+          core_reset_pulse(8);
+        end
+      join
+      wait_cycles(1000);
+      tap_ir(IR_MBIST_STATUS, captured);
+      mbist_read(status);
+      if (status[24:1] !== 24'd0) begin
+        fail($sformatf("status %h after a BIST cut by a core reset", status));
+      end
+    end
+    mbist_start();
+    mbist_wait_done(24'd0, status);
+    tap_ir(IR_BYPASS, captured);
+
+    clear_slot_errors();
+    configure_fanin(48, 48, 1, 4);
+    randomize_seeds();
+    queue_shared_traffic(48, 48, 2);
+    wait_drained();
+    check_registers();
+  endtask
+
+  // ==========================================================================
+  // Run: configuration reset
+  // ==========================================================================
+
+  task automatic test_reset_cfg();
+    int          slot;
+    int          other;
+    int          response;
+    int          duration;
+    int          old_value;
+    int          new_value;
+    longint      start;
+    logic [31:0] data;
+    watchdog_cycles = 60000;
+    start_run();
+    configure_fanin(0, 60, 2, 4);
+    randomize_seeds();
+
+    // engine untouched by a configuration reset in mid-traffic
+    queue_shared_traffic(0, 60, 3);
+    wait_cycles(150);
+    cfg_reset_pulse(16);
+    wait_drained();
+    clear_slot_errors();
+    for (int index = 0; index < 6 && !finished; index++) begin
+      reg_expect(fanin_address(index * 7), 32'(fanin_model[index * 7]));
+    end
+    check_registers();
+
+    // cfg_rst_n asserted in every cycle of a slice write and a slice read
+    slot  = SLICES * 20 + 2;
+    other = SLICES * 21 + 3;
+    set_fanin(slot, 3);
+    set_fanin(other, 7);
+    start = cycle;
+    reg_write(fanin_address(slot), 32'd3);
+    duration = int'(cycle - start);
+    for (int offset = 0; offset <= duration + 2; offset++) begin
+      old_value = fanin_model[slot];
+      new_value = (old_value % 6) + 1;
+      fork
+        axi_write(fanin_address(slot), 32'(new_value), 4'hF, response);
+        begin
+          wait_cycles(offset);
+          cfg_reset_pulse(16);
+        end
+      join
+      if (response != AXI_ABORTED && response != RESP_OKAY) begin
+        fail($sformatf("write with a configuration reset %0d cycles in: response %0d", offset, response));
+      end
+      reg_read(fanin_address(slot), data);
+      if (!(data == 32'(old_value) || data == 32'(new_value))) begin
+        fail($sformatf("write with a configuration reset %0d cycles in leaves %h", offset, data));
+      end
+      fanin_model[slot] = int'(data);
+      reg_expect(fanin_address(other), 32'(fanin_model[other]));
+      set_fanin(other, 1 + (fanin_model[other] % 7));
+    end
+    for (int offset = 0; offset <= duration + 2; offset++) begin
+      fork
+        axi_read(seed_address(1, 2), data, response);
+        begin
+          wait_cycles(offset);
+          cfg_reset_pulse(16);
+        end
+      join
+      if (response != AXI_ABORTED && (response != RESP_OKAY || data !== lfsr_model[1][64 +: 32])) begin
+        fail($sformatf("read with a configuration reset %0d cycles in: response %0d, %h", offset, response, data));
+      end
+      reg_expect(fanin_address(other), 32'(fanin_model[other]));
+      reg_expect(REG_ID, ID_VALUE);
+    end
+
+    // traffic and counters after the resets
+    clear_slot_errors();
+    queue_shared_traffic(0, 60, 1);
+    wait_drained();
+    check_registers();
+  endtask
+
+  // ==========================================================================
+  // Run: all resets together from a random state
+  // ==========================================================================
+
+  task automatic test_reset_all();
+    logic [3:0]  captured;
+    logic [63:0] data;
+    logic [63:0] pattern;
+    logic        out;
+    watchdog_cycles = 60000;
+    rst_n     = 1'b1;
+    cfg_rst_n = 1'b1;
+    trst_n    = 1'b1;
+    for (int iteration = 0; iteration < 3 && !finished; iteration++) begin
+      checks_on      = 1'b0;
+      scoreboard_on  = 1'b0;
+      tap_checks_on  = 1'b0;
+      random_streams = 1'b1;
+      random_axi     = 1'b1;
+      random_tap     = 1'b1;
+      wait_cycles(12);
+      @(negedge core_clk);
+      rst_n     = 1'b0;
+      cfg_rst_n = 1'b0;
+      trst_n    = 1'b0;
+      fork
+        begin
+          wait_cycles(6);
+          checks_on = 1'b1;
+          wait_cycles(2);
+          random_streams = 1'b0;
+          ing_valid      = 2'b00;
+          egr_ready      = 1'b1;
+          rst_n          = 1'b1;
+          model_core_reset();
+        end
+        begin
+          wait_cycles(16);
+          random_axi = 1'b0;
+          axi_idle();
+          cfg_rst_n = 1'b1;
+        end
+        begin
+          @(negedge tck);
+          random_tap = 1'b0;
+          tms        = 1'b1;
+          @(negedge tck);
+          trst_n        = 1'b1;
+          tap_checks_on = 1'b1;
+        end
+      join
+      wait_cycles(8);
+      scoreboard_on = 1'b1;
+      read_identity();
+      clear_slot_errors();
+      configure_fanin(iteration * 24, 24, 2, 3);
+      randomize_seeds();
+      queue_shared_traffic(iteration * 24, 24, 2);
+      wait_drained();
+      check_registers();
+      tap_steps(16'b0, 1);
+      tap_expect_dr(64'(IDCODE_VALUE), 32, "IDCODE after all resets");
+    end
+
+    // TAP reset alone, released with tck high; TMS 0,1,1,0,0 reaches Shift-IR
+    tap_ir(IR_BYPASS, captured);
+    tap_steps(16'b001, 3);
+    @(posedge tck);
+    #5.0;
+    tms    = 1'b1;
+    trst_n = 1'b0;
+    #20.0;
+    trst_n = 1'b1;
+    tap_steps(16'b00110, 5);
+    @(negedge tck);
+    tms = 1'b0;
+    tdi = 1'b1;
+    #1.0;
+    if (tdo_en !== 1'b1 || tap_state != SHIFT_IR) begin
+      fail("TMS 0,1,1,0,0 after the TAP reset does not reach Shift-IR");
+    end
+    @(posedge tck);
+    captured[0] = tdo;
+    for (int index = 1; index < 4; index++) begin
+      tap_step(index == 3, 1'b1, out);
+      captured[index] = out;
+    end
+    tap_steps(16'b01, 2);
+    if (captured !== 4'b0001) begin
+      fail($sformatf("Capture-IR after the TAP reset shifted out %b", captured));
+    end
+    pattern = {$urandom(), $urandom()};
+    tap_dr(pattern, 16, data);
+    if (data[15:1] !== pattern[14:0]) begin
+      fail("the IR shifted in after the TAP reset does not select BYPASS");
+    end
+    tap_ir(IR_IDCODE, captured);
+    tap_dr('0, 32, data);
+    if (data[31:0] !== IDCODE_VALUE) begin
+      fail($sformatf("IDCODE after the TAP reset reads %h", data[31:0]));
+    end
+  endtask
+
+  // ==========================================================================
+  // Run: TAP protocol
+  // ==========================================================================
+
+  task automatic test_tap();
+    logic [3:0]  captured;
+    logic [63:0] data;
+    logic [63:0] pattern;
+    logic [3:0]  unknown_codes [12];
+    watchdog_cycles = 60000;
+    start_run();
+
+    // IDCODE selected by the TAP reset, 32 bits long
+    pattern = {$urandom(), $urandom()};
+    tap_dr(pattern, 48, data);
+    if (data[31:0] !== IDCODE_VALUE || data[47:32] !== pattern[15:0]) begin
+      fail($sformatf("IDCODE after reset reads %h", data[47:0]));
+    end
+
+    // BYPASS captures 0 and is one bit long
+    tap_ir(IR_BYPASS, captured);
+    pattern = {$urandom(), $urandom()};
+    tap_dr(pattern, 24, data);
+    if (data[0] !== 1'b0 || data[23:1] !== pattern[22:0]) begin
+      fail($sformatf("BYPASS reads %h for %h", data[23:0], pattern[23:0]));
+    end
+
+    // unknown codes select BYPASS
+    unknown_codes = '{4'b0000, 4'b0010, 4'b0011, 4'b0110, 4'b0111, 4'b1000, 4'b1001,
+                      4'b1010, 4'b1011, 4'b1100, 4'b1101, 4'b1110};
+    for (int index = 0; index < 12 && !finished; index++) begin
+      tap_check_length(unknown_codes[index], 1, $sformatf("code %b", unknown_codes[index]));
+    end
+
+    // register lengths, MBIST_RUN shifted with a final 0
+    tap_check_length(IR_MBIST_RUN, 1, "MBIST_RUN");
+    tap_check_length(IR_MBIST_STATUS, 25, "MBIST_STATUS");
+    tap_check_length(IR_IDCODE, 32, "IDCODE");
+    tap_ir(IR_MBIST_STATUS, captured);
+    tap_expect_dr(64'd0, 25, "MBIST_STATUS before any run");
+
+    // Test-Logic-Reset by TMS restores IDCODE
+    tap_ir(IR_BYPASS, captured);
+    tap_steps(16'b011111, 6);
+    tap_expect_dr(64'(IDCODE_VALUE), 32, "IDCODE after Test-Logic-Reset by TMS");
+
+    // Pause-DR in the middle of a scan
+    tap_dr('0, 32, data, 9);
+    if (data[31:0] !== IDCODE_VALUE) begin
+      fail($sformatf("IDCODE through Pause-DR reads %h", data[31:0]));
+    end
+
+    // Pause-IR in the middle of an IR scan
+    tap_steps(16'b0011, 4);
+    tap_step(1'b0, 1'b1, captured[0]);
+    tap_step(1'b1, 1'b1, captured[1]);
+    tap_steps(16'b0100, 4);
+    tap_step(1'b0, 1'b1, captured[2]);
+    tap_step(1'b1, 1'b1, captured[3]);
+    tap_steps(16'b01, 2);
+    if (captured !== 4'b0001) begin
+      fail($sformatf("Capture-IR through Pause-IR shifted out %b", captured));
+    end
+    pattern = {$urandom(), $urandom()};
+    tap_dr(pattern, 8, data);
+    if (data[7:1] !== pattern[6:0]) begin
+      fail("code 1111 through Pause-IR does not select BYPASS");
+    end
+
+    // an idle engine ignores the TAP
+    configure_fanin(0, 12, 1, 2);
+    queue_owned_traffic(0, 12, 12);
+    wait_drained();
+    check_registers();
+  endtask
+
+  // ==========================================================================
+  // Main
+  // ==========================================================================
+
+  initial begin : main
+    int seed;
+    init_signals();
+    fork
+      axi_server();
+      tap_server();
+    join_none
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "workload";
+    end
+    if ($value$plusargs("seed=%d", seed)) begin
+      void'($urandom(seed));
+    end
+    $display("test %s", test_name);
+    case (test_name)
+      "workload":     test_workload();
+      "fanin1":       test_fanin1();
+      "egress_stall": test_egress_stall();
+      "forwarding":   test_forwarding();
+      "numerics":     test_numerics();
+      "config":       test_config();
+      "bist":         test_bist();
+      "bist_fault":   test_bist();
+      "reset_core":   test_reset_core();
+      "reset_cfg":    test_reset_cfg();
+      "reset_all":    test_reset_all();
+      "tap":          test_tap();
+      default:        fail($sformatf("unknown test %s", test_name));
+    endcase
+    if (test_name == "bist_fault" && !fault_planted) begin
+      fail("bist_fault needs +sram_fault_inst");
+    end
+    $display("blocks checked: %0d", blocks_checked);
+    finish_run();
+  end
+
+endmodule
