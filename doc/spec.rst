@@ -206,3 +206,54 @@ A ``cfg_req`` at the slice pin in cycle 0 is held by the request register in
 cycle 1, where a write takes effect and a read samples its register. ``cfg_ack``
 reaches the slice pin in cycle 3. An error-counter event in cycle 1 is not
 seen by a read in that cycle, and a clear in that cycle leaves the counter at 1.
+
+7 Clocks and test modes
+=======================
+
+cfg_clk is core_clk through the gate ``u_clk_div/u_gate``, whose enable is a
+core_clk register that toggles on every edge. The gate's enable also takes
+the synchronized configuration reset outside test mode, and its test enable is
+``scan_en``. The constraints define cfg_clk as a generated clock on the gate's
+output with edges 1, 2 and 5 of core_clk. The four modes are timed as follows.
+
+========= ============ ============ ========= ==================================
+Mode      core_clk     cfg_clk      tck       Case analysis
+========= ============ ============ ========= ==================================
+func      0.9009 ns    1.8018 ns    20 ns     test_mode 0, scan_en 0
+shift     5 ns         5 ns         20 ns     test_mode 1, scan_en timed as port
+capture   0.9009 ns    1.8018 ns    20 ns     test_mode 1, scan_en 0
+bist      0.9009 ns    1.8018 ns    20 ns     test_mode 0, scan_en 0, slice BIST
+                                              select 1
+========= ============ ============ ========= ==================================
+
+Setup uncertainty is 27 ps and hold uncertainty 8 ps on every clock. Cells and
+nets are derated by 5% early and late, and the macro, which has only a typical
+view, by 10%.
+
+8 Floorplan
+===========
+
+The outline is computed from the synthesized cell area of the slice. The
+table gives the derivation for the first placement (run 02).
+
+=============================== ============ ===================================
+Item                            Value        Source
+=============================== ============ ===================================
+Synthesized cell area           7,587.5 um2  synthesis, 45,741 cells
+Scan flop swap                  970.1 um2    Liberty areas of the scan flops
+Tree, repair and taps           15%          margin
+Projected cell area             9,841.2 um2
+Macros                          1,123.6 um2  four halo-included macros
+Core at 66%                     16,613 um2
+Slice outline                   103.680 x    width on the site and M5 grid,
+                                160.920 um   height chosen for a square die
+Die                             350.784 x    three columns and two rows with
+                                351.810 um   10 um channels
+=============================== ============ ===================================
+
+The slices stand in two rows of three. The south row holds ``u_slice0`` to
+``u_slice2`` from west to east, and the north row ``u_slice3`` to ``u_slice5``
+mirrored about the x axis, so every slice's signal pins face the middle
+channel. Every channel is 9.936 um across, a whole number of sites, and the
+top's logic stands in the channels. Slices route on M1 to M6 and the top on M1
+to M7, whose vertical tracks cross the slices. M8 and M9 carry power only.

@@ -645,7 +645,11 @@ module ars_complete #(
 
   always_ff @(posedge clk) begin
     if (result_valid[0]) begin
-      block_values[8*LANES*assembly_beat +: 8*LANES] <= assembly_discard ? '0 : result_values;
+      for (int beat = 0; beat < BEATS; beat++) begin
+        if (assembly_beat == BEAT_BITS'(beat)) begin
+          block_values[8*LANES*beat +: 8*LANES] <= assembly_discard ? '0 : result_values;
+        end
+      end
       assembly_saturated <= saturated;
     end
     if (result_valid[0] && assembly_last) begin
