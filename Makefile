@@ -22,7 +22,9 @@ FUNCTION_CHECKS ?= lock,design,bench
 
 .PHONY: test model-test function-slice function-top early-slice early-top flow-test
 
-test: model-test function-top function-slice flow-test
+# The three groups run side by side; the flow keeps its own order.
+test: model-test
+	$(MAKE) -j3 --output-sync=target function-top function-slice flow-test
 
 model-test:
 	python3 -m pytest -q tests/test_model.py
@@ -40,7 +42,11 @@ early-slice: place-slice
 early-top: place-top
 	$(SIGNOFF) run signoff/ars_top.toml --early $(BUILD)/top/placed.def
 
-flow-test: synth-slice equiv-slice place-slice early-slice abstract-slice synth-top equiv-top place-top early-top check-floorplan
+FLOW_STEPS := synth-slice equiv-slice place-slice early-slice abstract-slice \
+              synth-top equiv-top place-top early-top check-floorplan
+
+flow-test:
+	$(MAKE) -j1 $(FLOW_STEPS)
 
 # ----------------------------------------------------------------------------
 # Tool-specific rules

@@ -39,7 +39,8 @@ overflow. Three causes were read from the paths and the congestion report.
 Fix
 ===
 
-The crossbar was rebuilt so that each stream dispatches along its own margin
-channel with two credits per slice and a merge point beside each slice, and
-the egress merge became a skewed chain of one stage per column. The result is
-run 03.
+The crossbar is to be rebuilt so that each stream dispatches along its own
+margin channel with two credits per slice and a merge point beside each slice,
+and the egress merge is to become a skewed chain of one stage per column. Until
+that lands, the top's placed timing and overflow above stand as the latest
+figures.
