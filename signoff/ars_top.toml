@@ -28,6 +28,19 @@ gds  = "build/slice/final/ars_slice.gds"
 lib  = { slow = "build/slice/views/ars_slice_slow.lib", typical = "build/slice/views/ars_slice_typ.lib", fast = "build/slice/views/ars_slice_fast.lib" }
 
 # ----------------------------------------------------------------------------
+# Port budgets
+# ----------------------------------------------------------------------------
+
+# Scan data ports outside shift. scan_en is 0 in these modes and the SDC cuts
+# every path from scan_in and to scan_out, so the budget only states the
+# delay that the SDC writes, the same share as in shift.
+[[timing.port]]
+name       = ["scan_in*", "scan_out*"]
+modes      = ["func", "capture", "bist"]
+input_pct  = [0, 40]
+output_pct = [0, 40]
+
+# ----------------------------------------------------------------------------
 # Modes
 # ----------------------------------------------------------------------------
 
