@@ -83,3 +83,14 @@ equiv-top: $(EQ_TOP_NETLIST)
 	  $(addprefix --lib ,$(ASAP7_LIBS)) --clock core_clk --clock tck --constant scan_en=0 \
 	  --remove scan_out --wall $(EQ_WALL) --threads $(THREADS)
 	cd $$(realpath $(BUILD)/top/eqcheck) && $(EQCHECK) --config job.yaml
+
+# ----------------------------------------------------------------------------
+# Project sign-off checks
+# ----------------------------------------------------------------------------
+
+# The simulator runs the gate bench: {files} is its file list and {top} the
+# bench. Four states throughout, and the cell models need no timing.
+CHECK_SIMULATOR ?= poppy sim -f {files} --top {top} --seed 1 -nospecify --threads $(THREADS)
+
+# The timer runs scripts/flat_timing.tcl, one session for each corner.
+CHECK_TIMER     ?= laypnr -no_init -no_splash -threads $(THREADS) -exit {script}
