@@ -55,3 +55,4 @@ flow-test:
 -include tools/tools.mk
 -include tools/flow_tools.mk
 -include flow/flow.mk
+-include scripts/checks.mk

@@ -189,10 +189,15 @@ def edge_of(point, die):
 # ----------------------------------------------------------------------------
 
 class Checks:
-    def __init__(self):
+    def __init__(self, only=None):
         self.failed = 0
+        self.judged = 0
+        self.only = only or []
 
-    def result(self, name, passed, detail):
+    def result(self, name, passed, detail, always=False):
+        if self.only and not always and not any(fnmatch.fnmatchcase(name, pattern) for pattern in self.only):
+            return
+        self.judged += 1
         print("%-4s %-32s %s" % ("PASS" if passed else "FAIL", name, detail))
         if not passed:
             self.failed += 1
@@ -294,7 +299,7 @@ def check_slice(checks, layout, masters, config):
     macros = [component for component in layout.components if component[1] == SLICE_MACRO]
     checks.result("slice.macro_count", len(macros) == 4, "%d %s macros (required 4)" % (len(macros), SLICE_MACRO))
     if not macros or SLICE_MACRO not in masters:
-        checks.result("slice.macros", False, "no macro or no LEF of %s" % SLICE_MACRO)
+        checks.result("slice.macros", False, "no macro or no LEF of %s" % SLICE_MACRO, always=True)
         return
     master = masters[SLICE_MACRO]
     site, row = 0.054, 0.27
@@ -395,7 +400,7 @@ def check_top(checks, layout, masters, config):
     slices = sorted(component for component in layout.components if component[1] == SLICE_MASTER)
     checks.result("top.slice_count", len(slices) == 6, "%d slices (required 6)" % len(slices))
     if len(slices) != 6 or SLICE_MASTER not in masters:
-        checks.result("top.slices", False, "six slices and the slice LEF are needed")
+        checks.result("top.slices", False, "six slices and the slice LEF are needed", always=True)
         return
     master = masters[SLICE_MASTER]
     boxes = {name: oriented_box(x, y, orient, master) for name, m, x, y, orient in slices}
@@ -507,6 +512,8 @@ def main():
     parser.add_argument("--top-config", default="flow/top/config.mk")
     parser.add_argument("--lef", action="append", default=[],
                         help="LEF files or globs; default: the platform's and the slice view's")
+    parser.add_argument("--only", action="append", default=[],
+                        help="checks to judge, as name patterns such as slice.utilization")
     arguments = parser.parse_args()
 
     if not arguments.lef:
@@ -514,9 +521,9 @@ def main():
         arguments.lef = [os.path.join(platform, "*.lef"), "build/slice/views/ars_slice.lef"]
     lefs = sorted(set(path for pattern in arguments.lef for path in glob.glob(pattern)))
 
-    checks = Checks()
+    checks = Checks(arguments.only)
     if not arguments.slice_def and not arguments.top_def:
-        checks.result("inputs", False, "no DEF given")
+        checks.result("inputs", False, "no DEF given", always=True)
     masters = read_lef(lefs)
 
     for level, path, config_path, check in (
@@ -526,10 +533,12 @@ def main():
             continue
         missing = [name for name in (path, config_path) if not os.path.exists(name)]
         if missing:
-            checks.result(level + ".inputs", False, "missing " + " ".join(missing))
+            checks.result(level + ".inputs", False, "missing " + " ".join(missing), always=True)
             continue
         check(checks, Layout(path), masters, read_config(config_path))
 
+    if checks.judged == 0:
+        checks.result("inputs", False, "no check matches %s" % " ".join(arguments.only), always=True)
     print("%d checks failed" % checks.failed if checks.failed else "all checks passed")
     return 1 if checks.failed else 0
 

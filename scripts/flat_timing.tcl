@@ -1,0 +1,104 @@
+# ============================================================================
+# flat_timing.tcl : top and six slices timed flat, one corner
+# ============================================================================
+
+set corner     $::env(FLAT_CORNER)
+set results    $::env(FLAT_RESULTS)
+set slices     {u_slice0 u_slice1 u_slice2 u_slice3 u_slice4 u_slice5}
+
+# ----------------------------------------------------------------------------
+# Libraries and netlists
+# ----------------------------------------------------------------------------
+
+set libs {}
+foreach lib $::env(FLAT_LIBS) {
+  read_liberty $lib
+  lappend libs $lib
+}
+
+read_verilog $::env(FLAT_SLICE_NETLIST)
+read_verilog $::env(FLAT_TOP_NETLIST)
+link_design ars_top
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+# The top's bist constraints leave the macro multiplexers to the slices, whose
+# own bist mode holds the engine's active flag. Its flop has an inverted
+# output only, so the pin takes the complement.
+foreach {mode sdc} $::env(FLAT_MODES) {
+  set_mode $mode
+  read_sdc $sdc
+  define_scene $mode -mode $mode -liberty $libs
+  if {$mode eq "bist"} {
+    set bist_active [get_cells -hierarchical *bist_active_q*]
+    if {[llength $bist_active] != [llength $slices]} {
+      error "flat timing: expected one bist_active_q in each slice, found [llength $bist_active]"
+    }
+    foreach pin [get_pins -of_objects $bist_active -filter "direction == output"] {
+      set_case_analysis [expr {[string match *QN [get_full_name $pin]] ? 0 : 1}] $pin
+    }
+  }
+  if {$::env(FLAT_PROPAGATED)} {
+    set_propagated_clock [all_clocks]
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Parasitics
+# ----------------------------------------------------------------------------
+
+set parasitics "none, so wires have no delay"
+if {$::env(FLAT_SLICE_SPEF) ne ""} {
+  foreach slice $slices {
+    read_spef -path $slice $::env(FLAT_SLICE_SPEF)
+  }
+  set parasitics "slice SPEF on six instances"
+}
+if {$::env(FLAT_TOP_SPEF) ne ""} {
+  read_spef $::env(FLAT_TOP_SPEF)
+  append parasitics ", top SPEF"
+}
+
+# ----------------------------------------------------------------------------
+# Slack and clock-path slew by mode
+# ----------------------------------------------------------------------------
+
+proc picoseconds {seconds} {
+  return [format %.2f [expr {$seconds * 1e12}]]
+}
+
+set handle [open $results w]
+puts $handle "corner $corner parasitics $parasitics"
+foreach {mode sdc} $::env(FLAT_MODES) {
+  set scene [sta::find_scene $mode]
+  set setup_wns [picoseconds [sta::worst_slack_scene $scene max]]
+  set setup_tns [picoseconds [sta::total_negative_slack_scene_cmd $scene max]]
+  set hold_wns  [picoseconds [sta::worst_slack_scene $scene min]]
+  set hold_tns  [picoseconds [sta::total_negative_slack_scene_cmd $scene min]]
+
+  # Slew violators on the clock network, from the report's pin lines
+  set report [file join [file dirname $results] slew_${mode}_${corner}.txt]
+  report_check_types -scenes $mode -max_slew -violators -no_line_splits > $report
+  set clock_violators 0
+  set clock_worst ""
+  set slew_handle [open $report r]
+  foreach line [split [read $slew_handle] "\n"] {
+    if {[regexp {^(\S+)\s+(-?[\d.]+)\s+(-?[\d.]+)\s+(-?[\d.]+)\s+\(VIOLATED\)} $line -> name limit slew slack]} {
+      set pin [get_pins -quiet $name]
+      if {$pin ne "" && [sta::is_clock $pin]} {
+        incr clock_violators
+        if {$clock_worst eq "" || $slack < $clock_worst} {
+          set clock_worst $slack
+        }
+      }
+    }
+  }
+  close $slew_handle
+
+  report_checks -scenes $mode -path_delay max -group_path_count 3 -sort_by_slack > [file join [file dirname $results] setup_${mode}_${corner}.txt]
+  report_checks -scenes $mode -path_delay min -group_path_count 3 -sort_by_slack > [file join [file dirname $results] hold_${mode}_${corner}.txt]
+  puts $handle "mode $mode setup_wns $setup_wns setup_tns $setup_tns hold_wns $hold_wns hold_tns $hold_tns clock_slew_violators $clock_violators clock_slew_worst [expr {$clock_worst eq {} ? {none} : $clock_worst}]"
+}
+close $handle
