@@ -272,18 +272,25 @@ effect, and the advance of that cycle is lost.
 
 Each stream accepts a flit whenever its skid buffer has room. The stream's
 flits go to their slices in arrival order, with head-of-line blocking: a flit
-waits until its slice's channel takes it. A flit with a nonexistent slot is
-dropped at the head without waiting.
+waits until its stream may send to its slice (section 5.2). A flit with a
+nonexistent slot is dropped at the head without waiting.
 
 5.2 Crossbar
 ------------
 
-Each slice has a two-way round-robin choice between the streams and four
-credits, one for each entry of its staging FIFO. When both streams' head flits
-go to one slice in the same cycle and it has a credit, the stream that the
-slice's pointer names is taken first and the pointer then names the other
-stream. When only one stream requests, it is taken and the pointer names the
-other stream. After a core reset every pointer names stream 0.
+The four entries of each slice's staging FIFO are split two per stream, and
+each stream holds its own two credits for every slice. A stream sends its head
+flit to slice k when it holds a credit for k and did not send to slice k in the
+previous cycle. The decision never depends on the other stream.
+
+Each slice has a merge point with one entry per stream and a one-bit
+round-robin pointer. When both entries hold a flit, the flit of the stream that
+the pointer names goes to the slice first and the pointer then names the other
+stream. When only one entry holds a flit, it goes and the pointer names the
+other stream. After a core reset every pointer names stream 0. Both streams
+take the same number of cycles from their head to any merge point, so two
+flits for one slice that leave their heads in the same cycle meet at its merge
+point, and the pointer sets their order.
 
 5.3 Egress
 ----------
@@ -303,9 +310,10 @@ is 48 FP32 accumulations per cycle over six slices. This rate holds at fan-in
 2 or more for any slot order in which the six slices receive equal shares. At
 fan-in 1 every contribution finishes a block, the single egress stream (one
 block a cycle) becomes the limit, and the engine performs 32 accumulations a
-cycle. Each slice holds finished blocks in a nine-entry output buffer, and the
-top holds two more for each slice, so that bursts of completions (one child's
-sweep over all slots following another's) do not stop the ingress streams.
+cycle. Each slice holds finished blocks in a ten-entry output buffer and its
+boundary register, and the top holds two more for each slice, so that bursts
+of completions (one child's sweep over all slots following another's) stop the
+ingress streams only briefly.
 
 6 Configuration registers
 =========================

@@ -65,8 +65,8 @@ bist_fail[3:0]           out   Level: sticky fail bit of each macro
 2.2 Boundary protocol
 ---------------------
 
-The top starts with four ingress credits for each slice and sends a flit only
-while it holds one. The slice returns a credit on ``in_credit`` when an entry
+The top starts with four ingress credits for each slice, two for each ingress
+stream, and sends a flit only while it holds one. The slice returns a credit on ``in_credit`` when an entry
 of its staging FIFO is freed. The slice starts with two egress credits, one
 for each entry of the top's egress buffer for that slice, and the top returns
 one on ``out_credit`` when an entry is freed. A core reset returns every
@@ -98,23 +98,135 @@ slice that is already out of reset.
 ===========
 
 The top's own logic is listed below in data-flow order, with its instance
-names.
+names. The stream registers stand in the margin channels and every other unit
+of the crossbar and the egress merge in the middle channel, except where the
+table says otherwise.
 
-=================== ================= ==========================================
-Unit                Instance          Function
-=================== ================= ==========================================
-ars_ingress         u_ingress0, 1     Two-entry skid buffer at the west edge,
-                                      slot decode, drop of nonexistent slots
-ars_xbar            u_xbar            Per-slice round-robin choice, four credits
-                                      per slice, register stages to the slices
-ars_egress_arb      u_egress          Two-entry buffer per slice, six-way round
-                                      robin, global slot, east output register
-ars_axi_regs        u_axi             AXI4-Lite slave on cfg_clk, global
-                                      registers, forwarding to the slices
-ars_clk_div         u_clk_div         cfg_clk gate and ``cfg_phase``
-ars_tap             u_tap             IEEE 1149.1 TAP on tck
-ars_mbist_ctrl      u_mbist_ctrl      BIST start, done and the 24 fail bits
-=================== ================= ==========================================
+========================= ======================== ============================
+Unit                      Instance                 Function
+========================= ======================== ============================
+ars_ingress               u_ingress0, 1            Two-entry skid buffer at the
+                                                   west edge, slot decode into
+                                                   the head register, dispatcher
+                                                   with two credits per slice,
+                                                   drop of nonexistent slots
+ars_xbar                  u_xbar                   Stream registers and merge
+                                                   points of the ingress
+ars_stream_stage          u_xbar.u_stream0_column1 Column register of a stream
+                          and _column2, likewise   in its margin channel, with
+                          u_stream1                the credit return from the
+                                                   columns east of it
+ars_merge                 u_xbar.u_merge0 to 5     One entry per stream, round
+                                                   robin, boundary registers,
+                                                   stream record of the credits
+ars_egress_arb            u_egress                 Six-way round robin and grant
+                                                   time slots, control bits only
+ars_egress_buffer         u_egress.u_buffer0 to 5  Boundary register and two
+                                                   blocks of one slice, credit
+                                                   return, global slot
+ars_egress_chain          u_egress.u_chain0 to 2   Merge chain register of one
+                                                   column
+ars_egress_out            u_egress.u_output        Output register and skid at
+                                                   the east edge
+ars_axi_regs              u_axi                    AXI4-Lite slave on cfg_clk,
+                                                   global registers, forwarding
+                                                   to the slices
+ars_clk_div               u_clk_div                cfg_clk gate and
+                                                   ``cfg_phase``
+ars_tap                   u_tap                    IEEE 1149.1 TAP on tck
+ars_mbist_ctrl            u_mbist_ctrl             BIST start, done and the 24
+                                                   fail bits
+========================= ======================== ============================
+
+3.1 Ingress streams
+-------------------
+
+Slice k stands in column k mod 3. Stream 0 runs east along the south margin
+and stream 1 along the north margin, with one register per column. The head
+register of the ingress unit is the column 0 register of its stream and holds
+a flit until it is dispatched. The registers of columns 1 and 2 move every
+cycle. At the column of its slice a flit drops over the slice on M7 to the
+slice's merge point in the middle channel. The slot is decoded between the
+skid entries and the head register, so no logic stands between an ingress
+pin and its first register.
+
+The table gives the edges at which a flit for a slice in column c is loaded,
+counted from the edge that accepts it, when it meets no wait.
+
+=========== ==================================== ============================
+Edge        Register                             Place
+=========== ==================================== ============================
+0           Skid entry                           West edge
+1           Head register, slot decoded          West end of the margin
+1 + j       Column register j, for j = 1 to c    Margin channel, column j
+2 + c       Merge point entry                    Middle channel, column c
+3 + c       Boundary register to the slice       Middle channel, column c
+=========== ==================================== ============================
+
+A flit therefore reaches the slice pin 4 + c cycles after it is accepted, and
+passes at least five registers before the staging FIFO, which the reset
+relationship of section 2.3 requires.
+
+3.2 Credits and merge points
+----------------------------
+
+Each slice's four staging entries are split two per stream. The dispatcher of
+a stream sends its head flit to slice k when it holds a credit for k and did
+not send to slice k in the previous cycle. It looks at no state of the other
+stream. A flit with a nonexistent slot is dropped and counted in its first
+cycle in the head register.
+
+The merge point of slice k has one entry per stream and a one-bit pointer. The
+order rule is given in the interface (section 5.2). Because each stream sends
+to one slice at most every second cycle, and a waiting entry is always the
+one that the pointer names, an entry waits at most one cycle and is free when
+its stream's next flit arrives. Assertions check both. Both streams have the
+same number of registers to every merge point, so flits dispatched in the same
+cycle meet there.
+
+The merge point records the sending stream of each flit that it passes to the
+slice in a four-entry FIFO. The slice returns its credits in FIFO order, so the
+record names the owner of each credit. A credit is registered at the merge
+point and travels west through the stream's column registers and one register
+in the ingress unit. The table gives the credit loop from the dispatch cycle
+to the first cycle in which the returned credit can be spent, without waits
+in the staging FIFO.
+
+======= ============ ==========================================================
+Column  Loop         Limit from two credits, one stream to one slice
+======= ============ ==========================================================
+0       9 cycles     one flit per 4.5 cycles
+1       11 cycles    one flit per 5.5 cycles
+2       13 cycles    one flit per 6.5 cycles
+======= ============ ==========================================================
+
+The workload needs 1.5 flits a cycle over both streams, which is one flit per 8
+cycles from each stream to each slice. The four credits of a slice also cover
+a loop of 16 cycles at the slice's rate of one flit per 4 cycles, so the
+credit loop never starves a slice.
+
+3.3 Egress merge chain
+----------------------
+
+A finished block is registered at the slice boundary and then written into the
+two-entry buffer of its slice. The arbiter in the middle of the channel sees
+only whether each slice has a block that is not yet granted, and chooses one
+slice a cycle by the six-way round robin of the interface (section 5.3). A
+grant held in cycle t takes the block of a slice in column c into the chain
+register of column c at the end of cycle t + c. The chain register of a column
+loads either a block of its own column or the register upstream, and each
+column carries 288 bits and a valid bit east. Because every grant owns one
+time slot of the chain, two blocks never meet in one register, which an
+assertion checks. The buffer entry is freed, and its credit returned on
+``out_credit``, when the chain takes the block. The global slot (6 x local slot
++ slice) is formed between the buffer and the chain register.
+
+``egr_ready`` drives only the load enable of the output register and the valid
+bit of the skid beside it. The chain, the grant slots and the arbiter move only
+in cycles in which the skid is empty, so a stall freezes them as a whole.
+
+A block at a slice pin reaches the egress pin 6 cycles later for every slice,
+when the chain is not stalled.
 
 4 Slice units and the accumulator loop
 ======================================
@@ -129,7 +241,8 @@ ars_accum           u_accum           Slot table, issue, dequantize lanes, macro
                                       read, forwarding, FP32 add, write-back
 ars_complete        u_complete        Completion buffers, max-abs, scale,
                                       reciprocal, requantize lanes
-ars_out_buf         u_out_buf         Nine finished blocks, sent on credit
+ars_out_buf         u_out_buf         Ten finished blocks and the boundary
+                                      register, sent on credit
 ars_slice_regs      u_regs            Fan-in table, seeds, error counters
 ars_mbist_engine    u_mbist           March C- over the four macros
 ars_sram_128x64     u_sram0 to 3      One macro with its BIST multiplexer
@@ -195,9 +308,38 @@ contribution every 4 cycles three buffers cover 12 cycles, so the slice keeps
 its full rate with three. A buffer released at i+11 can be written again at
 i+17 at the earliest, one cycle after its beat 0 was read, and an assertion
 checks this order. The output buffer counts reserved and stored blocks against
-its nine entries, so a block never starts without room. With the output buffer
-full, the completion buffers fill and ``cmp_ready`` falls, which stops only the
-last contributions at issue.
+its ten entries, so a block never starts without room. The oldest block moves
+into the boundary register as soon as that register is free, where it waits
+for an egress credit, and its entry can be reserved again in the same cycle. A
+returned credit is used in the cycle in which it reaches the output buffer.
+With the output buffer full, the completion buffers fill and ``cmp_ready``
+falls, which stops only the last contributions at issue.
+
+When one child's sweep over all 192 slots follows the other's at fan-in 2, the
+second sweep issues 192 last contributions in 128 cycles, 1.5 a cycle, while
+the egress takes one block a cycle. The first block of the burst reaches the
+egress pin 34 cycles after its last contribution issues (28 cycles to the
+slice pin and 6 through the top), so at the end of the sweep about 64 + 34 =
+98 blocks, or about 16 per slice, are in the engine. The table gives the
+places that hold them for one slice.
+
+================================== ======== ====================================
+Place                              Blocks   Note
+================================== ======== ====================================
+Completion buffers                 3        issue to start
+Requantize lanes                   up to 4  each holds a reserved output entry
+Output buffer                      10       less the reserved entries
+Output boundary register           1        block waiting for a credit
+Boundary and arrival registers     1        in transit to the top
+Top egress buffer                  2        one per egress credit
+Merge chain and output registers   about 1  five registers shared by six slices
+================================== ======== ====================================
+
+The places add up to about 18, against 16 needed. The tenth entry is held in
+the slice rather than as a third top entry, which gives the same rate (run
+03) and keeps the storage out of the top's channels. Without it and without
+the boundary register as a place, the slice held at most 14 blocks, and every
+completion sweep stopped the ingress streams for about 14 cycles.
 
 6 Configuration access in the slice
 ===================================

@@ -1,5 +1,5 @@
 // ============================================================================
-// ars_egress_arb.sv : slice egress buffers and six-way round-robin merge
+// ars_egress_arb.sv : egress round robin and skewed merge chain
 // ============================================================================
 
 module ars_egress_arb #(
@@ -19,104 +19,85 @@ module ars_egress_arb #(
   output logic [287:0]             egr_block
 );
 
-  // Block as the slice sends it, without the reserved bits and the upper
-  // slot bits that are always 0.
-  typedef struct packed {
-    logic [3:0]   flags;
-    logic [4:0]   slot;
-    logic [15:0]  scale;
-    logic [255:0] values;
-  } finished_t;
-
-  // Block with its global slot, as it leaves the engine.
-  typedef struct packed {
-    logic [3:0]   flags;
-    logic [7:0]   slot;
-    logic [15:0]  scale;
-    logic [255:0] values;
-  } outgoing_t;
-
-  // Slices 2 and 5 stand in the column next to the egress pins and join the
-  // merge one stage later than the other four, so every block takes the same
-  // number of cycles from the choice to the output and the order is kept.
-  function automatic logic late_column(input logic [2:0] slice);
-    return slice == 3'd2 || slice == 3'd5;
+  // Slice k stands in column k mod 3, in the north row from slice 3 on.
+  function automatic logic [1:0] column_of(input logic [2:0] slice);
+    return (slice >= 3'd3) ? 2'(slice - 3'd3) : 2'(slice);
   endfunction
 
-  function automatic outgoing_t with_global_slot(input finished_t block, input logic [2:0] slice);
-    outgoing_t result;
-    result.flags  = block.flags;
-    result.slot   = 8'(block.slot) * 8'd6 + 8'(slice);
-    result.scale  = block.scale;
-    result.values = block.values;
-    return result;
-  endfunction
+  logic                     advance;
+  logic [SLICES-1:0]        arrival_valid;
+  logic [SLICES-1:0]        take;
+  logic [SLICES-1:0][283:0] head_block;
 
   // ---------------------------------------------------------------------------
-  // Boundary registers
+  // Slice buffers
   // ---------------------------------------------------------------------------
 
-  logic [SLICES-1:0] arrival_valid;
-  finished_t         arrival [SLICES];
+  ars_egress_buffer #(.SLICE(0)) u_buffer0 (
+    .core_clk         (core_clk),
+    .core_reset       (core_reset),
+    .slice_out_valid  (slice_out_valid[0]),
+    .slice_out_block  (slice_out_block[0]),
+    .slice_out_credit (slice_out_credit[0]),
+    .arrival_valid    (arrival_valid[0]),
+    .take             (take[0]),
+    .head_block       (head_block[0])
+  );
 
-  always_ff @(posedge core_clk) begin
-    if (core_reset) begin
-      arrival_valid <= '0;
-    end else begin
-      arrival_valid <= slice_out_valid;
-    end
-  end
+  ars_egress_buffer #(.SLICE(1)) u_buffer1 (
+    .core_clk         (core_clk),
+    .core_reset       (core_reset),
+    .slice_out_valid  (slice_out_valid[1]),
+    .slice_out_block  (slice_out_block[1]),
+    .slice_out_credit (slice_out_credit[1]),
+    .arrival_valid    (arrival_valid[1]),
+    .take             (take[1]),
+    .head_block       (head_block[1])
+  );
 
-  always_ff @(posedge core_clk) begin
-    for (int slice = 0; slice < SLICES; slice++) begin
-      arrival[slice].flags  <= slice_out_block[slice][283:280];
-      arrival[slice].slot   <= slice_out_block[slice][276:272];
-      arrival[slice].scale  <= slice_out_block[slice][271:256];
-      arrival[slice].values <= slice_out_block[slice][255:0];
-    end
-  end
+  ars_egress_buffer #(.SLICE(2)) u_buffer2 (
+    .core_clk         (core_clk),
+    .core_reset       (core_reset),
+    .slice_out_valid  (slice_out_valid[2]),
+    .slice_out_block  (slice_out_block[2]),
+    .slice_out_credit (slice_out_credit[2]),
+    .arrival_valid    (arrival_valid[2]),
+    .take             (take[2]),
+    .head_block       (head_block[2])
+  );
 
-  // ---------------------------------------------------------------------------
-  // Slice buffers and credit return
-  // ---------------------------------------------------------------------------
+  ars_egress_buffer #(.SLICE(3)) u_buffer3 (
+    .core_clk         (core_clk),
+    .core_reset       (core_reset),
+    .slice_out_valid  (slice_out_valid[3]),
+    .slice_out_block  (slice_out_block[3]),
+    .slice_out_credit (slice_out_credit[3]),
+    .arrival_valid    (arrival_valid[3]),
+    .take             (take[3]),
+    .head_block       (head_block[3])
+  );
 
-  finished_t         buffer [SLICES][2];
-  finished_t         buffer_head [SLICES];
-  logic [SLICES-1:0] write_pointer;
-  logic [SLICES-1:0] read_pointer;
-  logic [SLICES-1:0] pop;
+  ars_egress_buffer #(.SLICE(4)) u_buffer4 (
+    .core_clk         (core_clk),
+    .core_reset       (core_reset),
+    .slice_out_valid  (slice_out_valid[4]),
+    .slice_out_block  (slice_out_block[4]),
+    .slice_out_credit (slice_out_credit[4]),
+    .arrival_valid    (arrival_valid[4]),
+    .take             (take[4]),
+    .head_block       (head_block[4])
+  );
 
-  always_ff @(posedge core_clk) begin
-    if (core_reset) begin
-      write_pointer <= '0;
-      read_pointer  <= '0;
-    end else begin
-      write_pointer <= write_pointer ^ arrival_valid;
-      read_pointer  <= read_pointer ^ pop;
-    end
-  end
-
-  always_ff @(posedge core_clk) begin
-    for (int slice = 0; slice < SLICES; slice++) begin
-      if (arrival_valid[slice]) begin
-        buffer[slice][write_pointer[slice]] <= arrival[slice];
-      end
-    end
-  end
-
-  always_comb begin
-    for (int slice = 0; slice < SLICES; slice++) begin
-      buffer_head[slice] = buffer[slice][read_pointer[slice]];
-    end
-  end
-
-  always_ff @(posedge core_clk) begin
-    if (core_reset) begin
-      slice_out_credit <= '0;
-    end else begin
-      slice_out_credit <= pop;
-    end
-  end
+  ars_egress_buffer #(.SLICE(5)) u_buffer5 (
+    .core_clk         (core_clk),
+    .core_reset       (core_reset),
+    .slice_out_valid  (slice_out_valid[5]),
+    .slice_out_block  (slice_out_block[5]),
+    .slice_out_credit (slice_out_credit[5]),
+    .arrival_valid    (arrival_valid[5]),
+    .take             (take[5]),
+    .head_block       (head_block[5])
+  );
 
   // ---------------------------------------------------------------------------
   // Round-robin choice
@@ -128,7 +109,6 @@ module ars_egress_arb #(
   logic [2:0]             last_served;
   logic                   choice_valid;
   logic [2:0]             choice_slice;
-  logic                   advance;
 
   // A block is eligible while it is still in its boundary register, so the
   // count covers only the blocks already in the buffer.
@@ -176,116 +156,118 @@ module ars_egress_arb #(
   end
 
   // ---------------------------------------------------------------------------
-  // Merge chain
+  // Grant time slots
   // ---------------------------------------------------------------------------
 
-  logic       select_valid;
-  logic [2:0] select_slice;
-  logic       late_valid;
-  logic [2:0] late_slice;
-  outgoing_t  merge_next;
-  outgoing_t  merge_block;
-  logic       upstream_valid;
-  outgoing_t  upstream_block;
+  // A grant held in cycle t takes its block into the chain register of
+  // column c in cycle t + c, counted in cycles that advance, so every grant
+  // owns one slot of the chain and the order of the grants is kept.
+  logic       grant_valid;
+  logic [2:0] grant_slice;
+  logic       second_valid;
+  logic [2:0] second_slice;
+  logic       third_valid;
+  logic       third_row;
 
   always_ff @(posedge core_clk) begin
     if (core_reset) begin
-      select_valid <= 1'b0;
-      late_valid   <= 1'b0;
+      grant_valid  <= 1'b0;
+      second_valid <= 1'b0;
+      third_valid  <= 1'b0;
     end else if (advance) begin
-      select_valid <= choice_valid;
-      late_valid   <= select_valid;
+      grant_valid  <= choice_valid;
+      second_valid <= grant_valid && column_of(grant_slice) != 2'd0;
+      third_valid  <= second_valid && column_of(second_slice) == 2'd2;
     end
   end
 
   always_ff @(posedge core_clk) begin
     if (advance) begin
-      select_slice <= choice_slice;
-      late_slice   <= select_slice;
+      grant_slice  <= choice_slice;
+      second_slice <= grant_slice;
+      third_row    <= second_slice >= 3'd3;
     end
   end
 
-  // first stage, slices 0, 1, 3 and 4
-  always_comb begin
-    merge_next = with_global_slot(buffer_head[0], 3'd0);
-    for (int slice = 1; slice < SLICES; slice++) begin
-      if (!late_column(3'(slice)) && select_slice == 3'(slice)) begin
-        merge_next = with_global_slot(buffer_head[slice], 3'(slice));
-      end
-    end
-  end
+  logic [2:0] take_valid;
+  logic [2:0] take_row;
 
-  always_ff @(posedge core_clk) begin
-    if (advance && select_valid && !late_column(select_slice)) begin
-      merge_block <= merge_next;
-    end
-  end
-
-  // second stage, slices 2 and 5
-  always_comb begin
-    upstream_valid = late_valid;
-    if (late_slice == 3'd2) begin
-      upstream_block = with_global_slot(buffer_head[2], 3'd2);
-    end else if (late_slice == 3'd5) begin
-      upstream_block = with_global_slot(buffer_head[5], 3'd5);
-    end else begin
-      upstream_block = merge_block;
-    end
-  end
+  assign take_valid[0] = grant_valid && column_of(grant_slice) == 2'd0;
+  assign take_row[0]   = grant_slice >= 3'd3;
+  assign take_valid[1] = second_valid && column_of(second_slice) == 2'd1;
+  assign take_row[1]   = second_slice >= 3'd3;
+  assign take_valid[2] = third_valid;
+  assign take_row[2]   = third_row;
 
   always_comb begin
     for (int slice = 0; slice < SLICES; slice++) begin
-      if (late_column(3'(slice))) begin
-        pop[slice] = advance && late_valid && late_slice == 3'(slice);
-      end else begin
-        pop[slice] = advance && select_valid && select_slice == 3'(slice);
-      end
+      take[slice] = advance && take_valid[slice % 3] && take_row[slice % 3] == (slice >= 3);
     end
   end
 
   // ---------------------------------------------------------------------------
-  // Output register and skid
+  // Merge chain, west to east
   // ---------------------------------------------------------------------------
 
-  logic      output_load;
-  logic      skid_valid;
-  outgoing_t skid_block;
-  outgoing_t output_block;
+  logic [2:0]        chain_valid;
+  logic [2:0][283:0] chain_block;
 
-  // egr_ready reaches only the output load enable and the skid valid. The
-  // chain upstream advances on the registered skid state alone.
-  assign output_load = egr_ready | ~egr_valid;
-  assign advance     = ~skid_valid;
+  ars_egress_chain u_chain0 (
+    .core_clk       (core_clk),
+    .core_reset     (core_reset),
+    .advance        (advance),
+    .take_valid     (take_valid[0]),
+    .take_row       (take_row[0]),
+    .south_block    (head_block[0]),
+    .north_block    (head_block[3]),
+    .upstream_valid (1'b0),
+    .upstream_block ('0),
+    .chain_valid    (chain_valid[0]),
+    .chain_block    (chain_block[0])
+  );
 
-  always_ff @(posedge core_clk) begin
-    if (core_reset) begin
-      egr_valid  <= 1'b0;
-      skid_valid <= 1'b0;
-    end else begin
-      if (output_load) begin
-        egr_valid <= skid_valid | upstream_valid;
-      end
-      if (skid_valid) begin
-        skid_valid <= ~egr_ready;
-      end else begin
-        skid_valid <= upstream_valid & egr_valid & ~egr_ready;
-      end
-    end
-  end
+  ars_egress_chain u_chain1 (
+    .core_clk       (core_clk),
+    .core_reset     (core_reset),
+    .advance        (advance),
+    .take_valid     (take_valid[1]),
+    .take_row       (take_row[1]),
+    .south_block    (head_block[1]),
+    .north_block    (head_block[4]),
+    .upstream_valid (chain_valid[0]),
+    .upstream_block (chain_block[0]),
+    .chain_valid    (chain_valid[1]),
+    .chain_block    (chain_block[1])
+  );
 
-  always_ff @(posedge core_clk) begin
-    if (output_load) begin
-      output_block <= skid_valid ? skid_block : upstream_block;
-    end
-  end
+  ars_egress_chain u_chain2 (
+    .core_clk       (core_clk),
+    .core_reset     (core_reset),
+    .advance        (advance),
+    .take_valid     (take_valid[2]),
+    .take_row       (take_row[2]),
+    .south_block    (head_block[2]),
+    .north_block    (head_block[5]),
+    .upstream_valid (chain_valid[1]),
+    .upstream_block (chain_block[1]),
+    .chain_valid    (chain_valid[2]),
+    .chain_block    (chain_block[2])
+  );
 
-  always_ff @(posedge core_clk) begin
-    if (!skid_valid) begin
-      skid_block <= upstream_block;
-    end
-  end
+  // ---------------------------------------------------------------------------
+  // Output register at the east edge
+  // ---------------------------------------------------------------------------
 
-  assign egr_block = {4'd0, output_block};
+  ars_egress_out u_output (
+    .core_clk    (core_clk),
+    .core_reset  (core_reset),
+    .chain_valid (chain_valid[2]),
+    .chain_block (chain_block[2]),
+    .advance     (advance),
+    .egr_valid   (egr_valid),
+    .egr_ready   (egr_ready),
+    .egr_block   (egr_block)
+  );
 
   // ---------------------------------------------------------------------------
   // Assertions
@@ -293,15 +275,10 @@ module ars_egress_arb #(
 
   // Each check waits for its reset to be known, so four-state runs from an
   // unknown start pass.
-  egress_stable : assert property (
-    @(posedge core_clk) disable iff (core_reset !== 1'b0)
-      (egr_valid && !egr_ready) |=> (egr_valid && $stable(egr_block))
-  );
-
   for (genvar slice = 0; slice < SLICES; slice++) begin : g_check
-    buffer_in_range : assert property (
+    waiting_in_range : assert property (
       @(posedge core_clk) disable iff (core_reset !== 1'b0)
-        waiting[slice] != 2'd3 && !(waiting[slice] == 2'd2 && arrival_valid[slice])
+        !(waiting[slice] == 2'd3 && arrival_valid[slice] && !chosen[slice])
     );
   end
 

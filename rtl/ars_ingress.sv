@@ -1,26 +1,32 @@
 // ============================================================================
-// ars_ingress.sv : ingress skid buffer, slot decode and ERR_SLOT
+// ars_ingress.sv : ingress skid buffer, slot decode and dispatcher
 // ============================================================================
 
-module ars_ingress (
-  input  logic         core_clk,
-  input  logic         core_reset,
+module ars_ingress #(
+  localparam int SLICES  = 6,
+  localparam int CREDITS = 2
+) (
+  input  logic              core_clk,
+  input  logic              core_reset,
 
   // stream port
-  input  logic         ing_valid,
-  output logic         ing_ready,
-  input  logic [303:0] ing_flit,
+  input  logic              ing_valid,
+  output logic              ing_ready,
+  input  logic [303:0]      ing_flit,
 
-  // head of line to the crossbar
-  output logic         head_valid,
-  output logic [5:0]   head_target,
-  output logic [4:0]   head_slot,
-  output logic [279:0] head_data,
-  input  logic         head_grant,
+  // head register, the column 0 stage of the stream
+  output logic              dispatch_valid,
+  output logic              head_valid,
+  output logic [2:0]        head_slice,
+  output logic [4:0]        head_slot,
+  output logic [279:0]      head_data,
+
+  // credits returned along the margin
+  input  logic [SLICES-1:0] credit_return,
 
   // ERR_SLOT counter
-  input  logic         error_clear,
-  output logic [31:0]  error_count
+  input  logic              error_clear,
+  output logic [31:0]       error_count
 );
 
   typedef struct packed {
@@ -42,34 +48,24 @@ module ars_ingress (
   logic [1:0] next_count;
   logic       write_pointer;
   logic       read_pointer;
-  logic       decode_pointer;
   logic       push;
   logic       pop;
-  logic       head_present;
-  logic       head_nonexistent;
-  logic       head_drop;
 
-  assign push         = ing_valid & ing_ready;
-  assign head_present = entry_count != 2'd0;
-  assign head_drop    = head_present & head_nonexistent;
-  assign pop          = head_grant | head_drop;
+  assign push = ing_valid & ing_ready;
 
-  // pop arrives late from the crossbar, so it only selects between two sums
-  assign next_count = pop ? entry_count + 2'(push) - 2'd1 : entry_count + 2'(push);
+  assign next_count = entry_count + 2'(push) - 2'(pop);
 
   always_ff @(posedge core_clk) begin
     if (core_reset) begin
-      entry_count    <= 2'd0;
-      write_pointer  <= 1'b0;
-      read_pointer   <= 1'b0;
-      decode_pointer <= 1'b0;
-      ing_ready      <= 1'b0;
+      entry_count   <= 2'd0;
+      write_pointer <= 1'b0;
+      read_pointer  <= 1'b0;
+      ing_ready     <= 1'b0;
     end else begin
-      entry_count    <= next_count;
-      write_pointer  <= write_pointer ^ push;
-      read_pointer   <= read_pointer ^ pop;
-      decode_pointer <= read_pointer ^ pop;
-      ing_ready      <= next_count != 2'd2;
+      entry_count   <= next_count;
+      write_pointer <= write_pointer ^ push;
+      read_pointer  <= read_pointer ^ pop;
+      ing_ready     <= next_count != 2'd2;
     end
   end
 
@@ -82,41 +78,79 @@ module ars_ingress (
   end
 
   // ---------------------------------------------------------------------------
-  // Slot decode
+  // Head register and dispatcher
   // ---------------------------------------------------------------------------
 
-  // The slot is decoded behind the skid registers, because the input budget
-  // of the west pins leaves no room for the division by six. Both entries are
-  // decoded, and a copy of the read pointer that drives only this selection
-  // keeps the arbitration path clear of the data multiplexer's fan-out.
-  function automatic logic [5:0] target_of(input logic [7:0] global_slot);
-    logic [5:0] target;
-    target = 6'd0;
-    for (int value = 0; value < 192; value++) begin
-      if (global_slot == 8'(value)) begin
-        target = 6'd1 << (value % 6);
-      end
-    end
-    return target;
-  endfunction
+  // The slot is decoded between the skid entries and the head register,
+  // because the input budget of the west pins leaves no room for it.
+  entry_t     oldest;
+  logic [7:0] oldest_slot;
 
-  logic [1:0]      entry_nonexistent;
-  logic [1:0][5:0] entry_target;
-  logic [1:0][4:0] entry_slot;
+  assign oldest      = entries[read_pointer];
+  assign oldest_slot = oldest.global_slot;
+
+  // The decision looks only at this stream's own credits. A slice that was
+  // sent a flit in the previous cycle is skipped, so the flits of one stream
+  // reach a merge point at least two cycles apart.
+  logic                   head_nonexistent;
+  logic [SLICES-1:0]      head_target;
+  logic                   head_leaves;
+  logic                   head_drop;
+  logic                   head_load;
+  logic [SLICES-1:0][1:0] credit_count;
+  logic [SLICES-1:0]      sent_last;
+  logic [SLICES-1:0]      open_slice;
+  logic [SLICES-1:0]      sent;
+  logic [SLICES-1:0]      returned;
 
   always_comb begin
-    for (int index = 0; index < 2; index++) begin
-      entry_nonexistent[index] = entries[index].global_slot[7:6] == 2'b11;
-      entry_target[index]      = target_of(entries[index].global_slot);
-      entry_slot[index]        = 5'(entries[index].global_slot / 8'd6);
+    for (int slice = 0; slice < SLICES; slice++) begin
+      open_slice[slice] = credit_count[slice] != 2'd0 && !sent_last[slice];
     end
   end
 
-  assign head_nonexistent = entry_nonexistent[decode_pointer];
-  assign head_target      = entry_target[decode_pointer];
-  assign head_slot        = entry_slot[read_pointer];
-  assign head_data        = entries[read_pointer].data;
-  assign head_valid       = head_present & ~head_nonexistent;
+  assign dispatch_valid = head_valid & |(head_target & open_slice);
+  assign head_drop      = head_valid & head_nonexistent;
+  assign head_leaves    = dispatch_valid | head_drop;
+  assign head_load      = ~head_valid | head_leaves;
+  assign pop            = head_load & (entry_count != 2'd0);
+  assign sent           = dispatch_valid ? head_target : '0;
+
+  // A nonexistent slot has an empty target, so it never dispatches.
+  always_ff @(posedge core_clk) begin
+    if (core_reset) begin
+      head_valid <= 1'b0;
+    end else if (head_load) begin
+      head_valid <= entry_count != 2'd0;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (head_load) begin
+      head_nonexistent <= oldest_slot[7:6] == 2'b11;
+      head_slice       <= 3'(oldest_slot % 8'd6);
+      head_slot        <= 5'(oldest_slot / 8'd6);
+      head_data        <= oldest.data;
+      for (int slice = 0; slice < SLICES; slice++) begin
+        head_target[slice] <= oldest_slot[7:6] != 2'b11 && oldest_slot % 8'd6 == 8'(slice);
+      end
+    end
+  end
+
+  // credits of each slice, returned through one more register
+  always_ff @(posedge core_clk) begin
+    if (core_reset) begin
+      returned     <= '0;
+      credit_count <= {SLICES{2'(CREDITS)}};
+      sent_last    <= '0;
+    end else begin
+      returned <= credit_return;
+      for (int slice = 0; slice < SLICES; slice++) begin
+        credit_count[slice] <= credit_count[slice] + 2'(returned[slice]) - 2'(sent[slice]);
+      end
+      sent_last <= sent;
+    end
+  end
 
   // ---------------------------------------------------------------------------
   // ERR_SLOT
@@ -143,12 +177,21 @@ module ars_ingress (
 
   // Each check waits for its reset to be known, so four-state runs from an
   // unknown start pass.
-  grant_needs_head : assert property (
-    @(posedge core_clk) disable iff (core_reset !== 1'b0) head_grant |-> head_valid
-  );
-
   no_overflow : assert property (
     @(posedge core_clk) disable iff (core_reset !== 1'b0) entry_count != 2'd3
   );
+
+  for (genvar slice = 0; slice < SLICES; slice++) begin : g_check
+    credit_in_range : assert property (
+      @(posedge core_clk) disable iff (core_reset !== 1'b0) credit_count[slice] <= 2'(CREDITS)
+    );
+    credit_not_over : assert property (
+      @(posedge core_clk) disable iff (core_reset !== 1'b0)
+        (returned[slice] && !sent[slice]) |-> credit_count[slice] != 2'(CREDITS)
+    );
+    paced_dispatch : assert property (
+      @(posedge core_clk) disable iff (core_reset !== 1'b0) sent[slice] |=> !sent[slice]
+    );
+  end
 
 endmodule

@@ -18,7 +18,7 @@ module ars_out_buf (
   output logic [287:0] out_block
 );
 
-  localparam int DEPTH          = 9;
+  localparam int DEPTH          = 10;
   localparam int EGRESS_CREDITS = 2;
   localparam int POINTER_BITS   = $clog2(DEPTH);
   localparam int COUNT_BITS     = $clog2(DEPTH + 1);
@@ -36,6 +36,9 @@ module ars_out_buf (
   logic [COUNT_BITS-1:0]   stored;
   logic [COUNT_BITS-1:0]   reserved;
   logic [CREDIT_BITS-1:0]  credits;
+  logic                    pending;
+  logic                    credit_held;
+  logic                    load_boundary;
   logic                    send;
 
   function automatic logic [POINTER_BITS-1:0] next_pointer(input logic [POINTER_BITS-1:0] pointer);
@@ -63,8 +66,13 @@ module ars_out_buf (
 
   // The completion unit reserves an entry when it starts a block, so a
   // finished block always has a place and the requantize lanes never stall.
-  assign block_space = reserved != COUNT_BITS'(DEPTH);
-  assign send        = (stored != '0) && (credits != '0);
+  // The oldest block moves to the boundary register as soon as that register
+  // is free, even without a credit, and frees its entry for a reservation in
+  // the same cycle. A credit is used in the cycle in which it arrives.
+  assign credit_held   = credits != '0 || out_credit;
+  assign load_boundary = !pending && stored != '0;
+  assign send          = (pending || stored != '0) && credit_held;
+  assign block_space   = reserved != COUNT_BITS'(DEPTH) || load_boundary;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -73,16 +81,18 @@ module ars_out_buf (
       stored        <= '0;
       reserved      <= '0;
       credits       <= CREDIT_BITS'(EGRESS_CREDITS);
+      pending       <= 1'b0;
     end else begin
       if (block_valid) begin
         write_pointer <= next_pointer(write_pointer);
       end
-      if (send) begin
+      if (load_boundary) begin
         read_pointer <= next_pointer(read_pointer);
       end
-      stored   <= stored + COUNT_BITS'(block_valid) - COUNT_BITS'(send);
-      reserved <= reserved + COUNT_BITS'(block_reserve) - COUNT_BITS'(send);
+      stored   <= stored + COUNT_BITS'(block_valid) - COUNT_BITS'(load_boundary);
+      reserved <= reserved + COUNT_BITS'(block_reserve) - COUNT_BITS'(load_boundary);
       credits  <= credits + CREDIT_BITS'(out_credit) - CREDIT_BITS'(send);
+      pending  <= (pending || stored != '0) && !send;
     end
   end
 
@@ -90,6 +100,8 @@ module ars_out_buf (
   // Boundary register
   // ==========================================================================
 
+  // A block waits here while no credit is held, and out_valid marks the one
+  // cycle in which the top takes it.
   logic [3:0]   out_flags;
   logic [276:0] out_body;
 
@@ -102,7 +114,7 @@ module ars_out_buf (
   end
 
   always_ff @(posedge clk) begin
-    if (send) begin
+    if (load_boundary) begin
       out_flags <= head_entry[280:277];
       out_body  <= head_entry[276:0];
     end

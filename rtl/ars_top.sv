@@ -89,11 +89,12 @@ module ars_top #(
   // Ingress and crossbar
   // ---------------------------------------------------------------------------
 
+  logic [1:0]               dispatch_valid;
   logic [1:0]               head_valid;
-  logic [1:0][5:0]          head_target;
+  logic [1:0][2:0]          head_slice;
   logic [1:0][4:0]          head_slot;
   logic [1:0][279:0]        head_data;
-  logic [1:0]               head_grant;
+  logic [1:0][SLICES-1:0]   credit_return;
   logic [1:0]               error_slot_clear;
   logic [1:0][31:0]         error_slot_count;
 
@@ -103,43 +104,46 @@ module ars_top #(
   logic [SLICES-1:0]        slice_in_credit;
 
   ars_ingress u_ingress0 (
-    .core_clk    (core_clk),
-    .core_reset  (core_reset),
-    .ing_valid   (ing0_valid),
-    .ing_ready   (ing0_ready),
-    .ing_flit    (ing0_flit),
-    .head_valid  (head_valid[0]),
-    .head_target (head_target[0]),
-    .head_slot   (head_slot[0]),
-    .head_data   (head_data[0]),
-    .head_grant  (head_grant[0]),
-    .error_clear (error_slot_clear[0]),
-    .error_count (error_slot_count[0])
+    .core_clk       (core_clk),
+    .core_reset     (core_reset),
+    .ing_valid      (ing0_valid),
+    .ing_ready      (ing0_ready),
+    .ing_flit       (ing0_flit),
+    .dispatch_valid (dispatch_valid[0]),
+    .head_valid     (head_valid[0]),
+    .head_slice     (head_slice[0]),
+    .head_slot      (head_slot[0]),
+    .head_data      (head_data[0]),
+    .credit_return  (credit_return[0]),
+    .error_clear    (error_slot_clear[0]),
+    .error_count    (error_slot_count[0])
   );
 
   ars_ingress u_ingress1 (
-    .core_clk    (core_clk),
-    .core_reset  (core_reset),
-    .ing_valid   (ing1_valid),
-    .ing_ready   (ing1_ready),
-    .ing_flit    (ing1_flit),
-    .head_valid  (head_valid[1]),
-    .head_target (head_target[1]),
-    .head_slot   (head_slot[1]),
-    .head_data   (head_data[1]),
-    .head_grant  (head_grant[1]),
-    .error_clear (error_slot_clear[1]),
-    .error_count (error_slot_count[1])
+    .core_clk       (core_clk),
+    .core_reset     (core_reset),
+    .ing_valid      (ing1_valid),
+    .ing_ready      (ing1_ready),
+    .ing_flit       (ing1_flit),
+    .dispatch_valid (dispatch_valid[1]),
+    .head_valid     (head_valid[1]),
+    .head_slice     (head_slice[1]),
+    .head_slot      (head_slot[1]),
+    .head_data      (head_data[1]),
+    .credit_return  (credit_return[1]),
+    .error_clear    (error_slot_clear[1]),
+    .error_count    (error_slot_count[1])
   );
 
   ars_xbar u_xbar (
     .core_clk        (core_clk),
     .core_reset      (core_reset),
+    .dispatch_valid  (dispatch_valid),
     .head_valid      (head_valid),
-    .head_target     (head_target),
+    .head_slice      (head_slice),
     .head_slot       (head_slot),
     .head_data       (head_data),
-    .head_grant      (head_grant),
+    .credit_return   (credit_return),
     .slice_in_valid  (slice_in_valid),
     .slice_in_slot   (slice_in_slot),
     .slice_in_data   (slice_in_data),
