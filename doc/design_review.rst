@@ -161,10 +161,13 @@ The findings are listed with their severity and cover.
        second sweep finishes a block, 1.5 blocks a cycle meet one egress block
        a cycle, and the engine falls to about 43 accumulations a cycle.
      - High
-     - Each slice holds nine finished blocks in its output buffer and the top
-       two more, eleven in all, included in the slice area before the outline
-       is fixed.
-     - ``workload`` with sequential sweeps
+     - Counting stalls showed about 16 blocks a slice in flight at the end of
+       a second sweep, not 11, because the first block of the burst needs 34
+       cycles to reach the egress pin. Each slice holds ten blocks in its
+       output buffer, one more in its boundary register, and the top two
+       more, and a returned credit is used in the cycle it arrives. The bench
+       rate rose from 46.64 to 47.88 (run 03).
+     - ``workload`` with sequential sweeps (bench figure)
    * - S3
      - In scan capture the configuration reset synchronizer could hold the
        cfg_clk gate open, so cfg_clk pulses on two consecutive core_clk edges

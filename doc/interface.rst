@@ -23,24 +23,24 @@ reference for the testbench and the reference model.
 
 The top has the following clock, reset and test ports.
 
-============== ===== ==========================================================
-Port           Dir   Description
-============== ===== ==========================================================
-core_clk       in    Engine clock, 1.11 GHz (0.9009 ns)
-rst_n          in    Core reset, active low, asynchronous input
-cfg_rst_n      in    Configuration reset (AXI4-Lite ARESETn), active low
-cfg_phase      out   High in each core_clk cycle that begins with a cfg_clk edge
-tck            in    TAP clock, 50 MHz, asynchronous to core_clk
-tms            in    TAP mode select
-tdi            in    TAP data in
-tdo            out   TAP data out, changes on the falling edge of tck
-tdo_en         out   High while tdo carries data (Shift-IR, Shift-DR)
-trst_n         in    TAP reset, active low, asynchronous
-test_mode      in    1 in scan shift and capture, else 0
-scan_en        in    Scan shift enable
-scan_in[N-1:0] in    Scan chain inputs, N given in section 9
-scan_out[N-1:0] out  Scan chain outputs
-============== ===== ==========================================================
+=============== ===== ==========================================================
+Port            Dir   Description
+=============== ===== ==========================================================
+core_clk        in    Engine clock, 1.11 GHz (0.9009 ns)
+rst_n           in    Core reset, active low, asynchronous input
+cfg_rst_n       in    Configuration reset (AXI4-Lite ARESETn), active low
+cfg_phase       out   High in each core_clk cycle that begins with a cfg_clk edge
+tck             in    TAP clock, 50 MHz, asynchronous to core_clk
+tms             in    TAP mode select
+tdi             in    TAP data in
+tdo             out   TAP data out, changes on the falling edge of tck
+tdo_en          out   High while tdo carries data (Shift-IR, Shift-DR)
+trst_n          in    TAP reset, active low, asynchronous
+test_mode       in    1 in scan shift and capture, else 0
+scan_en         in    Scan shift enable
+scan_in[N-1:0]  in    Scan chain inputs, N given in section 9
+scan_out[N-1:0] out   Scan chain outputs
+=============== ===== ==========================================================
 
 1.2 Ingress streams
 -------------------
@@ -111,27 +111,27 @@ s_axi_rresp[1:0]    out   Read response
 A flit carries one contribution of one child to one global slot. A block
 carries one finished reduction. Value i lies in bits 8i+7 to 8i.
 
-=========== ==================================== ===============================
-Bits        Flit                                 Block
-=========== ==================================== ===============================
+=========== ===================================== ==============================
+Bits        Flit                                  Block
+=========== ===================================== ==============================
 255:0       32 INT8 values q[i], two's complement 32 INT8 values, two's complement
-271:256     BF16 scale                           BF16 scale of the block
-279:272     INT8 zero-point                      8-bit global slot
-287:280     8-bit global slot                    status flags, table below
-303:288     reserved, ignored                    (not present)
-=========== ==================================== ===============================
+271:256     BF16 scale                            BF16 scale of the block
+279:272     INT8 zero-point                       8-bit global slot
+287:280     8-bit global slot                     status flags, table below
+303:288     reserved, ignored                     (not present)
+=========== ===================================== ==============================
 
 The status flags of a block are defined as follows. The reserved bits are 0.
 
-====== ============= ==========================================================
-Bit    Name          Set when
-====== ============= ==========================================================
-280    ZERO          every sum of the block is zero (the scale is +0)
-281    NONFINITE     a sum of the block is infinite or NaN
-282    SUBNORMAL     the block's scale is a BF16 subnormal number
-283    SATURATED     at least one value was clamped to -127 or 127
-287:284 reserved     always 0
-====== ============= ==========================================================
+======= ============= ==========================================================
+Bit     Name          Set when
+======= ============= ==========================================================
+280     ZERO          every sum of the block is zero (the scale is +0)
+281     NONFINITE     a sum of the block is infinite or NaN
+282     SUBNORMAL     the block's scale is a BF16 subnormal number
+283     SATURATED     at least one value was clamped to -127 or 127
+287:284 reserved      always 0
+======= ============= ==========================================================
 
 3 Slots and fan-in
 ==================
@@ -183,10 +183,10 @@ Each value of a flit is dequantized as d[i] = (q[i] - z) x S, where q[i] and z
 * If q[i] = z, or S is +0 or -0, d[i] is +0.0.
 * Otherwise the exact product is at most 255 x 255 times a power of two, so it
   has at most 16 significant bits and is exact in FP32, including the FP32
-  subnormal range (the smallest nonzero |d| is 2^-133). When the exact
-  product's magnitude is above the largest finite FP32 number, d[i] is
-  infinity with the product's sign. This happens only for |S| above about
-  2^120.
+  subnormal range (the smallest nonzero magnitude of d is 2^-133). When
+  the exact product's magnitude is above the largest finite FP32 number,
+  d[i] is infinity with the product's sign. This happens only for a
+  magnitude of S above about 2^120.
 
 A contribution with any value whose d[i] is infinite or NaN is counted once in
 ERR_DEQ when it issues, and is otherwise processed normally. Flits dropped for
@@ -208,8 +208,8 @@ A[0..31] are requantized.
 
 * If any A[i] is NaN or infinite, the block has NONFINITE set, scale 0x7FC0 and
   all 32 values 0.
-* Otherwise let M be the largest |A[i]|. If M = 0, the block has ZERO set,
-  scale +0 (0x0000) and all values 0.
+* Otherwise let M be the largest magnitude of A[i]. If M = 0, the block has
+  ZERO set, scale +0 (0x0000) and all values 0.
 * Otherwise the block's scale S is the smallest positive BF16 number with
   127 x S >= M (the exact quotient M / 127 rounded towards plus infinity to
   BF16, subnormal numbers included). SUBNORMAL is set exactly when S is a
@@ -465,14 +465,14 @@ register.
 The TAP follows IEEE 1149.1 with a 4-bit instruction register. After a TAP
 reset the instruction is IDCODE. Capture-IR loads 0001.
 
-=========== ====== ======== ===================================================
-Instruction Code   DR bits  Data register
-=========== ====== ======== ===================================================
-IDCODE      0001   32       0x0A250001 (version 0, part 0xA250, manufacturer 0)
-MBIST_RUN   0100   1        Update-DR with bit 0 = 1 starts a BIST run
-MBIST_STATUS 0101  25       bit 0 done, bits 24:1 fail bits
-BYPASS      1111   1        bypass register; every other code selects it too
-=========== ====== ======== ===================================================
+============ ====== ======== ===================================================
+Instruction  Code   DR bits  Data register
+============ ====== ======== ===================================================
+IDCODE       0001   32       0x0A250001 (version 0, part 0xA250, manufacturer 0)
+MBIST_RUN    0100   1        Update-DR with bit 0 = 1 starts a BIST run
+MBIST_STATUS 0101   25       bit 0 done, bits 24:1 fail bits
+BYPASS       1111   1        bypass register; every other code selects it too
+============ ====== ======== ===================================================
 
 Data registers shift towards tdo from bit 0. The manufacturer field of IDCODE
 is left 0 for the chip to set.

@@ -33,34 +33,34 @@ crosses it.
 The slice has the ports below. ``SLICE_CHAINS`` is the slice's scan chain
 count, set from synthesis.
 
-======================== ===== ===============================================
-Port                     Dir   Description
-======================== ===== ===============================================
-core_clk                 in    Engine clock
-rst_n                    in    Core reset from the top, active low, registered
-                               at the top, synchronous
-test_mode                in    Test mode
-scan_en                  in    Scan shift enable
-scan_in[SLICE_CHAINS-1:0] in   Scan chain inputs
-scan_out[SLICE_CHAINS-1:0] out Scan chain outputs (ends of the chains)
-in_valid                 in    Contribution present (one cycle per flit)
-in_slot[4:0]             in    Local slot
-in_data[279:0]           in    Flit bits 279:0 (values, scale, zero-point)
-in_credit                out   One-cycle pulse for each staging entry freed
-out_valid                out   Finished block present (one cycle per block)
-out_block[287:0]         out   Block; bits 279:272 hold the local slot (0-31)
-out_credit               in    One-cycle pulse for each top buffer entry freed
-cfg_req                  in    Configuration access, one-cycle pulse
-cfg_write                in    1 for a write
-cfg_address[9:0]         in    Word address within the slice window
-cfg_wdata[31:0]          in    Write data
-cfg_ack                  out   Access done, one-cycle pulse
-cfg_error                out   With cfg_ack: no register at the address
-cfg_rdata[31:0]          out   With cfg_ack: read data (0 for a write)
-bist_start               in    One-cycle pulse: start March C-
-bist_done                out   Level: the slice's BIST has finished
-bist_fail[3:0]           out   Level: sticky fail bit of each macro
-======================== ===== ===============================================
+========================== ===== ===============================================
+Port                       Dir   Description
+========================== ===== ===============================================
+core_clk                   in    Engine clock
+rst_n                      in    Core reset from the top, active low, registered
+                                 at the top, synchronous
+test_mode                  in    Test mode
+scan_en                    in    Scan shift enable
+scan_in[SLICE_CHAINS-1:0]  in    Scan chain inputs
+scan_out[SLICE_CHAINS-1:0] out   Scan chain outputs (ends of the chains)
+in_valid                   in    Contribution present (one cycle per flit)
+in_slot[4:0]               in    Local slot
+in_data[279:0]             in    Flit bits 279:0 (values, scale, zero-point)
+in_credit                  out   One-cycle pulse for each staging entry freed
+out_valid                  out   Finished block present (one cycle per block)
+out_block[287:0]           out   Block; bits 279:272 hold the local slot (0-31)
+out_credit                 in    One-cycle pulse for each top buffer entry freed
+cfg_req                    in    Configuration access, one-cycle pulse
+cfg_write                  in    1 for a write
+cfg_address[9:0]           in    Word address within the slice window
+cfg_wdata[31:0]            in    Write data
+cfg_ack                    out   Access done, one-cycle pulse
+cfg_error                  out   With cfg_ack: no register at the address
+cfg_rdata[31:0]            out   With cfg_ack: read data (0 for a write)
+bist_start                 in    One-cycle pulse: start March C-
+bist_done                  out   Level: the slice's BIST has finished
+bist_fail[3:0]             out   Level: sticky fail bit of each macro
+========================== ===== ===============================================
 
 2.2 Boundary protocol
 ---------------------

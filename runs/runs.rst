@@ -65,6 +65,27 @@ macros.
      - not routed
      - 7,894
      - `02_first_placement`_
+   * - 03a
+     - top
+     - placement
+     - -136.9
+     - -3,141
+     - +2.2
+     - 661,408
+     - not routed
+     - 8,960
+     - `03_crossbar_rework`_
+   * - 03b
+     - top
+     - placement
+     - -137.0
+     - -3,338
+     - +10.6
+     - 896,751
+     - not routed
+     - 10,184
+     - `03_crossbar_rework`_
 
 .. _01_first_synthesis: 01_first_synthesis.rst
 .. _02_first_placement: 02_first_placement.rst
+.. _03_crossbar_rework: 03_crossbar_rework.rst

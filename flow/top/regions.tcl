@@ -43,32 +43,18 @@ dict set regions ingress1 boxes [list [list 0 $middle_y1 $cx $die_height]]
 
 # stream pipelines along the south and north margins, from which each stream
 # crosses the slices on M7 to the middle channel
-dict set regions stream0 units {}
+dict set regions stream0 units {u_xbar.u_stream0_column1 u_xbar.u_stream0_column2}
 dict set regions stream0 boxes [list \
   [list $cx 0 $south_x0 $cy] \
   [list $south_x1 0 $die_width $cy]]
-dict set regions stream1 units {}
+dict set regions stream1 units {u_xbar.u_stream1_column1 u_xbar.u_stream1_column2}
 dict set regions stream1 boxes [list \
   [list $cx [expr {$die_height - $cy}] $die_width $die_height]]
 
-# crossbar choice and boundary registers, egress merge chain, and the egress
-# skid buffer on the east edge beside its pins. The channels between the
-# columns lend the middle channel 40 um on either side, because it holds
-# most of the top's cells.
-set width [ord::dbu_to_microns [$slice getWidth]]
-set reach 40.0
-set middle_boxes [list \
-  [list 0 $middle_y0 $die_width $middle_y1] \
-  [list [expr {$die_width - $cx}] $egress_y0 $die_width $middle_y0] \
-  [list [expr {$die_width - $cx}] $middle_y1 $die_width $egress_y1]]
-foreach column {1 2} {
-  set x0 [expr {$column * ($width + $cx)}]
-  lappend middle_boxes \
-    [list $x0 [expr {$middle_y0 - $reach}] [expr {$x0 + $cx}] $middle_y0] \
-    [list $x0 $middle_y1 [expr {$x0 + $cx}] [expr {$middle_y1 + $reach}]]
-}
-dict set regions middle units {u_xbar u_egress}
-dict set regions middle boxes $middle_boxes
+# The merge points, boundary registers, egress buffers and merge chain are
+# left unfenced. The placer then keeps each beside its slice's pins, and the
+# channels between the columns and the east margin stay open to the clock
+# tree and repair buffers, which join no region.
 
 # configuration slave, TAP, BIST controller, clock divider and reset
 # synchronizers beside the south pins
@@ -110,73 +96,16 @@ foreach inst [$block getInsts] {
 }
 
 # ----------------------------------------------------------------------------
-# Stream registers
-# ----------------------------------------------------------------------------
-
-# A crossbar register that is fed from one ingress stream alone is a stage
-# of that stream's pipeline along its margin channel.
-proc source_units {inst} {
-  set sources {}
-  set visited [dict create [$inst getName] 1]
-  set frontier [list $inst]
-  for {set depth 0} {$depth < 24 && [llength $frontier] > 0} {incr depth} {
-    set next {}
-    foreach cell $frontier {
-      foreach iterm [$cell getITerms] {
-        if {![$iterm isInputSignal] || [$iterm isClocked]} {
-          continue
-        }
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
-          continue
-        }
-        foreach driver [$net getITerms] {
-          if {![$driver isOutputSignal]} {
-            continue
-          }
-          set source [$driver getInst]
-          if {[dict exists $visited [$source getName]]} {
-            continue
-          }
-          dict set visited [$source getName] 1
-          if {[[$source getMaster] isSequential]} {
-            lappend sources [lindex [split [$source getName] .] 0]
-          } else {
-            lappend next $source
-          }
-        }
-      }
-    }
-    set frontier $next
-  }
-  return [lsort -unique $sources]
-}
-
-set streams [dict create u_ingress0 stream0 u_ingress1 stream1]
-set stage_count 0
-foreach inst [$block getInsts] {
-  if {![string match "u_xbar.*" [$inst getName]] || ![[$inst getMaster] isSequential]} {
-    continue
-  }
-  set units [source_units $inst]
-  if {[llength $units] == 1 && [dict exists $streams [lindex $units 0]]} {
-    dict set home [$inst getName] [dict get $streams [lindex $units 0]]
-    incr stage_count
-  }
-}
-puts "regions: $stage_count crossbar registers fed by one stream join its margin"
-
-# ----------------------------------------------------------------------------
 # Logic cones
 # ----------------------------------------------------------------------------
 
-# A cell without a home takes the region of the cells that it drives, or
-# else of the cells that drive it, where those agree on one region. Logic
-# shared by two regions stays free.
-proc neighbour_regions {inst home direction} {
+# A cell without a home takes the region of the cells that it drives, where
+# those agree on one region. Logic after a fenced register stays free, so
+# that it can follow the unfenced registers that it feeds.
+proc driven_regions {inst home} {
   set found {}
   foreach iterm [$inst getITerms] {
-    if {$direction eq "out" ? ![$iterm isOutputSignal] : ![$iterm isInputSignal]} {
+    if {![$iterm isOutputSignal]} {
       continue
     }
     set net [$iterm getNet]
@@ -203,10 +132,7 @@ for {set round 0} {$round < 30} {incr round} {
   set left {}
   set moved 0
   foreach inst $free {
-    set found [neighbour_regions $inst $home out]
-    if {[llength $found] == 0} {
-      set found [neighbour_regions $inst $home in]
-    }
+    set found [driven_regions $inst $home]
     if {[llength $found] == 1} {
       dict set home [$inst getName] [lindex $found 0]
       incr moved
