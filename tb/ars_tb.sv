@@ -281,6 +281,32 @@ module ars_tb;
   bit            err_slot_known;
   longint        blocks_checked;
 
+  // blocks of the reciprocal bias check, with the integer values of both flits
+  typedef struct packed {
+    int            slot;
+    logic [255:0]  first;
+    logic [255:0]  second;
+  } bias_entry_t;
+
+  // blocks with values or flags fixed by the test, checked besides the model
+  typedef struct packed {
+    int            slot;
+    logic [255:0]  values;
+    logic [31:0]   mask;
+    logic [3:0]    flags;
+    logic [3:0]    flags_mask;
+  } directed_t;
+
+  directed_t     directed_queue      [$];
+  bit            directed_slot       [SLOTS];
+
+  bias_entry_t   bias_queue          [$];
+  bit            bias_slot           [SLOTS];
+  real           bias_deviation;
+  real           bias_variance;
+  int            bias_values;
+  int            bias_blocks;
+
   // rst_n clears every slice register and loses all blocks in flight
   function automatic void model_core_reset();
     for (int slot = 0; slot < SLOTS; slot++) begin
@@ -303,6 +329,8 @@ module ars_tb;
     err_slot_known = 1'b0;
     ingress_queue_0.delete();
     ingress_queue_1.delete();
+    bias_queue.delete();
+    directed_queue.delete();
   endfunction
 
   function automatic int queue_size(input int stream);
@@ -390,6 +418,101 @@ module ars_tb;
                    (first >= 0) ? reference[8*first +: 8] : 8'h0));
   endfunction
 
+  // Each value is A / S = first + second / 510 output steps, and the block
+  // output must average to it. Deviations are signed by A, because a
+  // reciprocal that is off by a factor biases every value away from or
+  // towards zero.
+  function automatic void bias_observe(input int slot, input logic [287:0] block);
+    bias_entry_t entry;
+    bit          found;
+    real         ratio;
+    real         fraction;
+    int          output_value;
+    found = 1'b0;
+    for (int index = 0; index < bias_queue.size(); index++) begin
+      if (bias_queue[index].slot == slot) begin
+        entry = bias_queue[index];
+        bias_queue.delete(index);
+        found = 1'b1;
+        break;
+      end
+    end
+    if (!found) begin
+      fail($sformatf("reciprocal bias: no values kept for slot %0d", slot));
+      return;
+    end
+    bias_blocks++;
+    if (block[271:256] !== 16'h3FFF) begin
+      fail($sformatf("reciprocal bias: block scale %h, expected 3fff", block[271:256]));
+      return;
+    end
+    output_value = int'($signed(block[7:0]));
+    if (output_value != 127 && output_value != 126) begin
+      fail($sformatf("reciprocal bias: a sum of 127 scales gives %0d", output_value));
+    end
+    output_value = int'($signed(block[15:8]));
+    if (output_value != 100 && output_value != 99) begin
+      fail($sformatf("reciprocal bias: a sum of exactly 100 scales gives %0d", output_value));
+    end
+    for (int index = 2; index < VALUES; index++) begin
+      ratio        = real'(int'($signed(entry.first[8*index +: 8]))) +
+                     real'(int'($signed(entry.second[8*index +: 8]))) / 510.0;
+      fraction     = ratio - $floor(ratio);
+      output_value = int'($signed(block[8*index +: 8]));
+      if (real'(output_value) < $floor(ratio) || real'(output_value) > $floor(ratio) + 1.0) begin
+        fail($sformatf("reciprocal bias: value %0d is %0d for %0.4f steps", index, output_value, ratio));
+      end
+      bias_variance = bias_variance + fraction * (1.0 - fraction);
+      if (ratio > 0.0) begin
+        bias_deviation = bias_deviation + (real'(output_value) - ratio);
+      end else if (ratio < 0.0) begin
+        bias_deviation = bias_deviation - (real'(output_value) - ratio);
+      end
+      bias_values++;
+    end
+  endfunction
+
+  function automatic void directed_observe(input int slot, input logic [287:0] block);
+    directed_t entry;
+    bit        found;
+    found = 1'b0;
+    for (int index = 0; index < directed_queue.size(); index++) begin
+      if (directed_queue[index].slot == slot) begin
+        entry = directed_queue[index];
+        directed_queue.delete(index);
+        found = 1'b1;
+        break;
+      end
+    end
+    if (!found) begin
+      fail($sformatf("no directed values kept for slot %0d", slot));
+      return;
+    end
+    for (int index = 0; index < VALUES; index++) begin
+      if (entry.mask[index] && block[8*index +: 8] !== entry.values[8*index +: 8]) begin
+        fail($sformatf("slot %0d value %0d is %0d, expected %0d", slot, index,
+                       $signed(block[8*index +: 8]), $signed(entry.values[8*index +: 8])));
+        break;
+      end
+    end
+    if ((block[283:280] & entry.flags_mask) !== (entry.flags & entry.flags_mask)) begin
+      fail($sformatf("slot %0d flags %b, expected %b under mask %b", slot, block[283:280], entry.flags,
+                     entry.flags_mask));
+    end
+  endfunction
+
+  function automatic void push_directed(input int slot, input logic [255:0] values, input logic [31:0] mask,
+                                        input logic [3:0] flags, input logic [3:0] flags_mask);
+    directed_t entry;
+    entry.slot       = slot;
+    entry.values     = values;
+    entry.mask       = mask;
+    entry.flags      = flags;
+    entry.flags_mask = flags_mask;
+    directed_queue.push_back(entry);
+    directed_slot[slot] = 1'b1;
+  endfunction
+
   task automatic check_block(input logic [287:0] block);
     int           slot;
     int           slice;
@@ -421,6 +544,12 @@ module ars_tb;
     reference = entry.has_word ? entry.word : model;
     if (block !== reference) begin
       report_mismatch(slot, block, reference);
+    end
+    if (bias_slot[slot]) begin
+      bias_observe(slot, block);
+    end
+    if (directed_slot[slot]) begin
+      directed_observe(slot, block);
     end
     rounds_done[slot]++;
     blocks_checked++;
@@ -763,6 +892,7 @@ module ars_tb;
   logic [40:0]  axi_outputs_previous;
   bit           cfg_phase_alternating;
   logic         cfg_phase_previous;
+  bit           capture_previous;
   bit           egress_previous_judged;
   logic         egr_valid_previous;
   logic         egr_ready_previous;
@@ -797,14 +927,20 @@ module ars_tb;
         fail("the configuration slave takes an access during the core reset");
       end
 
-      // configuration reset
-      if (cfg_reset_held) begin
+      // configuration reset, outside scan capture
+      if (cfg_reset_held && test_mode === 1'b0) begin
         if ({s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid} !== 5'b00000) begin
           fail("configuration port ready or valid during the configuration reset");
         end
         if (cfg_phase !== 1'b1) begin
           fail("cfg_phase low while the configuration reset holds the gate open");
         end
+      end
+
+      // scan capture
+      if (capture_previous && test_mode === 1'b1 && scan_en === 1'b0 && cfg_phase === 1'b1 &&
+          cfg_phase_previous === 1'b1) begin
+        fail("cfg_clk on two consecutive core_clk edges in scan capture");
       end
 
       // cfg_clk period after the configuration reset
@@ -836,13 +972,16 @@ module ars_tb;
       end
     end
 
+    // In scan capture the gate stays closed for the synchronizer's delay
+    // after the release, so alternation is judged from the first edge on.
     if (cfg_low_edges > 0) begin
       cfg_phase_alternating = 1'b0;
-    end else if (cfg_phase === 1'b0) begin
+    end else if (cfg_phase === 1'b0 && cfg_phase_previous === 1'b1) begin
       cfg_phase_alternating = 1'b1;
     end
     cfg_phase_previous   = cfg_phase;
     axi_outputs_previous = axi_outputs;
+    capture_previous     = test_mode === 1'b1 && scan_en === 1'b0;
   endtask
 
   always @(negedge core_clk) begin
@@ -1255,17 +1394,24 @@ module ars_tb;
     axi_outputs_previous  = '0;
     cfg_phase_alternating = 1'b0;
     cfg_phase_previous    = 1'b0;
+    capture_previous      = 1'b0;
     egress_previous_judged = 1'b0;
     egr_valid_previous    = 1'b0;
     egr_ready_previous    = 1'b0;
     egr_block_previous    = '0;
     blocks_checked        = 0;
+    bias_deviation        = 0.0;
+    bias_variance         = 0.0;
+    bias_values           = 0;
+    bias_blocks           = 0;
     value_count           = VALUES;
     err_slot_model[0]     = 0;
     err_slot_model[1]     = 0;
     for (int slot = 0; slot < SLOTS; slot++) begin
       partial_sums[slot]   = '0;
       round_exponent[slot] = 0;
+      bias_slot[slot]      = 1'b0;
+      directed_slot[slot]  = 1'b0;
     end
     model_core_reset();
     tap_state             = TLR;
@@ -1769,6 +1915,20 @@ module ars_tb;
     end
     wait_drained();
 
+    // spacings 4 to 6 on every slice, three slices on each stream
+    for (int spacing = 4; spacing <= 6 && !finished; spacing++) begin
+      for (int slice = 0; slice < SLICES && !finished; slice++) begin
+        set_fanin(SLICES * (22 + spacing) + slice, 8);
+      end
+      start = cycle + 8;
+      for (int index = 0; index < 8; index++) begin
+        for (int slice = 0; slice < SLICES; slice++) begin
+          queue_random(slice % 2, SLICES * (22 + spacing) + slice, start + index * spacing + slice / 2);
+        end
+      end
+      wait_drained();
+    end
+
     // random spacing over a few slots of each slice with fan-in 2 to 8
     for (int slot_index = 0; slot_index < 12 && !finished; slot_index++) begin
       set_fanin(SLICES * 24 + slot_index, 2 + int'($urandom_range(6)));
@@ -1884,6 +2044,301 @@ module ars_tb;
     end
     wait_drained();
     check_registers();
+
+    numerics_infinite_lanes();
+    numerics_cancellation();
+    numerics_exact_landing();
+    numerics_saturation();
+    numerics_tiny_values();
+    numerics_reciprocal_bias();
+    check_registers();
+  endtask
+
+  function automatic logic [15:0] bf16_power(input int exponent);
+    return {1'b0, 8'(exponent + 127), 7'd0};
+  endfunction
+
+  // A flit whose 32 values all carry one coefficient, -128 to 255
+  function automatic logic [303:0] uniform_flit(input int slot, input int coefficient, input int exponent);
+    logic [7:0] zero_point;
+    zero_point = (coefficient > 127) ? 8'h80 : 8'h00;
+    return make_flit(slot, {32{8'(coefficient + int'($signed(zero_point)))}}, bf16_power(exponent), zero_point);
+  endfunction
+
+  // Each sequence ends with a term that cancels the leading part, so the
+  // rounding of the earlier terms and the normalization after a deep
+  // cancellation decide the block. Sequences are (coefficient, exponent)
+  // pairs relative to 2^k, and every value of a block has the same one.
+  localparam int CANCEL_PATTERNS = 18;
+  localparam int CANCEL_DEPTHS [10] = '{1, 5, 8, 9, 13, 16, 17, 21, 23, 24};
+
+  function automatic void cancel_pattern(input int pattern, output int coefficient [4], output int exponent [4]);
+    int depth;
+    coefficient = '{64, 0, 0, -64};
+    exponent    = '{-6, 0, 0, -6};
+    case (pattern)
+      0: begin coefficient[1] = 1;  exponent[1] = -24; end
+      1: begin coefficient[1] = 1;  exponent[1] = -23; coefficient[2] = 1; exponent[2] = -24; end
+      2: begin coefficient[1] = 3;  exponent[1] = -26; end
+      3: begin coefficient[1] = 1;  exponent[1] = -25; end
+      4: begin coefficient[1] = -1; exponent[1] = -26; end
+      5: begin coefficient[1] = -3; exponent[1] = -26; end
+      6, 7: begin
+        coefficient = '{3, (pattern == 6) ? 1 : 3, 1, -1};
+        exponent    = '{-1, -23, -1, 1};
+      end
+      default: begin
+        depth = CANCEL_DEPTHS[pattern - 8];
+        if (depth <= 8) begin
+          coefficient[0] = 256 - (1 << (8 - depth));
+          exponent[0]    = -8;
+        end else if (depth <= 16) begin
+          coefficient[0] = 255;
+          exponent[0]    = -8;
+          coefficient[1] = 256 - (1 << (16 - depth));
+          exponent[1]    = -16;
+        end else begin
+          coefficient    = '{255, 255, 256 - (1 << (24 - depth)), -64};
+          exponent       = '{-8, -16, -24, -6};
+        end
+      end
+    endcase
+  endfunction
+
+  task automatic numerics_cancellation();
+    int coefficient [4];
+    int exponent [4];
+    int base;
+    for (int slice = 0; slice < SLICES && !finished; slice++) begin
+      set_fanin(SLICES * 31 + slice, 4);
+    end
+    for (int pattern = 0; pattern < CANCEL_PATTERNS && !finished; pattern++) begin
+      cancel_pattern(pattern, coefficient, exponent);
+      base = 3 * pattern - 24;
+      for (int slice = 0; slice < SLICES; slice++) begin
+        for (int term = 0; term < 4; term++) begin
+          queue_given(slice % 2, uniform_flit(SLICES * 31 + slice, coefficient[term], base + exponent[term]));
+        end
+      end
+    end
+    wait_drained();
+  endtask
+
+  // With a power-of-two block scale the reciprocal is exact, so each value
+  // is built to land exactly on an integer once its lane's random number is
+  // added: n + 1 - L / 2^16 gives n + 1, and -(n + L / 2^16) gives -n. Any
+  // error in the product, the alignment or the sticky bit of a negative
+  // value moves the output by one. Value 0 is 127 scales.
+  task automatic numerics_exact_landing();
+    logic [255:0] first_values;
+    logic [255:0] second_values;
+    logic [255:0] third_values;
+    logic [255:0] expected;
+    logic [31:0]  state [MAX_LANES];
+    logic [15:0]  random;
+    int           slot;
+    int           exponent;
+    int           whole;
+    for (int slice = 0; slice < SLICES && !finished; slice++) begin
+      set_fanin(SLICES * 27 + slice, 3);
+    end
+    for (int slice = 0; slice < SLICES && !finished; slice++) begin
+      slot = SLICES * 27 + slice;
+      for (int lane = 0; lane < MAX_LANES; lane++) begin
+        state[lane] = lfsr_model[slice][32*lane +: 32];
+      end
+      for (int block = 0; block < 2; block++) begin
+        exponent      = int'($urandom_range(80)) - 40;
+        first_values  = '0;
+        second_values = {32{8'h7F}};
+        third_values  = {32{8'h7F}};
+        expected      = '0;
+        for (int index = 0; index < VALUES; index++) begin
+          random = state[index % MAX_LANES][31:16];
+          state[index % MAX_LANES] = lfsr_advance(state[index % MAX_LANES]);
+          if (index == 0) begin
+            first_values[7:0] = 8'd127;
+            expected[7:0]     = 8'd127;
+            continue;
+          end
+          whole = int'($urandom_range(120));
+          if ($urandom_range(1) == 1) begin
+            first_values[8*index +: 8] = 8'(-whole);
+            expected[8*index +: 8]     = 8'(-whole);
+          end else begin
+            first_values[8*index +: 8] = 8'(whole + 1);
+            expected[8*index +: 8]     = 8'(whole + 1);
+          end
+          second_values[8*index +: 8] = 8'(127 - int'(random[15:8]));
+          third_values[8*index +: 8]  = 8'(127 - int'(random[7:0]));
+        end
+        push_directed(slot, expected, '1, 4'b0000, 4'b1111);
+        queue_given(slice % 2, make_flit(slot, first_values, bf16_power(exponent), 8'h00));
+        queue_given(slice % 2, make_flit(slot, second_values, bf16_power(exponent - 8), 8'h7F));
+        queue_given(slice % 2, make_flit(slot, third_values, bf16_power(exponent - 16), 8'h7F));
+      end
+    end
+    wait_drained();
+  endtask
+
+  // The scale fraction whose reciprocal entry lies furthest above 1/S lets
+  // a value of 127 scales reach 128 before the clamp, with a random number
+  // near 1 (or near 0 for -127). One lane saturates in each block.
+  task automatic numerics_saturation();
+    logic [255:0] values;
+    logic [255:0] expected;
+    logic [31:0]  seed;
+    longint       excess;
+    longint       best;
+    int           fraction;
+    int           slot;
+    bit           negative;
+    best     = 0;
+    fraction = 0;
+    for (int candidate = 0; candidate < 128; candidate++) begin
+      excess = longint'(128 + candidate) * reciprocal_entry(candidate) - (longint'(1) << 24);
+      if (excess > best) begin
+        best     = excess;
+        fraction = candidate;
+      end
+    end
+    if (best * 127 < 256) begin
+      fail("no scale fraction lets 127 scales reach 128");
+      return;
+    end
+    for (int slice = 0; slice < SLICES && !finished; slice++) begin
+      set_fanin(SLICES * 26 + slice, 1);
+    end
+    for (int lane = 0; lane < MAX_LANES && !finished; lane++) begin
+      for (int slice = 0; slice < SLICES && !finished; slice++) begin
+        slot     = SLICES * 26 + slice;
+        negative = ((lane + slice) % 2) == 1;
+        seed     = negative ? {16'h0000, 16'($urandom()) | 16'h1} : {16'hFFFF, 16'($urandom())};
+        set_seed(slice, lane, seed);
+        for (int index = 0; index < VALUES; index++) begin
+          values[8*index +: 8] = 8'(int'($urandom_range(200)) - 100);
+        end
+        values[8*lane +: 8] = negative ? 8'h81 : 8'h7F;
+        expected            = '0;
+        expected[8*lane +: 8] = values[8*lane +: 8];
+        push_directed(slot, expected, 32'(1) << lane, 4'b1000, 4'b1111);
+        queue_given(slice % 2, make_flit(slot, values, {1'b0, 8'(127 + int'($urandom_range(20)) - 10),
+                                                        7'(fraction)}, 8'h00));
+      end
+      wait_drained();
+    end
+  endtask
+
+  // Values far below one output step beside a full-scale value, 2^-88 to
+  // 2^-9 of the block scale, must give 0, or -1 for a negative value whose
+  // random number is below its magnitude, however far the alignment goes.
+  task automatic numerics_tiny_values();
+    logic [255:0] values;
+    int           slot;
+    int           exponent;
+    for (int slice = 0; slice < SLICES && !finished; slice++) begin
+      set_fanin(SLICES * 25 + slice, 2);
+    end
+    for (int depth = 16; depth <= 88 && !finished; depth += 24) begin
+      for (int slice = 0; slice < SLICES; slice++) begin
+        slot     = SLICES * 25 + slice;
+        exponent = 40 + int'($urandom_range(8));
+        values   = '0;
+        values[7:0] = 8'd127;
+        queue_given(slice % 2, make_flit(slot, values, bf16_power(exponent), 8'h00));
+        for (int index = 0; index < VALUES; index++) begin
+          values[8*index +: 8] = 8'($urandom());
+        end
+        values[7:0] = 8'h00;
+        queue_given(slice % 2, make_flit(slot, values, bf16_power(exponent - depth), 8'h00));
+      end
+    end
+    wait_drained();
+  endtask
+
+  // A term that overflows to infinity must win over a finite partial sum
+  // of the opposite sign near the largest FP32 number, which an adder that
+  // treats the infinity as a large number cancels instead. Each round has a
+  // single active value, so every adder lane is seen alone, and its
+  // infinite term falls in beat (lane mod 4) for the dequantize error count.
+  task automatic numerics_infinite_lanes();
+    logic [255:0] first_values;
+    logic [255:0] second_values;
+    logic [7:0]   first_zero_point;
+    int           slot;
+    int           index;
+    bit           negative;
+    for (int slice = 0; slice < SLICES && !finished; slice++) begin
+      set_fanin(SLICES * 29 + slice, 2);
+    end
+    for (int round = 0; round < 2 * MAX_LANES && !finished; round++) begin
+      for (int slice = 0; slice < SLICES; slice++) begin
+        slot             = SLICES * 29 + slice;
+        index            = (round % MAX_LANES) + MAX_LANES * (round % 4);
+        negative         = ((round / MAX_LANES + slice) % 2) == 1;
+        first_zero_point = negative ? 8'h7F : 8'h80;
+        first_values     = {32{first_zero_point}};
+        second_values    = '0;
+        first_values[8*index +: 8]  = negative ? 8'h80 : 8'h7F;
+        second_values[8*index +: 8] = negative ? 8'h02 : 8'hFE;
+        queue_given(slice % 2, make_flit(slot, first_values, 16'h7B80, first_zero_point));
+        queue_given(slice % 2, make_flit(slot, second_values, 16'h7F00, 8'd0));
+      end
+    end
+    wait_drained();
+  endtask
+
+  // A short reciprocal significand errs most at scale fraction 127, so the
+  // blocks are built with exactly that scale: value 0 sets the max-abs to
+  // 127 scales, value 1 is exactly 100 scales, and the others are drawn.
+  task automatic numerics_reciprocal_bias();
+    logic [255:0] first_values;
+    logic [255:0] second_values;
+    bias_entry_t  entry;
+    int           slot;
+    int           drawn;
+    real          sigma;
+    for (int slice = 0; slice < SLICES && !finished; slice++) begin
+      slot = SLICES * 30 + slice;
+      set_fanin(slot, 2);
+      bias_slot[slot] = 1'b1;
+    end
+    for (int round = 0; round < 8 && !finished; round++) begin
+      for (int slice = 0; slice < SLICES; slice++) begin
+        slot          = SLICES * 30 + slice;
+        first_values  = '0;
+        second_values = '0;
+        first_values[7:0]  = 8'd127;
+        first_values[15:8] = 8'd100;
+        for (int index = 2; index < VALUES; index++) begin
+          first_values[8*index +: 8] = 8'(int'($urandom_range(240)) - 120);
+          do begin
+            drawn = int'($urandom_range(254)) - 127;
+          end while (drawn == 0);
+          second_values[8*index +: 8] = 8'(drawn);
+        end
+        entry.slot   = slot;
+        entry.first  = first_values;
+        entry.second = second_values;
+        bias_queue.push_back(entry);
+        queue_given(slice % 2, make_flit(slot, first_values, 16'h3FFF, 8'd0));
+        queue_given(slice % 2, make_flit(slot, second_values, 16'h3B80, 8'd0));
+      end
+    end
+    wait_drained();
+
+    sigma = $sqrt(bias_variance);
+    $display("numerics: reciprocal bias over %0d blocks, %0d values: %0.2f steps against a sigma of %0.2f",
+             bias_blocks, bias_values, bias_deviation, sigma);
+    if (bias_blocks != 8 * SLICES) begin
+      fail($sformatf("reciprocal bias: %0d blocks seen, expected %0d", bias_blocks, 8 * SLICES));
+    end else if (bias_deviation > 4.0 * sigma + 1.0 || bias_deviation < -4.0 * sigma - 1.0) begin
+      fail($sformatf("reciprocal bias: outputs deviate from the exact sums by %0.2f steps in total (sigma %0.2f)",
+                     bias_deviation, sigma));
+    end
+    for (int slice = 0; slice < SLICES; slice++) begin
+      bias_slot[SLICES * 30 + slice] = 1'b0;
+    end
   endtask
 
   function automatic bit slice_busy(input int slice);
@@ -2226,6 +2681,23 @@ module ars_tb;
     wait_drained();
   endtask
 
+  // One slice alone behind a held egress: on release its output buffer
+  // frees an entry every cycle, so waiting blocks would start back to back
+  // without the start spacing.
+  task automatic config_single_slice_backlog();
+    int slot;
+    for (int slice = 0; slice < SLICES && !finished; slice++) begin
+      egress_mode = EGRESS_HOLD;
+      for (int index = 0; index < 20; index++) begin
+        slot = slice + SLICES * (index % 8);
+        queue_random(owner_stream(slot), slot);
+      end
+      wait_cycles(200);
+      egress_mode = EGRESS_READY;
+      wait_drained();
+    end
+  endtask
+
   task automatic config_special_values();
     int slot;
     slot = SLICES * 15 + 1;
@@ -2258,6 +2730,7 @@ module ars_tb;
     config_write_read_tie();
     config_counter_collision();
     config_full_egress();
+    config_single_slice_backlog();
     check_registers();
   endtask
 
@@ -2265,7 +2738,9 @@ module ars_tb;
   // Run: memory BIST
   // ==========================================================================
 
-  // core reset shortly before a Capture-DR of MBIST_STATUS
+  // Core reset shortly before a Capture-DR of MBIST_STATUS. A lead of up to
+  // 28 cycles is inside the two tck edges of the done synchronizer, so done
+  // is still seen and the fail bits of the last run must come with it.
   task automatic status_after_core_reset(input int lead_cycles);
     logic [24:0] status;
     logic [23:0] expected;
@@ -2278,11 +2753,11 @@ module ars_tb;
         core_reset_pulse(8);
       end
     join
-    if (!(status === 25'd0 || status === {expected, 1'b1})) begin
-      fail($sformatf("status %h with a core reset %0d cycles before its capture", status, lead_cycles));
-    end
     if (status === 25'd1 && expected != 0) begin
       fail("a core reset turned a failing BIST into a pass");
+    end else if (status !== {expected, 1'b1}) begin
+      fail($sformatf("status %h with a core reset %0d cycles before its capture, expected %h", status,
+                     lead_cycles, {expected, 1'b1}));
     end
     wait_cycles(80);
     mbist_read(status);
@@ -2339,6 +2814,21 @@ module ars_tb;
     logic [3:0]  captured;
     watchdog_cycles = 60000;
     start_run();
+
+    // Every slot is left in mid-round across a core reset. At fan-in 1
+    // afterwards, a count that survived would add the old partial sums.
+    for (int slot = 0; slot < SLOTS && !finished; slot++) begin
+      set_fanin(slot, 2);
+      queue_random(owner_stream(slot), slot);
+    end
+    wait_drained();
+    core_reset_pulse(8);
+    for (int slot = 0; slot < SLOTS && !finished; slot++) begin
+      set_fanin(slot, 1);
+      queue_random(owner_stream(slot), slot);
+    end
+    wait_drained();
+
     configure_fanin(0, 48, 2, 3);
     randomize_seeds();
 
@@ -2535,6 +3025,22 @@ module ars_tb;
       reg_expect(REG_ID, ID_VALUE);
     end
 
+    // Scan capture: the configuration reset must not hold the gate open. It
+    // is asserted at both phases of the divider with the port idle. cfg_clk
+    // stops during it, so the port's cfg_clk registers are not reset, and a
+    // reset outside test mode brings the port back before the next access.
+    test_mode = 1'b1;
+    wait_cycles(4);
+    for (int offset = 0; offset < 4 && !finished; offset++) begin
+      wait_cycles(offset);
+      cfg_reset_pulse(16 + offset);
+      wait_cycles(8);
+    end
+    test_mode = 1'b0;
+    wait_cycles(4);
+    cfg_reset_pulse(16);
+    reg_expect(fanin_address(slot), 32'(fanin_model[slot]));
+
     // traffic and counters after the resets
     clear_slot_errors();
     queue_shared_traffic(0, 60, 1);
@@ -2649,6 +3155,37 @@ module ars_tb;
   // Run: TAP protocol
   // ==========================================================================
 
+  // TMS is 1 while trst_n rises and 0 at the very next tck edge, so a TAP
+  // that stays in reset for an extra edge misses Shift-IR and never starts.
+  task automatic tap_bist_after_reset();
+    logic [3:0]  captured;
+    logic [24:0] status;
+    logic [63:0] data;
+    logic        out;
+    @(negedge tck);
+    tms    = 1'b1;
+    trst_n = 1'b0;
+    @(negedge tck);
+    trst_n = 1'b1;
+    #1.0;
+    tms = 1'b0;
+    tap_step(1'b1, 1'b0, out);
+    tap_step(1'b1, 1'b0, out);
+    tap_step(1'b0, 1'b0, out);
+    tap_step(1'b0, 1'b0, out);
+    for (int index = 0; index < 4; index++) begin
+      tap_step(index == 3, IR_MBIST_RUN[index], out);
+      captured[index] = out;
+    end
+    tap_step(1'b1, 1'b0, out);
+    tap_step(1'b0, 1'b0, out);
+    if (captured !== 4'b0001) begin
+      fail($sformatf("Capture-IR straight after the TAP reset shifted out %b", captured));
+    end
+    tap_dr(64'd1, 1, data);
+    mbist_wait_done(24'd0, status);
+  endtask
+
   task automatic test_tap();
     logic [3:0]  captured;
     logic [63:0] data;
@@ -2713,6 +3250,14 @@ module ars_tb;
     if (data[7:1] !== pattern[6:0]) begin
       fail("code 1111 through Pause-IR does not select BYPASS");
     end
+
+    // Capture-DR and Capture-IR straight to Exit1; the captured 0001 updates IR
+    tap_ir(IR_BYPASS, captured);
+    tap_steps(16'b01101, 5);
+    tap_steps(16'b011011, 6);
+    tap_expect_dr(64'(IDCODE_VALUE), 32, "IDCODE after Capture-IR, Exit1-IR, Update-IR");
+
+    tap_bist_after_reset();
 
     // an idle engine ignores the TAP
     configure_fanin(0, 12, 1, 2);
