@@ -3,7 +3,7 @@
 // ============================================================================
 
 module ars_top #(
-  localparam int TOP_CHAINS   = 14,
+  localparam int TOP_CHAINS   = 20,
   localparam int SLICE_CHAINS = 16,
   localparam int SCAN_PORTS   = TOP_CHAINS + 6 * SLICE_CHAINS
 ) (
