@@ -17,8 +17,9 @@ help:
 # Checks run on every landing
 # ----------------------------------------------------------------------------
 
-SIGNOFF        ?= signoff
-FUNCTION_CHECKS ?= lock,design,bench
+SIGNOFF               ?= signoff
+FUNCTION_TOP_CHECKS   ?= lock,design,bench,mutants,coverage
+FUNCTION_SLICE_CHECKS ?= lock,design,bench,mutants,coverage
 
 .PHONY: test model-test function-slice function-top early-slice early-top flow-test
 
@@ -31,10 +32,10 @@ model-test:
 	python3 scripts/gen_vectors.py --check
 
 function-top:
-	$(SIGNOFF) run signoff/ars_top.toml --only $(FUNCTION_CHECKS)
+	$(SIGNOFF) run signoff/ars_top.toml --only $(FUNCTION_TOP_CHECKS)
 
 function-slice:
-	$(SIGNOFF) run signoff/ars_slice.toml --only $(FUNCTION_CHECKS)
+	$(SIGNOFF) run signoff/ars_slice.toml --only $(FUNCTION_SLICE_CHECKS)
 
 early-slice: place-slice
 	$(SIGNOFF) run signoff/ars_slice.toml --early $(BUILD)/slice/placed.def
