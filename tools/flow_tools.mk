@@ -8,3 +8,7 @@ OPENROAD_EXE  := /usr/local/bin/laypnr
 # Synthesis writes these netlists for the flow.
 SLICE_NETLIST ?= $(BUILD)/slice/synth/ars_slice.v
 TOP_NETLIST   ?= $(BUILD)/top/synth/ars_top.v
+
+# The simulator runs the scan shift bench: {files} is its file list and
+# {top} the bench. The cell models need no timing.
+SCAN_SIMULATOR := poppy sim -f {files} --top {top} --seed 1 -nospecify --threads $(THREADS)
