@@ -25,7 +25,11 @@ read_db $::env(RESULTS_DIR)/$stage.odb
 # write_timing_model counts an input's driving cell into every arc from it,
 # which would make the top read hold at the slice about 25 ps better than
 # flat timing does.
-set sdc_in  [open $::env(RESULTS_DIR)/3_place.sdc]
+set sdc_file $::env(RESULTS_DIR)/$stage.sdc
+if {![file exists $sdc_file]} {
+  set sdc_file $::env(RESULTS_DIR)/3_place.sdc
+}
+set sdc_in  [open $sdc_file]
 set sdc_out [open $::env(OBJECTS_DIR)/abstract_$view_corner.sdc w]
 foreach line [split [read $sdc_in] "\n"] {
   if {![string match "set_driving_cell*" [string trim $line]]} {

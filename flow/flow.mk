@@ -1,5 +1,5 @@
 # ============================================================================
-# flow.mk : floorplan, power grid and placement of slice and top
+# flow.mk : layout, scan and view targets of slice and top
 # ============================================================================
 
 # ----------------------------------------------------------------------------
@@ -64,7 +64,8 @@ define overflow_lines
 	@cat $(1)/reports/asap7/*/base/placed.txt
 endef
 
-.PHONY: place-slice abstract-slice place-top picture check-floorplan
+.PHONY: place-slice abstract-slice route-slice gds-slice views-slice place-top picture check-floorplan
+.PHONY: chains-slice scan-slice chains-top scan-top
 
 # ----------------------------------------------------------------------------
 # Slice
@@ -74,7 +75,8 @@ place-slice: $(SLICE_NETLIST) $(SLICE_SDC)
 	$(call netlist_handover,$(SLICE_NETLIST),$(SLICE_RESULTS),$(SLICE_SDC))
 	$(SLICE_FLOW) $(call FLOW_KEEP,$(SLICE_RESULTS)) place_repair_timing
 	$(SLICE_FLOW) run RUN_SCRIPT=$(ROOT)/flow/report_place.tcl \
-	  RUN_LOG_NAME_STEM=report_place PLACED_DEF=$(SLICE_WORK)/placed.def
+	  RUN_LOG_NAME_STEM=report_place PLACED_DEF=$(SLICE_WORK)/placed.def \
+	  PLACED_NETLIST=$(SLICE_WORK)/placed.v
 	$(call overflow_lines,$(SLICE_WORK))
 
 # One session for each corner, so that each view holds its own corner's
@@ -86,6 +88,76 @@ abstract-slice: $(SLICE_RESULTS)/3_6_place_repair_timing.odb
 	    RUN_LOG_NAME_STEM=abstract_$$corner VIEW_DIR=$(SLICE_WORK)/views || exit 1; \
 	done
 
+# The stock flow starts the clock tree from the placement before its last
+# timing repair, so the repaired placement takes its place.
+route-slice: $(SLICE_RESULTS)/3_6_place_repair_timing.odb
+	@if [ $(SLICE_RESULTS)/3_6_place_repair_timing.odb -nt $(SLICE_RESULTS)/3_place.odb ]; then \
+	  cp -p $(SLICE_RESULTS)/3_6_place_repair_timing.odb $(SLICE_RESULTS)/3_place.odb; \
+	  touch $(SLICE_RESULTS)/3_place.odb; \
+	fi
+	$(SLICE_FLOW) $(call FLOW_KEEP,$(SLICE_RESULTS)) route
+
+SLICE_FINAL := $(SLICE_WORK)/final
+
+gds-slice: $(SLICE_RESULTS)/5_route.odb
+	$(SLICE_FLOW) $(call FLOW_KEEP,$(SLICE_RESULTS)) finish
+	@mkdir -p $(SLICE_FINAL)
+	for kind in def gds v spef sdc; do \
+	  cp -p $(SLICE_RESULTS)/6_final.$$kind $(SLICE_FINAL)/ars_slice.$$kind || exit 1; \
+	done
+	$(SLICE_FLOW) run RUN_SCRIPT=$(ROOT)/flow/report_route.tcl RUN_LOG_NAME_STEM=report_route
+	@grep -h "GRT-9011" $(SLICE_WORK)/logs/asap7/ars_slice/base/5_1_grt.log
+	@cat $(SLICE_WORK)/reports/asap7/ars_slice/base/routed.txt
+
+# Views of the routed slice for the top, one session a corner as above.
+views-slice: $(SLICE_RESULTS)/6_final.odb
+	@mkdir -p $(SLICE_WORK)/views
+	for corner in slow typ fast; do \
+	  $(SLICE_FLOW) run RUN_SCRIPT=$(ROOT)/flow/abstract.tcl CORNERS=$$corner \
+	    ABSTRACT_SOURCE=6_final RUN_LOG_NAME_STEM=abstract_$$corner \
+	    VIEW_DIR=$(SLICE_WORK)/views || exit 1; \
+	done
+
+# ----------------------------------------------------------------------------
+# Scan chains
+# ----------------------------------------------------------------------------
+
+SLICE_CHAINS := $(shell sed -n 's/^export SCAN_CHAINS *= *//p' flow/slice/config.mk)
+TOP_CHAINS   := $(shell sed -n 's/^export SCAN_CHAINS *= *//p' flow/top/config.mk)
+
+# The routed netlist once it exists, else the placed one
+SLICE_SCAN_NETLIST ?= $(firstword $(wildcard $(SLICE_FINAL)/ars_slice.v) $(SLICE_WORK)/placed.v)
+SCAN_LIBS := $(foreach vt,LVT RVT SLVT,$(foreach group,AO INVBUF OA SEQ SIMPLE, \
+               $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*)))
+
+chains-slice:
+	python3 scripts/scan_chains.py --netlist $(SLICE_SCAN_NETLIST) --top ars_slice --chains $(SLICE_CHAINS) \
+	  --order $(SLICE_RESULTS)/scan_order.txt --json $(SLICE_WORK)/scan/chains.json \
+	  --summary doc/scan_chains_slice.rst
+
+scan-slice: chains-slice
+	python3 scripts/scan_shift.py --netlist $(SLICE_SCAN_NETLIST) --top ars_slice \
+	  --chains $(SLICE_WORK)/scan/chains.json $(addprefix --liberty ,$(SCAN_LIBS)) \
+	  --model models/fakeregfile_128x64.sv --work $(SLICE_WORK)/scan/shift \
+	  --simulator "$(SCAN_SIMULATOR)" $(SCAN_ARGS)
+
+# The top's chains pass through the slices, whose netlist and definition
+# stand in for them.
+TOP_SCAN_NETLIST ?= $(firstword $(wildcard $(TOP_WORK)/final/ars_top.v) $(TOP_WORK)/placed.v)
+TOP_CLOCK_ROOTS  := $(shell sed -n 's/^export SCAN_CLOCK_ROOTS *= *//p' flow/top/config.mk)
+
+chains-top: chains-slice
+	python3 scripts/scan_chains.py --netlist $(TOP_SCAN_NETLIST) --top ars_top --chains $(TOP_CHAINS) \
+	  --slice-chains $(SLICE_WORK)/scan/chains.json $(addprefix --clock-root ,$(TOP_CLOCK_ROOTS)) \
+	  --order $(TOP_RESULTS)/scan_order.txt --json $(TOP_WORK)/scan/chains.json \
+	  --summary doc/scan_chains_top.rst
+
+scan-top: chains-top
+	python3 scripts/scan_shift.py --netlist $(TOP_SCAN_NETLIST) --top ars_top \
+	  --chains $(TOP_WORK)/scan/chains.json $(addprefix --liberty ,$(SCAN_LIBS)) \
+	  --model models/fakeregfile_128x64.sv --model $(SLICE_SCAN_NETLIST) \
+	  --work $(TOP_WORK)/scan/shift --simulator "$(SCAN_SIMULATOR)" $(SCAN_ARGS)
+
 # ----------------------------------------------------------------------------
 # Top
 # ----------------------------------------------------------------------------
@@ -94,7 +166,8 @@ place-top: $(TOP_NETLIST) $(TOP_SDC)
 	$(call netlist_handover,$(TOP_NETLIST),$(TOP_RESULTS),$(TOP_SDC))
 	$(TOP_FLOW) $(call FLOW_KEEP,$(TOP_RESULTS)) place_repair_timing
 	$(TOP_FLOW) run RUN_SCRIPT=$(ROOT)/flow/report_place.tcl \
-	  RUN_LOG_NAME_STEM=report_place PLACED_DEF=$(TOP_WORK)/placed.def
+	  RUN_LOG_NAME_STEM=report_place PLACED_DEF=$(TOP_WORK)/placed.def \
+	  PLACED_NETLIST=$(TOP_WORK)/placed.v
 	$(call overflow_lines,$(TOP_WORK))
 
 # ----------------------------------------------------------------------------

@@ -52,6 +52,7 @@ set cell_density [expr {$cell_area / $free_area}]
 # ----------------------------------------------------------------------------
 
 write_def $::env(PLACED_DEF)
+write_verilog -remove_cells [find_physical_only_masters] $::env(PLACED_NETLIST)
 
 global_route -allow_congestion -congestion_iterations 30 \
   -congestion_report_file $::env(REPORTS_DIR)/placed_congestion.rpt -verbose

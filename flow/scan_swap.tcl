@@ -1,5 +1,5 @@
 # ============================================================================
-# scan_swap.tcl : swap plain flops for scan flops
+# scan_swap.tcl : scan flops and clock gate test enables
 # ============================================================================
 
 # Every DFFHQN of drive N becomes the SDFH of the same drive, with SE on the
@@ -104,3 +104,70 @@ puts "scan: $swapped flops swapped to SDFH, $inverted of them with an inverter f
 if {$inverted > 0} {
   utl::warn FLW 713 "$inverted flops with a Q output needed an inverter; keep DFFHQx4 out of synthesis"
 }
+
+# ----------------------------------------------------------------------------
+# Clock gate test enable
+# ----------------------------------------------------------------------------
+
+# Synthesis ties the test enable of the gates that it infers low. A gate whose
+# SE comes from logic was wired on purpose and keeps it.
+proc tie_driven {net} {
+  if {$net eq "NULL"} {
+    return 1
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match "TIE*" [[[$iterm getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set gates   0
+set kept    0
+foreach inst [$block getInsts] {
+  if {![string match "ICG*" [[$inst getMaster] getName]]} {
+    continue
+  }
+  set enable [$inst findITerm SE]
+  set net [$enable getNet]
+  if {$net eq $scan_net} {
+    incr kept
+    continue
+  }
+  if {![tie_driven $net]} {
+    utl::warn FLW 714 "[$inst getName] has SE on [$net getName], left as it is"
+    continue
+  }
+  $enable disconnect
+  $enable connect $scan_net
+  incr gates
+}
+
+# Tie cells whose only loads were gate enables are left without loads.
+set removed 0
+foreach inst [$block getInsts] {
+  if {![string match "TIE*" [[$inst getMaster] getName]]} {
+    continue
+  }
+  set loads 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ![$iterm isOutputSignal]} {
+      continue
+    }
+    incr loads [expr {[llength [$net getITerms]] - 1 + [llength [$net getBTerms]]}]
+  }
+  if {$loads == 0} {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [llength [$net getITerms]] == 1} {
+        odb::dbNet_destroy $net
+      }
+    }
+    odb::dbInst_destroy $inst
+    incr removed
+  }
+}
+
+puts "scan: $gates clock gates moved to scan_en, $kept already on it, $removed tie cells removed"

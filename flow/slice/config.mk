@@ -54,3 +54,35 @@ export GPL_TIMING_DRIVEN                = 1
 export GPL_ROUTABILITY_DRIVEN           = 1
 export PLACE_DENSITY_LB_ADDON           = 0.20
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_DIR)/dont_use.tcl
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+# Chains are stitched after the first global placement, so that the pin
+# placement and the second global placement see them.
+export POST_GLOBAL_PLACE_SKIP_IO_TCL    = $(FLOW_DIR)/scan_stitch.tcl
+export SCAN_CHAINS                      = 16
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+export LAYER_PARASITICS_FILE            = $(FLOW_DIR)/slice/wire_rc.tcl
+export PRE_CTS_TCL                      = $(FLOW_DIR)/cts_detach.tcl
+export POST_CTS_TCL                     = $(FLOW_DIR)/cts_repair.tcl
+export SKIP_CTS_REPAIR_TIMING           = 1
+
+# Hold margin in ps for the repairs before routing. Flat timing at the top
+# reads hold inside the block about 5 ps worse than the block alone.
+export HOLD_SLACK_MARGIN                = 6
+
+# ----------------------------------------------------------------------------
+# Route
+# ----------------------------------------------------------------------------
+
+# Margins in ps for the repair on extracted wires after detailed routing.
+# The input ports have a window of about 12 ps between setup and hold.
+export POST_DETAIL_ROUTE_TCL            = $(FLOW_DIR)/route_repair.tcl
+export ROUTE_SETUP_MARGIN               = 3
+export ROUTE_HOLD_MARGIN                = 4

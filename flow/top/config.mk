@@ -61,3 +61,13 @@ export GPL_TIMING_DRIVEN                = 1
 export GPL_ROUTABILITY_DRIVEN           = 1
 export PLACE_DENSITY                    = 0.70
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_DIR)/dont_use.tcl
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+# The configuration registers are clocked from the divider's gate, so a chain
+# that passes between them and the engine's registers needs a lockup latch.
+export POST_GLOBAL_PLACE_SKIP_IO_TCL    = $(FLOW_DIR)/scan_stitch.tcl
+export SCAN_CHAINS                      = 20
+export SCAN_CLOCK_ROOTS                 = u_clk_div.u_gate.u_icg
