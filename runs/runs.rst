@@ -85,7 +85,28 @@ macros.
      - not routed
      - 10,184
      - `03_crossbar_rework`_
+   * - 04
+     - slice
+     - placement
+     - +31.9
+     - 0
+     - +0.5
+     - 0
+     - not routed
+     - 9,056
+     - `04_slice_back_end`_
+   * - 04
+     - slice
+     - detailed route
+     - +5.6
+     - 0
+     - +9.2
+     - 0
+     - 0
+     - 9,379
+     - `04_slice_back_end`_
 
 .. _01_first_synthesis: 01_first_synthesis.rst
 .. _02_first_placement: 02_first_placement.rst
 .. _03_crossbar_rework: 03_crossbar_rework.rst
+.. _04_slice_back_end: 04_slice_back_end.rst
