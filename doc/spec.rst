@@ -98,9 +98,7 @@ slice that is already out of reset.
 ===========
 
 The top's own logic is listed below in data-flow order, with its instance
-names. The stream registers stand in the margin channels and every other unit
-of the crossbar and the egress merge in the middle channel, except where the
-table says otherwise.
+names. Where each unit stands is given in section 8.
 
 ========================= ======================== ============================
 Unit                      Instance                 Function
@@ -145,8 +143,9 @@ Slice k stands in column k mod 3. Stream 0 runs east along the south margin
 and stream 1 along the north margin, with one register per column. The head
 register of the ingress unit is the column 0 register of its stream and holds
 a flit until it is dispatched. The registers of columns 1 and 2 move every
-cycle. At the column of its slice a flit drops over the slice on M7 to the
-slice's merge point in the middle channel. The slot is decoded between the
+cycle. At the column of its slice a flit drops to the slice's merge point in
+the margin of the slice's row, crossing both slices of the column on M7 when
+the slice is in the other row. The slot is decoded between the
 skid entries and the head register, so no logic stands between an ingress
 pin and its first register.
 
@@ -159,8 +158,8 @@ Edge        Register                             Place
 0           Skid entry                           West edge
 1           Head register, slot decoded          West end of the margin
 1 + j       Column register j, for j = 1 to c    Margin channel, column j
-2 + c       Merge point entry                    Middle channel, column c
-3 + c       Boundary register to the slice       Middle channel, column c
+2 + c       Merge point entry                    Row margin, column c
+3 + c       Boundary register to the slice       Row margin, column c
 =========== ==================================== ============================
 
 A flit therefore reaches the slice pin 4 + c cycles after it is accepted, and
@@ -395,7 +394,31 @@ Die                             350.784 x    three columns and two rows with
 
 The slices stand in two rows of three. The south row holds ``u_slice0`` to
 ``u_slice2`` from west to east, and the north row ``u_slice3`` to ``u_slice5``
-mirrored about the x axis, so every slice's signal pins face the middle
-channel. Every channel is 9.936 um across, a whole number of sites, and the
-top's logic stands in the channels. Slices route on M1 to M6 and the top on M1
-to M7, whose vertical tracks cross the slices. M8 and M9 carry power only.
+mirrored about the x axis. Every channel is 9.936 um across, a whole number of
+sites, and the top's logic stands in the channels. Slices route on M1 to M6
+and the top on M1 to M7, whose vertical tracks cross the slices. M8 and M9
+carry power only.
+
+The first placements put every slice pin on the edge facing the middle
+channel, and the horizontal channels overflowed (run 03). A slice's pins now
+stand on three edges, each bus in bit order so that the registers of every bus
+stage can stand under the pin of their bit. The table gives the edges of a
+slice in its own frame and the top units beside them.
+
+============== ================= ============================================
+Slice edge     Pins              Top units beside it
+============== ================= ============================================
+South          ``in_*``          Merge points and boundary registers of the
+                                 row, stream column registers (margin)
+East           ``out_*``         Egress buffer and chain register of each
+                                 bit, in the channel east of the column
+West           configuration,    Configuration and test distribution
+               BIST, scan, test
+============== ================= ============================================
+
+The mirrored north row turns its south edge to the north margin, so each
+margin holds the merge points of its own row. The configuration slave, TAP,
+BIST controller, clock divider and reset synchronizers stand at the foot of
+the channel between columns 0 and 1, beside their pins. Ingress pins are on
+the west edge, egress pins on the east edge, and all other pins on the south
+edge.

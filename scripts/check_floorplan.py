@@ -158,6 +158,15 @@ def transform(point, x, y, orient, master):
     raise ValueError("orientation %s" % orient)
 
 
+def slice_pin_side(name):
+    """Edge of the slice's own frame that must hold this signal pin."""
+    if name.startswith("in_"):
+        return "south"
+    if name.startswith("out_"):
+        return "east"
+    return "west"
+
+
 def signal_pin_edge(master):
     """Edge of the master's own frame that holds its signal pins."""
     edges = defaultdict(int)
@@ -372,7 +381,8 @@ def check_slice(checks, layout, masters, config):
     check_taps(checks, "slice", layout)
     check_scan_flops(checks, "slice", layout, config)
 
-    # pins: signals on the middle-channel (north) edge, supplies on M6
+    # pins: ingress bus south (toward its margin), egress bus east, the rest
+    # west, supplies on M6
     wrong_side = []
     wrong_layer = []
     for name, point, layers in layout.pins:
@@ -380,9 +390,10 @@ def check_slice(checks, layout, masters, config):
             if any(layer != SLICE_SUPPLY_LAYER for layer in layers):
                 wrong_layer.append(name)
             continue
-        if point is None or edge_of(point, die) != "north":
-            wrong_side.append(name)
-    checks.result("slice.pin_side", not wrong_side, "%d signal pins off the north edge%s"
+        required = slice_pin_side(name)
+        if point is None or edge_of(point, die) != required:
+            wrong_side.append("%s (%s)" % (name, required))
+    checks.result("slice.pin_side", not wrong_side, "%d signal pins off their edge%s"
                   % (len(wrong_side), (", such as " + wrong_side[0]) if wrong_side else ""))
     checks.result("slice.supply_pins", not wrong_layer, "supply pins on %s only%s"
                   % (SLICE_SUPPLY_LAYER, (", not " + " ".join(wrong_layer)) if wrong_layer else ""))
@@ -420,22 +431,15 @@ def check_top(checks, layout, masters, config):
                   % ((", wrong orientation: " + " ".join(wrong)) if wrong else "",
                      (", outside the die: " + " ".join(outside)) if outside else ""))
 
-    # pin edges face the middle channel
-    edge = signal_pin_edge(master)
-    middle = (max(box[3] for box in south), min(box[1] for box in north))
+    # ingress pin edges face the margin of their row
     facing = []
     for name, m, x, y, orient in slices:
         box = boxes[name]
         upright = orient in ("N", "FN")
-        if edge == "north":
-            pin_y = box[3] if upright else box[1]
-        elif edge == "south":
-            pin_y = box[1] if upright else box[3]
-        else:
-            pin_y = None
-        if pin_y is None or min(abs(pin_y - middle[0]), abs(pin_y - middle[1])) > EPSILON_UM:
+        pin_y = box[1] if upright else box[3]
+        if min(pin_y - die[1], die[3] - pin_y) > CHANNEL_LIMIT_UM + EPSILON_UM:
             facing.append(name)
-    checks.result("top.slice_pin_edges", not facing, "pin edges on the middle channel%s"
+    checks.result("top.slice_pin_edges", not facing, "ingress pin edges on the die margins%s"
                   % ((", not: " + " ".join(facing)) if facing else ""))
 
     # channels

@@ -28,7 +28,7 @@ export SCAN_EXCLUDE                     = u_tap.*
 # ----------------------------------------------------------------------------
 
 export PRE_FLOORPLAN_TCL                = $(FLOW_DIR)/top/outline.tcl
-export POST_FLOORPLAN_TCL               = $(FLOW_DIR)/scan_swap.tcl
+export POST_FLOORPLAN_TCL               = $(FLOW_DIR)/top/swap_constraints.tcl
 export MACRO_PLACEMENT_TCL              = $(FLOW_DIR)/top/slices.tcl
 export POST_MACRO_PLACE_TCL             = $(FLOW_DIR)/top/regions.tcl
 export PDN_TCL                          = $(FLOW_DIR)/top/pdn.tcl
@@ -60,6 +60,10 @@ export LAYER_PARASITICS_FILE            = $(FLOW_DIR)/top/wire_rc.tcl
 export GPL_TIMING_DRIVEN                = 1
 export GPL_ROUTABILITY_DRIVEN           = 1
 export PLACE_DENSITY                    = 0.70
+export PRE_GLOBAL_PLACE_TCL             = $(FLOW_DIR)/top/stacks.tcl
+export POST_GLOBAL_PLACE_TCL            = $(FLOW_DIR)/top/global_placed.tcl
+export PRE_DETAIL_PLACE_TCL             = $(FLOW_DIR)/top/detours.tcl
+export POST_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_DIR)/top/detours.tcl
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_DIR)/dont_use.tcl
 
 # ----------------------------------------------------------------------------
@@ -68,6 +72,6 @@ export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_DIR)/dont_use.tcl
 
 # The configuration registers are clocked from the divider's gate, so a chain
 # that passes between them and the engine's registers needs a lockup latch.
-export POST_GLOBAL_PLACE_SKIP_IO_TCL    = $(FLOW_DIR)/scan_stitch.tcl
+# The chains are stitched after the final global placement (global_placed.tcl).
 export SCAN_CHAINS                      = 20
 export SCAN_CLOCK_ROOTS                 = u_clk_div.u_gate.u_icg

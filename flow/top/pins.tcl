@@ -4,16 +4,20 @@
 
 # Ingress enters on the west edge, stream 0 beside the south row of slices and
 # stream 1 beside the north row. Egress leaves on the east edge around the
-# middle channel, where the merge chain ends. Everything else is on the south
-# edge, with the clock and resets at its centre and the configuration and TAP
-# pins on either side of them.
+# middle channel, where the merge chain ends. The configuration, TAP, clock
+# and reset pins stand on the south edge at the foot of the channel between
+# columns 0 and 1, where their units are placed, and so do scan enable, test
+# mode and every scan port.
 
 set block [ord::get_db_block]
 set die   [$block getDieArea]
 set die_width  [ord::dbu_to_microns [$die dx]]
 set die_height [ord::dbu_to_microns [$die dy]]
-set centre_x   [expr {$die_width / 2.0}]
 set centre_y   [expr {$die_height / 2.0}]
+
+set slice       [[ord::get_db] findMaster ars_slice]
+set slice_width [ord::dbu_to_microns [$slice getWidth]]
+set channel_x   $::env(TOP_CHANNEL_X)
 
 proc ports {patterns} {
   set names {}
@@ -39,8 +43,8 @@ proc span {from to} {
 # West: ingress
 # ----------------------------------------------------------------------------
 
-set_io_pin_constraint -pin_names [ports {ing0_*}] -region left:[span 0 $centre_y]
-set_io_pin_constraint -pin_names [ports {ing1_*}] -region left:[span $centre_y $die_height]
+set_io_pin_constraint -pin_names [ports {ing0_*}] -region left:[span 0 [expr {$centre_y - 3.0}]]
+set_io_pin_constraint -pin_names [ports {ing1_*}] -region left:[span [expr {$centre_y + 3.0}] $die_height]
 
 # ----------------------------------------------------------------------------
 # East: egress
@@ -51,16 +55,40 @@ set_io_pin_constraint -pin_names [ports {egr_*}] \
   -region right:[span [expr {$centre_y - $egress_half}] [expr {$centre_y + $egress_half}]]
 
 # ----------------------------------------------------------------------------
-# South: clock, resets, configuration, TAP and scan
+# South: clock, resets, configuration and TAP
 # ----------------------------------------------------------------------------
 
-set_io_pin_constraint -pin_names [ports {core_clk rst_n cfg_rst_n}] \
-  -region bottom:[span [expr {$centre_x - 3.0}] [expr {$centre_x + 3.0}]]
+set control_x0 [expr {$channel_x + $slice_width}]
+set control_x1 [expr {$control_x0 + $channel_x}]
+
+set_io_pin_constraint -pin_names [ports {core_clk rst_n cfg_rst_n tck tms tdi tdo tdo_en trst_n scan_en test_mode}] \
+  -region bottom:[span $control_x0 $control_x1]
 set_io_pin_constraint -pin_names [ports {s_axi_* cfg_phase}] \
-  -region bottom:[span [expr {$centre_x - 60.0}] [expr {$centre_x - 3.0}]]
-set_io_pin_constraint -pin_names [ports {tck tms tdi tdo tdo_en trst_n test_mode scan_en}] \
-  -region bottom:[span [expr {$centre_x + 3.0}] [expr {$centre_x + 20.0}]]
-set_io_pin_constraint -pin_names [ports {scan_in*}] \
-  -region bottom:[span 0 [expr {$centre_x - 60.0}]]
-set_io_pin_constraint -pin_names [ports {scan_out*}] \
-  -region bottom:[span [expr {$centre_x + 20.0}] $die_width]
+  -region bottom:[span [expr {$control_x0 - 20.0}] $control_x0]
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+# The first ports belong to the top's own chains, and each slice owns the next
+# sixteen of each direction in slice order. The ports of both slices of a
+# column stand on the south edge at the foot of the channel west of them.
+set top_chains   $::env(SCAN_CHAINS)
+set slice_chains 16
+
+set top_scan {}
+for {set chain 0} {$chain < $top_chains} {incr chain} {
+  lappend top_scan "scan_in\[$chain\]" "scan_out\[$chain\]"
+}
+set_io_pin_constraint -pin_names $top_scan \
+  -region bottom:[span [expr {$control_x0 - 40.0}] [expr {$control_x0 - 20.0}]]
+
+for {set index 0} {$index < 6} {incr index} {
+  set names {}
+  for {set chain 0} {$chain < $slice_chains} {incr chain} {
+    set port [expr {$top_chains + $index * $slice_chains + $chain}]
+    lappend names "scan_in\[$port\]" "scan_out\[$port\]"
+  }
+  set x0 [expr {($index % 3) * ($slice_width + $channel_x)}]
+  set_io_pin_constraint -pin_names $names -region bottom:[span $x0 [expr {$x0 + $channel_x}]]
+}

@@ -22,45 +22,33 @@ set height [ord::dbu_to_microns [$slice getHeight]]
 # Channels
 # ----------------------------------------------------------------------------
 
+set width  [ord::dbu_to_microns [$slice getWidth]]
+
 set middle_y0 [expr {$cy + $height}]
 set middle_y1 [expr {$middle_y0 + $cy}]
-set centre_x  [expr {$die_width / 2.0}]
-set south_x0  [expr {$centre_x - 40.0}]
-set south_x1  [expr {$centre_x + 40.0}]
-
-set egress_y0 [expr {($middle_y0 + $middle_y1 - $::env(TOP_EGRESS_SPAN)) / 2.0}]
-set egress_y1 [expr {$egress_y0 + $::env(TOP_EGRESS_SPAN)}]
+set south_x0  [expr {$cx + $width}]
+set south_x1  [expr {$south_x0 + $cx}]
+set control_y [expr {$cy + 60.0}]
 
 # Each region is a list of boxes {x0 y0 x1 y1} in microns.
 set regions [dict create]
 
-# ingress skid buffers beside their pins on the west edge, stream 0 beside
-# the south row and stream 1 beside the north row
-dict set regions ingress0 units {u_ingress0}
-dict set regions ingress0 boxes [list [list 0 0 $cx $middle_y0]]
-dict set regions ingress1 units {u_ingress1}
-dict set regions ingress1 boxes [list [list 0 $middle_y1 $cx $die_height]]
-
-# stream pipelines along the south and north margins, from which each stream
-# crosses the slices on M7 to the middle channel
-dict set regions stream0 units {u_xbar.u_stream0_column1 u_xbar.u_stream0_column2}
-dict set regions stream0 boxes [list \
-  [list $cx 0 $south_x0 $cy] \
-  [list $south_x1 0 $die_width $cy]]
-dict set regions stream1 units {u_xbar.u_stream1_column1 u_xbar.u_stream1_column2}
-dict set regions stream1 boxes [list \
-  [list $cx [expr {$die_height - $cy}] $die_width $die_height]]
-
-# The merge points, boundary registers, egress buffers and merge chain are
-# left unfenced. The placer then keeps each beside its slice's pins, and the
-# channels between the columns and the east margin stay open to the clock
-# tree and repair buffers, which join no region.
+# The ingress units, the stream registers, the merge points and the egress
+# buffers have no fence. Their bus registers are stacked beside the slice pins
+# before global placement (stacks.tcl), and a fence around them would keep
+# out the repair buffers of the very buses that run through the margins.
 
 # configuration slave, TAP, BIST controller, clock divider and reset
-# synchronizers beside the south pins
+# synchronizers in the channel between columns 0 and 1, just above the south
+# margin and its pins, so that the stream 0 bus passes below them
 dict set regions control units {u_axi u_tap u_mbist_ctrl u_clk_div u_reset_sync}
 dict set regions control boxes [list \
-  [list $south_x0 0 $south_x1 $cy]]
+  [list $south_x0 $cy $south_x1 $control_y]]
+
+# The configuration registers of each slice stay free, so that they stand
+# beside the slice's own pins and only the shared request bits and the read
+# data cross the channels.
+set free_patterns {u_axi.slice_cfg_* u_axi.rdata_return* u_axi.ack_return* u_axi.error_return*}
 
 # ----------------------------------------------------------------------------
 # Members by name
@@ -68,7 +56,12 @@ dict set regions control boxes [list \
 
 # Synthesis keeps the unit's name on its registers only, so the names place
 # the registers and their logic follows them below.
-proc region_of_name {name regions} {
+proc region_of_name {name regions free_patterns} {
+  foreach pattern $free_patterns {
+    if {[string match $pattern $name]} {
+      return ""
+    }
+  }
   dict for {region_name spec} $regions {
     foreach unit [dict get $spec units] {
       if {[string match "${unit}.*" $name] || $name eq $unit} {
@@ -89,7 +82,7 @@ foreach inst [$block getInsts] {
   if {![is_cell $inst]} {
     continue
   }
-  set region_name [region_of_name [$inst getName] $regions]
+  set region_name [region_of_name [$inst getName] $regions $free_patterns]
   if {$region_name ne ""} {
     dict set home [$inst getName] $region_name
   }
@@ -102,10 +95,10 @@ foreach inst [$block getInsts] {
 # A cell without a home takes the region of the cells that it drives, where
 # those agree on one region. Logic after a fenced register stays free, so
 # that it can follow the unfenced registers that it feeds.
-proc driven_regions {inst home} {
+proc neighbour_regions {inst home direction} {
   set found {}
   foreach iterm [$inst getITerms] {
-    if {![$iterm isOutputSignal]} {
+    if {$direction eq "out" ? ![$iterm isOutputSignal] : ![$iterm isInputSignal]} {
       continue
     }
     set net [$iterm getNet]
@@ -132,7 +125,7 @@ for {set round 0} {$round < 30} {incr round} {
   set left {}
   set moved 0
   foreach inst $free {
-    set found [driven_regions $inst $home]
+    set found [neighbour_regions $inst $home out]
     if {[llength $found] == 1} {
       dict set home [$inst getName] [lindex $found 0]
       incr moved
@@ -152,7 +145,9 @@ puts "regions: [llength $free] cells left free after $round rounds"
 # ----------------------------------------------------------------------------
 
 # The regions are inclusive: their members stay inside, and free logic and
-# the buffers of later repair may stand there too.
+# the buffers of later repair may stand there too. Repair and detailed
+# placement treat them as fences all the same, so detours.tcl enrols the free
+# cells that stand in a region before each legalization.
 dict for {region_name spec} $regions {
   set region [odb::dbRegion_create $block $region_name]
   $region setRegionType INCLUSIVE

@@ -1,0 +1,537 @@
+# ============================================================================
+# stacks.tcl : bus registers stacked beside their slice pins
+# ============================================================================
+
+# Every register of a wide bus stage is placed on the row and site nearest the
+# slice pin of its own bit, so that the stages of one bit stand in a line
+# across the channel and the bus needs no horizontal tracks between stages.
+# The registers are held FIRM through global placement, which then places the
+# logic around them, and are released to PLACED after it (release.tcl), so
+# that repair and detailed placement can still move them.
+
+# The flow sources this hook inside a procedure, and the procedures below
+# share these tables.
+global taken site_width row_height row_ys segments halo fences
+
+set block [ord::get_db_block]
+set die   [$block getDieArea]
+
+set channel_x [ord::microns_to_dbu $::env(TOP_CHANNEL_X)]
+set halo      [ord::microns_to_dbu 0.54]
+
+# ----------------------------------------------------------------------------
+# Rows and occupied sites
+# ----------------------------------------------------------------------------
+
+set site_width 0
+set row_height 0
+set segments [dict create]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set site_width [[$row getSite] getWidth]
+  set row_height [$box dy]
+  if {[$box xMin] % $site_width != 0} {
+    utl::error FLW 771 "row [$row getName] is off the site grid"
+  }
+  dict lappend segments [$box yMin] [list [$box xMin] [$box xMax] [$row getOrient]]
+}
+set row_ys [lsort -integer [dict keys $segments]]
+
+array set taken {}
+proc mark_taken {x0 x1 y} {
+  global taken site_width
+  for {set site [expr {$x0 / $site_width}]} {$site < ($x1 + $site_width - 1) / $site_width} {incr site} {
+    set taken($y,$site) 1
+  }
+}
+
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] eq "BLOCK" || ![$inst isFixed]} {
+    continue
+  }
+  set box [$inst getBBox]
+  for {set y [$box yMin]} {$y < [$box yMax]} {incr y $row_height} {
+    mark_taken [$box xMin] [$box xMax] $y
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Regions
+# ----------------------------------------------------------------------------
+
+# Detailed placement keeps every cell out of the regions that it does not
+# belong to, so a placed cell joins the region that it stands in, or leaves
+# its own region when it stands outside it.
+set fences {}
+foreach region [$block getRegions] {
+  set group [$block findGroup [$region getName]]
+  if {$group eq "NULL"} {
+    continue
+  }
+  foreach box [$region getBoundaries] {
+    lappend fences [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] $group]
+  }
+}
+
+proc join_region {inst} {
+  global fences
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set home NULL
+  foreach fence $fences {
+    lassign $fence x0 y0 x1 y1 group
+    if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
+      set home $group
+      break
+    }
+  }
+  set current [$inst getGroup]
+  if {$current ne "NULL" && $current ne $home} {
+    $current removeInst $inst
+  }
+  if {$home ne "NULL" && $current ne $home} {
+    $home addInst $inst
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Placement on the nearest free sites
+# ----------------------------------------------------------------------------
+
+# The cost of a spot is its distance in x plus twice its distance in y, so a
+# register rather shifts along its row than leaves it.
+proc first_taken {y first sites} {
+  global taken
+  for {set site $first} {$site < $first + $sites} {incr site} {
+    if {[info exists taken($y,$site)]} {
+      return $site
+    }
+  }
+  return -1
+}
+
+proc nearest_in_segment {y low high target sites} {
+  global site_width
+  set low_site  [expr {($low + $site_width - 1) / $site_width}]
+  set high_site [expr {$high / $site_width - $sites}]
+  if {$high_site < $low_site} {
+    return {}
+  }
+  set start [expr {max($low_site, min($high_site, round(double($target) / $site_width)))}]
+
+  # search east and west of the target, skipping past each taken site
+  set east $start
+  while {$east <= $high_site} {
+    set blocked [first_taken $y $east $sites]
+    if {$blocked < 0} {
+      break
+    }
+    set east [expr {$blocked + 1}]
+  }
+  set west $start
+  while {$west >= $low_site} {
+    set blocked [first_taken $y $west $sites]
+    if {$blocked < 0} {
+      break
+    }
+    set west [expr {$blocked - $sites}]
+  }
+
+  set best {}
+  foreach site [list $east $west] {
+    if {$site < $low_site || $site > $high_site} {
+      continue
+    }
+    set distance [expr {abs($site * $site_width - $target)}]
+    if {$best eq "" || $distance < [lindex $best 1]} {
+      set best [list [expr {$site * $site_width}] $distance]
+    }
+  }
+  return $best
+}
+
+proc place_register {inst target_x target_y area} {
+  global segments row_ys row_height site_width
+  lassign $area x0 y0 x1 y1
+  set width [[$inst getMaster] getWidth]
+  set sites [expr {($width + $site_width - 1) / $site_width}]
+
+  # rows in order of distance from the target, both ways at once
+  set offset [expr {[lindex $row_ys 0] % $row_height}]
+  set centre [expr {round(double($target_y - $offset) / $row_height) * $row_height + $offset}]
+  set best {}
+  for {set step 0} {1} {incr step} {
+    set row_distance [expr {max(0, ($step - 1) * $row_height)}]
+    if {$best ne "" && 2 * $row_distance >= [lindex $best 3]} {
+      break
+    }
+    set above [expr {$centre + $step * $row_height}]
+    set below [expr {$centre - $step * $row_height}]
+    if {$above + $row_height > $y1 && $below < $y0} {
+      break
+    }
+    foreach y [lsort -unique [list $above $below]] {
+      if {$y < $y0 || $y + $row_height > $y1 || ![dict exists $segments $y]} {
+        continue
+      }
+      foreach segment [dict get $segments $y] {
+        lassign $segment low high orient
+        set spot [nearest_in_segment $y [expr {max($low, $x0)}] [expr {min($high, $x1)}] $target_x $sites]
+        if {$spot eq ""} {
+          continue
+        }
+        set cost [expr {[lindex $spot 1] + 2 * abs($y - $target_y)}]
+        if {$best eq "" || $cost < [lindex $best 3]} {
+          set best [list [lindex $spot 0] $y $orient $cost]
+        }
+      }
+    }
+  }
+  if {$best eq ""} {
+    return -1
+  }
+
+  lassign $best x y orient cost
+  $inst setOrient $orient
+  $inst setLocation $x $y
+  $inst setPlacementStatus FIRM
+  mark_taken $x [expr {$x + $sites * $site_width}] $y
+  join_region $inst
+  return [expr {$cost - 2 * abs($y - $target_y)}]
+}
+
+# ----------------------------------------------------------------------------
+# Registers by bus stage
+# ----------------------------------------------------------------------------
+
+# Each stage maps to a list of {bus bit instance} entries. Registers keep
+# their RTL name, with escaped brackets and a cell type suffix. Merge entry and
+# egress buffer names carry the stream or entry ahead of the bit.
+set stages [dict create]
+foreach inst [$block getInsts] {
+  set name [string map {\\ {}} [$inst getName]]
+  if {![regexp {\$_[A-Z0-9_]+$} $name]} {
+    continue
+  }
+  if {[regexp {^u_xbar\.u_merge([0-5])\.slice_in_(data|slot)\[([0-9]+)\]} $name -> slice field bit]} {
+    dict lappend stages [list merge $slice boundary] [list in_$field $bit $inst]
+  } elseif {[regexp {^u_xbar\.u_merge([0-5])\.entry_(data|slot)\[([0-9]+)\]} $name -> slice field index]} {
+    set size [expr {$field eq "data" ? 280 : 5}]
+    dict lappend stages [list merge $slice entry[expr {$index / $size}]] \
+      [list in_$field [expr {$index % $size}] $inst]
+  } elseif {[regexp {^u_xbar\.u_stream([01])_column([12])\.flit_(data|slot)\[([0-9]+)\]} $name -> stream column field bit]} {
+    dict lappend stages [list merge [expr {3 * $stream + $column}] stream] [list in_$field $bit $inst]
+  } elseif {[regexp {^u_egress\.u_buffer([0-5])\.arrival\[([0-9]+)\]} $name -> slice bit]} {
+    dict lappend stages [list buffer $slice 0] [list out_block [expr {$bit < 277 ? $bit : $bit + 3}] $inst]
+  } elseif {[regexp {^u_egress\.u_buffer([0-5])\.entries\[([01])\]\[([0-9]+)\]} $name -> slice entry bit]} {
+    dict lappend stages [list buffer $slice [expr {$entry + 1}]] [list out_block [expr {$bit < 277 ? $bit : $bit + 3}] $inst]
+  } elseif {[regexp {^u_egress\.u_chain([0-2])\.chain_block\[([0-9]+)\]} $name -> column bit]} {
+    dict lappend stages [list chain $column] [list chain $bit $inst]
+  } elseif {[regexp {^u_egress\.u_output\.(output|skid)_block\[([0-9]+)\]} $name -> field bit]} {
+    dict lappend stages [list output $field] [list egr_block $bit $inst]
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Pin positions
+# ----------------------------------------------------------------------------
+
+set slices [dict create]
+foreach inst [$block getInsts] {
+  if {[regexp {^u_slice([0-5])$} [$inst getName] -> index]} {
+    dict set slices $index $inst
+  }
+}
+
+proc pin_centre {slice name} {
+  set iterm [$slice findITerm $name]
+  if {$iterm eq "NULL"} {
+    utl::error FLW 772 "[$slice getName] has no pin $name"
+  }
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# ----------------------------------------------------------------------------
+# Margin stages
+# ----------------------------------------------------------------------------
+
+# The rows of each margin are counted from the slice edge outwards. The
+# boundary register lies next to the slice, then the entry of the stream that
+# arrives over the slices on M7, then the entry of the margin's own stream,
+# then the margin's stream register. The gaps hold the boundary multiplexers.
+# The ingress head register, the stream register of column 0, stays with its
+# unit at the west edge. Stacked under column 0, its skid and slot decode
+# paths crowded the west end of the margins and missed timing.
+set bands {boundary {0 5} entry_across {9 14} entry_own {15 20} stream {22 27}}
+
+proc margin_rows {slice} {
+  global row_ys row_height halo
+  set box [$slice getBBox]
+  set die [[ord::get_db_block] getDieArea]
+  set rows {}
+  if {[$box yMin] < [$die yMax] / 2} {
+    foreach y [lsort -integer -decreasing $row_ys] {
+      if {$y + $row_height <= [$box yMin] - $halo && $y >= [$die yMin]} {
+        lappend rows $y
+      }
+    }
+  } else {
+    foreach y $row_ys {
+      if {$y >= [$box yMax] + $halo && $y + $row_height <= [$die yMax]} {
+        lappend rows $y
+      }
+    }
+  }
+  return $rows
+}
+
+set report {}
+set placed {}
+set failed 0
+
+dict for {key members} $stages {
+  lassign $key kind index part
+  if {$kind ne "merge"} {
+    continue
+  }
+  set slice [dict get $slices $index]
+  set rows  [margin_rows $slice]
+  set north [expr {$index >= 3}]
+  if {$part eq "boundary"} {
+    set band boundary
+  } elseif {$part eq "stream"} {
+    set band stream
+  } elseif {$part eq "entry$north"} {
+    set band entry_own
+  } else {
+    set band entry_across
+  }
+  lassign [dict get $bands $band] first last
+  set band_rows [lrange $rows $first $last]
+  set low  [lindex [lsort -integer $band_rows] 0]
+  set high [expr {[lindex [lsort -integer $band_rows] end] + $row_height}]
+  set box  [$slice getBBox]
+  set area [list [$box xMin] $low [$box xMax] $high]
+  set logic_area [list [$box xMin] [lindex [lsort -integer $rows] 0] \
+                       [$box xMax] [expr {[lindex [lsort -integer $rows] end] + $row_height}]]
+
+  set shift 0
+  set order 0
+  foreach member [lsort -integer -index 1 $members] {
+    lassign $member bus bit inst
+    lassign [pin_centre $slice "${bus}\[$bit\]"] pin_x pin_y
+    set width [[$inst getMaster] getWidth]
+    set row [lindex $band_rows [expr {$order % [llength $band_rows]}]]
+    set moved [place_register $inst [expr {$pin_x - $width / 2}] $row $area]
+    if {$moved < 0} {
+      incr failed
+    } else {
+      incr shift $moved
+      lappend placed [list $inst $logic_area]
+    }
+    incr order
+  }
+  lappend report [list $key [llength $members] [expr {$shift / max(1, [llength $members])}]]
+}
+
+# ----------------------------------------------------------------------------
+# Egress in the channels east of the slices
+# ----------------------------------------------------------------------------
+
+# Synthesis merges each buffer's head multiplexer with the chain multiplexer,
+# so the four entries of a bit (two per slice) feed one gate beside the chain
+# register. Placed beside each slice's own pins, the entries sent about 560
+# wires per channel half to that gate, against some 475 vertical tracks. All
+# registers of one chain bit therefore stand together in a group of two rows
+# in the channel east of their column. The south slice's boundary register,
+# entries and chain register take the lower row, the north slice's registers
+# the upper row. The groups follow the bit order of the pins, and
+# centred on the middle channel they span about the height of the egress
+# pins, so each boundary register lies close to its pin and only one wire per
+# bit and slice runs along the channel. In the east margin the output and
+# skid registers join the group of their bit, beside the egress pins.
+set south_box [[dict get $slices 0] getBBox]
+set north_box [[dict get $slices 3] getBBox]
+set middle_y  [expr {([$south_box yMax] + [$north_box yMin]) / 2}]
+set chain_bits 284
+set group_y0  [expr {$middle_y - $chain_bits * $row_height}]
+set flop_pitch [ord::microns_to_dbu 1.40]
+
+# slot in the group of each register kind: row 0 or 1, and position from
+# the slice edge
+set slots {
+  {buffer south 0} {0 0}  {buffer south 1} {0 1}  {buffer south 2} {0 2}  chain {0 3}
+  {buffer north 0} {1 0}  {buffer north 1} {1 1}  {buffer north 2} {1 2}
+  skid {0 4}  output {1 4}
+}
+
+set egress {}
+dict for {key members} $stages {
+  lassign $key kind index part
+  switch -- $kind {
+    buffer {
+      set column [expr {$index % 3}]
+      set slot [dict get $slots [list buffer [expr {$index < 3 ? "south" : "north"}] $part]]
+      foreach member $members {
+        lassign $member bus bit inst
+        lappend egress [list $inst $column $bit $slot $key]
+      }
+    }
+    chain {
+      foreach member $members {
+        lassign $member bus bit inst
+        lappend egress [list $inst $index $bit [dict get $slots chain] $key]
+      }
+    }
+    output {
+      foreach member $members {
+        lassign $member bus bit inst
+        lappend egress [list $inst 2 $bit [dict get $slots $index] $key]
+      }
+    }
+  }
+}
+
+set shifts [dict create]
+foreach entry $egress {
+  lassign $entry inst column bit slot key
+  lassign $slot row position
+  set east [[[dict get $slices $column] getBBox] xMax]
+  set x0   [expr {$east + $halo}]
+  set x1   [expr {min($east + $channel_x - $halo, [$die xMax])}]
+  set area [list $x0 [expr {$group_y0 - 40 * $row_height}] $x1 [expr {$group_y0 + (2 * $chain_bits + 40) * $row_height}]]
+  set logic_area $area
+
+  if {$position == 4} {
+    set x [expr {$x1 - ($row == 0 ? 2 : 1) * $flop_pitch}]
+  } else {
+    set x [expr {$x0 + $position * $flop_pitch}]
+  }
+  set y [expr {$group_y0 + (2 * $bit + $row) * $row_height}]
+  set moved [place_register $inst $x $y $area]
+  if {$moved < 0} {
+    incr failed
+  } else {
+    dict incr shifts $key $moved
+    lappend placed [list $inst $logic_area]
+  }
+}
+dict for {key members} $stages {
+  if {[dict exists $shifts $key]} {
+    lappend report [list $key [llength $members] [expr {[dict get $shifts $key] / max(1, [llength $members])}]]
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Test controls at their ports
+# ----------------------------------------------------------------------------
+
+# test_mode reaches the slices through a pair of inverters that also drive
+# the top's own test logic. Global placement set them beside the control
+# units, 120 um from the port, and the slices then missed the quarter period
+# that they allow by up to 360 ps. Inverters and buffers within three levels
+# of these ports stand at the port instead.
+foreach port_name {test_mode scan_en} {
+  set bterm [$block findBTerm $port_name]
+  if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+    continue
+  }
+  set box  [$bterm getBBox]
+  set port_x [expr {max([$box xMin], [$die xMin] + $halo)}]
+  set port_y [$box yMin]
+  set reach  [ord::microns_to_dbu 12.0]
+  set area   [list [$die xMin] [expr {$port_y - $reach}] [expr {$port_x + 2 * $reach}] [expr {$port_y + $reach}]]
+  set frontier [list [$bterm getNet]]
+  for {set depth 0} {$depth < 3} {incr depth} {
+    set next {}
+    foreach net $frontier {
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isInputSignal] || ![regexp {^(INV|BUF)} [[$inst getMaster] getName]] || [$inst isFixed]} {
+          continue
+        }
+        if {[place_register $inst $port_x $port_y $area] < 0} {
+          incr failed
+        }
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend next [$output getNet]
+          }
+        }
+      }
+    }
+    set frontier $next
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Logic of each bit beside its register
+# ----------------------------------------------------------------------------
+
+# The gate that drives a stacked register's D and the gates on its output
+# stand on the nearest free sites beside it. Left to global placement, these
+# cells were pushed out of the full stack rows by tens of microns and their
+# nets took the channels' horizontal tracks.
+proc small_net_cells {iterm direction} {
+  set net [$iterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > 6 || [llength [$net getBTerms]] > 0} {
+    return {}
+  }
+  set cells {}
+  foreach other [$net getITerms] {
+    set inst [$other getInst]
+    if {$inst eq [$iterm getInst]} {
+      continue
+    }
+    if {($direction eq "driver") != [$other isOutputSignal]} {
+      continue
+    }
+    lappend cells $inst
+  }
+  return $cells
+}
+
+proc is_logic {inst} {
+  set master [$inst getMaster]
+  return [expr {[$master getType] eq "CORE" && ![$inst isFixed] &&
+                ![regexp {\$_[A-Z0-9_]+$} [$inst getName]]}]
+}
+
+set companions 0
+foreach entry $placed {
+  lassign $entry inst area
+  set box [$inst getBBox]
+  set cells {}
+  set data [$inst findITerm D]
+  if {$data ne "NULL"} {
+    lappend cells {*}[small_net_cells $data driver]
+  }
+  foreach output {QN Q} {
+    set iterm [$inst findITerm $output]
+    if {$iterm ne "NULL"} {
+      lappend cells {*}[small_net_cells $iterm load]
+    }
+  }
+  foreach cell $cells {
+    if {[is_logic $cell] && [place_register $cell [$box xMax] [$box yMin] $area] >= 0} {
+      incr companions
+    }
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Report
+# ----------------------------------------------------------------------------
+
+foreach entry [lsort -index 0 $report] {
+  lassign $entry key count shift
+  puts [format "stacks: %-22s %4d registers, mean shift along the row %6.3f um" \
+    $key $count [ord::dbu_to_microns $shift]]
+}
+puts "stacks: $companions gates beside their registers"
+if {$failed > 0} {
+  utl::error FLW 773 "$failed stacked registers found no free site"
+}
