@@ -273,11 +273,20 @@ module ars_egress_arb #(
   // Assertions
   // ---------------------------------------------------------------------------
 
+  // Checks start at the first reset, because the state is random before it.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge core_clk) begin
+    if (core_reset) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // Each check waits for its reset to be known, so four-state runs from an
   // unknown start pass.
   for (genvar slice = 0; slice < SLICES; slice++) begin : g_check
     waiting_in_range : assert property (
-      @(posedge core_clk) disable iff (core_reset !== 1'b0)
+      @(posedge core_clk) disable iff (core_reset !== 1'b0 || !checks_armed)
         !(waiting[slice] == 2'd3 && arrival_valid[slice] && !chosen[slice])
     );
   end

@@ -41,12 +41,21 @@ module ars_egress_chain (
     end
   end
 
+  // Checks start at the first reset, because the state is random before it.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge core_clk) begin
+    if (core_reset) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // Every grant owns one time slot of the chain, so a block taken from this
   // column never meets one coming from upstream.
   // The check waits for its reset to be known, so four-state runs from an
   // unknown start pass.
   one_block_per_stage : assert property (
-    @(posedge core_clk) disable iff (core_reset !== 1'b0) !(take_valid && upstream_valid)
+    @(posedge core_clk) disable iff (core_reset !== 1'b0 || !checks_armed) !(take_valid && upstream_valid)
   );
 
 endmodule

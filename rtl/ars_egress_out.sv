@@ -57,10 +57,19 @@ module ars_egress_out (
 
   assign egr_block = {4'd0, output_block};
 
+  // Checks start at the first reset, because the state is random before it.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge core_clk) begin
+    if (core_reset) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // The check waits for its reset to be known, so four-state runs from an
   // unknown start pass.
   egress_stable : assert property (
-    @(posedge core_clk) disable iff (core_reset !== 1'b0)
+    @(posedge core_clk) disable iff (core_reset !== 1'b0 || !checks_armed)
       (egr_valid && !egr_ready) |=> (egr_valid && $stable(egr_block))
   );
 

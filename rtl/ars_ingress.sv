@@ -175,22 +175,31 @@ module ars_ingress #(
   // Assertions
   // ---------------------------------------------------------------------------
 
+  // Checks start at the first reset, because the state is random before it.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge core_clk) begin
+    if (core_reset) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // Each check waits for its reset to be known, so four-state runs from an
   // unknown start pass.
   no_overflow : assert property (
-    @(posedge core_clk) disable iff (core_reset !== 1'b0) entry_count != 2'd3
+    @(posedge core_clk) disable iff (core_reset !== 1'b0 || !checks_armed) entry_count != 2'd3
   );
 
   for (genvar slice = 0; slice < SLICES; slice++) begin : g_check
     credit_in_range : assert property (
-      @(posedge core_clk) disable iff (core_reset !== 1'b0) credit_count[slice] <= 2'(CREDITS)
+      @(posedge core_clk) disable iff (core_reset !== 1'b0 || !checks_armed) credit_count[slice] <= 2'(CREDITS)
     );
     credit_not_over : assert property (
-      @(posedge core_clk) disable iff (core_reset !== 1'b0)
+      @(posedge core_clk) disable iff (core_reset !== 1'b0 || !checks_armed)
         (returned[slice] && !sent[slice]) |-> credit_count[slice] != 2'(CREDITS)
     );
     paced_dispatch : assert property (
-      @(posedge core_clk) disable iff (core_reset !== 1'b0) sent[slice] |=> !sent[slice]
+      @(posedge core_clk) disable iff (core_reset !== 1'b0 || !checks_armed) sent[slice] |=> !sent[slice]
     );
   end
 

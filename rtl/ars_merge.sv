@@ -117,6 +117,15 @@ module ars_merge #(
   // Assertions
   // ---------------------------------------------------------------------------
 
+  // Checks start at the first reset, because the state is random before it.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge core_clk) begin
+    if (core_reset) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // Each stream sends to one slice at most every second cycle, and the
   // pointer always names a stream that has waited, so an entry is free
   // whenever its next flit arrives and never waits more than one cycle.
@@ -124,11 +133,11 @@ module ars_merge #(
   // unknown start pass.
   for (genvar stream = 0; stream < STREAMS; stream++) begin : g_check
     entry_free : assert property (
-      @(posedge core_clk) disable iff (core_reset !== 1'b0)
+      @(posedge core_clk) disable iff (core_reset !== 1'b0 || !checks_armed)
         arrival_valid[stream] |-> !entry_valid[stream] || take[stream]
     );
     one_cycle_wait : assert property (
-      @(posedge core_clk) disable iff (core_reset !== 1'b0)
+      @(posedge core_clk) disable iff (core_reset !== 1'b0 || !checks_armed)
         (entry_valid[stream] && !take[stream]) |=> take[stream]
     );
   end

@@ -43,10 +43,19 @@ module ars_stream_stage #(
     end
   end
 
+  // Checks start at the first reset, because the state is random before it.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge core_clk) begin
+    if (core_reset) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // Each check waits for its reset to be known, so four-state runs from an
   // unknown start pass.
   valid_is_loaded : assert property (
-    @(posedge core_clk) disable iff (core_reset !== 1'b0) flit_in_valid |-> flit_in_load
+    @(posedge core_clk) disable iff (core_reset !== 1'b0 || !checks_armed) flit_in_valid |-> flit_in_load
   );
 
 endmodule
