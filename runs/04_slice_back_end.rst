@@ -53,3 +53,62 @@ after the mean arrival that the port budgets count from, against the kit's
 limit of 30 ps, and are expected to fail it. Metal fill was not added, because
 the platform has no fill rules; filler cells are placed. No equivalence proof
 was run on the stitched netlist.
+
+Whole sign-off run
+==================
+
+A whole sign-off run of the slice on this database (all four modes, 93
+minutes at four jobs) gave the verdicts below, from its log.
+
+::
+
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   frozen       the configuration freezes nothing
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed, 58 s
+    PASS  size         2 of 2 items passed, 83 s
+    PASS  grid         7 of 7 items passed, 83 s
+    FAIL  structure    4 of 6 items passed, 92 s
+    PASS  design       14 of 14 items passed, 93 s
+    PASS  equiv        6 of 6 items passed, 335 s
+    PASS  lvs          7 of 7 items passed, 422 s
+    PASS  crossings    8 of 8 items passed, 927 s
+    PASS  routing      6 of 6 items passed, 1332 s
+    PASS  macros       7 of 7 items passed, 1809 s
+    PASS  parasitics   3 of 3 items passed, 2133 s
+    PASS  electrical   25 of 25 items passed, 2134 s
+    PASS  slack        72 of 72 items passed, 2148 s
+    PASS  corners      17 of 17 items passed, 2148 s
+    PASS  bench        15 of 15 items passed, 2475 s
+    PASS  coverage     3 of 3 items passed, 2642 s
+    PASS  rtl          7 of 7 items passed, 2825 s
+    PASS  power        3 of 3 items passed, 4094 s
+    FAIL  ir           0 of 2 items passed, 4371 s
+    PASS  drc          3 of 3 items passed, 4639 s
+    PASS  exceptions   3 of 3 items passed, 4754 s
+    PASS  constrained  33 of 33 items passed, 4758 s
+    FAIL  clocks       13 of 20 items passed, 4758 s
+    PASS  sdc          42 of 42 items passed, 4761 s
+    FAIL  gatesim      0 of 24 items passed, 5382 s
+    PASS  mutants      2 of 2 items passed, 5561 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    N/A   goals        the design's goal.claimed (48) is not judged; this run gives 47.88; no [[goal]] has a bound
+    N/A   faults       no [[fault]] is listed for this run
+    SIGNOFF FAIL ars_slice (not signed off): 23 passed; failed: gatesim, structure, ir, clocks, record; not applic
+
+The misses and their figures:
+
+* structure: the 16 lockup latches and the seven block bits that are always
+  0 were not listed as allowed. Both are intended and are now listed in the
+  slice configuration.
+* ir: static drop 0.86% on VDD and 0.82% on VSS against 0.8%, at the macros'
+  supply pins.
+* clocks: the register of ``bist_fail[3]`` is clocked 47.9 ps after the mean
+  of the port registers (limit 45.0 ps), and 46 of 13,605 clock pins reach
+  104.8 ps of slew at TT (limit 60 ps).
+* gatesim: every run from the all-ones start stopped on a top-level
+  assertion (``u_ingress1.no_overflow``) that fired before the first reset.
+  The reworked top units now arm their assertions at the first reset, as the
+  other units do.
+* record: no run has been recorded yet.

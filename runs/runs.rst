@@ -105,8 +105,29 @@ macros.
      - 0
      - 9,379
      - `04_slice_back_end`_
+   * - 05
+     - top
+     - placement
+     - -43.7
+     - -165
+     - +3.0
+     - 112,185
+     - not routed
+     - 9,119
+     - `05_stacked_top`_
+   * - 05
+     - slice
+     - detailed route
+     - -32.9
+     - -54
+     - +9.3
+     - 0
+     - 0
+     - 9,446
+     - `05_stacked_top`_
 
 .. _01_first_synthesis: 01_first_synthesis.rst
 .. _02_first_placement: 02_first_placement.rst
 .. _03_crossbar_rework: 03_crossbar_rework.rst
 .. _04_slice_back_end: 04_slice_back_end.rst
+.. _05_stacked_top: 05_stacked_top.rst
