@@ -6,12 +6,12 @@
 Design review table
 =====================
 
-The plan was read against the requirements by readers who had no part in it,
-each working concrete cases through it. Every finding below was shown with a
-failing case and changed the plan. The last column names the testbench run
-(``+test=NAME``), assertion, script or flow run that covers it. Findings R1 to
-R17 came from the first reading, and S1 to S5 from a second reading of the plan
-against the requirements.
+The plan was read against the requirements, with concrete cases worked
+through it. Every finding below was shown with a failing case and changed the
+plan. The last column names the testbench run (``+test=NAME``), assertion,
+script or flow run that covers it. Findings R1 to R17 came from the first
+reading, S1 to S5 from a second reading of the plan against the requirements,
+and L1 to L3 from the implementation runs.
 
 1 Findings
 ==========
@@ -192,3 +192,27 @@ The findings are listed with their severity and cover.
      - The fail bits are cleared only by the next BIST start, never by the
        core reset.
      - ``bist_fault`` with a core reset before the status read
+   * - L1
+     - The scan swap replaces every flop by a new instance, so SDC exceptions
+       that name flops (the BIST fail bits toward tck, the start
+       synchronizer) are dropped, and the layout repairs paths that sign-off
+       excepts.
+     - Medium
+     - The synthesis constraints are read again after the swap.
+     - Run 05 (top placement)
+   * - L2
+     - Assertions of the reworked top units fired from a random start before
+       the first reset, which stopped every gate-level run from the all-ones
+       start.
+     - Medium
+     - The checks start at the first reset, as in the other units.
+     - Sign-off gatesim (run 04)
+   * - L3
+     - The first burst sizing counted 64 blocks left at the end of a second
+       sweep but not the 34 cycles before the first block reaches the egress
+       pin, so the output buffer was one entry short of 47.5 accumulations a
+       cycle.
+     - High
+     - Ten output-buffer entries, the boundary register used as a place, and
+       a returned credit used in the cycle it arrives.
+     - ``workload`` bench figure 47.88 (run 03)
