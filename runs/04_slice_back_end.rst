@@ -110,5 +110,8 @@ The misses and their figures:
 * gatesim: every run from the all-ones start stopped on a top-level
   assertion (``u_ingress1.no_overflow``) that fired before the first reset.
   The reworked top units now arm their assertions at the first reset, as the
-  other units do.
+  other units do. A gatesim rerun then passed 22 of 24 runs. ``bist_fault``
+  still fails on both netlists (fail bits 000000 against 002000), because the
+  planted macro fault is named by its RTL path, which the flat slice netlist
+  does not have.
 * record: no run has been recorded yet.
