@@ -1,0 +1,38 @@
+# ============================================================================
+# top.mk : layout and scan targets of the top
+# ============================================================================
+
+.PHONY: place-top chains-top scan-top
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+place-top: $(TOP_NETLIST) $(TOP_SDC)
+	$(call netlist_handover,$(TOP_NETLIST),$(TOP_RESULTS),$(TOP_SDC))
+	$(TOP_FLOW) $(call FLOW_KEEP,$(TOP_RESULTS)) place_repair_timing
+	$(TOP_FLOW) run RUN_SCRIPT=$(ROOT)/flow/report_place.tcl \
+	  RUN_LOG_NAME_STEM=report_place PLACED_DEF=$(TOP_WORK)/placed.def \
+	  PLACED_NETLIST=$(TOP_WORK)/placed.v
+	$(call overflow_lines,$(TOP_WORK))
+
+# ----------------------------------------------------------------------------
+# Scan chains
+# ----------------------------------------------------------------------------
+
+# The top's chains pass through the slices, whose netlist and definition
+# stand in for them.
+TOP_SCAN_NETLIST ?= $(firstword $(wildcard $(TOP_WORK)/final/ars_top.v) $(TOP_WORK)/placed.v)
+TOP_CLOCK_ROOTS  := $(shell sed -n 's/^export SCAN_CLOCK_ROOTS *= *//p' flow/top/config.mk)
+
+chains-top: chains-slice
+	python3 scripts/scan_chains.py --netlist $(TOP_SCAN_NETLIST) --top ars_top --chains $(TOP_CHAINS) \
+	  --slice-chains $(SLICE_WORK)/scan/chains.json $(addprefix --clock-root ,$(TOP_CLOCK_ROOTS)) \
+	  --order $(TOP_RESULTS)/scan_order.txt --json $(TOP_WORK)/scan/chains.json \
+	  --summary doc/scan_chains_top.rst
+
+scan-top: chains-top
+	python3 scripts/scan_shift.py --netlist $(TOP_SCAN_NETLIST) --top ars_top \
+	  --chains $(TOP_WORK)/scan/chains.json $(addprefix --liberty ,$(SCAN_LIBS)) \
+	  --model models/fakeregfile_128x64.sv --model $(SLICE_SCAN_NETLIST) \
+	  --work $(TOP_WORK)/scan/shift --simulator "$(SCAN_SIMULATOR)" $(SCAN_ARGS)
