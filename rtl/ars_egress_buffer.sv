@@ -54,49 +54,57 @@ module ars_egress_buffer #(
   // Entries and credit return
   // ---------------------------------------------------------------------------
 
+  // The head is always entry 0, and entry 1 moves down when the head is
+  // taken. Only entry 0 then leaves the stack beside the slice pins, so each
+  // bit sends one wire to the merge chain instead of one per entry.
   finished_t  entries [ENTRIES];
-  finished_t  head;
-  logic [1:0] write_pointer;
-  logic [1:0] read_pointer;
+  logic [1:0] count;
+  logic [1:0] remaining;
 
-  function automatic logic [1:0] next_pointer(input logic [1:0] pointer);
-    return (pointer == 2'(ENTRIES - 1)) ? 2'd0 : pointer + 2'd1;
-  endfunction
+  assign remaining = count - 2'(take);
 
   always_ff @(posedge core_clk) begin
     if (core_reset) begin
-      write_pointer    <= 2'd0;
-      read_pointer     <= 2'd0;
+      count            <= 2'd0;
       slice_out_credit <= 1'b0;
     end else begin
-      if (arrival_valid) begin
-        write_pointer <= next_pointer(write_pointer);
-      end
-      if (take) begin
-        read_pointer <= next_pointer(read_pointer);
-      end
+      count            <= remaining + 2'(arrival_valid);
       slice_out_credit <= take;
     end
   end
 
   always_ff @(posedge core_clk) begin
-    for (int entry = 0; entry < ENTRIES; entry++) begin
-      if (arrival_valid && write_pointer == 2'(entry)) begin
-        entries[entry] <= arrival;
-      end
+    if (take && count == 2'd2) begin
+      entries[0] <= entries[1];
+    end else if (arrival_valid && remaining == 2'd0) begin
+      entries[0] <= arrival;
     end
-  end
-
-  always_comb begin
-    head = entries[0];
-    for (int entry = 1; entry < ENTRIES; entry++) begin
-      if (read_pointer == 2'(entry)) begin
-        head = entries[entry];
-      end
+    if (arrival_valid && remaining == 2'd1) begin
+      entries[1] <= arrival;
     end
   end
 
   // global slot rebuilt as 6 x local slot + slice
-  assign head_block = {head.flags, 8'(head.slot) * 8'd6 + 8'(SLICE), head.scale, head.values};
+  assign head_block = {entries[0].flags, 8'(entries[0].slot) * 8'd6 + 8'(SLICE), entries[0].scale, entries[0].values};
+
+  // ---------------------------------------------------------------------------
+  // Assertions
+  // ---------------------------------------------------------------------------
+
+  // Checks start at the first reset, because the state is random before it.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge core_clk) begin
+    if (core_reset) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  // The credit loop keeps at most two blocks here, and a grant is taken only
+  // from a held block.
+  count_in_range : assert property (
+    @(posedge core_clk) disable iff (core_reset !== 1'b0 || !checks_armed)
+      !(arrival_valid && remaining == 2'd2) && !(take && count == 2'd0)
+  );
 
 endmodule
