@@ -55,34 +55,56 @@ $(BUILD)/top/synth/ars_top.sdc: constraints/ars_top_flow.sdc constraints/ars_top
 # Equivalence
 # ----------------------------------------------------------------------------
 
+.PHONY: equiv-slice-final equiv-top-final
+
 # eqcheck refuses inputs in its working folder and paths through links, so
 # it runs in the real folder with its inputs one level below.
-EQ_SLICE_NETLIST ?= $(BUILD)/slice/synth/ars_slice.v
-EQ_TOP_NETLIST   ?= $(BUILD)/top/synth/ars_top.v
+EQ_SLICE_NETLIST       ?= $(BUILD)/slice/synth/ars_slice.v
+EQ_TOP_NETLIST         ?= $(BUILD)/top/synth/ars_top.v
+EQ_SLICE_FINAL_NETLIST ?= $(BUILD)/slice/final/ars_slice.v
+EQ_TOP_FINAL_NETLIST   ?= $(BUILD)/top/final/ars_top.v
+EQ_SLICE_HINTS         ?= $(BUILD)/slice/synth/stages
+EQ_TOP_HINTS           ?= $(BUILD)/top/synth/stages
+EQ_WORK                ?= $(BUILD)
+
+EQ_SLICE_LIBS := $(addprefix --lib ,$(ASAP7_LIBS) $(MACRO_LIB))
+EQ_TOP_LIBS   := $(addprefix --lib ,$(ASAP7_LIBS))
+
+# Reference and netlist copy lose scan_out, which the RTL ties to 0 and the
+# stitched netlist drives from the chain ends. scan_en is held at 0, so the
+# scan inputs and the lockup latches that feed them go unobserved. The rest
+# of a layout netlist is compared, clock tree, tie cells and clock gates
+# included. The checker drops fill and tap cells without pins by itself and
+# counts them in its verdict.
+#   $(1) level  $(2) netlist  $(3) work folder  $(4) hints  $(5) libraries
+#   $(6) further reference options  $(7) clock options
+define equiv_run
+	rm -rf $(3)
+	mkdir -p $(3)/in
+	$(GATESYN) ref --top ars_$(1) $(5) $(6) --ignore-assertions --remove-port scan_out \
+	  -o $(3)/in/ref.v --findings $(3)/in/ref.findings $(RTL_FILES)
+	cp -r $(4) $(3)/in/stages
+	$(PYTHON) tools/eqcheck/prepare.py --top ars_$(1) --netlist $(2) \
+	  --findings $(3)/in/ref.findings --folder $(3) $(5) $(7) --constant scan_en=0 \
+	  --remove scan_out --wall $(EQ_WALL) --threads $(THREADS)
+	cd $$(realpath $(3)) && $(EQCHECK) --config job.yaml
+endef
+
+EQ_SLICE_CLOCKS := --clock core_clk
+EQ_TOP_CLOCKS   := --clock core_clk --clock tck
 
 equiv-slice: $(EQ_SLICE_NETLIST)
-	rm -rf $(BUILD)/slice/eqcheck
-	mkdir -p $(BUILD)/slice/eqcheck/in
-	$(GATESYN) ref --top ars_slice $(addprefix --lib ,$(ASAP7_LIBS) $(MACRO_LIB)) --ignore-assertions \
-	  --remove-port scan_out -o $(BUILD)/slice/eqcheck/in/ref.v --findings $(BUILD)/slice/eqcheck/in/ref.findings $(RTL_FILES)
-	cp -r $(BUILD)/slice/synth/stages $(BUILD)/slice/eqcheck/in/stages
-	$(PYTHON) tools/eqcheck/prepare.py --top ars_slice --netlist $(EQ_SLICE_NETLIST) \
-	  --findings $(BUILD)/slice/eqcheck/in/ref.findings --folder $(BUILD)/slice/eqcheck \
-	  $(addprefix --lib ,$(ASAP7_LIBS) $(MACRO_LIB)) --clock core_clk --constant scan_en=0 \
-	  --remove scan_out --wall $(EQ_WALL) --threads $(THREADS)
-	cd $$(realpath $(BUILD)/slice/eqcheck) && $(EQCHECK) --config job.yaml
+	$(call equiv_run,slice,$<,$(EQ_WORK)/slice/eqcheck,$(EQ_SLICE_HINTS),$(EQ_SLICE_LIBS),,$(EQ_SLICE_CLOCKS))
 
 equiv-top: $(EQ_TOP_NETLIST)
-	rm -rf $(BUILD)/top/eqcheck
-	mkdir -p $(BUILD)/top/eqcheck/in
-	$(GATESYN) ref --top ars_top $(addprefix --lib ,$(ASAP7_LIBS)) --blackbox ars_slice --ignore-assertions \
-	  --remove-port scan_out -o $(BUILD)/top/eqcheck/in/ref.v --findings $(BUILD)/top/eqcheck/in/ref.findings $(RTL_FILES)
-	cp -r $(BUILD)/top/synth/stages $(BUILD)/top/eqcheck/in/stages
-	$(PYTHON) tools/eqcheck/prepare.py --top ars_top --netlist $(EQ_TOP_NETLIST) \
-	  --findings $(BUILD)/top/eqcheck/in/ref.findings --folder $(BUILD)/top/eqcheck \
-	  $(addprefix --lib ,$(ASAP7_LIBS)) --clock core_clk --clock tck --constant scan_en=0 \
-	  --remove scan_out --wall $(EQ_WALL) --threads $(THREADS)
-	cd $$(realpath $(BUILD)/top/eqcheck) && $(EQCHECK) --config job.yaml
+	$(call equiv_run,top,$<,$(EQ_WORK)/top/eqcheck,$(EQ_TOP_HINTS),$(EQ_TOP_LIBS),--blackbox ars_slice,$(EQ_TOP_CLOCKS))
+
+# The routed netlists take the hints of the synthesis they came from.
+equiv-slice-final: $(EQ_SLICE_FINAL_NETLIST)
+	$(call equiv_run,slice,$<,$(EQ_WORK)/slice/eqcheck_final,$(EQ_SLICE_HINTS),$(EQ_SLICE_LIBS),,$(EQ_SLICE_CLOCKS))
+
+equiv-top-final: $(EQ_TOP_FINAL_NETLIST)
+	$(call equiv_run,top,$<,$(EQ_WORK)/top/eqcheck_final,$(EQ_TOP_HINTS),$(EQ_TOP_LIBS),--blackbox ars_slice,$(EQ_TOP_CLOCKS))
 
 # ----------------------------------------------------------------------------
 # Project sign-off checks
