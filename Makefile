@@ -11,7 +11,7 @@ THREADS    ?= 4
 all: place
 
 help:
-	@echo "targets: synth-slice synth-top place-slice abstract-slice place-top equiv-slice equiv-top check test"
+	@echo "targets: synth-slice place-slice route-slice gds-slice views-slice synth-top place-top route-top gds-top equiv-slice equiv-top equiv-slice-final equiv-top-final signoff test"
 
 # ----------------------------------------------------------------------------
 # Checks run on every landing
@@ -43,11 +43,31 @@ early-slice: place-slice
 early-top: place-top
 	$(SIGNOFF) run signoff/ars_top.toml --early $(BUILD)/top/placed.def
 
+# The slice is routed first, since the top reads its routed views and its
+# clock insertion delay. Each level's routed result is held to the open
+# items, and its last netlist is proved equal to the RTL.
 FLOW_STEPS := synth-slice equiv-slice place-slice early-slice abstract-slice \
-              synth-top equiv-top place-top early-top check-floorplan
+              route-slice gds-slice views-slice check-routed-slice equiv-slice-final \
+              synth-top equiv-top place-top early-top check-floorplan \
+              route-top gds-top check-routed-top equiv-top-final
 
 flow-test:
 	$(MAKE) -j1 $(FLOW_STEPS)
+
+# ----------------------------------------------------------------------------
+# Routed results against the open items
+# ----------------------------------------------------------------------------
+
+ROUTED_SUMMARY_SLICE ?= $(BUILD)/slice/reports/asap7/ars_slice/base/routed.txt
+ROUTED_SUMMARY_TOP   ?= $(BUILD)/top/reports/asap7/ars_top/base/routed.txt
+
+.PHONY: check-routed-slice check-routed-top
+
+check-routed-slice:
+	python3 scripts/check_routed.py --level slice --summary $(ROUTED_SUMMARY_SLICE) --pending signoff/pending
+
+check-routed-top:
+	python3 scripts/check_routed.py --level top --summary $(ROUTED_SUMMARY_TOP) --pending signoff/pending
 
 # ----------------------------------------------------------------------------
 # Tool-specific rules

@@ -65,3 +65,27 @@ set_clock_latency -source 0 [all_clocks]
 write_timing_model -corner $view_corner -library_name $::env(DESIGN_NAME)_$view_corner \
   $view_dir/$::env(DESIGN_NAME)_$view_corner.lib
 write_abstract_lef -bloat_occupied_layers $view_dir/$::env(DESIGN_NAME).lef
+
+# ----------------------------------------------------------------------------
+# Clock insertion
+# ----------------------------------------------------------------------------
+
+# Mean clock arrival at the block's registers, which the top's tree takes as
+# the lead of the block's clock pin over its own registers.
+if {[string index $stage 0] >= 4} {
+  set total 0.0
+  set count 0
+  foreach pin [get_pins -of_objects [all_registers -edge_triggered] -filter "direction==input && is_clock"] {
+    set arrival [get_property $pin arrival_max_rise]
+    if {[string is double -strict $arrival]} {
+      set total [expr {$total + $arrival}]
+      incr count
+    }
+  }
+  if {$count == 0} {
+    utl::error FLW 781 "no register clock pin has an arrival"
+  }
+  set latency [open $view_dir/$::env(DESIGN_NAME)_latency_$view_corner.txt w]
+  puts $latency [format "%s %.4f %d" $view_corner [expr {$total / $count}] $count]
+  close $latency
+}

@@ -2,7 +2,7 @@
 # top.mk : layout and scan targets of the top
 # ============================================================================
 
-.PHONY: place-top chains-top scan-top
+.PHONY: place-top route-top gds-top chains-top scan-top
 
 # ----------------------------------------------------------------------------
 # Placement
@@ -36,3 +36,28 @@ scan-top: chains-top
 	  --chains $(TOP_WORK)/scan/chains.json $(addprefix --liberty ,$(SCAN_LIBS)) \
 	  --model models/fakeregfile_128x64.sv --model $(SLICE_SCAN_NETLIST) \
 	  --work $(TOP_WORK)/scan/shift --simulator "$(SCAN_SIMULATOR)" $(SCAN_ARGS)
+
+# ----------------------------------------------------------------------------
+# Clock tree, routing and GDS
+# ----------------------------------------------------------------------------
+
+# The tree starts from the repaired placement, as at the slice. It needs the
+# slices' insertion delay, which views-slice writes with the routed views.
+route-top: $(TOP_RESULTS)/3_6_place_repair_timing.odb $(SLICE_WORK)/views/ars_slice_latency_slow.txt
+	@if [ $(TOP_RESULTS)/3_6_place_repair_timing.odb -nt $(TOP_RESULTS)/3_place.odb ]; then \
+	  cp -p $(TOP_RESULTS)/3_6_place_repair_timing.odb $(TOP_RESULTS)/3_place.odb; \
+	  touch $(TOP_RESULTS)/3_place.odb; \
+	fi
+	$(TOP_FLOW) $(call FLOW_KEEP,$(TOP_RESULTS)) route
+
+TOP_FINAL := $(TOP_WORK)/final
+
+gds-top: $(TOP_RESULTS)/5_route.odb
+	$(TOP_FLOW) $(call FLOW_KEEP,$(TOP_RESULTS)) finish
+	@mkdir -p $(TOP_FINAL)
+	for kind in def gds v spef sdc; do \
+	  cp -p $(TOP_RESULTS)/6_final.$$kind $(TOP_FINAL)/ars_top.$$kind || exit 1; \
+	done
+	$(TOP_FLOW) run RUN_SCRIPT=$(ROOT)/flow/report_route.tcl RUN_LOG_NAME_STEM=report_route
+	@grep -h "GRT-9011" $(TOP_WORK)/logs/asap7/ars_top/base/5_1_grt.log || true
+	@cat $(TOP_WORK)/reports/asap7/ars_top/base/routed.txt

@@ -48,10 +48,6 @@ export PRE_IO_PLACEMENT_TCL             = $(FLOW_DIR)/top/pins.tcl
 export IO_PLACER_H                      = M4
 export IO_PLACER_V                      = M5
 
-# Stretch of the east edge, centred on the middle channel, that holds the
-# egress pins and the egress skid buffer.
-export TOP_EGRESS_SPAN                  = 160
-
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
@@ -75,3 +71,38 @@ export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_DIR)/dont_use.tcl
 # The chains are stitched after the final global placement (global_placed.tcl).
 export SCAN_CHAINS                      = 20
 export SCAN_CLOCK_ROOTS                 = u_clk_div.u_gate.u_icg
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# The slices' clock pins are held off the tree builder and fed ahead of the
+# top's registers by the slices' insertion delay (cts_slices.tcl).
+export PRE_CTS_TCL                      = $(FLOW_DIR)/cts_detach.tcl
+export POST_CTS_TCL                     = $(FLOW_DIR)/top/cts_slices.tcl
+export SKIP_CTS_REPAIR_TIMING           = 1
+export HOLD_SLACK_MARGIN                = 4
+
+# ----------------------------------------------------------------------------
+# Route
+# ----------------------------------------------------------------------------
+
+# The channels still overflow at global route, so this pass routes despite
+# the overflow, and detailed routing stops after a bounded number of rounds.
+# Its markers are listed as open items.
+export GLOBAL_ROUTE_ARGS                = -allow_congestion -congestion_iterations 30 -verbose
+export DETAILED_ROUTE_END_ITERATION     = 10
+
+export POST_DETAIL_ROUTE_TCL            = $(FLOW_DIR)/route_repair.tcl
+export ROUTE_SETUP_MARGIN               = 3
+export ROUTE_HOLD_MARGIN                = 4
+
+# ----------------------------------------------------------------------------
+# GDS
+# ----------------------------------------------------------------------------
+
+# The slices' own GDS holds their cells and wires; the macros inside them
+# have no layout of their own.
+export SLICE_GDS                       ?= $(FLOW_DIR)/../build/slice/final/ars_slice.gds
+export ADDITIONAL_GDS                   = $(SLICE_GDS)
+export GDS_ALLOW_EMPTY                  = fake.*

@@ -19,7 +19,8 @@ set slice_height [ord::dbu_to_microns [$slice getHeight]]
 # Three columns and two rows of slices, with one channel between each pair and
 # one along every die edge. The top has no region of its own.
 set die_width  [expr {3.0 * $slice_width + 4.0 * $channel_x}]
-set die_height [expr {2.0 * $slice_height + 3.0 * $channel_y}]
+set m4_pitch   [ord::dbu_to_microns [[[ord::get_db_tech] findLayer M4] getPitch]]
+set die_height [expr {2.0 * $slice_height + 3.0 * $channel_y - $m4_pitch / 2.0}]
 
 # One row stays free along the north and south die edges, so that no rail
 # lies on the die edge.

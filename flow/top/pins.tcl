@@ -3,11 +3,10 @@
 # ============================================================================
 
 # Ingress enters on the west edge, stream 0 beside the south row of slices and
-# stream 1 beside the north row. Egress leaves on the east edge around the
-# middle channel, where the merge chain ends. The configuration, TAP, clock
-# and reset pins stand on the south edge at the foot of the channel between
-# columns 0 and 1, where their units are placed, and so do scan enable, test
-# mode and every scan port.
+# stream 1 beside the north row, and egress leaves on the east edge. The
+# configuration, TAP, clock and reset pins stand on the south edge at the foot
+# of the channel between columns 0 and 1, where their units are placed, and so
+# do scan enable, test mode and every scan port.
 
 set block [ord::get_db_block]
 set die   [$block getDieArea]
@@ -18,6 +17,7 @@ set centre_y   [expr {$die_height / 2.0}]
 set slice       [[ord::get_db] findMaster ars_slice]
 set slice_width [ord::dbu_to_microns [$slice getWidth]]
 set channel_x   $::env(TOP_CHANNEL_X)
+set channel_y   $::env(TOP_CHANNEL_Y)
 
 proc ports {patterns} {
   set names {}
@@ -50,9 +50,24 @@ set_io_pin_constraint -pin_names [ports {ing1_*}] -region left:[span [expr {$cen
 # East: egress
 # ----------------------------------------------------------------------------
 
-set egress_half [expr {$::env(TOP_EGRESS_SPAN) / 2.0}]
-set_io_pin_constraint -pin_names [ports {egr_*}] \
-  -region right:[span [expr {$centre_y - $egress_half}] [expr {$centre_y + $egress_half}]]
+# The east margin carries the heads of the last column's slices along their
+# pins, so the egress data pins stand beyond them, the lower half of the bus
+# at the south end of the edge and the upper half at the north end. Valid and
+# ready stay beside the middle channel, where the chain ends.
+set slice_pins_y0 [expr {$channel_y + 72.0}]
+set low_bits  {}
+set high_bits {}
+for {set bit 0} {$bit < 288} {incr bit} {
+  if {$bit < 144} {
+    lappend low_bits "egr_block\[$bit\]"
+  } else {
+    lappend high_bits "egr_block\[$bit\]"
+  }
+}
+set_io_pin_constraint -pin_names $low_bits -region right:[span 1.0 [expr {$slice_pins_y0 - 1.0}]]
+set_io_pin_constraint -pin_names $high_bits \
+  -region right:[span [expr {$die_height - $slice_pins_y0 + 1.0}] [expr {$die_height - 1.0}]]
+set_io_pin_constraint -pin_names {egr_valid egr_ready} -region right:[span [expr {$centre_y - 4.0}] [expr {$centre_y + 4.0}]]
 
 # ----------------------------------------------------------------------------
 # South: clock, resets, configuration and TAP

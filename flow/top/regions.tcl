@@ -25,7 +25,9 @@ set height [ord::dbu_to_microns [$slice getHeight]]
 set width  [ord::dbu_to_microns [$slice getWidth]]
 
 set middle_y0 [expr {$cy + $height}]
-set middle_y1 [expr {$middle_y0 + $cy}]
+# The north row stands half an M4 pitch lower (slices.tcl).
+set m4_pitch  [ord::dbu_to_microns [[[ord::get_db_tech] findLayer M4] getPitch]]
+set middle_y1 [expr {$middle_y0 + $cy - $m4_pitch / 2.0}]
 set south_x0  [expr {$cx + $width}]
 set south_x1  [expr {$south_x0 + $cx}]
 set control_y [expr {$cy + 60.0}]

@@ -33,6 +33,11 @@ if {[llength $slices] != 6} {
 # Placement
 # ----------------------------------------------------------------------------
 
+# The slice's side pins lie on its M4 tracks. Mirrored, they fall on the
+# top's tracks only with the origin half a pitch off the grid.
+set m4_pitch      [[$tech findLayer M4] getPitch]
+set mirror_offset [expr {$m4_pitch / 2}]
+
 set master [[lindex $slices 0 1] getMaster]
 set width  [$master getWidth]
 set height [$master getHeight]
@@ -42,7 +47,7 @@ foreach entry [lsort -integer -index 0 $slices] {
   set column [expr {$index % 3}]
   set row    [expr {$index / 3}]
   set x [expr {$channel_x + $column * ($width + $channel_x)}]
-  set y [expr {$channel_y + $row * ($height + $channel_y)}]
+  set y [expr {$channel_y + $row * ($height + $channel_y - $mirror_offset)}]
   set orient [expr {$row == 0 ? "R0" : "MX"}]
 
   $inst setOrient $orient

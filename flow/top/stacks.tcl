@@ -11,7 +11,7 @@
 
 # The flow sources this hook inside a procedure, and the procedures below
 # share these tables.
-global taken site_width row_height row_ys segments halo fences
+global taken site_width row_height row_ys segments halo fences slices channel_x chain_width
 
 set block [ord::get_db_block]
 set die   [$block getDieArea]
@@ -330,7 +330,7 @@ dict for {key members} $stages {
       incr failed
     } else {
       incr shift $moved
-      lappend placed [list $inst $logic_area]
+      lappend placed [list $inst $logic_area 1]
     }
     incr order
   }
@@ -338,90 +338,98 @@ dict for {key members} $stages {
 }
 
 # ----------------------------------------------------------------------------
-# Egress in the channels east of the slices
+# Egress
 # ----------------------------------------------------------------------------
 
-# Synthesis merges each buffer's head multiplexer with the chain multiplexer,
-# so the four entries of a bit (two per slice) feed one gate beside the chain
-# register. Placed beside each slice's own pins, the entries sent about 560
-# wires per channel half to that gate, against some 475 vertical tracks. All
-# registers of one chain bit therefore stand together in a group of two rows
-# in the channel east of their column. The south slice's boundary register,
-# entries and chain register take the lower row, the north slice's registers
-# the upper row. The groups follow the bit order of the pins, and
-# centred on the middle channel they span about the height of the egress
-# pins, so each boundary register lies close to its pin and only one wire per
-# bit and slice runs along the channel. In the east margin the output and
-# skid registers join the group of their bit, beside the egress pins.
+# Each slice's boundary register and two buffer entries of a bit stand in one
+# row beside the slice pin of that bit, in the channel east of its column.
+# Only the head entry leaves the stack, so each channel carries one wire per
+# bit and slice down to the middle channel. No signal of the top can cross a
+# slice below M7, so the chain registers of a column stand in the middle
+# channel, where the chain runs east on its horizontal tracks, in a block of
+# one row per bit group beside the channel of the column's slices. The block
+# of the last column stands west of the east margin, so that the output wires
+# can also rise over the slices on M7. The output and skid registers of a bit
+# stand beside its egress pin.
 set south_box [[dict get $slices 0] getBBox]
 set north_box [[dict get $slices 3] getBBox]
-set middle_y  [expr {([$south_box yMax] + [$north_box yMin]) / 2}]
-set chain_bits 284
-set group_y0  [expr {$middle_y - $chain_bits * $row_height}]
-set flop_pitch [ord::microns_to_dbu 1.40]
-
-# slot in the group of each register kind: row 0 or 1, and position from
-# the slice edge
-set slots {
-  {buffer south 0} {0 0}  {buffer south 1} {0 1}  {buffer south 2} {0 2}  chain {0 3}
-  {buffer north 0} {1 0}  {buffer north 1} {1 1}  {buffer north 2} {1 2}
-  skid {0 4}  output {1 4}
-}
-
-set egress {}
-dict for {key members} $stages {
-  lassign $key kind index part
-  switch -- $kind {
-    buffer {
-      set column [expr {$index % 3}]
-      set slot [dict get $slots [list buffer [expr {$index < 3 ? "south" : "north"}] $part]]
-      foreach member $members {
-        lassign $member bus bit inst
-        lappend egress [list $inst $column $bit $slot $key]
-      }
-    }
-    chain {
-      foreach member $members {
-        lassign $member bus bit inst
-        lappend egress [list $inst $index $bit [dict get $slots chain] $key]
-      }
-    }
-    output {
-      foreach member $members {
-        lassign $member bus bit inst
-        lappend egress [list $inst 2 $bit [dict get $slots $index] $key]
-      }
-    }
+set middle_y0 [expr {[$south_box yMax] + $halo}]
+set middle_y1 [expr {[$north_box yMin] - $halo}]
+set flop_pitch  [ord::microns_to_dbu 1.40]
+set chain_pitch [ord::microns_to_dbu 2.30]
+set chain_rows  {}
+foreach y $row_ys {
+  if {$y >= $middle_y0 && $y + $row_height <= $middle_y1} {
+    lappend chain_rows $y
   }
+}
+set chain_bits    284
+set chain_columns [expr {($chain_bits + [llength $chain_rows] - 1) / [llength $chain_rows]}]
+set chain_width   [expr {$chain_columns * $chain_pitch}]
+
+proc chain_x0 {column} {
+  global slices channel_x halo chain_width
+  set east [[[dict get $slices $column] getBBox] xMax]
+  if {$column == 2} {
+    return [expr {$east - $chain_width}]
+  }
+  return [expr {$east + $channel_x / 2 - $chain_width / 2}]
 }
 
 set shifts [dict create]
-foreach entry $egress {
-  lassign $entry inst column bit slot key
-  lassign $slot row position
-  set east [[[dict get $slices $column] getBBox] xMax]
-  set x0   [expr {$east + $halo}]
-  set x1   [expr {min($east + $channel_x - $halo, [$die xMax])}]
-  set area [list $x0 [expr {$group_y0 - 40 * $row_height}] $x1 [expr {$group_y0 + (2 * $chain_bits + 40) * $row_height}]]
-  set logic_area $area
-
-  if {$position == 4} {
-    set x [expr {$x1 - ($row == 0 ? 2 : 1) * $flop_pitch}]
-  } else {
-    set x [expr {$x0 + $position * $flop_pitch}]
-  }
-  set y [expr {$group_y0 + (2 * $bit + $row) * $row_height}]
-  set moved [place_register $inst $x $y $area]
-  if {$moved < 0} {
-    incr failed
-  } else {
-    dict incr shifts $key $moved
-    lappend placed [list $inst $logic_area]
-  }
-}
 dict for {key members} $stages {
-  if {[dict exists $shifts $key]} {
-    lappend report [list $key [llength $members] [expr {[dict get $shifts $key] / max(1, [llength $members])}]]
+  lassign $key kind index part
+  set records {}
+  switch -- $kind {
+    buffer {
+      set slice [dict get $slices $index]
+      set box   [$slice getBBox]
+      set x0    [expr {[$box xMax] + $halo}]
+      set x1    [expr {min([$box xMax] + $channel_x - $halo, [$die xMax])}]
+      set area  [list $x0 [$box yMin] $x1 [$box yMax]]
+      foreach member $members {
+        lassign $member bus bit inst
+        lassign [pin_centre $slice "${bus}\[$bit\]"] pin_x pin_y
+        lappend records [list $inst [expr {$x0 + $part * $flop_pitch}] $pin_y $area]
+      }
+    }
+    chain {
+      set x0   [chain_x0 $index]
+      set area [list [expr {$x0 - 4 * $chain_pitch}] $middle_y0 \
+                     [expr {min($x0 + $chain_width + 4 * $chain_pitch, [$die xMax])}] $middle_y1]
+      foreach member $members {
+        lassign $member bus bit inst
+        set row    [lindex $chain_rows [expr {$bit % [llength $chain_rows]}]]
+        set column [expr {$bit / [llength $chain_rows]}]
+        lappend records [list $inst [expr {$x0 + $column * $chain_pitch}] $row $area]
+      }
+    }
+    output {
+      set east [[[dict get $slices 2] getBBox] xMax]
+      set x0   [expr {$east + $halo}]
+      set x1   [expr {[$die xMax] - $halo}]
+      set area [list $x0 [$die yMin] $x1 [$die yMax]]
+      set offset [expr {$part eq "output" ? 2 : 3}]
+      foreach member $members {
+        lassign $member bus bit inst
+        set bterm [$block findBTerm "${bus}\[$bit\]"]
+        set pin_y [expr {([[$bterm getBBox] yMin] + [[$bterm getBBox] yMax]) / 2}]
+        lappend records [list $inst [expr {$x1 - $offset * $flop_pitch}] $pin_y $area]
+      }
+    }
+  }
+  foreach record $records {
+    lassign $record inst x y area
+    set moved [place_register $inst $x $y $area]
+    if {$moved < 0} {
+      incr failed
+    } else {
+      dict incr shifts $key $moved
+      lappend placed [list $inst $area 0]
+    }
+  }
+  if {[llength $records] > 0} {
+    lappend report [list $key [llength $records] [expr {[dict get $shifts $key] / max(1, [llength $records])}]]
   }
 }
 
@@ -471,10 +479,13 @@ foreach port_name {test_mode scan_en} {
 # Logic of each bit beside its register
 # ----------------------------------------------------------------------------
 
-# The gate that drives a stacked register's D and the gates on its output
-# stand on the nearest free sites beside it. Left to global placement, these
-# cells were pushed out of the full stack rows by tens of microns and their
-# nets took the channels' horizontal tracks.
+# The gate that drives a stacked register's D stands on the nearest free
+# sites beside it, and so do the gates on the output of an ingress register.
+# Left to global placement, these cells were pushed out of the full stack
+# rows by tens of microns and their nets took the channels' horizontal
+# tracks. Every driver is placed ahead of any load, and the egress registers
+# take no loads, since the gate on an egress register's output is the
+# multiplexer of the next chain register.
 proc small_net_cells {iterm direction} {
   set net [$iterm getNet]
   if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > 6 || [llength [$net getBTerms]] > 0} {
@@ -501,23 +512,28 @@ proc is_logic {inst} {
 }
 
 set companions 0
-foreach entry $placed {
-  lassign $entry inst area
-  set box [$inst getBBox]
-  set cells {}
-  set data [$inst findITerm D]
-  if {$data ne "NULL"} {
-    lappend cells {*}[small_net_cells $data driver]
-  }
-  foreach output {QN Q} {
-    set iterm [$inst findITerm $output]
-    if {$iterm ne "NULL"} {
-      lappend cells {*}[small_net_cells $iterm load]
+foreach pass {driver load} {
+  foreach entry $placed {
+    lassign $entry inst area loads
+    set box [$inst getBBox]
+    set cells {}
+    if {$pass eq "driver"} {
+      set data [$inst findITerm D]
+      if {$data ne "NULL"} {
+        lappend cells {*}[small_net_cells $data driver]
+      }
+    } elseif {$loads} {
+      foreach output {QN Q} {
+        set iterm [$inst findITerm $output]
+        if {$iterm ne "NULL"} {
+          lappend cells {*}[small_net_cells $iterm load]
+        }
+      }
     }
-  }
-  foreach cell $cells {
-    if {[is_logic $cell] && [place_register $cell [$box xMax] [$box yMin] $area] >= 0} {
-      incr companions
+    foreach cell $cells {
+      if {[is_logic $cell] && [place_register $cell [$box xMax] [$box yMin] $area] >= 0} {
+        incr companions
+      }
     }
   }
 }

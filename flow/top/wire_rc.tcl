@@ -15,3 +15,7 @@ set_wire_rc -signal \
 # analysis (PSM-0021). The values are those of the extraction rules.
 set_layer_rc -layer M8 -resistance 8.45e-3
 set_layer_rc -layer M9 -resistance 8.89e-3
+
+# The tree runs in the channels on M5 to M7, whose resistance is well under
+# the platform's clock estimate.
+set_wire_rc -clock -layer M5
