@@ -69,8 +69,15 @@ set_register_policy keep
 set_keep_registers
 
 # Inferred gates get a test enable tied low, which scan insertion moves to
-# scan_en.
-set_clock_gating -cells $clock_gate -min_bits 4
+# scan_en. The top's bus registers stand in stacks along the channels, and a
+# gate over a whole bus was clocked about 380 ps ahead of its registers by the
+# tree beneath it, which its enable path lost. A gate over at most 16 bits
+# stands beside its registers.
+if {$level eq "top"} {
+  set_clock_gating -cells $clock_gate -min_bits 4 -max_bits 16
+} else {
+  set_clock_gating -cells $clock_gate -min_bits 4
+}
 
 set constraints_dir [file join $root constraints]
 read_sdc -read_dir /opt/signoff [file join $constraints_dir ${top}_flow.sdc]
