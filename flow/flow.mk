@@ -37,7 +37,8 @@ TOP_WORK      := $(BUILD)/top
 TOP_RESULTS   := $(TOP_WORK)/results/asap7/ars_top/base
 TOP_FLOW       = $(FLOW_RUN) DESIGN_CONFIG=$(ROOT)/flow/top/config.mk \
                  WORK_HOME=$(TOP_WORK) SDC_FILE=$(TOP_SDC) \
-                 SYNTH_NETLIST_FILES=$(TOP_NETLIST) SLICE_VIEWS=$(SLICE_WORK)/views
+                 SYNTH_NETLIST_FILES=$(TOP_NETLIST) SLICE_VIEWS=$(SLICE_WORK)/views \
+                 SLICE_GDS=$(SLICE_FINAL)/ars_slice.gds
 
 # Hand the netlist and its SDC to the flow as its synthesis result, and -o
 # keeps the flow from synthesizing again. A changed netlist, SDC or flow script
@@ -64,7 +65,7 @@ define overflow_lines
 	@cat $(1)/reports/asap7/*/base/placed.txt
 endef
 
-.PHONY: place-slice abstract-slice route-slice gds-slice views-slice picture check-floorplan
+.PHONY: place-slice abstract-slice route-slice gds-slice eco-slice views-slice picture check-floorplan
 .PHONY: chains-slice scan-slice
 
 # ----------------------------------------------------------------------------
@@ -101,6 +102,7 @@ SLICE_FINAL := $(SLICE_WORK)/final
 
 gds-slice: $(SLICE_RESULTS)/5_route.odb
 	$(SLICE_FLOW) $(call FLOW_KEEP,$(SLICE_RESULTS)) finish
+	rm -rf $(SLICE_ECO) $(SLICE_ECO_REPORT)
 	@mkdir -p $(SLICE_FINAL)
 	for kind in def gds v spef sdc; do \
 	  cp -p $(SLICE_RESULTS)/6_final.$$kind $(SLICE_FINAL)/ars_slice.$$kind || exit 1; \
@@ -109,11 +111,41 @@ gds-slice: $(SLICE_RESULTS)/5_route.odb
 	@grep -h "GRT-9011" $(SLICE_WORK)/logs/asap7/ars_slice/base/5_1_grt.log
 	@cat $(SLICE_WORK)/reports/asap7/ars_slice/base/routed.txt
 
-# Views of the routed slice for the top, one session a corner as above.
+# ECO on the routed slice: repair on extracted wires, route the touched nets
+# again, and hand the result to the stock final report and GDS merge as a
+# flow variant of its own. Its final files then replace those of gds-slice.
+SLICE_ECO        := $(SLICE_WORK)/results/asap7/ars_slice/eco
+SLICE_ECO_REPORT := $(SLICE_WORK)/reports/asap7/ars_slice/eco
+ECO_SETUP_MARGIN ?= 3
+ECO_HOLD_MARGIN  ?= 3
+
+eco-slice: $(SLICE_RESULTS)/6_final.odb
+	rm -rf $(SLICE_ECO) $(SLICE_ECO_REPORT)
+	@mkdir -p $(SLICE_ECO) $(SLICE_ECO_REPORT)
+	cp -p $(SLICE_RESULTS)/6_final.odb $(SLICE_ECO)/6_0_routed.odb
+	for stage in 6_0_routed 6_1_fill 6_final; do \
+	  cp -p $(SLICE_RESULTS)/6_final.sdc $(SLICE_ECO)/$$stage.sdc || exit 1; \
+	done
+	cp -p $(SLICE_WORK)/reports/asap7/ars_slice/base/5_route_drc.rpt $(SLICE_ECO_REPORT)/
+	$(SLICE_FLOW) FLOW_VARIANT=eco run RUN_SCRIPT=$(ROOT)/flow/eco_repair.tcl RUN_LOG_NAME_STEM=eco_repair \
+	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)
+	$(SLICE_FLOW) FLOW_VARIANT=eco do-6_report do-gds
+	@mkdir -p $(SLICE_FINAL)
+	for kind in def gds v spef sdc; do \
+	  cp -p $(SLICE_ECO)/6_final.$$kind $(SLICE_FINAL)/ars_slice.$$kind || exit 1; \
+	done
+	$(SLICE_FLOW) FLOW_VARIANT=eco run RUN_SCRIPT=$(ROOT)/flow/report_route.tcl RUN_LOG_NAME_STEM=report_route
+	@grep -h "^eco:" $(SLICE_WORK)/logs/asap7/ars_slice/eco/eco_repair.log
+	@cat $(SLICE_ECO_REPORT)/routed.txt
+
+# Views of the routed slice for the top, one session a corner as above, from
+# the ECO's database where there is one.
+SLICE_VARIANT = $(if $(wildcard $(SLICE_ECO)/6_final.odb),eco,base)
+
 views-slice: $(SLICE_RESULTS)/6_final.odb
 	@mkdir -p $(SLICE_WORK)/views
 	for corner in slow typ fast; do \
-	  $(SLICE_FLOW) run RUN_SCRIPT=$(ROOT)/flow/abstract.tcl CORNERS=$$corner \
+	  $(SLICE_FLOW) FLOW_VARIANT=$(SLICE_VARIANT) run RUN_SCRIPT=$(ROOT)/flow/abstract.tcl CORNERS=$$corner \
 	    ABSTRACT_SOURCE=6_final RUN_LOG_NAME_STEM=abstract_$$corner \
 	    VIEW_DIR=$(SLICE_WORK)/views || exit 1; \
 	done
