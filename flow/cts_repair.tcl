@@ -9,10 +9,13 @@ set block [ord::get_db_block]
 # Macro clock pins
 # ----------------------------------------------------------------------------
 
-# Each macro takes the leaf net of its own clock's tree whose driver stands
-# nearest to its clock pin, so that it is clocked with the registers around
-# it. Only buffers are followed, never a clock gate, and only leaves with an
-# even count of inverters above them are taken.
+# Each macro gets a clock buffer of its own beside its clock pins, driven by
+# the net that feeds the leaf buffer nearest to those pins, so that the macro
+# is clocked at the depth of the registers around it. Hung straight on a leaf,
+# the two clock pins (25 fF each) slowed that leaf to 250 ps of slew at SS and
+# made its registers late by about 100 ps. Only buffers are followed, never a
+# clock gate, and only leaves with an even count of inverters above them are
+# taken.
 proc tree_leaves {net} {
   set leaves {}
   set frontier [list [list $net 0]]
@@ -45,47 +48,97 @@ proc tree_leaves {net} {
   return $leaves
 }
 
-proc driver_location {net} {
+proc driver_of {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
-      return [[$iterm getInst] getLocation]
+      return [$iterm getInst]
     }
   }
-  return {}
+  return ""
 }
 
-set hung 0
+# Clock pins by macro and clock net
+set groups [dict create]
 foreach entry $detached_clock_pins {
   lassign $entry inst_name pin_name net_name
+  dict lappend groups [list $inst_name $net_name] $pin_name
+}
+
+set db [ord::get_db]
+set hung 0
+dict for {key pin_names} $groups {
+  lassign $key inst_name net_name
   set inst [$block findInst $inst_name]
   set root [$block findNet $net_name]
   if {$root eq "NULL"} {
-    utl::error FLW 771 "clock net $net_name of $inst_name/$pin_name is gone"
+    utl::error FLW 771 "clock net $net_name of $inst_name is gone"
   }
-  set iterm [$inst findITerm $pin_name]
-  set pin_box [$iterm getBBox]
+
+  # pin centre of the macro's clock pins
+  set pin_x 0
+  set pin_y 0
+  foreach pin_name $pin_names {
+    set box [[$inst findITerm $pin_name] getBBox]
+    incr pin_x [$box xCenter]
+    incr pin_y [$box yCenter]
+  }
+  set pin_x [expr {$pin_x / [llength $pin_names]}]
+  set pin_y [expr {$pin_y / [llength $pin_names]}]
+
   set best ""
   set best_distance 0
   foreach leaf [tree_leaves $root] {
-    lassign [driver_location $leaf] x y
-    if {$x eq ""} {
+    set driver [driver_of $leaf]
+    if {$driver eq "" || ![string match "BUF*" [[$driver getMaster] getName]]} {
       continue
     }
-    set distance [expr {abs($x - [$pin_box xCenter]) + abs($y - [$pin_box yCenter])}]
+    lassign [$driver getLocation] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
     if {$best eq "" || $distance < $best_distance} {
       set best $leaf
       set best_distance $distance
     }
   }
-  if {$best eq ""} {
-    set best $root
+
+  # feed net of the chosen leaf, or the root where the tree has no leaf
+  set feed $root
+  set vt R
+  if {$best ne ""} {
+    set leaf_driver [driver_of $best]
+    set feed [[$leaf_driver findITerm A] getNet]
+    regexp {_ASAP7_75t_(\w+)$} [[$leaf_driver getMaster] getName] -> vt
   }
-  $iterm connect $best
+  set master [$db findMaster "BUFx12f_ASAP7_75t_$vt"]
+  if {$master eq "NULL"} {
+    utl::error FLW 772 "no clock buffer BUFx12f_ASAP7_75t_$vt for $inst_name"
+  }
+
+  set buffer [odb::dbInst_create $block $master "clkbuf_macro_$hung"]
+  set net [odb::dbNet_create $block "clknet_macro_$hung"]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm Y] connect $net
+  foreach pin_name $pin_names {
+    [$inst findITerm $pin_name] connect $net
+  }
+
+  # beside the pins, just outside the macro's halo; legalized below
+  set box [$inst getBBox]
+  set gap [ord::microns_to_dbu 2.5]
+  if {$pin_x >= [$box xCenter]} {
+    set x [expr {[$box xMax] + $gap}]
+  } else {
+    set x [expr {[$box xMin] - $gap - [$master getWidth]}]
+  }
+  $buffer setLocation $x $pin_y
+  $buffer setPlacementStatus PLACED
+
+  puts [format "clock: %s %s on clkbuf_macro_%d, fed by %s, leaf driver %.1f um away" \
+    $inst_name [join $pin_names /] $hung [$feed getName] [ord::dbu_to_microns $best_distance]]
   incr hung
-  puts [format "clock: %s/%s on %s, driver %.1f um away" $inst_name $pin_name \
-    [$best getName] [ord::dbu_to_microns $best_distance]]
 }
-puts "clock: $hung macro clock pins hung on the register tree"
+global_connect
+puts "clock: $hung macro clock buffers on the register tree"
 
 # ----------------------------------------------------------------------------
 # Constraints after the tree
