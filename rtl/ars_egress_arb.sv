@@ -273,11 +273,20 @@ module ars_egress_arb #(
   // Assertions
   // ---------------------------------------------------------------------------
 
-  // Checks start at the first reset, because the state is random before it.
-  logic checks_armed = 1'b0;
+  // Checks start once the reset has been held for four cycles. The state is
+  // random before it, and a random reset synchronizer can give a pulse that
+  // resets the top but reaches the slices, which take their reset two cycles
+  // later, too short or not at all.
+  logic [2:0] reset_cycles = 3'd0;
+  logic       checks_armed = 1'b0;
 
   always_ff @(posedge core_clk) begin
-    if (core_reset) begin
+    if (core_reset !== 1'b1) begin
+      reset_cycles <= 3'd0;
+    end else if (reset_cycles != 3'd4) begin
+      reset_cycles <= reset_cycles + 3'd1;
+    end
+    if (reset_cycles == 3'd4) begin
       checks_armed <= 1'b1;
     end
   end
