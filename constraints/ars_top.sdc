@@ -121,6 +121,23 @@ set_input_delay  {*}$core_outside -min 0            [concat $test_inputs $scan_i
 set_output_delay {*}$core_outside -max $scan_budget $scan_outputs
 set_output_delay {*}$core_outside -min 0            $scan_outputs
 
+if {$mode eq "flow"} {
+  # test_mode is held by case analysis in all four sign-off modes, so none of
+  # its paths is timed there. In one functional period it cannot reach the
+  # slices' test_mode pins, and placement spent about 10,000 buffers on it.
+  set_false_path -from [get_ports test_mode]
+
+  # Scan shifts at the 5 ns shift period, where sign-off leaves these paths
+  # 3 ns inside the top. Two functional periods (1.8 ns) stay tighter. The
+  # cfg_clk registers already have two periods, and a multicycle there would
+  # move their hold edge by a whole cfg_clk period.
+  set scan_starts [concat [get_ports scan_en] $scan_inputs]
+  set_multicycle_path 2 -setup -from $scan_starts -to [get_clocks core_clk]
+  set_multicycle_path 1 -hold  -from $scan_starts -to [get_clocks core_clk]
+  set_multicycle_path 2 -setup -to $scan_outputs
+  set_multicycle_path 1 -hold  -to $scan_outputs
+}
+
 if {$mode in {func capture bist}} {
   # Scan data moves only while scan_en is 1, which these modes hold at 0. The
   # chains end in lockup latches that launch on the falling edge, so they have

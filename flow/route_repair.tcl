@@ -15,6 +15,22 @@ set block [ord::get_db_block]
 set setup_margin $::env(ROUTE_SETUP_MARGIN)
 set hold_margin  $::env(ROUTE_HOLD_MARGIN)
 
+# The extractor keeps no parasitics of a layout with shorts (RCX-0577), so a
+# route that the router left with markers is handed on unrepaired. The routed
+# checks then report its markers.
+set markers 0
+set report [open $::env(REPORTS_DIR)/5_route_drc.rpt]
+while {[gets $report line] >= 0} {
+  if {[string match "violation type:*" $line]} {
+    incr markers
+  }
+}
+close $report
+if {$markers > 0} {
+  utl::warn FLW 791 "route repair skipped: the router left $markers markers"
+  return
+}
+
 # ----------------------------------------------------------------------------
 # Extraction
 # ----------------------------------------------------------------------------
