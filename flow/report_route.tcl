@@ -10,8 +10,17 @@ set_propagated_clock [all_clocks]
 
 # The stock final report reads the SPEF for one corner only, which leaves
 # fast-corner hold a few ps off.
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
+# A route that the router left with shorts has no extracted parasitics, and
+# its figures then come from the global routes.
+set spef $::env(RESULTS_DIR)/6_final.spef
+if {[file exists $spef]} {
+  set parasitics extracted
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+  }
+} else {
+  set parasitics "global-route estimate"
+  estimate_parasitics -global_routing
 }
 
 # ----------------------------------------------------------------------------
@@ -67,8 +76,18 @@ if {[file exists $drc_report]} {
 # Summary
 # ----------------------------------------------------------------------------
 
+set open_nets 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {SIGNAL CLOCK} && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 &&
+      [$net getWire] eq "NULL"} {
+    incr open_nets
+  }
+}
+
 set handle [open $::env(REPORTS_DIR)/routed.txt w]
 foreach {label value} [concat $timing [list \
+    "parasitics"             $parasitics \
+    "nets left open"         $open_nets \
     "cells"                  $cells \
     "cell area (um2)"        [format %.1f $cell_area] \
     "hold buffer area (um2)" [format %.1f $hold_area] \

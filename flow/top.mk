@@ -43,19 +43,41 @@ scan-top: chains-top
 
 # The tree starts from the repaired placement, as at the slice. It needs the
 # slices' insertion delay, which views-slice writes with the routed views.
+# Detailed routing is a step of the top's own (route_open.tcl), which keeps
+# a route that leaves nets open.
 route-top: $(TOP_RESULTS)/3_6_place_repair_timing.odb $(SLICE_WORK)/views/ars_slice_latency_slow.txt
 	@if [ $(TOP_RESULTS)/3_6_place_repair_timing.odb -nt $(TOP_RESULTS)/3_place.odb ]; then \
 	  cp -p $(TOP_RESULTS)/3_6_place_repair_timing.odb $(TOP_RESULTS)/3_place.odb; \
 	  touch $(TOP_RESULTS)/3_place.odb; \
 	fi
+	$(TOP_FLOW) $(call FLOW_KEEP,$(TOP_RESULTS)) $(TOP_RESULTS)/5_1_grt.odb
+	@if [ ! $(TOP_RESULTS)/5_2_route.odb -nt $(TOP_RESULTS)/5_1_grt.odb ]; then \
+	  $(TOP_FLOW) run RUN_SCRIPT=$(ROOT)/flow/top/route_open.tcl RUN_LOG_NAME_STEM=5_2_route || exit 1; \
+	fi
 	$(TOP_FLOW) $(call FLOW_KEEP,$(TOP_RESULTS)) route
 
 TOP_FINAL := $(TOP_WORK)/final
 
+# The extractor keeps no parasitics of a layout with shorts (RCX-0577), so a
+# route with router markers gets its final report from the global routes
+# and no SPEF.
+TOP_DRC_REPORT := $(TOP_WORK)/reports/asap7/ars_top/base/5_route_drc.rpt
+
 gds-top: $(TOP_RESULTS)/5_route.odb
-	$(TOP_FLOW) $(call FLOW_KEEP,$(TOP_RESULTS)) finish
+	@markers=$$(grep -c "^violation type" $(TOP_DRC_REPORT)); \
+	if [ "$$markers" -gt 0 ]; then \
+	  echo "gds-top: $$markers router markers, so the final report has no extraction and no SPEF"; \
+	  rm -f $(TOP_RESULTS)/6_final.spef; \
+	  $(TOP_FLOW) $(call FLOW_KEEP,$(TOP_RESULTS)) finish RCX_RULES= || exit 1; \
+	else \
+	  $(TOP_FLOW) $(call FLOW_KEEP,$(TOP_RESULTS)) finish || exit 1; \
+	fi
 	@mkdir -p $(TOP_FINAL)
-	for kind in def gds v spef sdc; do \
+	rm -f $(TOP_FINAL)/ars_top.spef
+	for kind in def gds v sdc spef; do \
+	  if [ $$kind = spef ] && [ ! -e $(TOP_RESULTS)/6_final.spef ]; then \
+	    echo "gds-top: no SPEF to hand on"; continue; \
+	  fi; \
 	  cp -p $(TOP_RESULTS)/6_final.$$kind $(TOP_FINAL)/ars_top.$$kind || exit 1; \
 	done
 	$(TOP_FLOW) run RUN_SCRIPT=$(ROOT)/flow/report_route.tcl RUN_LOG_NAME_STEM=report_route

@@ -13,9 +13,12 @@ KINDS = {
     "setup": "a setup WNS below 0 ps at any corner",
     "hold":  "a hold WNS below 0 ps at any corner",
     "drc":   "router markers above 0",
+    "open":  "nets left without wires above 0",
 }
 
 MARKERS = "router markers"
+OPEN_NETS = "nets left open"
+COUNTS = (MARKERS, OPEN_NETS)
 
 # The timer reports this slack, or more, where no path is timed.
 NO_PATHS = 1e20
@@ -32,7 +35,7 @@ Exit 0 passes, 1 fails with one line for each miss."""
 def read_summary(path, corners):
     """Required figures of the summary, and the problems found reading them."""
     wanted = [f"{kind} WNS {corner} (ps)" for kind in ("setup", "hold") for corner in corners]
-    wanted.append(MARKERS)
+    wanted.extend(COUNTS)
     lines = {}
     with open(path) as handle:
         for number, line in enumerate(handle, 1):
@@ -52,10 +55,10 @@ def read_summary(path, corners):
             continue
         number, text = found[0]
         try:
-            value = int(text) if label == MARKERS else float(text)
+            value = int(text) if label in COUNTS else float(text)
         except ValueError:
             value = None
-        if value is None or not math.isfinite(value) or (label == MARKERS and value < 0):
+        if value is None or not math.isfinite(value) or (label in COUNTS and value < 0):
             problems.append(f"{path}:{number}: '{label}' reads '{text}', not a number")
         elif abs(value) >= NO_PATHS:
             problems.append(f"{path}:{number}: '{label}' reads {text}, so no path is timed")
@@ -81,7 +84,7 @@ def read_pending(path):
 
 def main():
     parser = argparse.ArgumentParser(
-        description="Fails on negative routed slack or router markers that the pending list does not hold.",
+        description="Fails on negative routed slack, router markers or open nets that the pending list does not hold.",
         epilog=EPILOG, formatter_class=argparse.RawDescriptionHelpFormatter)
     parser.add_argument("--level", required=True, choices=["slice", "top"], help="first word of the pending keys")
     parser.add_argument("--summary", required=True, help="routed summary of the level (routed.txt)")
@@ -104,9 +107,9 @@ def main():
     # Figures beyond their limit, by kind
     misses = {kind: [] for kind in KINDS}
     for label, value in figures.items():
-        if label == MARKERS:
+        if label in COUNTS:
             if value > 0:
-                misses["drc"].append(f"{label} {value}")
+                misses["drc" if label == MARKERS else "open"].append(f"{label} {value}")
         elif value < 0:
             misses[label.split()[0]].append(f"{label} {value:.1f}")
 
