@@ -2,7 +2,7 @@
 # ars_top.sources.toml : supply feed points, written by scripts/power_sources.py
 # ============================================================================
 
-# Bumps on the M9 straps of build/top/placed.def
+# Bumps on the M9 straps of build/top/final/ars_top.def
 
 [power]
 sources.VDD = [

@@ -2,7 +2,7 @@
 # ars_top.toml : sign-off configuration of the top level
 # ============================================================================
 
-include  = "signoff/ars_top.limits.toml"
+include  = ["signoff/ars_top.limits.toml", "signoff/ars_top.sources.toml"]
 design   = "design.json"
 patience = 3
 
