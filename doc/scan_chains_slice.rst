@@ -18,7 +18,7 @@ inverted output, so a chain of odd length, or one with an inverter on its path,
 returns the bit inverted.
 
 The ordered flop list of every chain, with the parity before each flop, is
-written to ``build/slice/scan/chains.json``.
+written to ``doc/scan/ars_slice_chains.json``.
 
 2 Chains
 ========

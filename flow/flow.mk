@@ -164,12 +164,12 @@ SCAN_LIBS := $(foreach vt,LVT RVT SLVT,$(foreach group,AO INVBUF OA SEQ SIMPLE, 
 
 chains-slice:
 	python3 scripts/scan_chains.py --netlist $(SLICE_SCAN_NETLIST) --top ars_slice --chains $(SLICE_CHAINS) \
-	  --order $(SLICE_RESULTS)/scan_order.txt --json $(SLICE_WORK)/scan/chains.json \
+	  --order $(SLICE_RESULTS)/scan_order.txt --json doc/scan/ars_slice_chains.json \
 	  --summary doc/scan_chains_slice.rst
 
 scan-slice: chains-slice
 	python3 scripts/scan_shift.py --netlist $(SLICE_SCAN_NETLIST) --top ars_slice \
-	  --chains $(SLICE_WORK)/scan/chains.json $(addprefix --liberty ,$(SCAN_LIBS)) \
+	  --chains doc/scan/ars_slice_chains.json $(addprefix --liberty ,$(SCAN_LIBS)) \
 	  --model models/fakeregfile_128x64.sv --work $(SLICE_WORK)/scan/shift \
 	  --simulator "$(SCAN_SIMULATOR)" $(SCAN_ARGS)
 

@@ -27,13 +27,13 @@ TOP_CLOCK_ROOTS  := $(shell sed -n 's/^export SCAN_CLOCK_ROOTS *= *//p' flow/top
 
 chains-top: chains-slice
 	python3 scripts/scan_chains.py --netlist $(TOP_SCAN_NETLIST) --top ars_top --chains $(TOP_CHAINS) \
-	  --slice-chains $(SLICE_WORK)/scan/chains.json $(addprefix --clock-root ,$(TOP_CLOCK_ROOTS)) \
-	  --order $(TOP_RESULTS)/scan_order.txt --json $(TOP_WORK)/scan/chains.json \
+	  --slice-chains doc/scan/ars_slice_chains.json $(addprefix --clock-root ,$(TOP_CLOCK_ROOTS)) \
+	  --order $(TOP_RESULTS)/scan_order.txt --json doc/scan/ars_top_chains.json \
 	  --summary doc/scan_chains_top.rst
 
 scan-top: chains-top
 	python3 scripts/scan_shift.py --netlist $(TOP_SCAN_NETLIST) --top ars_top \
-	  --chains $(TOP_WORK)/scan/chains.json $(addprefix --liberty ,$(SCAN_LIBS)) \
+	  --chains doc/scan/ars_top_chains.json $(addprefix --liberty ,$(SCAN_LIBS)) \
 	  --model models/fakeregfile_128x64.sv --model $(SLICE_SCAN_NETLIST) \
 	  --work $(TOP_WORK)/scan/shift --simulator "$(SCAN_SIMULATOR)" $(SCAN_ARGS)
 

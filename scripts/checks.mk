@@ -13,7 +13,7 @@ CHECK_PLATFORM      ?= $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7
 CHECK_SLICE_NETLIST ?= $(BUILD)/slice/final/ars_slice.v
 CHECK_SLICE_DEF     ?= $(BUILD)/slice/final/ars_slice.def
 CHECK_SLICE_SPEF    ?= $(BUILD)/slice/final/ars_slice.spef
-CHECK_SLICE_CHAINS  ?= $(BUILD)/slice/scan/chains.json
+CHECK_SLICE_CHAINS  ?= doc/scan/ars_slice_chains.json
 CHECK_SLICE_LEF     ?= $(BUILD)/slice/views/ars_slice.lef
 CHECK_SLICE_CELLS   ?= $(CHECK_SLICE_NETLIST)
 CHECK_SLICE_LOGS    ?= $(wildcard $(BUILD)/slice/logs/asap7/ars_slice/base/*.log)
@@ -21,7 +21,7 @@ CHECK_SLICE_LOGS    ?= $(wildcard $(BUILD)/slice/logs/asap7/ars_slice/base/*.log
 CHECK_TOP_NETLIST   ?= $(BUILD)/top/final/ars_top.v
 CHECK_TOP_DEF       ?= $(BUILD)/top/final/ars_top.def
 CHECK_TOP_SPEF      ?= $(BUILD)/top/final/ars_top.spef
-CHECK_TOP_CHAINS    ?= $(BUILD)/top/scan/chains.json
+CHECK_TOP_CHAINS    ?= doc/scan/ars_top_chains.json
 CHECK_TOP_CELLS     ?= $(CHECK_TOP_NETLIST)
 CHECK_TOP_LOGS      ?= $(wildcard $(BUILD)/top/logs/asap7/ars_top/base/*.log)
 
