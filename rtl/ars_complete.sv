@@ -666,11 +666,21 @@ module ars_complete #(
   // Checks
   // ==========================================================================
 
-  // Checks start at the first reset, because the state is random before it.
-  logic checks_armed = 1'b0;
+  // Checks start once the reset has been held for six cycles. The state is
+  // random before it, and the four random reset registers between the port
+  // and this unit can hold rst_n low for up to four cycles, which resets the
+  // slice but not the top's side of its ports, and leaves six-cycle look-backs
+  // on random values.
+  logic [2:0] reset_cycles = 3'd0;
+  logic       checks_armed = 1'b0;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (rst_n !== 1'b0) begin
+      reset_cycles <= 3'd0;
+    end else if (reset_cycles != 3'd6) begin
+      reset_cycles <= reset_cycles + 3'd1;
+    end
+    if (reset_cycles == 3'd6) begin
       checks_armed <= 1'b1;
     end
   end
