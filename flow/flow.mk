@@ -65,7 +65,7 @@ define overflow_lines
 	@cat $(1)/reports/asap7/*/base/placed.txt
 endef
 
-.PHONY: place-slice abstract-slice route-slice gds-slice eco-slice views-slice picture check-floorplan
+.PHONY: place-slice abstract-slice route-slice gds-slice eco-slice views-slice picture picture-routed check-floorplan
 .PHONY: chains-slice scan-slice
 
 # ----------------------------------------------------------------------------
@@ -184,6 +184,17 @@ picture:
 	$(TOP_FLOW) run RUN_SCRIPT=$(ROOT)/flow/picture.tcl OPENROAD_EXE=$(PICTURE_EXE) \
 	  RUN_LOG_NAME_STEM=picture PLACED_DEF=$(TOP_WORK)/placed.def \
 	  PICTURE=$(TOP_WORK)/placed.png PICTURE_DENSITY=1 QT_QPA_PLATFORM=offscreen
+
+# Routed layouts, from the final DEFs, reduced for the documents
+picture-routed:
+	$(SLICE_FLOW) run RUN_SCRIPT=$(ROOT)/flow/picture.tcl OPENROAD_EXE=$(PICTURE_EXE) \
+	  RUN_LOG_NAME_STEM=picture_routed PLACED_DEF=$(SLICE_FINAL)/ars_slice.def \
+	  PICTURE=$(SLICE_WORK)/routed.png PICTURE_ROUTED=1 QT_QPA_PLATFORM=offscreen
+	$(TOP_FLOW) run RUN_SCRIPT=$(ROOT)/flow/picture.tcl OPENROAD_EXE=$(PICTURE_EXE) \
+	  RUN_LOG_NAME_STEM=picture_routed PLACED_DEF=$(TOP_FINAL)/ars_top.def \
+	  PICTURE=$(TOP_WORK)/routed.png PICTURE_ROUTED=1 QT_QPA_PLATFORM=offscreen
+	convert $(SLICE_WORK)/routed.png -resize 50% -colors 64 doc/images/slice_routed.png
+	convert $(TOP_WORK)/routed.png -colors 64 doc/images/top_routed.png
 
 check-floorplan:
 	python3 scripts/check_floorplan.py --slice-def $(SLICE_WORK)/placed.def \

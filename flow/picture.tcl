@@ -32,6 +32,12 @@ if {[info exists ::env(PICTURE_DENSITY)] && $::env(PICTURE_DENSITY)} {
   lappend options "Heat Maps/Placement Density" true
 }
 
+# A routed level shows its signal wires, whose gaps and crowding show where
+# the channels are short of tracks.
+if {[info exists ::env(PICTURE_ROUTED)] && $::env(PICTURE_ROUTED)} {
+  lappend options "Nets/Signal" true "Misc/Instances/Names" false
+}
+
 set die   [[ord::get_db_block] getDieArea]
 set width [ord::dbu_to_microns [$die dx]]
 set arguments {}
