@@ -5,13 +5,16 @@
 SHELL      := /bin/bash
 ROOT       := $(abspath .)
 BUILD      := $(ROOT)/build
-THREADS    ?= 4
+
+# Layout runs repeat exactly only at a fixed thread count, and the run
+# records' figures are at eight.
+THREADS    ?= 8
 
 .PHONY: all help
 all: place
 
 help:
-	@echo "targets: synth-slice place-slice route-slice gds-slice views-slice synth-top place-top route-top gds-top equiv-slice equiv-top equiv-slice-final equiv-top-final signoff test"
+	@echo "targets: synth-slice place-slice route-slice gds-slice eco-slice views-slice synth-top place-top route-top gds-top equiv-slice equiv-top equiv-slice-final equiv-top-final picture-routed signoff test"
 
 # ----------------------------------------------------------------------------
 # Checks run on every landing
