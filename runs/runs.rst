@@ -125,9 +125,40 @@ macros.
      - 0
      - 9,446
      - `05_stacked_top`_
+   * - 06
+     - slice
+     - detailed route
+     - +4.0
+     - 0
+     - +4.6
+     - 0
+     - 0
+     - 9,325
+     - `06_both_levels_to_gds`_
+   * - 06
+     - top
+     - placement
+     - +86.8
+     - 0
+     - +2.9
+     - 75,303
+     - not routed
+     - 9,374
+     - `06_both_levels_to_gds`_
+   * - 06
+     - top
+     - detailed route (unfinished)
+     - -382.1 (estimate)
+     - -195,561
+     - -76.8
+     - 71,044
+     - 106,959
+     - 9,809
+     - `06_both_levels_to_gds`_
 
 .. _01_first_synthesis: 01_first_synthesis.rst
 .. _02_first_placement: 02_first_placement.rst
 .. _03_crossbar_rework: 03_crossbar_rework.rst
 .. _04_slice_back_end: 04_slice_back_end.rst
 .. _05_stacked_top: 05_stacked_top.rst
+.. _06_both_levels_to_gds: 06_both_levels_to_gds.rst
