@@ -63,7 +63,9 @@ their reset two cycles later, keep their random credits. The top's checks now
 arm after four cycles of reset (commit 366319f), and a rerun of gatesim passed
 24 of 24. The drop at the macros' own pins fell from 0.86% to 0.48%, but the
 row ends beside the macros, where the new clock buffers stand, drop 0.88% on
-VDD. That row stays open.
+VDD. A trial with a BUFx6f in place of each BUFx12f, routed at four threads,
+still dropped 0.84% there, so the buffers' current is not the main cause: the
+row ends at the macros' corners are weakly fed. That row stays open.
 
 The project's own checks on the routed slice passed: 9.9% SLVT cells, hold
 buffers 2.13% of cell area, 62.4% utilization, 16 chains of 849 to 850 flops,
@@ -171,6 +173,14 @@ gatesim then passed 24 of 24. The routing, DRC and LVS misses are those of
 the unfinished route, and the SPEF that sign-off extracts from it cannot be
 read, so none of the timing, power or drop checks ran. About 705,000 um of
 the 1.5 M um of wire lie on M7, most of it over the slices.
+
+The channels cannot carry the egress path as it stands. Each column's
+junction with the middle channel takes 288 wires from each side, and moving
+the buffers into the middle channel fills it. Both ways out change the
+architecture and are left for the next run: the top's two-entry buffers per
+slice (5,184 registers in the channels) could give way to the slice's own
+output buffer behind the credit return, or the chain could be split so that
+no junction takes more than 288 wires in each direction.
 
 What was not done
 =================
