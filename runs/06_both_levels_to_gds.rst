@@ -182,10 +182,14 @@ slice (5,184 registers in the channels) could give way to the slice's own
 output buffer behind the credit return, or the chain could be split so that
 no junction takes more than 288 wires in each direction.
 
+A second whole slice run with ``--record``, on the same database and the RTL
+of commit 92c5d87, passed 26 checks with gatesim at 24 of 24 and wrote 19
+figures to ``runs/signoff.csv``. Its record check failed only on the pending
+row that the record made stale, and ir stayed open at 0.88%.
+
 What was not done
 =================
 
 Flat timing across the hierarchy did not run, because the top has no SPEF.
 The top's route is not finished, so its timing, DRC and LVS figures are those
-of an unfinished layout. The slice was not recorded with ``--record``, since
-its pins may still move with the top's egress floorplan.
+of an unfinished layout. The top was not recorded with ``--record``, since its route is unfinished.
