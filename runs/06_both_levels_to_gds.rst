@@ -187,6 +187,19 @@ of commit 92c5d87, passed 26 checks with gatesim at 24 of 24 and wrote 19
 figures to ``runs/signoff.csv``. Its record check failed only on the pending
 row that the record made stale, and ir stayed open at 0.88%.
 
+A second whole run of the top on the same GDS, with these entries and the
+pending rows in place, ended as below. Every miss is on the pending list.
+
+::
+
+    PASS  lock, placement, size, structure, design, grid, macros, bench,
+          crossings, equiv, coverage, rtl, gatesim, mutants, goals (15 checks)
+    OPEN  routing, drc, lvs (unfinished route)
+    OPEN  parasitics, corners, slack, clocks, electrical, sdc, constrained,
+          exceptions, power, ir (unreadable SPEF)
+    OPEN  levels, record
+    SIGNOFF OPEN ars_top (not signed off): 15 passed
+
 What was not done
 =================
 
