@@ -30,7 +30,7 @@ Routed      +4.0       0        +4.6       52,617   9,324.7    0
 =========== ========== ======== ========== ======== ========== =========
 
 The setup miss of run 05 (-32.9 ps to the BIST fail outputs) is gone with the
-new tree. The routed netlist was proved equal to the RTL (eqcheck, scan_en at
+new tree. The routed netlist was proved equal to the RTL (scan_en at
 0). The ECO stage (``make eco-slice``) was tried on a copy of this database
 with 10 ps margins: it touched 2,301 nets, took fast hold from +4.6 to +6.8 ps
 and slow setup from +4.0 to +1.8 ps, and left 0 router markers. The main
