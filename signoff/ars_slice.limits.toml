@@ -33,3 +33,8 @@ ir_drop_pct = 0.8                    # the slice's share of 2.4% at workload pow
 
 [power]
 macro_mw.fakeregfile_128x64 = 4.0
+
+# outline, fixed at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 16936.2                        # 104.544 x 162.000 um at 66% utilization

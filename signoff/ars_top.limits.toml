@@ -91,3 +91,8 @@ ir_drop_pct = 1.6                    # the top's share of 2.4% at workload power
 [[goal]]
 figure = "bench_fp32_accumulations_per_cycle"
 min = 47.5                           # 48 a cycle with eight lanes in each of six slices
+
+# outline, fixed at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 125069.7                       # 353.376 x 353.928 um: six slices at 66% utilization and 10 um channels
