@@ -1,120 +1,59 @@
 // ============================================================================
-// ars_egress_arb.sv : egress round robin and skewed merge chain
+// ars_egress_arb.sv : egress round robin, credits and grants
 // ============================================================================
 
 module ars_egress_arb #(
-  localparam int SLICES = 6
+  localparam int SLICES  = 6,
+  localparam int CREDITS = 7,
+  localparam int ARRIVAL = 5
 ) (
-  input  logic                     core_clk,
-  input  logic                     core_reset,
+  input  logic              core_clk,
+  input  logic              core_reset,
 
-  // slice outputs
-  input  logic [SLICES-1:0]        slice_out_valid,
-  input  logic [SLICES-1:0][287:0] slice_out_block,
-  output logic [SLICES-1:0]        slice_out_credit,
+  // slice requests and grants
+  input  logic [SLICES-1:0] out_request,
+  output logic [SLICES-1:0] out_grant,
 
-  // egress stream
-  output logic                     egr_valid,
-  input  logic                     egr_ready,
-  output logic [287:0]             egr_block
+  // FIFO read
+  input  logic              credit_return,
+
+  // decision arriving at the east margin
+  output logic              record_valid,
+  output logic [2:0]        record_slice,
+  output logic              record_row
 );
 
   // Slice k stands in column k mod 3, in the north row from slice 3 on.
-  function automatic logic [1:0] column_of(input logic [2:0] slice);
-    return (slice >= 3'd3) ? 2'(slice - 3'd3) : 2'(slice);
+  function automatic int column_of(input int slice);
+    return slice % 3;
   endfunction
 
-  logic                     advance;
-  logic [SLICES-1:0]        arrival_valid;
-  logic [SLICES-1:0]        take;
-  logic [SLICES-1:0][283:0] head_block;
-
   // ---------------------------------------------------------------------------
-  // Slice buffers
+  // Boundary registers
   // ---------------------------------------------------------------------------
 
-  ars_egress_buffer #(.SLICE(0)) u_buffer0 (
-    .core_clk         (core_clk),
-    .core_reset       (core_reset),
-    .slice_out_valid  (slice_out_valid[0]),
-    .slice_out_block  (slice_out_block[0]),
-    .slice_out_credit (slice_out_credit[0]),
-    .arrival_valid    (arrival_valid[0]),
-    .take             (take[0]),
-    .head_block       (head_block[0])
-  );
+  logic [SLICES-1:0] request_q;
 
-  ars_egress_buffer #(.SLICE(1)) u_buffer1 (
-    .core_clk         (core_clk),
-    .core_reset       (core_reset),
-    .slice_out_valid  (slice_out_valid[1]),
-    .slice_out_block  (slice_out_block[1]),
-    .slice_out_credit (slice_out_credit[1]),
-    .arrival_valid    (arrival_valid[1]),
-    .take             (take[1]),
-    .head_block       (head_block[1])
-  );
-
-  ars_egress_buffer #(.SLICE(2)) u_buffer2 (
-    .core_clk         (core_clk),
-    .core_reset       (core_reset),
-    .slice_out_valid  (slice_out_valid[2]),
-    .slice_out_block  (slice_out_block[2]),
-    .slice_out_credit (slice_out_credit[2]),
-    .arrival_valid    (arrival_valid[2]),
-    .take             (take[2]),
-    .head_block       (head_block[2])
-  );
-
-  ars_egress_buffer #(.SLICE(3)) u_buffer3 (
-    .core_clk         (core_clk),
-    .core_reset       (core_reset),
-    .slice_out_valid  (slice_out_valid[3]),
-    .slice_out_block  (slice_out_block[3]),
-    .slice_out_credit (slice_out_credit[3]),
-    .arrival_valid    (arrival_valid[3]),
-    .take             (take[3]),
-    .head_block       (head_block[3])
-  );
-
-  ars_egress_buffer #(.SLICE(4)) u_buffer4 (
-    .core_clk         (core_clk),
-    .core_reset       (core_reset),
-    .slice_out_valid  (slice_out_valid[4]),
-    .slice_out_block  (slice_out_block[4]),
-    .slice_out_credit (slice_out_credit[4]),
-    .arrival_valid    (arrival_valid[4]),
-    .take             (take[4]),
-    .head_block       (head_block[4])
-  );
-
-  ars_egress_buffer #(.SLICE(5)) u_buffer5 (
-    .core_clk         (core_clk),
-    .core_reset       (core_reset),
-    .slice_out_valid  (slice_out_valid[5]),
-    .slice_out_block  (slice_out_block[5]),
-    .slice_out_credit (slice_out_credit[5]),
-    .arrival_valid    (arrival_valid[5]),
-    .take             (take[5]),
-    .head_block       (head_block[5])
-  );
+  always_ff @(posedge core_clk) begin
+    request_q <= out_request;
+  end
 
   // ---------------------------------------------------------------------------
   // Round-robin choice
   // ---------------------------------------------------------------------------
 
-  logic [SLICES-1:0][1:0] waiting;
-  logic [SLICES-1:0]      present;
+  logic [SLICES-1:0][3:0] waiting;
+  logic [SLICES-1:0]      eligible;
   logic [SLICES-1:0]      chosen;
+  logic [2:0]             credits;
   logic [2:0]             last_served;
+  logic                   decision;
   logic                   choice_valid;
   logic [2:0]             choice_slice;
 
-  // A block is eligible while it is still in its boundary register, so the
-  // count covers only the blocks already in the buffer.
   always_comb begin
     for (int slice = 0; slice < SLICES; slice++) begin
-      present[slice] = waiting[slice] != 2'd0 || arrival_valid[slice];
+      eligible[slice] = waiting[slice] != 4'd0;
     end
   end
 
@@ -125,7 +64,7 @@ module ars_egress_arb #(
     for (int last = 0; last < SLICES; last++) begin
       if (last_served == 3'(last) || (last == SLICES - 1 && last_served > 3'(last))) begin
         for (int step = SLICES; step >= 1; step--) begin
-          if (present[(last + step) % SLICES]) begin
+          if (eligible[(last + step) % SLICES]) begin
             choice_valid = 1'b1;
             choice_slice = 3'((last + step) % SLICES);
           end
@@ -134,140 +73,87 @@ module ars_egress_arb #(
     end
   end
 
+  assign decision = choice_valid && credits != 3'd0;
+
   always_comb begin
     for (int slice = 0; slice < SLICES; slice++) begin
-      chosen[slice] = advance && choice_valid && choice_slice == 3'(slice);
+      chosen[slice] = decision && choice_slice == 3'(slice);
     end
   end
+
+  // ---------------------------------------------------------------------------
+  // Counts, credits and pointer
+  // ---------------------------------------------------------------------------
+
+  logic [2:0] credits_kept;
+
+  // The returned credit selects between two sums, so egr_ready, which
+  // reaches it through the FIFO read, passes only the last multiplexer.
+  assign credits_kept = credits - 3'(decision);
 
   // after a reset the scan starts at slice 0
   always_ff @(posedge core_clk) begin
     if (core_reset) begin
       waiting     <= '0;
+      credits     <= 3'(CREDITS);
       last_served <= 3'(SLICES - 1);
     end else begin
       for (int slice = 0; slice < SLICES; slice++) begin
-        waiting[slice] <= waiting[slice] + 2'(arrival_valid[slice]) - 2'(chosen[slice]);
+        waiting[slice] <= waiting[slice] + 4'(request_q[slice]) - 4'(chosen[slice]);
       end
-      if (advance && choice_valid) begin
+      credits <= credit_return ? credits_kept + 3'd1 : credits_kept;
+      if (decision) begin
         last_served <= choice_slice;
       end
     end
   end
 
   // ---------------------------------------------------------------------------
-  // Grant time slots
+  // Record and grants
   // ---------------------------------------------------------------------------
 
-  // A grant held in cycle t takes its block into the chain register of
-  // column c in cycle t + c, counted in cycles that advance, so every grant
-  // owns one slot of the chain and the order of the grants is kept.
-  logic       grant_valid;
-  logic [2:0] grant_slice;
-  logic       second_valid;
-  logic [2:0] second_slice;
-  logic       third_valid;
-  logic       third_row;
+  // Stage n holds the decision of cycle t in cycle t + n, so the last stage
+  // names the block that is then in a column-2 chain register.
+  logic [ARRIVAL:1]       stage_valid;
+  logic [ARRIVAL:1][2:0]  stage_slice;
+  logic [ARRIVAL:1]       stage_row;
 
   always_ff @(posedge core_clk) begin
     if (core_reset) begin
-      grant_valid  <= 1'b0;
-      second_valid <= 1'b0;
-      third_valid  <= 1'b0;
-    end else if (advance) begin
-      grant_valid  <= choice_valid;
-      second_valid <= grant_valid && column_of(grant_slice) != 2'd0;
-      third_valid  <= second_valid && column_of(second_slice) == 2'd2;
+      stage_valid <= '0;
+      stage_slice <= '0;
+      stage_row   <= '0;
+    end else begin
+      stage_valid[1] <= decision;
+      stage_slice[1] <= choice_slice;
+      stage_row[1]   <= choice_slice >= 3'd3;
+      for (int stage = 2; stage <= ARRIVAL; stage++) begin
+        stage_valid[stage] <= stage_valid[stage - 1];
+        stage_slice[stage] <= stage_slice[stage - 1];
+        stage_row[stage]   <= stage_row[stage - 1];
+      end
     end
   end
 
+  assign record_valid = stage_valid[ARRIVAL];
+  assign record_slice = stage_slice[ARRIVAL];
+  assign record_row   = stage_row[ARRIVAL];
+
+  // A column-c slice sees its grant c cycles after column 0, so the grant
+  // of every column is decoded from the record stage c.
   always_ff @(posedge core_clk) begin
-    if (advance) begin
-      grant_slice  <= choice_slice;
-      second_slice <= grant_slice;
-      third_row    <= second_slice >= 3'd3;
+    if (core_reset) begin
+      out_grant <= '0;
+    end else begin
+      for (int slice = 0; slice < SLICES; slice++) begin
+        if (column_of(slice) == 0) begin
+          out_grant[slice] <= chosen[slice];
+        end else begin
+          out_grant[slice] <= stage_valid[column_of(slice)] && stage_slice[column_of(slice)] == 3'(slice);
+        end
+      end
     end
   end
-
-  logic [2:0] take_valid;
-  logic [2:0] take_row;
-
-  assign take_valid[0] = grant_valid && column_of(grant_slice) == 2'd0;
-  assign take_row[0]   = grant_slice >= 3'd3;
-  assign take_valid[1] = second_valid && column_of(second_slice) == 2'd1;
-  assign take_row[1]   = second_slice >= 3'd3;
-  assign take_valid[2] = third_valid;
-  assign take_row[2]   = third_row;
-
-  always_comb begin
-    for (int slice = 0; slice < SLICES; slice++) begin
-      take[slice] = advance && take_valid[slice % 3] && take_row[slice % 3] == (slice >= 3);
-    end
-  end
-
-  // ---------------------------------------------------------------------------
-  // Merge chain, west to east
-  // ---------------------------------------------------------------------------
-
-  logic [2:0]        chain_valid;
-  logic [2:0][283:0] chain_block;
-
-  ars_egress_chain u_chain0 (
-    .core_clk       (core_clk),
-    .core_reset     (core_reset),
-    .advance        (advance),
-    .take_valid     (take_valid[0]),
-    .take_row       (take_row[0]),
-    .south_block    (head_block[0]),
-    .north_block    (head_block[3]),
-    .upstream_valid (1'b0),
-    .upstream_block ('0),
-    .chain_valid    (chain_valid[0]),
-    .chain_block    (chain_block[0])
-  );
-
-  ars_egress_chain u_chain1 (
-    .core_clk       (core_clk),
-    .core_reset     (core_reset),
-    .advance        (advance),
-    .take_valid     (take_valid[1]),
-    .take_row       (take_row[1]),
-    .south_block    (head_block[1]),
-    .north_block    (head_block[4]),
-    .upstream_valid (chain_valid[0]),
-    .upstream_block (chain_block[0]),
-    .chain_valid    (chain_valid[1]),
-    .chain_block    (chain_block[1])
-  );
-
-  ars_egress_chain u_chain2 (
-    .core_clk       (core_clk),
-    .core_reset     (core_reset),
-    .advance        (advance),
-    .take_valid     (take_valid[2]),
-    .take_row       (take_row[2]),
-    .south_block    (head_block[2]),
-    .north_block    (head_block[5]),
-    .upstream_valid (chain_valid[1]),
-    .upstream_block (chain_block[1]),
-    .chain_valid    (chain_valid[2]),
-    .chain_block    (chain_block[2])
-  );
-
-  // ---------------------------------------------------------------------------
-  // Output register at the east edge
-  // ---------------------------------------------------------------------------
-
-  ars_egress_out u_output (
-    .core_clk    (core_clk),
-    .core_reset  (core_reset),
-    .chain_valid (chain_valid[2]),
-    .chain_block (chain_block[2]),
-    .advance     (advance),
-    .egr_valid   (egr_valid),
-    .egr_ready   (egr_ready),
-    .egr_block   (egr_block)
-  );
 
   // ---------------------------------------------------------------------------
   // Assertions
@@ -296,8 +182,14 @@ module ars_egress_arb #(
   for (genvar slice = 0; slice < SLICES; slice++) begin : g_check
     waiting_in_range : assert property (
       @(posedge core_clk) disable iff (core_reset !== 1'b0 || !checks_armed)
-        !(waiting[slice] == 2'd3 && arrival_valid[slice] && !chosen[slice])
+        !(waiting[slice] == 4'd15 && request_q[slice] && !chosen[slice]) &&
+        !(waiting[slice] == 4'd0 && chosen[slice])
     );
   end
+
+  credits_in_range : assert property (
+    @(posedge core_clk) disable iff (core_reset !== 1'b0 || !checks_armed)
+      !(credits == 3'(CREDITS) && credit_return && !decision)
+  );
 
 endmodule

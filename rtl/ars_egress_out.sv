@@ -1,15 +1,15 @@
 // ============================================================================
-// ars_egress_out.sv : egress output register and skid at the east edge
+// ars_egress_out.sv : egress output register at the east edge
 // ============================================================================
 
 module ars_egress_out (
   input  logic         core_clk,
   input  logic         core_reset,
 
-  // end of the merge chain
-  input  logic         chain_valid,
-  input  logic [283:0] chain_block,
-  output logic         advance,
+  // FIFO head with its global slot
+  input  logic         head_valid,
+  input  logic [287:0] head_block,
+  output logic         read,
 
   // egress stream
   output logic         egr_valid,
@@ -17,45 +17,29 @@ module ars_egress_out (
   output logic [287:0] egr_block
 );
 
-  logic         output_load;
-  logic         skid_valid;
-  logic [283:0] skid_block;
-  logic [283:0] output_block;
+  logic output_load;
 
-  // egr_ready reaches only the output load enable and the skid valid. The
-  // chain advances on the registered skid state alone.
+  // egr_ready reaches only this load enable and, through the read, the FIFO
   assign output_load = egr_ready | ~egr_valid;
-  assign advance     = ~skid_valid;
+  assign read        = output_load & head_valid;
 
   always_ff @(posedge core_clk) begin
     if (core_reset) begin
-      egr_valid  <= 1'b0;
-      skid_valid <= 1'b0;
-    end else begin
-      if (output_load) begin
-        egr_valid <= skid_valid | chain_valid;
-      end
-      if (skid_valid) begin
-        skid_valid <= ~egr_ready;
-      end else begin
-        skid_valid <= chain_valid & egr_valid & ~egr_ready;
-      end
+      egr_valid <= 1'b0;
+    end else if (output_load) begin
+      egr_valid <= head_valid;
     end
   end
 
   always_ff @(posedge core_clk) begin
-    if (output_load) begin
-      output_block <= skid_valid ? skid_block : chain_block;
+    if (read) begin
+      egr_block <= head_block;
     end
   end
 
-  always_ff @(posedge core_clk) begin
-    if (!skid_valid) begin
-      skid_block <= chain_block;
-    end
-  end
-
-  assign egr_block = {4'd0, output_block};
+  // ---------------------------------------------------------------------------
+  // Assertions
+  // ---------------------------------------------------------------------------
 
   // Checks start once the reset has been held for four cycles. The state is
   // random before it, and a random reset synchronizer can give a pulse that

@@ -1,5 +1,5 @@
 // ============================================================================
-// ars_out_buf.sv : finished block FIFO and egress boundary register
+// ars_out_buf.sv : finished block FIFO and launch register
 // ============================================================================
 
 module ars_out_buf (
@@ -12,17 +12,15 @@ module ars_out_buf (
   input  logic         block_valid,
   input  logic [287:0] block_data,
 
-  // slice boundary
-  input  logic         out_credit,
-  output logic         out_valid,
-  output logic [287:0] out_block
+  // egress side
+  output logic         out_request,
+  input  logic         launch,
+  output logic [287:0] launch_block
 );
 
-  localparam int DEPTH          = 10;
-  localparam int EGRESS_CREDITS = 2;
-  localparam int POINTER_BITS   = $clog2(DEPTH);
-  localparam int COUNT_BITS     = $clog2(DEPTH + 1);
-  localparam int CREDIT_BITS    = $clog2(EGRESS_CREDITS + 1);
+  localparam int DEPTH        = 14;
+  localparam int POINTER_BITS = $clog2(DEPTH);
+  localparam int COUNT_BITS   = $clog2(DEPTH + 1);
 
   // ==========================================================================
   // Storage
@@ -35,11 +33,8 @@ module ars_out_buf (
   logic [POINTER_BITS-1:0] read_pointer;
   logic [COUNT_BITS-1:0]   stored;
   logic [COUNT_BITS-1:0]   reserved;
-  logic [CREDIT_BITS-1:0]  credits;
-  logic                    pending;
-  logic                    credit_held;
-  logic                    load_boundary;
-  logic                    send;
+  logic                    launch_valid;
+  logic                    load_launch;
 
   function automatic logic [POINTER_BITS-1:0] next_pointer(input logic [POINTER_BITS-1:0] pointer);
     return (pointer == POINTER_BITS'(DEPTH - 1)) ? '0 : pointer + 1'b1;
@@ -61,18 +56,16 @@ module ars_out_buf (
   end
 
   // ==========================================================================
-  // Reservation, occupancy and credits
+  // Reservation and occupancy
   // ==========================================================================
 
   // The completion unit reserves an entry when it starts a block, so a
   // finished block always has a place and the requantize lanes never stall.
-  // The oldest block moves to the boundary register as soon as that register
-  // is free, even without a credit, and frees its entry for a reservation in
-  // the same cycle. A credit is used in the cycle in which it arrives.
-  assign credit_held   = credits != '0 || out_credit;
-  assign load_boundary = !pending && stored != '0;
-  assign send          = (pending || stored != '0) && credit_held;
-  assign block_space   = reserved != COUNT_BITS'(DEPTH) || load_boundary;
+  // The oldest block moves to the launch register whenever that register is
+  // empty or is launched in the same cycle, and frees its entry for a
+  // reservation in that cycle.
+  assign load_launch = stored != '0 && (!launch_valid || launch);
+  assign block_space = reserved != COUNT_BITS'(DEPTH) || load_launch;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -80,47 +73,43 @@ module ars_out_buf (
       read_pointer  <= '0;
       stored        <= '0;
       reserved      <= '0;
-      credits       <= CREDIT_BITS'(EGRESS_CREDITS);
-      pending       <= 1'b0;
     end else begin
       if (block_valid) begin
         write_pointer <= next_pointer(write_pointer);
       end
-      if (load_boundary) begin
+      if (load_launch) begin
         read_pointer <= next_pointer(read_pointer);
       end
-      stored   <= stored + COUNT_BITS'(block_valid) - COUNT_BITS'(load_boundary);
-      reserved <= reserved + COUNT_BITS'(block_reserve) - COUNT_BITS'(load_boundary);
-      credits  <= credits + CREDIT_BITS'(out_credit) - CREDIT_BITS'(send);
-      pending  <= (pending || stored != '0) && !send;
+      stored   <= stored + COUNT_BITS'(block_valid) - COUNT_BITS'(load_launch);
+      reserved <= reserved + COUNT_BITS'(block_reserve) - COUNT_BITS'(load_launch);
     end
   end
 
   // ==========================================================================
-  // Boundary register
+  // Launch register and request
   // ==========================================================================
 
-  // A block waits here while no credit is held, and out_valid marks the one
-  // cycle in which the top takes it.
-  logic [3:0]   out_flags;
-  logic [276:0] out_body;
+  logic [3:0]   launch_flags;
+  logic [276:0] launch_body;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      out_valid <= 1'b0;
+      launch_valid <= 1'b0;
+      out_request  <= 1'b0;
     end else begin
-      out_valid <= send;
+      launch_valid <= load_launch || (launch_valid && !launch);
+      out_request  <= block_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (load_boundary) begin
-      out_flags <= head_entry[280:277];
-      out_body  <= head_entry[276:0];
+    if (load_launch) begin
+      launch_flags <= head_entry[280:277];
+      launch_body  <= head_entry[276:0];
     end
   end
 
-  assign out_block = {4'd0, out_flags, 3'd0, out_body};
+  assign launch_block = {4'd0, launch_flags, 3'd0, launch_body};
 
   // ==========================================================================
   // Checks
@@ -154,7 +143,7 @@ module ars_out_buf (
   block_was_reserved : assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
     block_valid |-> reserved != stored);
 
-  credit_in_range : assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
-    out_credit |-> send || credits != CREDIT_BITS'(EGRESS_CREDITS));
+  launch_has_block : assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
+    launch |-> launch_valid);
 
 endmodule

@@ -4,7 +4,7 @@
 
 module ars_slice #(
   parameter  int LANES        = 8,
-  localparam int SLICE_CHAINS = 16
+  localparam int SLICE_CHAINS = 18
 ) (
   input  logic                    core_clk,
   input  logic                    rst_n,
@@ -21,10 +21,13 @@ module ars_slice #(
   input  logic [279:0]            in_data,
   output logic                    in_credit,
 
-  // finished blocks to the egress arbiter
-  output logic                    out_valid,
-  output logic [287:0]            out_block,
-  input  logic                    out_credit,
+  // egress chain and launch requests
+  input  logic                    chain_in_valid,
+  input  logic [287:0]            chain_in_block,
+  output logic                    chain_out_valid,
+  output logic [287:0]            chain_out_block,
+  output logic                    out_request,
+  input  logic                    out_grant,
 
   // configuration bus
   input  logic                    cfg_req,
@@ -50,12 +53,13 @@ module ars_slice #(
 
   // Input registers have no reset, so that nothing stands between a pin and
   // its register. test_mode stays unregistered because it is a static mode
-  // for case analysis and would be lost on a scan chain.
+  // for case analysis and would be lost on a scan chain. The chain inputs
+  // are the exception and go straight to the chain register.
   logic         reset_n_q;
   logic         in_valid_q;
   logic [4:0]   in_slot_q;
   logic [279:0] in_data_q;
-  logic         out_credit_q;
+  logic         grant_q;
   logic         cfg_req_q;
   logic         cfg_write_q;
   logic [9:0]   cfg_address_q;
@@ -67,7 +71,7 @@ module ars_slice #(
     in_valid_q    <= in_valid;
     in_slot_q     <= in_slot;
     in_data_q     <= in_data;
-    out_credit_q  <= out_credit;
+    grant_q       <= out_grant;
     cfg_req_q     <= cfg_req;
     cfg_write_q   <= cfg_write;
     cfg_address_q <= cfg_address;
@@ -190,7 +194,9 @@ module ars_slice #(
   // Output buffer
   // ==========================================================================
 
-  // out_valid and out_block come from the buffer's own boundary register
+  logic [287:0] launch_block;
+
+  // out_request comes from the buffer's own register
   ars_out_buf u_out_buf (
     .clk           (core_clk),
     .rst_n         (reset_n_q),
@@ -198,9 +204,24 @@ module ars_slice #(
     .block_reserve (block_reserve),
     .block_valid   (block_valid),
     .block_data    (block_data),
-    .out_credit    (out_credit_q),
-    .out_valid     (out_valid),
-    .out_block     (out_block)
+    .out_request   (out_request),
+    .launch        (grant_q),
+    .launch_block  (launch_block)
+  );
+
+  // ==========================================================================
+  // Egress chain
+  // ==========================================================================
+
+  ars_chain_stage u_chain (
+    .clk             (core_clk),
+    .rst_n           (reset_n_q),
+    .launch          (grant_q),
+    .launch_block    (launch_block),
+    .chain_in_valid  (chain_in_valid),
+    .chain_in_block  (chain_in_block),
+    .chain_out_valid (chain_out_valid),
+    .chain_out_block (chain_out_block)
   );
 
   // ==========================================================================
