@@ -11,7 +11,10 @@ through it. Every finding below was shown with a failing case and changed the
 plan. The last column names the testbench run (``+test=NAME``), assertion,
 script or flow run that covers it. Findings R1 to R17 came from the first
 reading, S1 to S5 from a second reading of the plan against the requirements,
-and L1 to L3 from the implementation runs.
+and L1 to L3 from the implementation runs. After the top's global route
+overflowed in run 06, the egress was revised so that its merge chain runs
+through the slices, and R18 to R21 came from reading that revision against
+the specification.
 
 1 Findings
 ==========
@@ -216,3 +219,44 @@ The findings are listed with their severity and cover.
      - Ten output-buffer entries, the boundary register used as a place, and
        a returned credit used in the cycle it arrives.
      - ``workload`` bench figure 47.88 (run 03)
+   * - R18
+     - At fan-in 2 with one child's sweep after the other's, completions come
+       at 1.5 blocks a cycle against one egress block a cycle. Without the
+       top's per-slice buffers, boundary and chain registers, a slice with the
+       ten-entry output buffer holds about 15 blocks against about 16.8
+       needed, because a block now stays 37 cycles in the engine from its last
+       contribution to the egress pins. The sweep pair takes about 270 cycles,
+       and the engine falls to about 45.5 accumulations a cycle.
+     - High
+     - The output buffer holds fourteen blocks, from the table of places
+       re-derived in the specification (section 5). The slice's utilization
+       rises to about 66%, and the slice needs 17 or 18 scan chains (18 are
+       used).
+     - ``workload`` with the fan-in 2 sweep pair (bench figure at least 47.5);
+       table of places in the specification, section 5
+   * - R19
+     - With the egress pins in bit order along each slice's east edge and the
+       north row mirrored, about 340 wires cross the east margin vertically
+       near y = 211 um, where at most 289 had been counted.
+     - Low
+     - The figure is corrected. The margin's vertical tracks and M7 over the
+       east column carry the 340 wires.
+     - Top global-route congestion map of the east margin (run 07)
+   * - R20
+     - With arrival registers for both rows, the east margin would hold about
+       3,500 registers.
+     - Low
+     - The FIFO takes ``chain_out`` directly, with its write enable and row
+       select as the only logic after the pins, so the margin holds the FIFO
+       (7 x 284 bits) and the output register.
+     - Top placement density map of the east margin (run 07)
+   * - R21
+     - The south margin's overflow at x 100 to 124 um in the top's global
+       route of run 06 was ingress stream 0 running through the configuration
+       slave, TAP, BIST controller and clock divider.
+     - Medium
+     - These units, with the reset synchronizers, leave the stream's path for
+       the middle channel near its west end, which no longer carries egress,
+       unless the placement congestion map favours a corner of the south
+       margin beside their pins.
+     - Top global route with no overflow in the south margin (run 07)

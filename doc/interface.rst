@@ -297,10 +297,14 @@ point, and the pointer sets their order.
 
 Each slice delivers its finished blocks in the order in which their rounds
 finished. Blocks from different slices are merged by a six-way round robin:
-the slices are scanned from the one after the last one served. A finished
-block that meets a full egress buffer waits in its slice, which then stops
-issuing last contributions once its completion buffers are taken, and so on
-back to the ingress streams. No block is lost or repeated.
+the slices are scanned from the one after the last one served, and after a
+core reset the scan starts at slice 0. A finished block that meets a full
+output buffer, or finds no room in the top's egress FIFO, waits in its slice.
+The slice then stops issuing last contributions once its completion buffers
+are taken, and so on back to the ingress streams. A low ``egr_ready``, of any
+length, stops the grants into the egress chain but never the chain itself,
+because every block already granted has a FIFO entry. No block is lost or
+repeated.
 
 5.4 Throughput
 --------------
@@ -310,10 +314,10 @@ is 48 FP32 accumulations per cycle over six slices. This rate holds at fan-in
 2 or more for any slot order in which the six slices receive equal shares. At
 fan-in 1 every contribution finishes a block, the single egress stream (one
 block a cycle) becomes the limit, and the engine performs 32 accumulations a
-cycle. Each slice holds finished blocks in a ten-entry output buffer and its
-boundary register, and the top holds two more for each slice, so that bursts
-of completions (one child's sweep over all slots following another's) stop the
-ingress streams only briefly.
+cycle. Each slice holds finished blocks in a fourteen-entry output buffer and
+a launch register, and the top holds up to seven more in a FIFO shared by the
+six slices, so that bursts of completions (one child's sweep over all slots
+following another's) stop the ingress streams only briefly.
 
 6 Configuration registers
 =========================
@@ -432,7 +436,9 @@ The core reset:
   ``rst_n`` falls until the third edge after it rises (the synchronizer can add
   one cycle to each). Flits in the engine,
   partial sums in flight and finished blocks not yet sent are lost.
-  ``egr_valid`` is 0 from the third edge after ``rst_n`` falls.
+  ``egr_valid`` is 0 from the third edge after ``rst_n`` falls. The lost
+  blocks include those in the slices' output buffers, in the egress chain and
+  in the egress FIFO, and none of them appears on egress after the reset.
 * The slot counts, fan-ins, seeds and error counters take their reset values.
   The macros' contents are not cleared, and need not be.
 * The AXI4-Lite slave accepts no new access while the core reset is active

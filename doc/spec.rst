@@ -24,8 +24,9 @@ the slice boundary, the pipelines, the clocking and the floorplan.
 
 Every signal between the top and a slice is registered on both sides of the
 slice boundary, with no logic between a slice pin and its register. Streams
-across the boundary use valid plus a returned credit, so no ready signal
-crosses it.
+across the boundary use valid plus a returned credit, or a request and a
+grant, so no ready signal crosses it. The egress chain between neighbouring
+slices of a row is the one exception (section 2.2).
 
 2.1 Slice ports
 ---------------
@@ -47,9 +48,15 @@ in_valid                   in    Contribution present (one cycle per flit)
 in_slot[4:0]               in    Local slot
 in_data[279:0]             in    Flit bits 279:0 (values, scale, zero-point)
 in_credit                  out   One-cycle pulse for each staging entry freed
-out_valid                  out   Finished block present (one cycle per block)
-out_block[287:0]           out   Block; bits 279:272 hold the local slot (0-31)
-out_credit                 in    One-cycle pulse for each top buffer entry freed
+out_request                out   One-cycle pulse for each block written into
+                                 the output buffer, from a register with reset
+out_grant                  in    One-cycle pulse: launch the oldest waiting
+                                 block into the chain register
+chain_in_valid             in    Chain block present, from the slice to the west
+chain_in_block[287:0]      in    Chain block from the slice to the west
+chain_out_valid            out   Chain register valid bit
+chain_out_block[287:0]     out   Chain register block; bits 279:272 hold the
+                                 local slot (0-31)
 cfg_req                    in    Configuration access, one-cycle pulse
 cfg_write                  in    1 for a write
 cfg_address[9:0]           in    Word address within the slice window
@@ -66,11 +73,25 @@ bist_fail[3:0]             out   Level: sticky fail bit of each macro
 ---------------------
 
 The top starts with four ingress credits for each slice, two for each ingress
-stream, and sends a flit only while it holds one. The slice returns a credit on ``in_credit`` when an entry
-of its staging FIFO is freed. The slice starts with two egress credits, one
-for each entry of the top's egress buffer for that slice, and the top returns
-one on ``out_credit`` when an entry is freed. A core reset returns every
-credit on both sides to its reset count.
+stream, and sends a flit only while it holds one. The slice returns a credit
+on ``in_credit`` when an entry of its staging FIFO is freed. A core reset
+returns every credit to its reset count.
+
+The slice pulses ``out_request`` once for each block written into its output
+buffer, and the top answers each request with one ``out_grant`` pulse, which
+launches the slice's oldest waiting block into its chain register. The top
+counts the requests that it has not yet granted, so it never grants a slice
+without a waiting block, which an assertion in the slice checks.
+
+The chain register (``u_chain``) takes ``chain_in_valid`` and
+``chain_in_block`` from the slice pins through one AND-OR level, which selects
+the slice's own launched block in place of the chain input. These pins have
+no input register, and the path from them to the chain register is timed as a
+pin path of the slice. ``chain_out_valid`` and ``chain_out_block`` come
+straight from the chain register. A grant at the pin in cycle g puts the
+slice's block on ``chain_out`` in cycle g+2, and a block on ``chain_in`` in
+cycle x leaves on ``chain_out`` in cycle x+1. The top's time slots never let a
+grant meet a chain block in one slice, which an assertion checks.
 
 The top sends at most one configuration access at a time and waits for
 ``cfg_ack``. The slice answers every ``cfg_req`` with exactly one ``cfg_ack``
@@ -117,15 +138,18 @@ ars_stream_stage          u_xbar.u_stream0_column1 Column register of a stream
 ars_merge                 u_xbar.u_merge0 to 5     One entry per stream, round
                                                    robin, boundary registers,
                                                    stream record of the credits
-ars_egress_arb            u_egress                 Six-way round robin and grant
-                                                   time slots, control bits only
-ars_egress_buffer         u_egress.u_buffer0 to 5  Boundary register and two
-                                                   blocks of one slice, credit
-                                                   return, global slot
-ars_egress_chain          u_egress.u_chain0 to 2   Merge chain register of one
-                                                   column
-ars_egress_out            u_egress.u_output        Output register and skid at
-                                                   the east edge
+ars_egress                u_egress                 Egress units of the east
+                                                   margin
+ars_egress_arb            u_egress.u_arb           Request registers and counts,
+                                                   credits, six-way round robin,
+                                                   grant time slots, record
+ars_egress_merge          u_egress.u_merge         Row select of the two chains
+                                                   into the FIFO
+ars_egress_fifo           u_egress.u_fifo          Seven blocks on credits
+ars_egress_slot           u_egress.u_slot          Global slot on the FIFO's
+                                                   read side
+ars_egress_out            u_egress.u_output        Output register at the east
+                                                   edge
 ars_axi_regs              u_axi                    AXI4-Lite slave on cfg_clk,
                                                    global registers, forwarding
                                                    to the slices
@@ -204,28 +228,81 @@ cycles from each stream to each slice. The four credits of a slice also cover
 a loop of 16 cycles at the slice's rate of one flit per 4 cycles, so the
 credit loop never starves a slice.
 
-3.3 Egress merge chain
-----------------------
+3.3 Egress chain
+----------------
 
-A finished block is registered at the slice boundary and then written into the
-two-entry buffer of its slice. The arbiter in the middle of the channel sees
-only whether each slice has a block that is not yet granted, and chooses one
-slice a cycle by the six-way round robin of the interface (section 5.3). A
-grant held in cycle t takes the block of a slice in column c into the chain
-register of column c at the end of cycle t + c. The chain register of a column
-loads either a block of its own column or the register upstream, and each
-column carries 288 bits and a valid bit east. Because every grant owns one
-time slot of the chain, two blocks never meet in one register, which an
-assertion checks. The buffer entry is freed, and its credit returned on
-``out_credit``, when the chain takes the block. The global slot (6 x local slot
-+ slice) is formed between the buffer and the chain register.
+Each row of slices carries one egress chain from west to east. The chain
+register of a slice loads either the slice's own launched block or the block
+of the slice to the west, and the top only wires ``chain_out`` of one slice to
+``chain_in`` of the next slice east in the same row. The ``chain_in`` pins of
+``u_slice0`` and ``u_slice3`` are tied to 0. Both chains end at the east
+margin, where the egress units merge them into one FIFO.
 
-``egr_ready`` drives only the load enable of the output register and the valid
-bit of the skid beside it. The chain, the grant slots and the arbiter move only
-in cycles in which the skid is empty, so a stall freezes them as a whole.
+The arbiter registers each slice's ``out_request`` and keeps a 4-bit count of
+the slice's requests not yet granted, which covers the fourteen output-buffer
+entries and the launch register. It holds seven credits, one for each FIFO
+entry. In a cycle in which a credit is left, it chooses one slice with a
+nonzero count by the six-way round robin of the interface (section 5.3), takes
+the credit and lowers that slice's count. It makes at most one decision a
+cycle.
 
-A block at a slice pin reaches the egress pin 6 cycles later for every slice,
-when the chain is not stalled.
+A decision in cycle t reaches the ``out_grant`` pin of a slice in column c in
+cycle t+1+c, from a register with no logic after it. Column 0, with the most
+chain stages ahead of it, is granted first. Every granted block therefore
+stands in the column-2 chain register (``u_slice2`` in the south row,
+``u_slice5`` in the north row) in cycle t+5, whatever its column, and each
+decision owns one time slot of the chain. A launch never meets a chain block in one slice, and the two
+rows never bring valid blocks to the east margin in the same cycle. Assertions
+check both.
+
+The arbiter keeps a record of each decision, a valid bit and the slice index,
+for five cycles. In cycle t+5 the record selects the row through one AND-OR
+level after the ``chain_out`` pins of ``u_slice2`` and ``u_slice5``, and the
+block is written into the FIFO with the slice index. The write enable comes
+from the record, not from the chain's valid bit, and an assertion checks that
+the two agree. A FIFO entry holds 284 bits: the values, the scale, the five
+bits of the local slot, the four status flags and the slice index. The global
+slot (6 x local slot + slice) is formed on the FIFO's read side, ahead of the
+output register.
+
+The table gives the edges at which the block of a slice in column c is loaded,
+counted from the edge that ends the decision cycle, when nothing waits.
+
+=========== ==================================== ============================
+Edge        Register                             Place
+=========== ==================================== ============================
+0           Counts, credits, record              East margin
+c           Grant register of column c           East margin
+1 + c       Grant input register                 Slice in column c
+2 + c       Chain register, own block launched   Slice in column c
+2 + j       Chain register, for j = c+1 to 2     Slice in column j
+5           FIFO entry, row selected by record   East margin
+6           Output register, global slot formed  East margin
+=========== ==================================== ============================
+
+A block therefore reaches the egress pins 7 cycles after its decision. A
+credit is returned when its block is read from the FIFO into the output
+register. Its loop runs from the decision in cycle t through the FIFO write at
+the end of t+5 and the read at the end of t+6 to a new decision with the same
+credit in t+7. Seven entries therefore carry one block a cycle over this
+7-cycle loop, and a block never meets a full FIFO.
+
+``egr_ready`` drives only the load enable of the output register, which loads
+while ``egr_ready`` is 1 or ``egr_valid`` is 0, and the FIFO's read. While
+``egr_ready`` is low the credits run out and the arbiter stops granting, but
+the chain keeps moving, because every block in it already holds a FIFO entry.
+Blocks not yet granted wait in their slices' output buffers.
+
+The top's core reset clears the counts, credits, record, grant registers, FIFO
+pointers and ``egr_valid``. The slices' reset, two cycles later (section 2.3),
+clears their output buffers, launch registers, chain valid bits and
+``out_request``. In the two cycles between, a slice can still launch a block
+on a grant that it has already registered, and the chain registers keep moving
+blocks east, but the top writes none of them into the FIFO, because its write
+enables come from the cleared record. No block that was in a chain register,
+an output buffer or the FIFO when the reset began leaves on egress. The
+configuration reset does not touch the egress, so a configuration reset
+together with the core reset acts on the blocks as the core reset alone does.
 
 4 Slice units and the accumulator loop
 ======================================
@@ -240,8 +317,9 @@ ars_accum           u_accum           Slot table, issue, dequantize lanes, macro
                                       read, forwarding, FP32 add, write-back
 ars_complete        u_complete        Completion buffers, max-abs, scale,
                                       reciprocal, requantize lanes
-ars_out_buf         u_out_buf         Ten finished blocks and the boundary
-                                      register, sent on credit
+ars_out_buf         u_out_buf         Fourteen finished blocks and the launch
+                                      register, requests to the top
+ars_chain_stage     u_chain           Chain register, launch on grant
 ars_slice_regs      u_regs            Fan-in table, seeds, error counters
 ars_mbist_engine    u_mbist           March C- over the four macros
 ars_sram_128x64     u_sram0 to 3      One macro with its BIST multiplexer
@@ -299,7 +377,9 @@ i+12 to i+15    Scale (quotient by 127 rounded up, BF16 encoding), reciprocal
 i+16 to i+19    Beats 0 to 3 read into the requantize lanes
 i+20 to i+25    Random numbers drawn, products, rounding and clamping
 i+26            Block written into the output buffer
-i+28            ``out_valid`` at the slice pin, if an egress credit is held
+i+27            ``out_request`` at the slice pin
+i+29            Decision of the arbiter, at the earliest
+i+36            Block on the egress pins, when nothing waits
 =============== ===============================================================
 
 A completion buffer is held for 11 cycles, from issue to start. At one last
@@ -307,38 +387,34 @@ contribution every 4 cycles three buffers cover 12 cycles, so the slice keeps
 its full rate with three. A buffer released at i+11 can be written again at
 i+17 at the earliest, one cycle after its beat 0 was read, and an assertion
 checks this order. The output buffer counts reserved and stored blocks against
-its ten entries, so a block never starts without room. The oldest block moves
-into the boundary register as soon as that register is free, where it waits
-for an egress credit, and its entry can be reserved again in the same cycle. A
-returned credit is used in the cycle in which it reaches the output buffer.
-With the output buffer full, the completion buffers fill and ``cmp_ready``
-falls, which stops only the last contributions at issue.
+its fourteen entries, so a block never starts without room. The oldest block
+moves into the launch register whenever that register is empty or is launched
+in the same cycle, and its entry can be reserved again in that cycle. The
+block waits there for its grant (section 3.3). With the output buffer full,
+the completion buffers fill and ``cmp_ready`` falls, which stops only the last
+contributions at issue.
 
 When one child's sweep over all 192 slots follows the other's at fan-in 2, the
 second sweep issues 192 last contributions in 128 cycles, 1.5 a cycle, while
-the egress takes one block a cycle. The first block of the burst reaches the
-egress pin 34 cycles after its last contribution issues (28 cycles to the
-slice pin and 6 through the top), so at the end of the sweep about 64 + 34 =
-98 blocks, or about 16 per slice, are in the engine. The table gives the
-places that hold them for one slice.
+the egress takes one block a cycle. The first block of the burst stays in the
+engine for 37 cycles, from the issue of its last contribution in cycle i to
+its transfer on the egress pins in cycle i+36, so at the end of the sweep
+about 64 + 37 = 101 blocks, or about 16.8 per slice, are in the engine. The
+table gives the places that hold them for one slice.
 
-================================== ======== ====================================
-Place                              Blocks   Note
-================================== ======== ====================================
-Completion buffers                 3        issue to start
-Requantize lanes                   up to 4  each holds a reserved output entry
-Output buffer                      10       less the reserved entries
-Output boundary register           1        block waiting for a credit
-Boundary and arrival registers     1        in transit to the top
-Top egress buffer                  2        one per egress credit
-Merge chain and output registers   about 1  five registers shared by six slices
-================================== ======== ====================================
+================================== ========== ==================================
+Place                              Blocks     Note
+================================== ========== ==================================
+Completion buffers                 3          issue to start
+Output buffer                      14         reserved entries included
+Launch register                    1          block waiting for its grant
+Chain register, one per slice      none extra its block holds a FIFO credit
+FIFO credits and output register   about 1.3  eight places shared by six slices
+================================== ========== ==================================
 
-The places add up to about 18, against 16 needed. The tenth entry is held in
-the slice rather than as a third top entry, which gives the same rate (run
-03) and keeps the storage out of the top's channels. Without it and without
-the boundary register as a place, the slice held at most 14 blocks, and every
-completion sweep stopped the ingress streams for about 14 cycles.
+A block in the requantize lanes holds a reserved output entry, and a block in a
+chain register holds one of the seven FIFO credits, so neither adds a place.
+The places add up to about 19, against 16.8 needed.
 
 6 Configuration access in the slice
 ===================================
@@ -400,25 +476,44 @@ and the top on M1 to M7, whose vertical tracks cross the slices. M8 and M9
 carry power only.
 
 The first placements put every slice pin on the edge facing the middle
-channel, and the horizontal channels overflowed (run 03). A slice's pins now
-stand on three edges, each bus in bit order so that the registers of every bus
-stage can stand under the pin of their bit. The table gives the edges of a
-slice in its own frame and the top units beside them.
+channel, and the horizontal channels overflowed (run 03). In run 06 the top's
+global route overflowed by 71,044 tracks where the 288-bit egress heads met
+the merge chain in the middle channel, because a 10 um channel has about 450
+usable horizontal tracks once its own cells take M2. The chain now runs
+through the slices, and a slice's pins stand on all four edges, each bus in
+bit order so that the registers of every bus stage can stand under the pin of
+their bit. Bit i of ``chain_in`` and ``chain_out``
+stand at the same height, so the chain crosses each channel between columns on
+straight wires. The table gives the edges of a slice in its own frame and the
+top units beside them.
 
 ============== ================= ============================================
 Slice edge     Pins              Top units beside it
 ============== ================= ============================================
 South          ``in_*``          Merge points and boundary registers of the
                                  row, stream column registers (margin)
-East           ``out_*``         Egress buffer and chain register of each
-                                 bit, in the channel east of the column
-West           configuration,    Configuration and test distribution
-               BIST, scan, test
+East           ``chain_out_*``,  Wires to the next column, or at column 2 the
+               ``out_request``,  egress units (east margin), request and
+               ``out_grant``     grant wires to the arbiter
+West           ``chain_in_*``    Wires from the column to the west, or the
+                                 tie to 0 at column 0
+North          configuration,    Configuration and test distribution
+               BIST, scan, test  (middle channel)
 ============== ================= ============================================
 
-The mirrored north row turns its south edge to the north margin, so each
-margin holds the merge points of its own row. The configuration slave, TAP,
-BIST controller, clock divider and reset synchronizers stand at the foot of
-the channel between columns 0 and 1, beside their pins. Ingress pins are on
-the west edge, egress pins on the east edge, and all other pins on the south
-edge.
+The mirrored north row turns its south edge to the north margin and its north
+edge to the middle channel, so each margin holds the merge points of its own
+row. The east margin holds the egress units. The FIFO takes ``chain_out`` of
+``u_slice2`` and ``u_slice5`` directly, with its write enable and row select as
+the only logic after the pins, so the margin's block registers are those of
+the FIFO (7 x 284 bits) and the output register. About 340 wires cross the
+east margin vertically near y = 211 um, which its vertical tracks and M7 over
+the east column carry.
+
+The configuration slave, TAP, BIST controller, clock divider and reset
+synchronizers stand in the middle channel near its west end, which carries no
+egress now and faces the slices' configuration and BIST pins, and reach their
+own pins on the south edge through the channel between columns 0 and 1. In
+the south margin they stood in the path of ingress stream 0, which overflowed
+there at x 100 to 124 um (run 06). Ingress pins are on the west edge, egress
+pins on the east edge, and all other pins on the south edge.
