@@ -408,6 +408,48 @@ def scale_fraction(rng, slot, variant):
     return Case("scale fraction 0 or 127", slot, seeds, flits, forbid=FLAG_SATURATED)
 
 
+def lane_corners(rng, slot, variant):
+    seeds = random_seeds(rng)
+    if variant < 2:
+        # Max-abs 127 x 2^-133 in lane 3 sets the block scale to 2^-133, which
+        # gives the smallest alignment shift of the requantizer (23).
+        sign = 1 if variant == 0 else -1
+        differences = random_differences(rng, 126)
+        differences[3] = 127 * sign
+        differences[11] = -127 * sign
+        flits = [offsets_flit(differences, 0x0001, 0, slot)]
+        return Case("minimum requantize shift", slot, seeds, flits, require=FLAG_SUBNORMAL)
+    if variant < 4:
+        # R[110] takes -127 scales to -128 for a draw of 0x3A or less
+        scale = scale_of(128 + 110, rng.randint(-60, 60) - 7)
+        differences = random_differences(rng, 126)
+        differences[2] = -127
+        seeds[2] = (rng.randint(0, 0x3A) << 16) | rng.randrange(1, 1 << 16)
+        if variant == 2:
+            flits = [shifted_flit(rng, differences, scale, slot)]
+        else:
+            half = [d // 2 for d in differences]
+            rest = [d - h for d, h in zip(differences, half)]
+            flits = [shifted_flit(rng, half, scale, slot), shifted_flit(rng, rest, scale, slot)]
+        return Case("negative clamp in lane 2", slot, seeds, flits, require=FLAG_SATURATED)
+
+    # Every sum cancels to +0 and takes a zero term, then lane 3 stays zero
+    # in a block of nonzero sums, or only values 3 and 11 do.
+    scale = random_scale(rng, -40, 40)
+    first = random_differences(rng, 127)
+    zero_point = zero_point_for(rng, first)
+    last = random_differences(rng, 127)
+    kept = (3, 11, 19, 27) if variant == 4 else (3, 11)
+    for index in kept:
+        last[index] = 0
+    zero = rng.randint(-128, 127)
+    flits = [offsets_flit(first, scale, zero_point, slot),
+             offsets_flit(first, scale ^ 0x8000, zero_point, slot),
+             pack_flit([zero] * VALUES, random_scale(rng, -40, 40), zero, slot),
+             shifted_flit(rng, last, random_scale(rng, -40, 40), slot)]
+    return Case("zero sums added again", slot, seeds, flits, forbid=FLAG_ZERO)
+
+
 # ============================================================================
 # Case list
 # ============================================================================
@@ -417,7 +459,7 @@ def cases(rng):
             (tiny, 27, 9), (huge, 12, 9), (large_scale, 12, 11),
             (special_scale, 12, 10), (zero_scale, 6, 6), (zero_point_match, 5, 5),
             (extremes, 8, 2), (ties, 14, 2), (saturation, 10, 10),
-            (scale_fraction, 8, 8)]
+            (scale_fraction, 8, 8), (lane_corners, 6, 6)]
     fixed = [0, GLOBAL_SLOTS - 1, 5, 6, GLOBAL_SLOTS - 6]
     result = []
     for generator, count, variants in plan:
