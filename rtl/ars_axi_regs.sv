@@ -44,7 +44,7 @@ module ars_axi_regs #(
 );
 
   localparam logic [31:0] ID_VALUE     = 32'h4152_5301;
-  localparam logic [31:0] CONFIG_VALUE = {16'd0, 8'd10, 4'd8, 4'd6};
+  localparam logic [31:0] CONFIG_VALUE = {16'd0, 8'd14, 4'd8, 4'd6};
 
   localparam logic [1:0] OKAY   = 2'd0;
   localparam logic [1:0] SLVERR = 2'd2;
