@@ -300,6 +300,9 @@ module ars_tb;
   directed_t     directed_queue      [$];
   bit            directed_slot       [SLOTS];
 
+  // slots whose blocks were lost to a core reset
+  bit            stale_slot          [SLOTS];
+
   bias_entry_t   bias_queue          [$];
   bit            bias_slot           [SLOTS];
   real           bias_deviation;
@@ -523,6 +526,10 @@ module ars_tb;
     slot = int'(block[279:272]);
     if (slot >= SLOTS) begin
       fail($sformatf("block with nonexistent slot %0d", slot));
+      return;
+    end
+    if (stale_slot[slot]) begin
+      fail($sformatf("block of slot %0d from before the core reset leaves egress after it", slot));
       return;
     end
     if (expected_count[slot] == 0) begin
@@ -846,10 +853,18 @@ module ars_tb;
   int           egress_mode;
   int           egress_stall_percent;
   int           egress_long_stall;
+  int           egress_hold_left;
+  bit           egress_pattern_on;
+  bit           egress_run_high;
+  int           egress_run_left;
 
   localparam int EGRESS_READY  = 0;
   localparam int EGRESS_RANDOM = 1;
   localparam int EGRESS_HOLD   = 2;
+  localparam int EGRESS_SCRIPT = 3;
+
+  // low runs of the random pattern, around the FIFO depth of 7
+  localparam int PATTERN_LOWS [12] = '{1, 1, 2, 2, 3, 5, 6, 7, 8, 9, 15, 40};
 
   task automatic egress_cycle();
     if (egress_pending) begin
@@ -873,6 +888,22 @@ module ars_tb;
           egr_ready         = 1'b0;
         end else begin
           egr_ready = ($urandom_range(99) >= egress_stall_percent);
+        end
+      end
+      EGRESS_SCRIPT: begin
+        if (egress_hold_left > 0) begin
+          egress_hold_left--;
+          egr_ready = 1'b0;
+        end else if (egress_pattern_on) begin
+          if (egress_run_left == 0) begin
+            egress_run_high = !egress_run_high;
+            egress_run_left = egress_run_high ? int'($urandom_range(12, 1)) :
+                                                PATTERN_LOWS[$urandom_range(11)];
+          end
+          egress_run_left--;
+          egr_ready = egress_run_high;
+        end else begin
+          egr_ready = 1'b1;
         end
       end
       default: begin
@@ -984,10 +1015,315 @@ module ars_tb;
     capture_previous     = test_mode === 1'b1 && scan_en === 1'b0;
   endtask
 
+  // ==========================================================================
+  // Egress probes
+  // ==========================================================================
+
+  wire [SLICES-1:0] probe_out_request = {dut.u_slice5.out_request, dut.u_slice4.out_request,
+                                         dut.u_slice3.out_request, dut.u_slice2.out_request,
+                                         dut.u_slice1.out_request, dut.u_slice0.out_request};
+  wire [SLICES-1:0] probe_out_grant   = {dut.u_slice5.out_grant, dut.u_slice4.out_grant,
+                                         dut.u_slice3.out_grant, dut.u_slice2.out_grant,
+                                         dut.u_slice1.out_grant, dut.u_slice0.out_grant};
+  wire [SLICES-1:0] probe_chain_valid = {dut.u_slice5.u_chain.chain_out_valid,
+                                         dut.u_slice4.u_chain.chain_out_valid,
+                                         dut.u_slice3.u_chain.chain_out_valid,
+                                         dut.u_slice2.u_chain.chain_out_valid,
+                                         dut.u_slice1.u_chain.chain_out_valid,
+                                         dut.u_slice0.u_chain.chain_out_valid};
+  wire              probe_south_east  = dut.u_slice2.chain_out_valid;
+  wire              probe_north_east  = dut.u_slice5.chain_out_valid;
+  wire [7:0]        probe_fifo_stored = 8'(dut.u_egress.u_fifo.stored);
+
+  // ==========================================================================
+  // Egress arbitration monitor
+  // ==========================================================================
+
+  // The top's waiting counts, FIFO credits and output register are rebuilt
+  // from the slice pins and egr_ready. A request pulse at the pin in cycle w
+  // counts from cycle w + 2. A decision in cycle t reaches the out_grant pin
+  // of a slice in column c in cycle t + 1 + c and the chain register of
+  // column c in cycle t + 3 + c, enters the FIFO at the end of t + 5 and can
+  // move to the output register at the end of t + 6, which returns its credit.
+  // A decision is judged in cycle t + 3, once every column has shown it.
+  localparam int EGRESS_CREDITS = 7;
+  localparam int WAITING_LIMIT  = 15;
+  localparam int HISTORY        = 16;
+
+  typedef struct packed {
+    int     slice;
+    longint ready;
+  } flight_t;
+
+  bit                arbiter_armed;
+  longint            arbiter_origin;
+  int                decision_history [HISTORY];
+  logic [SLICES-1:0] request_history  [HISTORY];
+  bit                read_history     [HISTORY];
+  int                requested        [SLICES];
+  int                granted          [SLICES];
+  int                last_served;
+  longint            decisions_made;
+  longint            reads_returned;
+  flight_t           flight_queue     [$];
+  bit                output_model_valid;
+  int                output_model_slice;
+  bit                blocks_waiting;
+  bit                fifo_full_waiting;
+  longint            arbiter_decisions;
+  longint            arbiter_blocks;
+  longint            unmonitored_blocks;
+  longint            east_arrivals;
+
+  // the top's egress state right after its core reset
+  function automatic void arbiter_clear();
+    for (int index = 0; index < HISTORY; index++) begin
+      decision_history[index] = -1;
+      request_history[index]  = '0;
+      read_history[index]     = 1'b0;
+    end
+    for (int slice = 0; slice < SLICES; slice++) begin
+      requested[slice] = 0;
+      granted[slice]   = 0;
+    end
+    last_served        = SLICES - 1;
+    decisions_made     = 0;
+    reads_returned     = 0;
+    flight_queue.delete();
+    output_model_valid = 1'b0;
+    output_model_slice = 0;
+    blocks_waiting     = 1'b0;
+    arbiter_origin     = cycle + 1;
+  endfunction
+
+  function automatic int history_index(input longint at);
+    return int'(at % longint'(HISTORY));
+  endfunction
+
+  // decided blocks not yet taken from egress
+  function automatic int egress_in_flight();
+    return flight_queue.size() + int'(output_model_valid);
+  endfunction
+
+  function automatic int fifo_model_stored();
+    int stored;
+    stored = 0;
+    for (int index = 0; index < flight_queue.size(); index++) begin
+      if (flight_queue[index].ready <= cycle) begin
+        stored++;
+      end
+    end
+    return stored;
+  endfunction
+
+  function automatic void arbiter_judge(input longint decided_cycle);
+    int      waiting [SLICES];
+    int      credits;
+    int      expected;
+    int      actual;
+    int      candidate;
+    bit      any_waiting;
+    flight_t entry;
+    credits     = EGRESS_CREDITS - int'(decisions_made) + int'(reads_returned);
+    expected    = -1;
+    any_waiting = 1'b0;
+    for (int slice = 0; slice < SLICES; slice++) begin
+      waiting[slice] = requested[slice] - granted[slice];
+      if (waiting[slice] > WAITING_LIMIT) begin
+        fail($sformatf("slice %0d has %0d blocks waiting in cycle %0d, more than its count holds", slice,
+                       waiting[slice], decided_cycle));
+      end
+      if (waiting[slice] > 0) begin
+        any_waiting = 1'b1;
+      end
+    end
+    blocks_waiting = any_waiting;
+    if (credits > 0) begin
+      for (int step = 1; step <= SLICES; step++) begin
+        candidate = (last_served + step) % SLICES;
+        if (waiting[candidate] > 0) begin
+          expected = candidate;
+          break;
+        end
+      end
+    end
+
+    actual = decision_history[history_index(decided_cycle)];
+    if (actual != expected) begin
+      if (actual < 0) begin
+        fail($sformatf("no decision in cycle %0d, though slice %0d waits and %0d FIFO credits are free",
+                       decided_cycle, expected, credits));
+      end else if (expected < 0 && credits <= 0) begin
+        fail($sformatf("decision for slice %0d in cycle %0d without a FIFO credit", actual, decided_cycle));
+      end else if (expected < 0) begin
+        fail($sformatf("decision for slice %0d in cycle %0d with no block waiting", actual, decided_cycle));
+      end else begin
+        fail($sformatf("decision for slice %0d in cycle %0d, but the round robin after slice %0d picks slice %0d",
+                       actual, decided_cycle, last_served, expected));
+      end
+    end
+    if (actual >= 0) begin
+      granted[actual]++;
+      decisions_made++;
+      last_served = actual;
+      entry.slice = actual;
+      entry.ready = decided_cycle + 6;
+      flight_queue.push_back(entry);
+      arbiter_decisions++;
+    end
+  endfunction
+
+  task automatic arbiter_cycle();
+    longint now;
+    longint decided_cycle;
+    int     decided;
+    int     column;
+    bit     expected_valid;
+    bit     read;
+    now = cycle;
+    if (!checks_on) begin
+      arbiter_armed = 1'b0;
+    end
+
+    // held in reset until the top's own core reset has ended
+    if (rst_n !== 1'b1 || core_high_edges < 2 || !arbiter_armed) begin
+      if (scoreboard_on && egr_valid === 1'b1 && egr_ready === 1'b1) begin
+        unmonitored_blocks++;
+      end
+      if (rst_n !== 1'b1 || core_high_edges < 2) begin
+        arbiter_clear();
+        arbiter_armed = checks_on;
+      end
+      return;
+    end
+    if ($isunknown({probe_out_request, probe_out_grant, probe_chain_valid, probe_fifo_stored})) begin
+      fail("out_request, out_grant, a chain valid bit or the FIFO count is unknown");
+      return;
+    end
+
+    // grants of this cycle name their decision cycles
+    decision_history[history_index(now)] = -1;
+    request_history[history_index(now)]  = probe_out_request;
+    read_history[history_index(now)]     = 1'b0;
+    for (int slice = 0; slice < SLICES; slice++) begin
+      if (probe_out_grant[slice]) begin
+        decided_cycle = now - 1 - longint'(slice) % 3;
+        if (decided_cycle < arbiter_origin) begin
+          fail($sformatf("out_grant of slice %0d in cycle %0d follows no decision since the core reset", slice, now));
+        end else if (decision_history[history_index(decided_cycle)] >= 0) begin
+          fail($sformatf("two decisions in cycle %0d, for slices %0d and %0d", decided_cycle,
+                         decision_history[history_index(decided_cycle)], slice));
+        end else begin
+          decision_history[history_index(decided_cycle)] = slice;
+        end
+      end
+    end
+
+    // decision of three cycles ago
+    if (now - 3 >= arbiter_origin) begin
+      if (now - 5 >= arbiter_origin) begin
+        for (int slice = 0; slice < SLICES; slice++) begin
+          requested[slice] += int'(request_history[history_index(now - 5)][slice]);
+        end
+      end
+      if (now - 4 >= arbiter_origin) begin
+        reads_returned += longint'(read_history[history_index(now - 4)]);
+      end
+      arbiter_judge(now - 3);
+    end
+
+    // chain registers and FIFO
+    for (int slice = 0; slice < SLICES; slice++) begin
+      column         = slice % 3;
+      expected_valid = 1'b0;
+      if (now - 3 - longint'(column) >= arbiter_origin) begin
+        decided        = decision_history[history_index(now - 3 - longint'(column))];
+        expected_valid = decided >= 0 && decided / 3 == slice / 3 && decided % 3 <= column;
+      end
+      if (probe_chain_valid[slice] !== expected_valid) begin
+        fail($sformatf("chain register of slice %0d is %b in cycle %0d, expected %b from the decisions", slice,
+                       probe_chain_valid[slice], now, expected_valid));
+      end
+    end
+    if (int'(probe_fifo_stored) != fifo_model_stored()) begin
+      fail($sformatf("the egress FIFO holds %0d blocks in cycle %0d, expected %0d from the decisions",
+                     probe_fifo_stored, now, fifo_model_stored()));
+    end
+    if (fifo_model_stored() == EGRESS_CREDITS && blocks_waiting) begin
+      fifo_full_waiting = 1'b1;
+    end
+
+    // output register
+    if (egr_valid !== output_model_valid) begin
+      fail($sformatf("egr_valid is %b in cycle %0d, expected %b from the decisions and egr_ready", egr_valid,
+                     now, output_model_valid));
+    end
+    if (output_model_valid && egr_ready === 1'b1) begin
+      arbiter_blocks++;
+      if (int'(egr_block[279:272]) % SLICES != output_model_slice) begin
+        fail($sformatf("block of slot %0d leaves egress where the decision order names slice %0d",
+                       egr_block[279:272], output_model_slice));
+      end
+    end
+    read = flight_queue.size() > 0 && flight_queue[0].ready <= now && (egr_ready === 1'b1 || !output_model_valid);
+    if (read) begin
+      output_model_slice = flight_queue[0].slice;
+      flight_queue.delete(0);
+      read_history[history_index(now)] = 1'b1;
+    end
+    output_model_valid = read || (output_model_valid && egr_ready !== 1'b1);
+  endtask
+
+  // The bench's own check beside the top's assertion: one decision a cycle
+  // leaves at most one row with a block at the east margin.
+  task automatic east_margin_cycle();
+    if (!checks_on) begin
+      return;
+    end
+    if (probe_south_east === 1'b1 && probe_north_east === 1'b1) begin
+      fail("both rows bring a valid block to the east margin in one cycle");
+    end
+    if (probe_south_east === 1'b1 || probe_north_east === 1'b1) begin
+      east_arrivals++;
+    end
+  endtask
+
+  // lengths of the egr_ready low runs that the scripted receiver drives
+  int ready_low_run;
+  int ready_low_flight;
+  int ready_low_last;
+  int ready_low_last_flight;
+  int ready_low_histogram [int];
+
+  task automatic ready_run_cycle();
+    if (egress_mode != EGRESS_SCRIPT) begin
+      ready_low_run = 0;
+      return;
+    end
+    if (egr_ready === 1'b0) begin
+      if (ready_low_run == 0) begin
+        ready_low_flight = egress_in_flight();
+      end
+      ready_low_run++;
+    end else if (ready_low_run > 0) begin
+      ready_low_last        = ready_low_run;
+      ready_low_last_flight = ready_low_flight;
+      if (ready_low_histogram.exists(ready_low_run)) begin
+        ready_low_histogram[ready_low_run]++;
+      end else begin
+        ready_low_histogram[ready_low_run] = 1;
+      end
+      ready_low_run = 0;
+    end
+  endtask
+
   always @(negedge core_clk) begin
     if (!finished) begin
       monitor_cycle();
       egress_cycle();
+      arbiter_cycle();
+      east_margin_cycle();
+      ready_run_cycle();
       ingress_cycle();
       egress_previous_judged = checks_on;
       egr_valid_previous     = egr_valid;
@@ -1391,6 +1727,23 @@ module ars_tb;
     egress_mode           = EGRESS_READY;
     egress_stall_percent  = 0;
     egress_long_stall     = 0;
+    egress_hold_left      = 0;
+    egress_pattern_on     = 1'b0;
+    egress_run_high       = 1'b1;
+    egress_run_left       = 0;
+    ready_low_run         = 0;
+    ready_low_flight      = 0;
+    ready_low_last        = 0;
+    ready_low_last_flight = 0;
+    ready_low_histogram.delete();
+    arbiter_armed         = 1'b0;
+    arbiter_clear();
+    blocks_waiting        = 1'b0;
+    fifo_full_waiting     = 1'b0;
+    arbiter_decisions     = 0;
+    arbiter_blocks        = 0;
+    unmonitored_blocks    = 0;
+    east_arrivals         = 0;
     axi_outputs_previous  = '0;
     cfg_phase_alternating = 1'b0;
     cfg_phase_previous    = 1'b0;
@@ -1412,6 +1765,7 @@ module ars_tb;
       round_exponent[slot] = 0;
       bias_slot[slot]      = 1'b0;
       directed_slot[slot]  = 1'b0;
+      stale_slot[slot]     = 1'b0;
     end
     model_core_reset();
     tap_state             = TLR;
@@ -1814,6 +2168,13 @@ module ars_tb;
 
     // the goal itself is judged from the figure; the floor catches a stalled engine
     report_window("fp32_accumulations_per_cycle", 40.0);
+
+    // The sweep pairs are the first 3 x 384 contributions. The window must
+    // hold the last two whole, or the figure would not show their bursts.
+    if (window_start_count > 2 * SLOTS || window_end_count < 6 * SLOTS) begin
+      fail($sformatf("the throughput window holds contributions %0d to %0d, not the sweep pairs %0d to %0d",
+                     window_start_count, window_end_count, 2 * SLOTS, 6 * SLOTS));
+    end
     check_registers();
   endtask
 
@@ -1868,6 +2229,86 @@ module ars_tb;
     wait_drained();
     egress_mode = EGRESS_READY;
     check_registers();
+  endtask
+
+  // ==========================================================================
+  // Run: egress held for given lengths
+  // ==========================================================================
+
+  // 7 is the FIFO depth, and 8 the FIFO with the output register
+  localparam int HOLD_LENGTHS [6] = '{1, 2, 7, 8, 40, 300};
+  localparam int HOLD_REPEATS [6] = '{8, 8, 8, 8, 4, 2};
+
+  task automatic keep_streams_busy();
+    if (ingress_queue_0.size() < 48 || ingress_queue_1.size() < 48) begin
+      queue_owned_traffic(0, SLOTS, 48);
+    end
+  endtask
+
+  // egr_ready low for exactly the given cycles while blocks are in flight
+  task automatic hold_egress(input int length);
+    int threshold;
+    int waited;
+    keep_streams_busy();
+    threshold = int'($urandom_range(4, 2));
+    waited    = 0;
+    while ((egr_valid !== 1'b1 || egress_in_flight() < threshold) && !finished) begin
+      @(negedge core_clk);
+      waited++;
+      if (waited > 2000) begin
+        fail($sformatf("never %0d blocks in flight for a hold of %0d cycles", threshold, length));
+        return;
+      end
+    end
+    egress_hold_left = length;
+    wait_cycles(length + 2);
+    if (ready_low_last != length) begin
+      fail($sformatf("egr_ready was held low for %0d cycles, not %0d", ready_low_last, length));
+    end
+    if (ready_low_last_flight == 0) begin
+      fail($sformatf("a hold of %0d cycles began with no block in flight", length));
+    end
+    wait_cycles(int'($urandom_range(12)));
+  endtask
+
+  task automatic test_egress_hold();
+    int seen;
+    watchdog_cycles = 60000;
+    start_run();
+    configure_fanin(0, SLOTS, 1, 2);
+    randomize_seeds();
+    egress_mode = EGRESS_SCRIPT;
+
+    // every length in turn, at random points of a full egress
+    for (int repeat_index = 0; repeat_index < 8 && !finished; repeat_index++) begin
+      for (int index = 0; index < 6 && !finished; index++) begin
+        if (repeat_index < HOLD_REPEATS[index]) begin
+          hold_egress(HOLD_LENGTHS[index]);
+        end
+      end
+    end
+
+    // random runs of both levels, also while the streams drain
+    egress_pattern_on = 1'b1;
+    for (int block = 0; block < 30 && !finished; block++) begin
+      keep_streams_busy();
+      wait_cycles(100);
+    end
+    wait_drained();
+    egress_pattern_on = 1'b0;
+    egress_mode       = EGRESS_READY;
+    check_registers();
+
+    for (int index = 0; index < 6; index++) begin
+      seen = ready_low_histogram.exists(HOLD_LENGTHS[index]) ? ready_low_histogram[HOLD_LENGTHS[index]] : 0;
+      $display("egress hold: egr_ready low for exactly %0d cycles %0d times", HOLD_LENGTHS[index], seen);
+      if (seen < HOLD_REPEATS[index]) begin
+        fail($sformatf("egr_ready held low for %0d cycles only %0d times", HOLD_LENGTHS[index], seen));
+      end
+    end
+    if (!fifo_full_waiting) begin
+      fail("the egress FIFO never filled while blocks waited in the slices");
+    end
   endtask
 
   // ==========================================================================
@@ -2953,6 +3394,124 @@ module ars_tb;
   endtask
 
   // ==========================================================================
+  // Run: core reset across egress bursts
+  // ==========================================================================
+
+  localparam int RESET_BURSTS  = 12;
+  localparam int BURST_SLOTS   = 48;
+  localparam int BURST_HOLDS [6] = '{5, 9, 80, 3, 12, 7};
+
+  // fan-in 2 on a quarter of the slots, one child's sweep after the other's
+  task automatic queue_burst(input int base);
+    for (int slot = base; slot < base + BURST_SLOTS && !finished; slot++) begin
+      set_fanin(slot, 2);
+      stale_slot[slot] = 1'b0;
+    end
+    for (int child = 0; child < 2; child++) begin
+      for (int index = 0; index < BURST_SLOTS / 2; index++) begin
+        queue_exact(0, base + index);
+        queue_exact(1, base + BURST_SLOTS / 2 + index);
+      end
+    end
+  endtask
+
+  // Every second reset falls in the cycle in which a chosen slice sees its
+  // grant, so its block is in its own chain register when the top's reset
+  // acts. The others follow a hold of egr_ready, which fills the FIFO. The
+  // probes are read in the cycle that ends with the first edge at which the
+  // top's core reset acts, two edges after rst_n falls. Blocks may still
+  // leave egress up to then, and none may leave after it.
+  task automatic test_reset_egress();
+    int                base;
+    int                offset;
+    int                hold;
+    int                target;
+    int                waited;
+    int                fifo_seen;
+    int                fifo_caught;
+    int                fifo_full;
+    longint            checked_before;
+    logic [SLICES-1:0] chain_seen;
+    logic [SLICES-1:0] chain_caught;
+    watchdog_cycles = 80000;
+    start_run();
+    chain_caught = '0;
+    fifo_caught  = 0;
+    fifo_full    = 0;
+    for (int burst = 0; burst < RESET_BURSTS && !finished; burst++) begin
+      base = BURST_SLOTS * (burst % 4);
+      queue_burst(base);
+
+      // offsets from the burst's first block on egress
+      checked_before = blocks_checked;
+      waited         = 0;
+      while (blocks_checked == checked_before && !finished) begin
+        @(negedge core_clk);
+        waited++;
+        if (waited > 5000) begin
+          fail($sformatf("burst %0d never reached egress", burst));
+          break;
+        end
+      end
+      offset = 2 + 5 * (burst / 2) + 3 * (burst % 2);
+      hold   = (burst % 2 == 1) ? BURST_HOLDS[burst / 2] : 0;
+      target = (burst % 2 == 0) ? (burst / 2) % SLICES : -1;
+      wait_cycles(offset);
+      if (hold > 0) begin
+        egress_mode = EGRESS_HOLD;
+        wait_cycles(hold - 1);
+      end
+      @(negedge core_clk);
+      for (waited = 0; target >= 0 && probe_out_grant[target] !== 1'b1 && waited < 60; waited++) begin
+        @(negedge core_clk);
+      end
+      offset = offset + waited;
+
+      rst_n          = 1'b0;
+      ingress_enable = 2'b00;
+      wait_cycles(2);
+      if (core_low_edges != 2) begin
+        fail($sformatf("probes read %0d edges into the core reset, not 2", core_low_edges));
+      end
+      chain_seen   = probe_chain_valid;
+      fifo_seen    = int'(probe_fifo_stored);
+      chain_caught = chain_caught | chain_seen;
+      fifo_caught  = fifo_caught + int'(fifo_seen > 0);
+      fifo_full    = fifo_full + int'(fifo_seen == EGRESS_CREDITS);
+      $display("reset_egress: burst %0d, reset %0d cycles into it after a hold of %0d: chain registers %b, FIFO %0d",
+               burst, offset + hold, hold, chain_seen, fifo_seen);
+      if (target >= 0 && !chain_seen[target]) begin
+        $display("reset_egress: burst %0d found no grant of slice %0d to reset on", burst, target);
+      end
+      wait_cycles(1);
+      if (egr_valid !== 1'b0) begin
+        fail("egr_valid after the third edge of the core reset");
+      end
+      wait_cycles(5);
+      rst_n = 1'b1;
+      model_core_reset();
+      for (int slot = base; slot < base + BURST_SLOTS; slot++) begin
+        stale_slot[slot] = 1'b1;
+      end
+      egress_mode    = EGRESS_READY;
+      ingress_enable = 2'b11;
+    end
+
+    // traffic after the last reset runs to the end
+    queue_burst(BURST_SLOTS * (RESET_BURSTS % 4));
+    wait_drained();
+    clear_slot_errors();
+    check_registers();
+
+    $display("reset_egress: chain registers caught occupied %b, FIFO occupied at %0d resets, full at %0d",
+             chain_caught, fifo_caught, fifo_full);
+    if (chain_caught !== '1 || fifo_caught == 0) begin
+      fail($sformatf("the resets did not catch every chain register and the FIFO occupied (%b, FIFO %0d times)",
+                     chain_caught, fifo_caught));
+    end
+  endtask
+
+  // ==========================================================================
   // Run: configuration reset
   // ==========================================================================
 
@@ -3288,12 +3847,14 @@ module ars_tb;
       "workload":     test_workload();
       "fanin1":       test_fanin1();
       "egress_stall": test_egress_stall();
+      "egress_hold":  test_egress_hold();
       "forwarding":   test_forwarding();
       "numerics":     test_numerics();
       "config":       test_config();
       "bist":         test_bist();
       "bist_fault":   test_bist();
       "reset_core":   test_reset_core();
+      "reset_egress": test_reset_egress();
       "reset_cfg":    test_reset_cfg();
       "reset_all":    test_reset_all();
       "tap":          test_tap();
@@ -3303,6 +3864,11 @@ module ars_tb;
       fail("bist_fault needs +sram_fault_inst");
     end
     $display("blocks checked: %0d", blocks_checked);
+    $display("egress monitor: %0d decisions judged, %0d blocks in decision order, %0d left around core resets",
+             arbiter_decisions, arbiter_blocks, unmonitored_blocks);
+    if (blocks_checked > 0 && (arbiter_blocks == 0 || east_arrivals == 0)) begin
+      fail("the egress monitors saw no block");
+    end
     finish_run();
   end
 

@@ -28,7 +28,7 @@ package ars_tb_pkg;
 
   localparam logic [31:0] ID_VALUE          = 32'h4152_5301;
   localparam logic [31:0] IDCODE_VALUE      = 32'h0A25_0001;
-  localparam int          OUT_BUFFER_DEPTH  = 10;
+  localparam int          OUT_BUFFER_DEPTH  = 14;
 
   localparam int          RESP_OKAY         = 0;
   localparam int          RESP_SLVERR       = 2;
