@@ -48,7 +48,6 @@ RUNS = [
     "+test=workload",
     "+test=fanin1",
     "+test=egress_stall",
-    "+test=egress_hold",
     "+test=forwarding",
     "+test=numerics",
     "+test=config",
@@ -57,7 +56,6 @@ RUNS = [
     "+test=reset_core",
     "+test=reset_cfg",
     "+test=reset_all",
-    "+test=reset_egress",
     "+test=tap",
 ]
 

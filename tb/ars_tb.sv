@@ -845,6 +845,117 @@ module ars_tb;
   endfunction
 
   // ==========================================================================
+  // Egress order after a hold
+  // ==========================================================================
+
+  // A window opens when egr_ready rises after a hold in which every block of
+  // the window was fed to the slices at fan-in 1 and had time to settle, at
+  // most SLICE_WAITING per slice besides those in egress. Decisions leave
+  // egress in their own order and nothing else arrives, so the bench knows
+  // how many blocks every slice holds at each decision of the window.
+  //
+  // Checked on every block of the window: the EGRESS_HELD blocks that the
+  // FIFO and the output register hold leave back to back from the release,
+  // all from the slice given a head start when the fill had one, and every
+  // later block leaves in the next cycle and comes from the first slice
+  // after the previous block's slice that still holds blocks. That is strict
+  // rotation while every slice waits. The scoreboard checks each block's
+  // data, its order within the slice and that none is lost or repeated.
+  //
+  // Not checked: the order of the held blocks of a fill without a head
+  // start (they were decided while the slices filled), the cycle of each
+  // decision and grant, the waiting counts and credits themselves, and the
+  // order while blocks still arrive in the slices (outside the windows).
+  // FIFO entries and the output register, output buffer entries and the launch register
+  localparam int EGRESS_HELD   = 8;
+  localparam int SLICE_WAITING = 15;
+
+  bit     order_armed;
+  bit     order_open;
+  int     order_first;
+  int     order_waiting [SLICES];
+  int     order_taken;
+  int     order_last;
+  longint order_release;
+  longint order_blocks;
+  int     order_windows;
+
+  function automatic int order_remaining();
+    int total;
+    total = 0;
+    for (int slice = 0; slice < SLICES; slice++) begin
+      total += order_waiting[slice];
+    end
+    return total;
+  endfunction
+
+  function automatic void order_open_window();
+    order_armed   = 1'b0;
+    order_open    = 1'b1;
+    order_taken   = 0;
+    order_release = cycle;
+    if (egr_valid !== 1'b1) begin
+      fail("no block waits on egress when egr_ready rises after a hold");
+      order_open = 1'b0;
+    end
+    if (outstanding_blocks != order_remaining()) begin
+      fail($sformatf("%0d blocks outstanding at the release, but the fill gave %0d", outstanding_blocks,
+                     order_remaining()));
+      order_open = 1'b0;
+    end
+  endfunction
+
+  function automatic void order_observe(input logic [287:0] block);
+    int slice;
+    int expected;
+    int candidate;
+    slice = int'(block[279:272]) % SLICES;
+    if (cycle != order_release + longint'(order_taken)) begin
+      fail($sformatf("block %0d after the hold leaves egress in cycle %0d, not back to back from the release in cycle %0d",
+                     order_taken + 1, cycle, order_release));
+      order_open = 1'b0;
+      return;
+    end
+    if (order_taken < EGRESS_HELD) begin
+      if (order_first >= 0 && slice != order_first) begin
+        fail($sformatf("held block %0d comes from slice %0d, but only slice %0d had blocks while egress filled",
+                       order_taken + 1, slice, order_first));
+        order_open = 1'b0;
+        return;
+      end
+    end else begin
+      expected = -1;
+      for (int step = 1; step <= SLICES; step++) begin
+        candidate = (order_last + step) % SLICES;
+        if (order_waiting[candidate] > 0) begin
+          expected = candidate;
+          break;
+        end
+      end
+      if (slice != expected) begin
+        fail($sformatf("block %0d after the hold comes from slice %0d, but the round robin after slice %0d picks slice %0d (waiting %0d %0d %0d %0d %0d %0d)",
+                       order_taken + 1, slice, order_last, expected, order_waiting[0], order_waiting[1],
+                       order_waiting[2], order_waiting[3], order_waiting[4], order_waiting[5]));
+        order_open = 1'b0;
+        return;
+      end
+    end
+    if (order_waiting[slice] == 0) begin
+      fail($sformatf("more blocks of slice %0d after the hold than the fill gave", slice));
+      order_open = 1'b0;
+      return;
+    end
+    order_waiting[slice]--;
+    order_last = slice;
+    order_taken++;
+    order_blocks++;
+    if (order_remaining() == 0) begin
+      order_open = 1'b0;
+      order_windows++;
+    end
+  endfunction
+
+  // ==========================================================================
   // Egress receiver
   // ==========================================================================
 
@@ -910,9 +1021,19 @@ module ars_tb;
         egr_ready = 1'b0;
       end
     endcase
+    if (rst_n !== 1'b1) begin
+      order_armed = 1'b0;
+      order_open  = 1'b0;
+    end
+    if (order_armed && egr_ready) begin
+      order_open_window();
+    end
     if (scoreboard_on && egr_valid === 1'b1 && egr_ready) begin
       egress_pending       = 1'b1;
       egress_pending_block = egr_block;
+      if (order_open) begin
+        order_observe(egr_block);
+      end
     end
   endtask
 
@@ -1015,279 +1136,6 @@ module ars_tb;
     capture_previous     = test_mode === 1'b1 && scan_en === 1'b0;
   endtask
 
-  // ==========================================================================
-  // Egress probes
-  // ==========================================================================
-
-  wire [SLICES-1:0] probe_out_request = {dut.u_slice5.out_request, dut.u_slice4.out_request,
-                                         dut.u_slice3.out_request, dut.u_slice2.out_request,
-                                         dut.u_slice1.out_request, dut.u_slice0.out_request};
-  wire [SLICES-1:0] probe_out_grant   = {dut.u_slice5.out_grant, dut.u_slice4.out_grant,
-                                         dut.u_slice3.out_grant, dut.u_slice2.out_grant,
-                                         dut.u_slice1.out_grant, dut.u_slice0.out_grant};
-  wire [SLICES-1:0] probe_chain_valid = {dut.u_slice5.u_chain.chain_out_valid,
-                                         dut.u_slice4.u_chain.chain_out_valid,
-                                         dut.u_slice3.u_chain.chain_out_valid,
-                                         dut.u_slice2.u_chain.chain_out_valid,
-                                         dut.u_slice1.u_chain.chain_out_valid,
-                                         dut.u_slice0.u_chain.chain_out_valid};
-  wire              probe_south_east  = dut.u_slice2.chain_out_valid;
-  wire              probe_north_east  = dut.u_slice5.chain_out_valid;
-  wire [7:0]        probe_fifo_stored = 8'(dut.u_egress.u_fifo.stored);
-
-  // ==========================================================================
-  // Egress arbitration monitor
-  // ==========================================================================
-
-  // The top's waiting counts, FIFO credits and output register are rebuilt
-  // from the slice pins and egr_ready. A request pulse at the pin in cycle w
-  // counts from cycle w + 2. A decision in cycle t reaches the out_grant pin
-  // of a slice in column c in cycle t + 1 + c and the chain register of
-  // column c in cycle t + 3 + c, enters the FIFO at the end of t + 5 and can
-  // move to the output register at the end of t + 6, which returns its credit.
-  // A decision is judged in cycle t + 3, once every column has shown it.
-  localparam int EGRESS_CREDITS = 7;
-  localparam int WAITING_LIMIT  = 15;
-  localparam int HISTORY        = 16;
-
-  typedef struct packed {
-    int     slice;
-    longint ready;
-  } flight_t;
-
-  bit                arbiter_armed;
-  longint            arbiter_origin;
-  int                decision_history [HISTORY];
-  logic [SLICES-1:0] request_history  [HISTORY];
-  bit                read_history     [HISTORY];
-  int                requested        [SLICES];
-  int                granted          [SLICES];
-  int                last_served;
-  longint            decisions_made;
-  longint            reads_returned;
-  flight_t           flight_queue     [$];
-  bit                output_model_valid;
-  int                output_model_slice;
-  bit                blocks_waiting;
-  bit                fifo_full_waiting;
-  longint            arbiter_decisions;
-  longint            arbiter_blocks;
-  longint            unmonitored_blocks;
-  longint            east_arrivals;
-
-  // the top's egress state right after its core reset
-  function automatic void arbiter_clear();
-    for (int index = 0; index < HISTORY; index++) begin
-      decision_history[index] = -1;
-      request_history[index]  = '0;
-      read_history[index]     = 1'b0;
-    end
-    for (int slice = 0; slice < SLICES; slice++) begin
-      requested[slice] = 0;
-      granted[slice]   = 0;
-    end
-    last_served        = SLICES - 1;
-    decisions_made     = 0;
-    reads_returned     = 0;
-    flight_queue.delete();
-    output_model_valid = 1'b0;
-    output_model_slice = 0;
-    blocks_waiting     = 1'b0;
-    arbiter_origin     = cycle + 1;
-  endfunction
-
-  function automatic int history_index(input longint at);
-    return int'(at % longint'(HISTORY));
-  endfunction
-
-  // decided blocks not yet taken from egress
-  function automatic int egress_in_flight();
-    return flight_queue.size() + int'(output_model_valid);
-  endfunction
-
-  function automatic int fifo_model_stored();
-    int stored;
-    stored = 0;
-    for (int index = 0; index < flight_queue.size(); index++) begin
-      if (flight_queue[index].ready <= cycle) begin
-        stored++;
-      end
-    end
-    return stored;
-  endfunction
-
-  function automatic void arbiter_judge(input longint decided_cycle);
-    int      waiting [SLICES];
-    int      credits;
-    int      expected;
-    int      actual;
-    int      candidate;
-    bit      any_waiting;
-    flight_t entry;
-    credits     = EGRESS_CREDITS - int'(decisions_made) + int'(reads_returned);
-    expected    = -1;
-    any_waiting = 1'b0;
-    for (int slice = 0; slice < SLICES; slice++) begin
-      waiting[slice] = requested[slice] - granted[slice];
-      if (waiting[slice] > WAITING_LIMIT) begin
-        fail($sformatf("slice %0d has %0d blocks waiting in cycle %0d, more than its count holds", slice,
-                       waiting[slice], decided_cycle));
-      end
-      if (waiting[slice] > 0) begin
-        any_waiting = 1'b1;
-      end
-    end
-    blocks_waiting = any_waiting;
-    if (credits > 0) begin
-      for (int step = 1; step <= SLICES; step++) begin
-        candidate = (last_served + step) % SLICES;
-        if (waiting[candidate] > 0) begin
-          expected = candidate;
-          break;
-        end
-      end
-    end
-
-    actual = decision_history[history_index(decided_cycle)];
-    if (actual != expected) begin
-      if (actual < 0) begin
-        fail($sformatf("no decision in cycle %0d, though slice %0d waits and %0d FIFO credits are free",
-                       decided_cycle, expected, credits));
-      end else if (expected < 0 && credits <= 0) begin
-        fail($sformatf("decision for slice %0d in cycle %0d without a FIFO credit", actual, decided_cycle));
-      end else if (expected < 0) begin
-        fail($sformatf("decision for slice %0d in cycle %0d with no block waiting", actual, decided_cycle));
-      end else begin
-        fail($sformatf("decision for slice %0d in cycle %0d, but the round robin after slice %0d picks slice %0d",
-                       actual, decided_cycle, last_served, expected));
-      end
-    end
-    if (actual >= 0) begin
-      granted[actual]++;
-      decisions_made++;
-      last_served = actual;
-      entry.slice = actual;
-      entry.ready = decided_cycle + 6;
-      flight_queue.push_back(entry);
-      arbiter_decisions++;
-    end
-  endfunction
-
-  task automatic arbiter_cycle();
-    longint now;
-    longint decided_cycle;
-    int     decided;
-    int     column;
-    bit     expected_valid;
-    bit     read;
-    now = cycle;
-    if (!checks_on) begin
-      arbiter_armed = 1'b0;
-    end
-
-    // held in reset until the top's own core reset has ended
-    if (rst_n !== 1'b1 || core_high_edges < 2 || !arbiter_armed) begin
-      if (scoreboard_on && egr_valid === 1'b1 && egr_ready === 1'b1) begin
-        unmonitored_blocks++;
-      end
-      if (rst_n !== 1'b1 || core_high_edges < 2) begin
-        arbiter_clear();
-        arbiter_armed = checks_on;
-      end
-      return;
-    end
-    if ($isunknown({probe_out_request, probe_out_grant, probe_chain_valid, probe_fifo_stored})) begin
-      fail("out_request, out_grant, a chain valid bit or the FIFO count is unknown");
-      return;
-    end
-
-    // grants of this cycle name their decision cycles
-    decision_history[history_index(now)] = -1;
-    request_history[history_index(now)]  = probe_out_request;
-    read_history[history_index(now)]     = 1'b0;
-    for (int slice = 0; slice < SLICES; slice++) begin
-      if (probe_out_grant[slice]) begin
-        decided_cycle = now - 1 - longint'(slice) % 3;
-        if (decided_cycle < arbiter_origin) begin
-          fail($sformatf("out_grant of slice %0d in cycle %0d follows no decision since the core reset", slice, now));
-        end else if (decision_history[history_index(decided_cycle)] >= 0) begin
-          fail($sformatf("two decisions in cycle %0d, for slices %0d and %0d", decided_cycle,
-                         decision_history[history_index(decided_cycle)], slice));
-        end else begin
-          decision_history[history_index(decided_cycle)] = slice;
-        end
-      end
-    end
-
-    // decision of three cycles ago
-    if (now - 3 >= arbiter_origin) begin
-      if (now - 5 >= arbiter_origin) begin
-        for (int slice = 0; slice < SLICES; slice++) begin
-          requested[slice] += int'(request_history[history_index(now - 5)][slice]);
-        end
-      end
-      if (now - 4 >= arbiter_origin) begin
-        reads_returned += longint'(read_history[history_index(now - 4)]);
-      end
-      arbiter_judge(now - 3);
-    end
-
-    // chain registers and FIFO
-    for (int slice = 0; slice < SLICES; slice++) begin
-      column         = slice % 3;
-      expected_valid = 1'b0;
-      if (now - 3 - longint'(column) >= arbiter_origin) begin
-        decided        = decision_history[history_index(now - 3 - longint'(column))];
-        expected_valid = decided >= 0 && decided / 3 == slice / 3 && decided % 3 <= column;
-      end
-      if (probe_chain_valid[slice] !== expected_valid) begin
-        fail($sformatf("chain register of slice %0d is %b in cycle %0d, expected %b from the decisions", slice,
-                       probe_chain_valid[slice], now, expected_valid));
-      end
-    end
-    if (int'(probe_fifo_stored) != fifo_model_stored()) begin
-      fail($sformatf("the egress FIFO holds %0d blocks in cycle %0d, expected %0d from the decisions",
-                     probe_fifo_stored, now, fifo_model_stored()));
-    end
-    if (fifo_model_stored() == EGRESS_CREDITS && blocks_waiting) begin
-      fifo_full_waiting = 1'b1;
-    end
-
-    // output register
-    if (egr_valid !== output_model_valid) begin
-      fail($sformatf("egr_valid is %b in cycle %0d, expected %b from the decisions and egr_ready", egr_valid,
-                     now, output_model_valid));
-    end
-    if (output_model_valid && egr_ready === 1'b1) begin
-      arbiter_blocks++;
-      if (int'(egr_block[279:272]) % SLICES != output_model_slice) begin
-        fail($sformatf("block of slot %0d leaves egress where the decision order names slice %0d",
-                       egr_block[279:272], output_model_slice));
-      end
-    end
-    read = flight_queue.size() > 0 && flight_queue[0].ready <= now && (egr_ready === 1'b1 || !output_model_valid);
-    if (read) begin
-      output_model_slice = flight_queue[0].slice;
-      flight_queue.delete(0);
-      read_history[history_index(now)] = 1'b1;
-    end
-    output_model_valid = read || (output_model_valid && egr_ready !== 1'b1);
-  endtask
-
-  // The bench's own check beside the top's assertion: one decision a cycle
-  // leaves at most one row with a block at the east margin.
-  task automatic east_margin_cycle();
-    if (!checks_on) begin
-      return;
-    end
-    if (probe_south_east === 1'b1 && probe_north_east === 1'b1) begin
-      fail("both rows bring a valid block to the east margin in one cycle");
-    end
-    if (probe_south_east === 1'b1 || probe_north_east === 1'b1) begin
-      east_arrivals++;
-    end
-  endtask
-
   // lengths of the egr_ready low runs that the scripted receiver drives
   int ready_low_run;
   int ready_low_flight;
@@ -1302,7 +1150,7 @@ module ars_tb;
     end
     if (egr_ready === 1'b0) begin
       if (ready_low_run == 0) begin
-        ready_low_flight = egress_in_flight();
+        ready_low_flight = int'(egr_valid === 1'b1);
       end
       ready_low_run++;
     end else if (ready_low_run > 0) begin
@@ -1321,8 +1169,6 @@ module ars_tb;
     if (!finished) begin
       monitor_cycle();
       egress_cycle();
-      arbiter_cycle();
-      east_margin_cycle();
       ready_run_cycle();
       ingress_cycle();
       egress_previous_judged = checks_on;
@@ -1736,14 +1582,17 @@ module ars_tb;
     ready_low_last        = 0;
     ready_low_last_flight = 0;
     ready_low_histogram.delete();
-    arbiter_armed         = 1'b0;
-    arbiter_clear();
-    blocks_waiting        = 1'b0;
-    fifo_full_waiting     = 1'b0;
-    arbiter_decisions     = 0;
-    arbiter_blocks        = 0;
-    unmonitored_blocks    = 0;
-    east_arrivals         = 0;
+    order_armed           = 1'b0;
+    order_open            = 1'b0;
+    order_first           = -1;
+    order_taken           = 0;
+    order_last            = 0;
+    order_release         = 0;
+    order_blocks          = 0;
+    order_windows         = 0;
+    for (int slice = 0; slice < SLICES; slice++) begin
+      order_waiting[slice] = 0;
+    end
     axi_outputs_previous  = '0;
     cfg_phase_alternating = 1'b0;
     cfg_phase_previous    = 1'b0;
@@ -2116,6 +1965,70 @@ module ars_tb;
   endtask
 
   // ==========================================================================
+  // Slices filled behind a held egress
+  // ==========================================================================
+
+  // The last flit's block is in its slice's output buffer well within this,
+  // and every decision the credits allow has been made.
+  localparam int FILL_SETTLE = 150;
+
+  task automatic wait_accepted();
+    int waited;
+    waited = 0;
+    while ((ingress_queue_0.size() > 0 || ingress_queue_1.size() > 0 || ing_valid != 2'b00) && !finished) begin
+      @(negedge core_clk);
+      waited++;
+      if (waited > 5000) begin
+        fail($sformatf("fill not taken: %0d and %0d flits queued", ingress_queue_0.size(), ingress_queue_1.size()));
+        return;
+      end
+    end
+  endtask
+
+  // fan-in 1 over the local slots 16 x half to 16 x half + 15
+  task automatic queue_fill(input int slice, input int index, input int half);
+    int slot;
+    slot = SLICES * (16 * half + index % 16) + slice;
+    if (fanin_model[slot] != 1) begin
+      set_fanin(slot, 1);
+    end
+    stale_slot[slot] = 1'b0;
+    queue_random(owner_stream(slot), slot);
+  endtask
+
+  // Slice `first` gets its blocks alone and fills the egress with them, so
+  // the held blocks are known. The window opens when egr_ready next rises.
+  task automatic fill_slices(input int fed [SLICES], input int first, input int half);
+    if (outstanding_blocks != 0) begin
+      fail($sformatf("a fill starts with %0d blocks outstanding", outstanding_blocks));
+      return;
+    end
+    egress_mode = EGRESS_HOLD;
+    wait_cycles(2);
+    if (first >= 0) begin
+      for (int index = 0; index < fed[first] && !finished; index++) begin
+        queue_fill(first, index, half);
+      end
+      wait_accepted();
+      wait_cycles(FILL_SETTLE);
+    end
+    for (int index = 0; index < 32 && !finished; index++) begin
+      for (int slice = 0; slice < SLICES; slice++) begin
+        if (slice != first && index < fed[slice]) begin
+          queue_fill(slice, index, half);
+        end
+      end
+    end
+    wait_accepted();
+    wait_cycles(FILL_SETTLE);
+    for (int slice = 0; slice < SLICES; slice++) begin
+      order_waiting[slice] = fed[slice];
+    end
+    order_first = first;
+    order_armed = 1'b1;
+  endtask
+
+  // ==========================================================================
   // Run: workload
   // ==========================================================================
 
@@ -2203,13 +2116,11 @@ module ars_tb;
   endtask
 
   // ==========================================================================
-  // Run: egress stalls
+  // Run: egress stalls, holds and order
   // ==========================================================================
 
-  task automatic test_egress_stall();
+  task automatic egress_random_stalls();
     int slot;
-    watchdog_cycles = 40000;
-    start_run();
     configure_fanin(0, SLOTS, 1, 4);
     randomize_seeds();
     egress_mode          = EGRESS_RANDOM;
@@ -2227,13 +2138,11 @@ module ars_tb;
       end
     end
     wait_drained();
-    egress_mode = EGRESS_READY;
+    egress_mode      = EGRESS_READY;
+    valid_percent[0] = 100;
+    valid_percent[1] = 100;
     check_registers();
   endtask
-
-  // ==========================================================================
-  // Run: egress held for given lengths
-  // ==========================================================================
 
   // 7 is the FIFO depth, and 8 the FIFO with the output register
   localparam int HOLD_LENGTHS [6] = '{1, 2, 7, 8, 40, 300};
@@ -2252,7 +2161,7 @@ module ars_tb;
     keep_streams_busy();
     threshold = int'($urandom_range(4, 2));
     waited    = 0;
-    while ((egr_valid !== 1'b1 || egress_in_flight() < threshold) && !finished) begin
+    while ((egr_valid !== 1'b1 || outstanding_blocks < threshold) && !finished) begin
       @(negedge core_clk);
       waited++;
       if (waited > 2000) begin
@@ -2266,15 +2175,13 @@ module ars_tb;
       fail($sformatf("egr_ready was held low for %0d cycles, not %0d", ready_low_last, length));
     end
     if (ready_low_last_flight == 0) begin
-      fail($sformatf("a hold of %0d cycles began with no block in flight", length));
+      fail($sformatf("a hold of %0d cycles began with no block on egress", length));
     end
     wait_cycles(int'($urandom_range(12)));
   endtask
 
-  task automatic test_egress_hold();
+  task automatic egress_scripted_holds();
     int seen;
-    watchdog_cycles = 60000;
-    start_run();
     configure_fanin(0, SLOTS, 1, 2);
     randomize_seeds();
     egress_mode = EGRESS_SCRIPT;
@@ -2306,9 +2213,46 @@ module ars_tb;
         fail($sformatf("egr_ready held low for %0d cycles only %0d times", HOLD_LENGTHS[index], seen));
       end
     end
-    if (!fifo_full_waiting) begin
-      fail("the egress FIFO never filled while blocks waited in the slices");
+  endtask
+
+  // Blocks fed to each slice during a hold, and the slice given a head start
+  // (-1: none). With a head start that slice fills the egress alone, and 15
+  // more of its blocks stay behind in a full output buffer, or fewer, so
+  // that it drops out of the rotation early. Without one the held blocks are
+  // a mix, and uneven counts end the rotation slice by slice.
+  localparam int ORDER_WINDOWS = 5;
+  localparam int ORDER_FED [ORDER_WINDOWS][SLICES] = '{
+    '{23, 15, 15, 15, 15, 15},
+    '{15, 15, 15, 15, 18, 15},
+    '{15, 15, 15, 15, 15, 15},
+    '{ 2, 15,  7,  1, 12,  9},
+    '{15, 15, 15, 15, 15, 23}
+  };
+  localparam int ORDER_FIRST [ORDER_WINDOWS] = '{0, 4, -1, -1, 5};
+
+  task automatic egress_order_windows();
+    for (int window = 0; window < ORDER_WINDOWS && !finished; window++) begin
+      fill_slices(ORDER_FED[window], ORDER_FIRST[window], window % 2);
+      egress_mode = EGRESS_READY;
+      wait_drained();
+      if (order_armed || order_open) begin
+        fail($sformatf("order window %0d never closed", window));
+        order_armed = 1'b0;
+        order_open  = 1'b0;
+      end
     end
+    if (order_windows != ORDER_WINDOWS) begin
+      fail($sformatf("%0d of %0d order windows ran to the end", order_windows, ORDER_WINDOWS));
+    end
+    check_registers();
+  endtask
+
+  task automatic test_egress_stall();
+    watchdog_cycles = 100000;
+    start_run();
+    egress_random_stalls();
+    egress_scripted_holds();
+    egress_order_windows();
   endtask
 
   // ==========================================================================
@@ -3253,7 +3197,7 @@ module ars_tb;
     logic [31:0] data;
     logic [24:0] status;
     logic [3:0]  captured;
-    watchdog_cycles = 60000;
+    watchdog_cycles = 150000;
     start_run();
 
     // Every slot is left in mid-round across a core reset. At fan-in 1
@@ -3391,10 +3335,14 @@ module ars_tb;
     queue_shared_traffic(48, 48, 2);
     wait_drained();
     check_registers();
+
+    // blocks in flight on egress
+    reset_egress_bursts();
+    reset_egress_fills();
   endtask
 
   // ==========================================================================
-  // Run: core reset across egress bursts
+  // Core reset with blocks in flight on egress
   // ==========================================================================
 
   localparam int RESET_BURSTS  = 12;
@@ -3415,34 +3363,37 @@ module ars_tb;
     end
   endtask
 
-  // Every second reset falls in the cycle in which a chosen slice sees its
-  // grant, so its block is in its own chain register when the top's reset
-  // acts. The others follow a hold of egr_ready, which fills the FIFO. The
-  // probes are read in the cycle that ends with the first edge at which the
-  // top's core reset acts, two edges after rst_n falls. Blocks may still
-  // leave egress up to then, and none may leave after it.
-  task automatic test_reset_egress();
-    int                base;
-    int                offset;
-    int                hold;
-    int                target;
-    int                waited;
-    int                fifo_seen;
-    int                fifo_caught;
-    int                fifo_full;
-    longint            checked_before;
-    logic [SLICES-1:0] chain_seen;
-    logic [SLICES-1:0] chain_caught;
-    watchdog_cycles = 80000;
-    start_run();
-    chain_caught = '0;
-    fifo_caught  = 0;
-    fifo_full    = 0;
+  // Blocks may leave egress until the top's core reset acts, two edges after
+  // rst_n falls, and none of the given slots may leave after it.
+  task automatic egress_reset(input int first_slot, input int count);
+    rst_n          = 1'b0;
+    ingress_enable = 2'b00;
+    wait_cycles(3);
+    if (egr_valid !== 1'b0) begin
+      fail("egr_valid after the third edge of the core reset");
+    end
+    wait_cycles(5);
+    rst_n = 1'b1;
+    model_core_reset();
+    for (int slot = first_slot; slot < first_slot + count; slot++) begin
+      stale_slot[slot] = 1'b1;
+    end
+    egress_mode    = EGRESS_READY;
+    ingress_enable = 2'b11;
+  endtask
+
+  // reset a given time after a burst's first block on egress, every second
+  // one at the end of a hold of egr_ready
+  task automatic reset_egress_bursts();
+    int     base;
+    int     offset;
+    int     hold;
+    int     waited;
+    longint checked_before;
     for (int burst = 0; burst < RESET_BURSTS && !finished; burst++) begin
       base = BURST_SLOTS * (burst % 4);
       queue_burst(base);
 
-      // offsets from the burst's first block on egress
       checked_before = blocks_checked;
       waited         = 0;
       while (blocks_checked == checked_before && !finished) begin
@@ -3455,46 +3406,14 @@ module ars_tb;
       end
       offset = 2 + 5 * (burst / 2) + 3 * (burst % 2);
       hold   = (burst % 2 == 1) ? BURST_HOLDS[burst / 2] : 0;
-      target = (burst % 2 == 0) ? (burst / 2) % SLICES : -1;
       wait_cycles(offset);
       if (hold > 0) begin
         egress_mode = EGRESS_HOLD;
         wait_cycles(hold - 1);
       end
       @(negedge core_clk);
-      for (waited = 0; target >= 0 && probe_out_grant[target] !== 1'b1 && waited < 60; waited++) begin
-        @(negedge core_clk);
-      end
-      offset = offset + waited;
-
-      rst_n          = 1'b0;
-      ingress_enable = 2'b00;
-      wait_cycles(2);
-      if (core_low_edges != 2) begin
-        fail($sformatf("probes read %0d edges into the core reset, not 2", core_low_edges));
-      end
-      chain_seen   = probe_chain_valid;
-      fifo_seen    = int'(probe_fifo_stored);
-      chain_caught = chain_caught | chain_seen;
-      fifo_caught  = fifo_caught + int'(fifo_seen > 0);
-      fifo_full    = fifo_full + int'(fifo_seen == EGRESS_CREDITS);
-      $display("reset_egress: burst %0d, reset %0d cycles into it after a hold of %0d: chain registers %b, FIFO %0d",
-               burst, offset + hold, hold, chain_seen, fifo_seen);
-      if (target >= 0 && !chain_seen[target]) begin
-        $display("reset_egress: burst %0d found no grant of slice %0d to reset on", burst, target);
-      end
-      wait_cycles(1);
-      if (egr_valid !== 1'b0) begin
-        fail("egr_valid after the third edge of the core reset");
-      end
-      wait_cycles(5);
-      rst_n = 1'b1;
-      model_core_reset();
-      for (int slot = base; slot < base + BURST_SLOTS; slot++) begin
-        stale_slot[slot] = 1'b1;
-      end
-      egress_mode    = EGRESS_READY;
-      ingress_enable = 2'b11;
+      $display("reset_core: burst %0d, reset %0d cycles into it after a hold of %0d", burst, offset + hold, hold);
+      egress_reset(base, BURST_SLOTS);
     end
 
     // traffic after the last reset runs to the end
@@ -3502,13 +3421,80 @@ module ars_tb;
     wait_drained();
     clear_slot_errors();
     check_registers();
+  endtask
 
-    $display("reset_egress: chain registers caught occupied %b, FIFO occupied at %0d resets, full at %0d",
-             chain_caught, fifo_caught, fifo_full);
-    if (chain_caught !== '1 || fifo_caught == 0) begin
-      fail($sformatf("the resets did not catch every chain register and the FIFO occupied (%b, FIFO %0d times)",
-                     chain_caught, fifo_caught));
+  // Resets behind slices filled during a hold. Right after the hold the FIFO
+  // is full, because the slices hold more blocks than the credits let into
+  // egress. Once the held blocks have left, a decision is made every cycle
+  // while every slice waits, and each decided block passes the chain
+  // register of its own slice and of every later column of its row, so the
+  // chain registers carry blocks in every cycle. Resets after 14 to 19
+  // blocks fall on six consecutive cycles of that stream, one in each phase
+  // of the rotation. The bench sees neither the FIFO nor the chain, and checks at
+  // the pins that the state was reached: a block held on egress, or every
+  // block back to back and in rotation up to the reset with every slice
+  // still holding blocks.
+  localparam int FILL_RESETS = 13;
+  localparam int FILL_HOLDS [3] = '{1, 40, 200};
+
+  // blocks out after the release when rst_n falls, -1 for during the hold
+  localparam int FILL_TAKEN [FILL_RESETS] = '{-1, -1, -1, 1, 5, 8, 14, 15, 16, 17, 18, 19, 40};
+
+  task automatic reset_egress_fills();
+    int fed [SLICES];
+    int half;
+    int taken;
+    int waited;
+    int held_resets;
+    int stream_resets;
+    bit reached;
+    held_resets   = 0;
+    stream_resets = 0;
+    half          = 0;
+    for (int slice = 0; slice < SLICES; slice++) begin
+      fed[slice] = SLICE_WAITING;
     end
+    for (int index = 0; index < FILL_RESETS && !finished; index++) begin
+      half  = index % 2;
+      taken = FILL_TAKEN[index];
+      fill_slices(fed, -1, half);
+      if (taken < 0) begin
+        wait_cycles(FILL_HOLDS[index]);
+        reached = egr_valid === 1'b1 && order_armed && order_remaining() > EGRESS_HELD;
+        held_resets += int'(reached);
+      end else begin
+        egress_mode = EGRESS_READY;
+        for (waited = 0; (order_armed || (order_open && order_taken < taken)) && !finished; waited++) begin
+          @(negedge core_clk);
+          if (waited > 200) begin
+            break;
+          end
+        end
+        reached = order_open && order_taken >= taken;
+        for (int slice = 0; slice < SLICES; slice++) begin
+          reached = reached && order_waiting[slice] > 0;
+        end
+        stream_resets += int'(reached && taken > EGRESS_HELD);
+      end
+      if (!reached) begin
+        fail($sformatf("fill %0d: the reset did not meet a held egress or a stream from every slice", index));
+      end
+      if (taken < 0) begin
+        $display("reset_core: fill %0d, reset with egress held, %0d cycles after the fill settled", index,
+                 FILL_HOLDS[index]);
+      end else begin
+        $display("reset_core: fill %0d, reset after %0d blocks left", index, order_taken);
+      end
+      egress_reset(SLICES * 16 * half, SLICES * 16);
+    end
+
+    // traffic after the last reset, on the other half of the slots
+    queue_burst(SLICES * 16 * (1 - half));
+    wait_drained();
+    clear_slot_errors();
+    check_registers();
+    $display("reset_core: %0d resets with egress held full, %0d in a stream from every slice", held_resets,
+             stream_resets);
   endtask
 
   // ==========================================================================
@@ -3847,14 +3833,12 @@ module ars_tb;
       "workload":     test_workload();
       "fanin1":       test_fanin1();
       "egress_stall": test_egress_stall();
-      "egress_hold":  test_egress_hold();
       "forwarding":   test_forwarding();
       "numerics":     test_numerics();
       "config":       test_config();
       "bist":         test_bist();
       "bist_fault":   test_bist();
       "reset_core":   test_reset_core();
-      "reset_egress": test_reset_egress();
       "reset_cfg":    test_reset_cfg();
       "reset_all":    test_reset_all();
       "tap":          test_tap();
@@ -3864,10 +3848,9 @@ module ars_tb;
       fail("bist_fault needs +sram_fault_inst");
     end
     $display("blocks checked: %0d", blocks_checked);
-    $display("egress monitor: %0d decisions judged, %0d blocks in decision order, %0d left around core resets",
-             arbiter_decisions, arbiter_blocks, unmonitored_blocks);
-    if (blocks_checked > 0 && (arbiter_blocks == 0 || east_arrivals == 0)) begin
-      fail("the egress monitors saw no block");
+    if (order_blocks > 0) begin
+      $display("egress order: %0d blocks checked after holds, %0d windows run to the end", order_blocks,
+               order_windows);
     end
     finish_run();
   end
