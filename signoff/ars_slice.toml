@@ -76,12 +76,3 @@ reason = "scan flops, chains and lockup latches are added by the layout flow"
 what   = "latch"
 names  = ["scan_lockup_*"]
 reason = "lockup latch at the end of each scan chain, transparent while core_clk is low, so the chain's last bit holds for half a cycle at scan_out"
-
-# ----------------------------------------------------------------------------
-# Structure
-# ----------------------------------------------------------------------------
-
-[[allow]]
-what   = "constant_output"
-names  = ["out_block[277]", "out_block[278]", "out_block[279]", "out_block[284]", "out_block[285]", "out_block[286]", "out_block[287]"]
-reason = "the local slot is 0 to 31, so the upper three bits of the block's slot byte are 0, and bits 287:284 are reserved and 0 (Riseland-ARS interface, section 2)"

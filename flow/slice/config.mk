@@ -62,7 +62,7 @@ export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_DIR)/dont_use.tcl
 # Chains are stitched after the first global placement, so that the pin
 # placement and the second global placement see them.
 export POST_GLOBAL_PLACE_SKIP_IO_TCL    = $(FLOW_DIR)/scan_stitch.tcl
-export SCAN_CHAINS                      = 16
+export SCAN_CHAINS                      = 18
 
 # ----------------------------------------------------------------------------
 # Clock tree

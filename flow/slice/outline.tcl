@@ -10,8 +10,6 @@ set utilization   0.66
 set growth        0.15
 set channel_x     $::env(TOP_CHANNEL_X)
 set channel_y     $::env(TOP_CHANNEL_Y)
-set step_x        0.432
-set step_y        0.540
 set margin_y      0.270
 
 # Cell area grows from the scan netlist to routing by the clock tree, the
@@ -62,18 +60,12 @@ set core_area [expr {($projected + $macro_area) / $utilization}]
 # Shape
 # ----------------------------------------------------------------------------
 
-# The top stands three slices by two with a channel around each, so a slice of
-# height H = (3 W + 4 cx - 3 cy) / 2 gives a square die. With W H = A this is
-# 1.5 W^2 + (2 cx - 1.5 cy) W - A = 0.
-set b     [expr {2.0 * $channel_x - 1.5 * $channel_y}]
-set width [expr {(-$b + sqrt($b * $b + 6.0 * $core_area)) / 3.0}]
-
-# Width on the site and M5 grid of the top, core height on a two-row step.
-# One row stays free at the north and south edges, so that no rail lies on
-# the die edge.
-set width       [expr {ceil($width / $step_x) * $step_x}]
-set core_height [expr {ceil($core_area / $width / $step_y) * $step_y}]
-set height      [expr {$core_height + 2.0 * $margin_y}]
+# The outline was fixed at RTL freeze from the area projected then: with
+# H = (3 W + 4 cx - 3 cy) / 2 the die is square. It stays fixed, and the
+# report gives the utilization that the present netlist projects into it.
+set width       104.544
+set height      162.000
+set core_height [expr {$height - 2.0 * $margin_y}]
 
 set die_width  [expr {3.0 * $width + 4.0 * $channel_x}]
 set die_height [expr {2.0 * $height + 3.0 * $channel_y}]

@@ -20,7 +20,7 @@ define_pdn_grid -name core -voltage_domains CORE -pins M6
 
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 2.580 -pitch 5.40  -offset 1.35
+add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 1.230 -pitch 2.70  -offset 1.35
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 5.112 -pitch 10.80 -offset 2.70
 
 add_pdn_connect -grid core -layers {M1 M2}

@@ -1,17 +1,19 @@
 # ============================================================================
-# pins.tcl : slice bus pins in bit order, control on west edge
+# pins.tcl : slice bus pins in bit order, control on north edge
 # ============================================================================
 
 # The ingress bus stands on the south edge, which faces the top's margin
-# channel, and the egress bus on the east edge, which faces a channel between
-# columns. Both are spread evenly in bit order, one pin per track slot, so that
-# the top can stack the registers of every bus stage under the pin of their
-# bit. The north row of slices is mirrored about the x axis, which keeps every
-# pin's x and the order along each edge.
+# channel. The egress chain enters on the west edge and leaves on the east
+# edge, and bit i of chain_in and chain_out stand at the same height, so that
+# the top joins neighbouring slices of a row by straight wires across the
+# channel between them. Every bus is spread evenly in bit order, one pin per
+# track slot. The north row of slices is mirrored about the x axis, which
+# keeps every pin's x and the order along each edge.
 #
-# Configuration, BIST, scan, clock and reset pins stand on the west edge,
-# where the placer orders them. The macro columns cover the west and east
-# edges up to 70.3 um, so the side pins start above them.
+# Configuration, BIST, scan, clock and reset pins stand on the north edge,
+# which faces the top's middle channel, where the placer orders them. The
+# macro columns cover the west and east edges up to 70.3 um, so the side pins
+# start above them.
 
 set block [ord::get_db_block]
 set tech  [ord::get_db_tech]
@@ -37,10 +39,12 @@ proc bus_bits {name width} {
   return $bits
 }
 
-set ingress [concat in_valid [bus_bits in_slot 5] [bus_bits in_data 280] in_credit]
-set egress  [concat out_valid [bus_bits out_block 288] out_credit]
+set ingress   [concat in_valid [bus_bits in_slot 5] [bus_bits in_data 280] in_credit]
+set chain_in  [concat chain_in_valid [bus_bits chain_in_block 288]]
+set chain_out [concat chain_out_valid [bus_bits chain_out_block 288]]
+set grant     {out_request out_grant}
 
-set ordered [concat $ingress $egress]
+set ordered [concat $ingress $chain_in $chain_out $grant]
 set others {}
 foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] in {POWER GROUND}} {
@@ -61,7 +65,7 @@ proc spread_pins {pins layer_name edge from to} {
   set layer [[ord::get_db_tech] findLayer $layer_name]
   set grid  [$block findTrackGrid $layer]
   set die   [$block getDieArea]
-  if {$edge eq "south"} {
+  if {$edge in {south north}} {
     set tracks [$grid getGridX]
   } else {
     set tracks [$grid getGridY]
@@ -83,7 +87,11 @@ proc spread_pins {pins layer_name edge from to} {
         }
         if {$edge eq "south" && [$box yMin] <= [$die yMin] + $reach} {
           lappend straps [list [$box xMin] [$box xMax]]
+        } elseif {$edge eq "north" && [$box yMax] >= [$die yMax] - $reach} {
+          lappend straps [list [$box xMin] [$box xMax]]
         } elseif {$edge eq "east" && [$box xMax] >= [$die xMax] - $reach} {
+          lappend straps [list [$box yMin] [$box yMax]]
+        } elseif {$edge eq "west" && [$box xMin] <= [$die xMin] + $reach} {
           lappend straps [list [$box yMin] [$box yMax]]
         }
       }
@@ -122,8 +130,16 @@ proc spread_pins {pins layer_name edge from to} {
     if {$edge eq "south"} {
       place_pin -pin_name $pin -layer $layer_name -location [list $position 0.042] \
         -pin_size {0.024 0.084}
-    } else {
+    } elseif {$edge eq "north"} {
+      set edge_y [expr {[ord::dbu_to_microns [$die yMax]] - 0.042}]
+      place_pin -pin_name $pin -layer $layer_name -location [list $position $edge_y] \
+        -pin_size {0.024 0.084}
+    } elseif {$edge eq "east"} {
       set edge_x [expr {[ord::dbu_to_microns [$die xMax]] - 0.042}]
+      place_pin -pin_name $pin -layer $layer_name -location [list $edge_x $position] \
+        -pin_size {0.084 0.024}
+    } else {
+      set edge_x [expr {[ord::dbu_to_microns [$die xMin]] + 0.042}]
       place_pin -pin_name $pin -layer $layer_name -location [list $edge_x $position] \
         -pin_size {0.084 0.024}
     }
@@ -131,18 +147,31 @@ proc spread_pins {pins layer_name edge from to} {
   }
 }
 
-spread_pins $ingress M5 south $south_x0 $south_x1
-spread_pins $egress  M4 east  $side_y0 $side_y1
+# Request and grant stand at the north end of the east edge, nearest the
+# middle channel, which brings them from the arbiter in the east margin.
+set chain_y1 [expr {$side_y1 - 4.0}]
 
-# scan_en and test_mode reach deep trees inside the slice, so they stand at
-# the end of the west edge nearest the top's middle channel, where the top
-# brings them in from the west die edge.
-set test_pins {scan_en test_mode}
-set test_y0   [expr {$side_y1 - 8.0}]
-set others    [lsearch -all -inline -not -regexp $others {^(scan_en|test_mode)$}]
+spread_pins $ingress   M5 south $south_x0 $south_x1
+spread_pins $chain_in  M4 west  $side_y0 $chain_y1
+spread_pins $chain_out M4 east  $side_y0 $chain_y1
+set_io_pin_constraint -pin_names $grant -region right:[format "%.3f-%.3f" $chain_y1 $side_y1]
 
-set_io_pin_constraint -pin_names $test_pins -region left:[format "%.3f-%.3f" $test_y0 $side_y1]
-set_io_pin_constraint -pin_names $others -region left:[format "%.3f-%.3f" $side_y0 $test_y0]
+# Every other pin stands on the north edge: scan at the west end, nearest
+# the channel that brings the top's scan ports, then the test, reset and
+# clock pins, BIST and the configuration bus. The supply straps on M5 reach
+# this edge, so the pins share its free tracks like the buses.
+set north {}
+foreach pattern {scan_in* scan_out* scan_en test_mode rst_n core_clk bist_* cfg_*} {
+  foreach name [lsort -dictionary $others] {
+    if {[string match $pattern $name] && [lsearch -exact $north $name] < 0} {
+      lappend north $name
+    }
+  }
+}
+if {[llength $north] != [llength $others]} {
+  utl::error FLW 763 "pins without an edge: [lsearch -all -inline -not -regexp $others [join $north |]]"
+}
+spread_pins $north M5 north $south_x0 $south_x1
 
-puts [format "pins: %d ingress on the south edge, %d egress on the east edge, %d on the west edge" \
-  [llength $ingress] [llength $egress] [expr {[llength $others] + [llength $test_pins]}]]
+puts [format "pins: %d ingress on the south edge, %d chain on the west and east edges, %d on the north edge" \
+  [llength $ingress] [expr {[llength $chain_in] + [llength $chain_out] + [llength $grant]}] [llength $north]]
