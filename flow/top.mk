@@ -2,7 +2,7 @@
 # top.mk : layout and scan targets of the top
 # ============================================================================
 
-.PHONY: place-top route-top gds-top chains-top scan-top
+.PHONY: place-top grt-top route-top gds-top chains-top scan-top
 
 # ----------------------------------------------------------------------------
 # Placement
@@ -45,12 +45,15 @@ scan-top: chains-top
 # slices' insertion delay, which views-slice writes with the routed views.
 # Detailed routing is a step of the top's own (route_open.tcl), which keeps
 # a route that leaves nets open.
-route-top: $(TOP_RESULTS)/3_6_place_repair_timing.odb $(SLICE_WORK)/views/ars_slice_latency_slow.txt
+# A floorplan is judged at global route, ahead of the detailed route.
+grt-top: $(TOP_RESULTS)/3_6_place_repair_timing.odb $(SLICE_WORK)/views/ars_slice_latency_slow.txt
 	@if [ $(TOP_RESULTS)/3_6_place_repair_timing.odb -nt $(TOP_RESULTS)/3_place.odb ]; then \
 	  cp -p $(TOP_RESULTS)/3_6_place_repair_timing.odb $(TOP_RESULTS)/3_place.odb; \
 	  touch $(TOP_RESULTS)/3_place.odb; \
 	fi
 	$(TOP_FLOW) $(call FLOW_KEEP,$(TOP_RESULTS)) $(TOP_RESULTS)/5_1_grt.odb
+
+route-top: grt-top
 	@if [ ! $(TOP_RESULTS)/5_2_route.odb -nt $(TOP_RESULTS)/5_1_grt.odb ]; then \
 	  $(TOP_FLOW) run RUN_SCRIPT=$(ROOT)/flow/top/route_open.tcl RUN_LOG_NAME_STEM=5_2_route || exit 1; \
 	fi

@@ -39,12 +39,18 @@ export MACRO_ROWS_HALO_Y                = 0.54
 
 export MIN_ROUTING_LAYER                = M2
 export MAX_ROUTING_LAYER                = M7
+export FASTROUTE_TCL                    = $(FLOW_DIR)/top/fastroute.tcl
 
 # ----------------------------------------------------------------------------
 # Pins
 # ----------------------------------------------------------------------------
 
 export PRE_IO_PLACEMENT_TCL             = $(FLOW_DIR)/top/pins.tcl
+
+# The south pins on M7 rise straight over a slice, and the ingress and egress
+# pins reach registers beside them. Port buffers would stand in the margins
+# and turn every M7 pin's wire down through the margin's horizontal tracks.
+export DONT_BUFFER_PORTS                = 1
 export IO_PLACER_H                      = M4
 export IO_PLACER_V                      = M5
 
@@ -69,7 +75,7 @@ export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_DIR)/dont_use.tcl
 # The configuration registers are clocked from the divider's gate, so a chain
 # that passes between them and the engine's registers needs a lockup latch.
 # The chains are stitched after the final global placement (global_placed.tcl).
-export SCAN_CHAINS                      = 20
+export SCAN_CHAINS                      = 14
 export SCAN_CLOCK_ROOTS                 = u_clk_div.u_gate.u_icg
 
 # ----------------------------------------------------------------------------

@@ -50,6 +50,29 @@ if {[llength $slice_pins] != 6} {
   utl::error FLW 784 "expected 6 slice clock pins, found [llength $slice_pins]"
 }
 
+# The pins stand on the middle channel, up to 170 um apart. One strong buffer
+# at their centroid drives them, so that the far columns are not fed through
+# the root net's long wire alone.
+set centre_x 0
+set centre_y 0
+foreach name $slice_pins {
+  lassign [split $name /] inst_name pin_name
+  set box [[[$block findInst $inst_name] findITerm $pin_name] getBBox]
+  set centre_x [expr {$centre_x + ([$box xMin] + [$box xMax]) / 12}]
+  set centre_y [expr {$centre_y + ([$box yMin] + [$box yMax]) / 12}]
+}
+insert_buffer -buffer_cell BUFx16f_ASAP7_75t_R -load_pins [get_pins $slice_pins] \
+  -buffer_name slice_clock_root -net_name slice_clock_root_net
+lassign [split [lindex $slice_pins 0] /] inst_name pin_name
+set slice_buffer NULL
+foreach iterm [[[[$block findInst $inst_name] findITerm $pin_name] getNet] getITerms] {
+  if {[$iterm isOutputSignal]} {
+    set slice_buffer [$iterm getInst]
+  }
+}
+$slice_buffer setLocation $centre_x $centre_y
+$slice_buffer setPlacementStatus PLACED
+
 proc top_register_arrival {} {
   set total 0.0
   set count 0

@@ -399,6 +399,97 @@ puts [format "detours: %d buffers moved back beside their nets, %.0f um in all" 
   $moved [ord::dbu_to_microns $distance]]
 
 # ----------------------------------------------------------------------------
+# Buffer chains along a channel
+# ----------------------------------------------------------------------------
+
+# A bus bit's hop between stacked registers runs along one horizontal
+# channel. Legalization leaves its repair buffers out of order along it, and a
+# buffer that stands beyond the next one takes the bit's wire back over its
+# own tracks. The buffers of a chain whose driver and single load stand in one
+# channel are spread evenly along the line between them, in chain order, and
+# the legalization below takes each to the nearest free site.
+set channel_height [ord::microns_to_dbu 10.0]
+set straightened 0
+set seen [dict create]
+foreach inst [$block getInsts] {
+  if {![is_buffer $inst] || [dict exists $seen [$inst getName]]} {
+    continue
+  }
+  set root [tree_root $inst]
+  if {$root eq "NULL" || [llength [$root getBTerms]] > 0} {
+    continue
+  }
+  set chain {}
+  set leaf  NULL
+  set net   $root
+  for {set depth 0} {$depth < 16} {incr depth} {
+    set next   {}
+    set others {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      if {[is_buffer [$iterm getInst]]} {
+        lappend next [$iterm getInst]
+      } else {
+        lappend others $iterm
+      }
+    }
+    if {[llength [$net getBTerms]] > 0} {
+      break
+    }
+    if {[llength $next] == 1 && ($net eq $root || [llength $others] == 0)} {
+      lappend chain [lindex $next 0]
+      set net [signal_net [lindex $next 0] 0]
+      if {$net eq "NULL"} {
+        break
+      }
+      continue
+    }
+    if {[llength $next] == 0 && [llength $others] == 1} {
+      set leaf [lindex $others 0]
+    }
+    break
+  }
+  foreach buffer $chain {
+    dict set seen [$buffer getName] 1
+  }
+  if {$leaf eq "NULL" || [llength $chain] == 0} {
+    continue
+  }
+
+  set driver NULL
+  foreach iterm [$root getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  if {$driver eq "NULL"} {
+    continue
+  }
+  lassign [term_centre $driver] x0 y0
+  lassign [term_centre $leaf] x1 y1
+  if {abs($y1 - $y0) > $channel_height || [slice_at $x0 $y0 $slices] ne "" ||
+      [slice_at $x1 $y1 $slices] ne "" ||
+      [slice_at [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}] $slices] ne ""} {
+    continue
+  }
+
+  set count [llength $chain]
+  set index 0
+  foreach buffer $chain {
+    incr index
+    set master [$buffer getMaster]
+    set x [expr {$x0 + $index * ($x1 - $x0) / ($count + 1)}]
+    set y [expr {$y0 + $index * ($y1 - $y0) / ($count + 1)}]
+    $buffer setLocation [expr {(($x - [$master getWidth] / 2) / $site_width) * $site_width}] \
+      [expr {($y / $row_height) * $row_height}]
+  }
+  incr straightened
+}
+puts "detours: $straightened buffer chains spread along their channels"
+
+# ----------------------------------------------------------------------------
 # Fence membership
 # ----------------------------------------------------------------------------
 

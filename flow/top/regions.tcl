@@ -28,24 +28,25 @@ set middle_y0 [expr {$cy + $height}]
 # The north row stands half an M4 pitch lower (slices.tcl).
 set m4_pitch  [ord::dbu_to_microns [[[ord::get_db_tech] findLayer M4] getPitch]]
 set middle_y1 [expr {$middle_y0 + $cy - $m4_pitch / 2.0}]
-set south_x0  [expr {$cx + $width}]
-set south_x1  [expr {$south_x0 + $cx}]
-set control_y [expr {$cy + 60.0}]
 
 # Each region is a list of boxes {x0 y0 x1 y1} in microns.
 set regions [dict create]
 
 # The ingress units, the stream registers, the merge points and the egress
-# buffers have no fence. Their bus registers are stacked beside the slice pins
+# FIFO have no fence. Their bus registers are stacked beside their pins
 # before global placement (stacks.tcl), and a fence around them would keep
 # out the repair buffers of the very buses that run through the margins.
 
-# configuration slave, TAP, BIST controller, clock divider and reset
-# synchronizers in the channel between columns 0 and 1, just above the south
-# margin and its pins, so that the stream 0 bus passes below them
+# The configuration slave, TAP, BIST controller, clock divider and reset
+# synchronizers stand in the middle of the middle channel, above their pins
+# under u_slice1, so that the slices' configuration answers converge on them
+# from both sides. In the south margin they stood in ingress stream 0's path,
+# and the margin overflowed there (run 06). The middle channel carries no
+# egress now, and the slices' configuration and BIST pins face it.
+set centre_x [expr {$die_width / 2.0}]
 dict set regions control units {u_axi u_tap u_mbist_ctrl u_clk_div u_reset_sync}
 dict set regions control boxes [list \
-  [list $south_x0 $cy $south_x1 $control_y]]
+  [list [expr {$centre_x - 57.0}] $middle_y0 [expr {$centre_x + 57.0}] $middle_y1]]
 
 # The configuration registers of each slice stay free, so that they stand
 # beside the slice's own pins and only the shared request bits and the read

@@ -1,9 +1,9 @@
 # ============================================================================
-# stacks.tcl : bus registers stacked beside their slice pins
+# stacks.tcl : bus registers stacked beside their pins
 # ============================================================================
 
 # Every register of a wide bus stage is placed on the row and site nearest the
-# slice pin of its own bit, so that the stages of one bit stand in a line
+# slice pin or port of its own bit, so that the stages of one bit stand in a line
 # across the channel and the bus needs no horizontal tracks between stages.
 # The registers are held FIRM through global placement, which then places the
 # logic around them, and are released to PLACED after it (release.tcl), so
@@ -11,7 +11,7 @@
 
 # The flow sources this hook inside a procedure, and the procedures below
 # share these tables.
-global taken site_width row_height row_ys segments halo fences slices channel_x chain_width
+global taken site_width row_height row_ys segments halo fences slices channel_x
 
 set block [ord::get_db_block]
 set die   [$block getDieArea]
@@ -206,9 +206,20 @@ proc place_register {inst target_x target_y area} {
 # Registers by bus stage
 # ----------------------------------------------------------------------------
 
+# A FIFO entry holds block bits 276:0 and 283:280, the reserved bits left
+# out, and then the slice index, which joins the slot bits.
+proc fifo_bit {index} {
+  if {$index < 277} {
+    return $index
+  } elseif {$index < 281} {
+    return [expr {$index + 3}]
+  }
+  return 276
+}
+
 # Each stage maps to a list of {bus bit instance} entries. Registers keep
 # their RTL name, with escaped brackets and a cell type suffix. Merge entry and
-# egress buffer names carry the stream or entry ahead of the bit.
+# FIFO entry names carry the stream or entry ahead of the bit.
 set stages [dict create]
 foreach inst [$block getInsts] {
   set name [string map {\\ {}} [$inst getName]]
@@ -223,14 +234,14 @@ foreach inst [$block getInsts] {
       [list in_$field [expr {$index % $size}] $inst]
   } elseif {[regexp {^u_xbar\.u_stream([01])_column([12])\.flit_(data|slot)\[([0-9]+)\]} $name -> stream column field bit]} {
     dict lappend stages [list merge [expr {3 * $stream + $column}] stream] [list in_$field $bit $inst]
-  } elseif {[regexp {^u_egress\.u_buffer([0-5])\.arrival\[([0-9]+)\]} $name -> slice bit]} {
-    dict lappend stages [list buffer $slice 0] [list out_block [expr {$bit < 277 ? $bit : $bit + 3}] $inst]
-  } elseif {[regexp {^u_egress\.u_buffer([0-5])\.entries\[([01])\]\[([0-9]+)\]} $name -> slice entry bit]} {
-    dict lappend stages [list buffer $slice [expr {$entry + 1}]] [list out_block [expr {$bit < 277 ? $bit : $bit + 3}] $inst]
-  } elseif {[regexp {^u_egress\.u_chain([0-2])\.chain_block\[([0-9]+)\]} $name -> column bit]} {
-    dict lappend stages [list chain $column] [list chain $bit $inst]
-  } elseif {[regexp {^u_egress\.u_output\.(output|skid)_block\[([0-9]+)\]} $name -> field bit]} {
-    dict lappend stages [list output $field] [list egr_block $bit $inst]
+  } elseif {[regexp {^u_ingress([01])\.entries\[([01])\]\[([0-9]+)\]} $name -> stream entry bit]} {
+    dict lappend stages [list ingress [expr {$entry + 1}]] [list ing${stream}_flit $bit $inst]
+  } elseif {[regexp {^u_ingress([01])\.head_(data|slot)\[([0-9]+)\]} $name -> stream field bit]} {
+    dict lappend stages [list merge [expr {3 * $stream}] stream] [list in_$field $bit $inst]
+  } elseif {[regexp {^u_egress\.u_fifo\.entries\[([0-9]+)\]\[([0-9]+)\]} $name -> entry index]} {
+    dict lappend stages [list egress [expr {$entry + 1}]] [list egr_block [fifo_bit $index] $inst]
+  } elseif {[regexp {^u_egress\.u_output\.[a-z_]*block\[([0-9]+)\]} $name -> bit]} {
+    dict lappend stages [list egress 0] [list egr_block $bit $inst]
   }
 }
 
@@ -262,9 +273,9 @@ proc pin_centre {slice name} {
 # boundary register lies next to the slice, then the entry of the stream that
 # arrives over the slices on M7, then the entry of the margin's own stream,
 # then the margin's stream register. The gaps hold the boundary multiplexers.
-# The ingress head register, the stream register of column 0, stays with its
-# unit at the west edge. Stacked under column 0, its skid and slot decode
-# paths crowded the west end of the margins and missed timing.
+# The ingress head register is the stream register of column 0. Its skid
+# entries stand at the west edge beside their pins (below), which leaves the
+# slot decode a whole period from the skid to this band.
 set bands {boundary {0 5} entry_across {9 14} entry_own {15 20} stream {22 27}}
 
 proc margin_rows {slice} {
@@ -286,6 +297,20 @@ proc margin_rows {slice} {
     }
   }
   return $rows
+}
+
+# Rows of the middle channel, counted from the slice of the given row.
+proc middle_rows {north} {
+  global row_ys row_height halo slices
+  set low  [expr {[[[dict get $slices 0] getBBox] yMax] + $halo}]
+  set high [expr {[[[dict get $slices 3] getBBox] yMin] - $halo}]
+  set rows {}
+  foreach y $row_ys {
+    if {$y >= $low && $y + $row_height <= $high} {
+      lappend rows $y
+    }
+  }
+  return [expr {$north ? [lreverse $rows] : $rows}]
 }
 
 set report {}
@@ -310,6 +335,17 @@ dict for {key members} $stages {
     set band entry_across
   }
   lassign [dict get $bands $band] first last
+
+  # In columns 0 and 2 the entry for the other row's stream stands in the
+  # middle channel, on the side of its own row. Its flits cross the other
+  # row's slice on M7 on their way, so the entry costs no wire, and the
+  # margins there keep three register bands instead of four. Column 1 keeps
+  # its entries in the margins, because the control units take the middle
+  # channel above it.
+  if {$band eq "entry_across" && $index % 3 != 1} {
+    set rows [middle_rows $north]
+    lassign {0 5} first last
+  }
   set band_rows [lrange $rows $first $last]
   set low  [lindex [lsort -integer $band_rows] 0]
   set high [expr {[lindex [lsort -integer $band_rows] end] + $row_height}]
@@ -330,7 +366,7 @@ dict for {key members} $stages {
       incr failed
     } else {
       incr shift $moved
-      lappend placed [list $inst $logic_area 1]
+      lappend placed [list $inst $logic_area 1 [expr {[string match u_ingress* [$inst getName]] ? 0 : 1}]]
     }
     incr order
   }
@@ -341,96 +377,78 @@ dict for {key members} $stages {
 # Egress
 # ----------------------------------------------------------------------------
 
-# Each slice's boundary register and two buffer entries of a bit stand in one
-# row beside the slice pin of that bit, in the channel east of its column.
-# Only the head entry leaves the stack, so each channel carries one wire per
-# bit and slice down to the middle channel. No signal of the top can cross a
-# slice below M7, so the chain registers of a column stand in the middle
-# channel, where the chain runs east on its horizontal tracks, in a block of
-# one row per bit group beside the channel of the column's slices. The block
-# of the last column stands west of the east margin, so that the output wires
-# can also rise over the slices on M7. The output and skid registers of a bit
-# stand beside its egress pin.
-set south_box [[dict get $slices 0] getBBox]
-set north_box [[dict get $slices 3] getBBox]
-set middle_y0 [expr {[$south_box yMax] + $halo}]
-set middle_y1 [expr {[$north_box yMin] - $halo}]
-set flop_pitch  [ord::microns_to_dbu 1.40]
-set chain_pitch [ord::microns_to_dbu 2.30]
-set chain_rows  {}
-foreach y $row_ys {
-  if {$y >= $middle_y0 && $y + $row_height <= $middle_y1} {
-    lappend chain_rows $y
-  }
-}
-set chain_bits    284
-set chain_columns [expr {($chain_bits + [llength $chain_rows] - 1) / [llength $chain_rows]}]
-set chain_width   [expr {$chain_columns * $chain_pitch}]
-
-proc chain_x0 {column} {
-  global slices channel_x halo chain_width
-  set east [[[dict get $slices $column] getBBox] xMax]
-  if {$column == 2} {
-    return [expr {$east - $chain_width}]
-  }
-  return [expr {$east + $channel_x / 2 - $chain_width / 2}]
-}
+# The output register and the seven FIFO entries of a bit stand in two rows
+# of the east margin beside its egress pin, four registers a row, the output
+# register nearest the pin. Both rows' chain wires of the bit come down the
+# margin to them, and the gates of the row merge, the entry enables and the
+# read multiplexer follow them below.
+set east   [[[dict get $slices 2] getBBox] xMax]
+set x0     [expr {$east + $halo}]
+set x1     [expr {[$die xMax] - $halo}]
+set margin [list $x0 [$die yMin] $x1 [$die yMax]]
+set flop_pitch [ord::microns_to_dbu 1.40]
 
 set shifts [dict create]
 dict for {key members} $stages {
-  lassign $key kind index part
-  set records {}
-  switch -- $kind {
-    buffer {
-      set slice [dict get $slices $index]
-      set box   [$slice getBBox]
-      set x0    [expr {[$box xMax] + $halo}]
-      set x1    [expr {min([$box xMax] + $channel_x - $halo, [$die xMax])}]
-      set area  [list $x0 [$box yMin] $x1 [$box yMax]]
-      foreach member $members {
-        lassign $member bus bit inst
-        lassign [pin_centre $slice "${bus}\[$bit\]"] pin_x pin_y
-        lappend records [list $inst [expr {$x0 + $part * $flop_pitch}] $pin_y $area]
-      }
-    }
-    chain {
-      set x0   [chain_x0 $index]
-      set area [list [expr {$x0 - 4 * $chain_pitch}] $middle_y0 \
-                     [expr {min($x0 + $chain_width + 4 * $chain_pitch, [$die xMax])}] $middle_y1]
-      foreach member $members {
-        lassign $member bus bit inst
-        set row    [lindex $chain_rows [expr {$bit % [llength $chain_rows]}]]
-        set column [expr {$bit / [llength $chain_rows]}]
-        lappend records [list $inst [expr {$x0 + $column * $chain_pitch}] $row $area]
-      }
-    }
-    output {
-      set east [[[dict get $slices 2] getBBox] xMax]
-      set x0   [expr {$east + $halo}]
-      set x1   [expr {[$die xMax] - $halo}]
-      set area [list $x0 [$die yMin] $x1 [$die yMax]]
-      set offset [expr {$part eq "output" ? 2 : 3}]
-      foreach member $members {
-        lassign $member bus bit inst
-        set bterm [$block findBTerm "${bus}\[$bit\]"]
-        set pin_y [expr {([[$bterm getBBox] yMin] + [[$bterm getBBox] yMax]) / 2}]
-        lappend records [list $inst [expr {$x1 - $offset * $flop_pitch}] $pin_y $area]
-      }
-    }
+  lassign $key kind part
+  if {$kind ne "egress"} {
+    continue
   }
-  foreach record $records {
-    lassign $record inst x y area
-    set moved [place_register $inst $x $y $area]
+  foreach member $members {
+    lassign $member bus bit inst
+    set bterm [$block findBTerm "${bus}\[$bit\]"]
+    if {$bterm eq "NULL"} {
+      utl::error FLW 774 "no port ${bus}\[$bit\] for [$inst getName]"
+    }
+    set pin_y [expr {([[$bterm getBBox] yMin] + [[$bterm getBBox] yMax]) / 2}]
+    set x [expr {$x1 - ($part % 4 + 1) * $flop_pitch}]
+    set y [expr {$pin_y + ($part / 4) * $row_height - $row_height / 2}]
+    set moved [place_register $inst $x $y $margin]
     if {$moved < 0} {
       incr failed
     } else {
       dict incr shifts $key $moved
-      lappend placed [list $inst $area 0]
+      lappend placed [list $inst $margin 0]
     }
   }
-  if {[llength $records] > 0} {
-    lappend report [list $key [llength $records] [expr {[dict get $shifts $key] / max(1, [llength $records])}]]
+  lappend report [list $key [llength $members] [expr {[dict get $shifts $key] / max(1, [llength $members])}]]
+}
+
+# ----------------------------------------------------------------------------
+# Ingress
+# ----------------------------------------------------------------------------
+
+# A bit's two skid entries stand in one row of the west margin beside the
+# bit's pin. The head register is the stream register of column 0 and stands
+# in that band of its margin under the slice pin of its bit, so that the
+# stream's bus turns into its margin once and the flits for the other row
+# cross column 0 on M7.
+set west_x1 [expr {[$die xMin] + $channel_x - $halo}]
+set west    [list [$die xMin] [$die yMin] $west_x1 [$die yMax]]
+
+dict for {key members} $stages {
+  lassign $key kind part
+  if {$kind ne "ingress"} {
+    continue
   }
+  set shift 0
+  foreach member $members {
+    lassign $member bus bit inst
+    set bterm [$block findBTerm "${bus}\[$bit\]"]
+    if {$bterm eq "NULL"} {
+      utl::error FLW 775 "no port ${bus}\[$bit\] for [$inst getName]"
+    }
+    set pin_y [expr {([[$bterm getBBox] yMin] + [[$bterm getBBox] yMax]) / 2}]
+    set x [expr {$west_x1 - ($part + 1) * $flop_pitch}]
+    set moved [place_register $inst $x [expr {$pin_y - $row_height / 2}] $west]
+    if {$moved < 0} {
+      incr failed
+    } else {
+      incr shift $moved
+      lappend placed [list $inst $west 1]
+    }
+  }
+  lappend report [list $key [llength $members] [expr {$shift / max(1, [llength $members])}]]
 }
 
 # ----------------------------------------------------------------------------
@@ -441,7 +459,12 @@ dict for {key members} $stages {
 # the top's own test logic. Global placement set them beside the control
 # units, 120 um from the port, and the slices then missed the quarter period
 # that they allow by up to 360 ps. Inverters and buffers within three levels
-# of these ports stand at the port instead.
+# of these ports stand above the port in the middle channel, where the port's
+# M7 wire arrives and the slices' test pins face.
+set south_box [[dict get $slices 0] getBBox]
+set north_box [[dict get $slices 3] getBBox]
+set middle_y0 [expr {[$south_box yMax] + $halo}]
+set middle_y1 [expr {[$north_box yMin] - $halo}]
 foreach port_name {test_mode scan_en} {
   set bterm [$block findBTerm $port_name]
   if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
@@ -449,9 +472,9 @@ foreach port_name {test_mode scan_en} {
   }
   set box  [$bterm getBBox]
   set port_x [expr {max([$box xMin], [$die xMin] + $halo)}]
-  set port_y [$box yMin]
+  set port_y [expr {($middle_y0 + $middle_y1) / 2}]
   set reach  [ord::microns_to_dbu 12.0]
-  set area   [list [$die xMin] [expr {$port_y - $reach}] [expr {$port_x + 2 * $reach}] [expr {$port_y + $reach}]]
+  set area   [list [expr {$port_x - $reach}] $middle_y0 [expr {$port_x + $reach}] $middle_y1]
   set frontier [list [$bterm getNet]]
   for {set depth 0} {$depth < 3} {incr depth} {
     set next {}
@@ -483,9 +506,12 @@ foreach port_name {test_mode scan_en} {
 # sites beside it, and so do the gates on the output of an ingress register.
 # Left to global placement, these cells were pushed out of the full stack
 # rows by tens of microns and their nets took the channels' horizontal
-# tracks. Every driver is placed ahead of any load, and the egress registers
-# take no loads, since the gate on an egress register's output is the
-# multiplexer of the next chain register.
+# tracks. Every driver is placed ahead of any load. The read multiplexer of
+# the skid entries stands beside them rather than beside the head register,
+# so that one wire a bit, not two, runs from the west edge to the head
+# register. The egress registers
+# take no loads, since the gates on a FIFO entry's output form the read
+# multiplexer of all seven entries.
 proc small_net_cells {iterm direction} {
   set net [$iterm getNet]
   if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > 6 || [llength [$net getBTerms]] > 0} {
@@ -514,12 +540,12 @@ proc is_logic {inst} {
 set companions 0
 foreach pass {driver load} {
   foreach entry $placed {
-    lassign $entry inst area loads
+    lassign $entry inst area loads driver
     set box [$inst getBBox]
     set cells {}
     if {$pass eq "driver"} {
       set data [$inst findITerm D]
-      if {$data ne "NULL"} {
+      if {$data ne "NULL" && $driver ne "0"} {
         lappend cells {*}[small_net_cells $data driver]
       }
     } elseif {$loads} {
