@@ -235,7 +235,7 @@ The findings are listed with their severity and cover.
      - ``workload`` with the fan-in 2 sweep pair (bench figure at least 47.5);
        table of places in the specification, section 5
    * - R19
-     - With the egress pins in bit order along each slice's east edge and the
+     - With the egress pins in bit order along the top's east edge and the
        north row mirrored, about 340 wires cross the east margin vertically
        near y = 211 um, where at most 289 had been counted.
      - Low
@@ -256,7 +256,7 @@ The findings are listed with their severity and cover.
        slave, TAP, BIST controller and clock divider.
      - Medium
      - These units, with the reset synchronizers, leave the stream's path for
-       the middle channel near its west end, which no longer carries egress,
-       unless the placement congestion map favours a corner of the south
-       margin beside their pins.
+       the middle of the middle channel, above ``u_slice1``, which no longer
+       carries egress, and their pins stand on M7 under ``u_slice1``, so that
+       their wires rise over the slice instead of running along the margin.
      - Top global route with no overflow in the south margin (run 07)

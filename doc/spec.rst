@@ -450,22 +450,25 @@ view, by 10%.
 8 Floorplan
 ===========
 
-The outline is computed from the synthesized cell area of the slice. The
-table gives the derivation for the first placement (run 02).
+The outline was computed from the synthesized cell area of the slice at 66%
+utilization and fixed at RTL freeze (run 05). Revision 1 keeps it. The table
+gives the projection that the flow's outline step reports for the revised
+slice (run 07).
 
 =============================== ============ ===================================
 Item                            Value        Source
 =============================== ============ ===================================
-Synthesized cell area           7,587.5 um2  synthesis, 45,741 cells
-Scan flop swap                  970.1 um2    Liberty areas of the scan flops
+Slice flops                     15,000       synthesis
+Synthesized cell area           8,242.8 um2  synthesis, 48,690 cells
+Scan flop swap                  1,093.5 um2  Liberty areas of the scan flops
 Tree, repair and taps           15%          margin
-Projected cell area             9,841.2 um2
-Macros                          1,123.6 um2  four halo-included macros
-Core at 66%                     16,613 um2
-Slice outline                   103.680 x    width on the site and M5 grid,
-                                160.920 um   height chosen for a square die
-Die                             350.784 x    three columns and two rows with
-                                351.810 um   10 um channels
+Projected cell area             10,736.8 um2
+Macros                          1,123.6 um2  four macros
+Slice outline                   104.544 x    fixed at RTL freeze
+                                162.000 um
+Projected utilization           70.3%        of the core rows
+Die                             353.376 x    three columns and two rows with
+                                353.928 um   10 um channels
 =============================== ============ ===================================
 
 The slices stand in two rows of three. The south row holds ``u_slice0`` to
@@ -511,9 +514,26 @@ east margin vertically near y = 211 um, which its vertical tracks and M7 over
 the east column carry.
 
 The configuration slave, TAP, BIST controller, clock divider and reset
-synchronizers stand in the middle channel near its west end, which carries no
-egress now and faces the slices' configuration and BIST pins, and reach their
-own pins on the south edge through the channel between columns 0 and 1. In
-the south margin they stood in the path of ingress stream 0, which overflowed
-there at x 100 to 124 um (run 06). Ingress pins are on the west edge, egress
-pins on the east edge, and all other pins on the south edge.
+synchronizers stand in the middle of the middle channel, above ``u_slice1``,
+so that the slices' configuration answers converge on them from both sides.
+The middle channel carries no egress now and faces the slices'
+configuration and BIST pins. In the south margin these units stood in the
+path of ingress stream 0, which overflowed there at x 100 to 124 um (run 06).
+
+Ingress pins are on the west edge in bit order, stream 0 from the south end
+up and stream 1 from the north end down. Each bit's two skid entries stand in
+the west margin beside its pin, with their read multiplexer, and the head
+register stands in the stream band of its margin under the slice pin of its
+bit, where columns 1 and 2 have their stream registers. In columns 0 and 2 the
+merge points' entries for the other row's stream stand in the middle channel
+on the side of their own row, since those flits cross the other row's slice
+on M7 anyway, and the margins there hold three register bands instead of
+four. Egress pins are on the east edge in bit order, with valid and ready at
+its middle, and each bit's seven FIFO entries and output register stand in two
+rows beside its pin. The configuration, TAP, clock, reset and test pins and
+the top's scan ports stand on M7 on the south edge under ``u_slice1``, and
+each slice scan port straight below the slice's own scan pin, so that their
+wires rise over the slices to the middle channel instead of running along the
+south margin. The global route keeps 10% of the tracks of M4 to M7 in
+reserve, since the channels' buses are long straight wires there, and 25% of
+M2 and M3, which reach the cells' pins.
