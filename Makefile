@@ -14,7 +14,7 @@ THREADS    ?= 8
 all: place
 
 help:
-	@echo "targets: synth-slice place-slice route-slice gds-slice eco-slice views-slice synth-top place-top route-top gds-top equiv-slice equiv-top equiv-slice-final equiv-top-final picture-routed signoff test"
+	@echo "targets: synth-slice place-slice route-slice gds-slice eco-slice views-slice synth-top place-top route-top gds-top equiv-slice equiv-top equiv-slice-final equiv-top-final picture-routed views signoff test"
 
 # ----------------------------------------------------------------------------
 # Checks run on every landing
@@ -79,4 +79,8 @@ check-routed-top:
 -include tools/tools.mk
 -include tools/flow_tools.mk
 -include flow/flow.mk
+-include flow/views.mk
 -include scripts/checks.mk
+
+# The hand-off views are part of the project's own checks.
+SIGNOFF_CHECKS += views
