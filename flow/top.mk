@@ -2,7 +2,7 @@
 # top.mk : layout and scan targets of the top
 # ============================================================================
 
-.PHONY: place-top grt-top route-top gds-top chains-top scan-top
+.PHONY: place-top grt-top route-top gds-top eco-top chains-top scan-top
 
 # ----------------------------------------------------------------------------
 # Placement
@@ -15,6 +15,31 @@ place-top: $(TOP_NETLIST) $(TOP_SDC)
 	  RUN_LOG_NAME_STEM=report_place PLACED_DEF=$(TOP_WORK)/placed.def \
 	  PLACED_NETLIST=$(TOP_WORK)/placed.v
 	$(call overflow_lines,$(TOP_WORK))
+
+# ECO on the routed top, as at the slice: repair on extracted wires, route
+# the touched nets again, and hand the result to the final report and GDS
+# merge as a flow variant of its own, whose final files replace gds-top's.
+TOP_ECO        := $(TOP_WORK)/results/asap7/ars_top/eco
+TOP_ECO_REPORT := $(TOP_WORK)/reports/asap7/ars_top/eco
+
+eco-top: $(TOP_RESULTS)/6_final.odb
+	rm -rf $(TOP_ECO) $(TOP_ECO_REPORT)
+	@mkdir -p $(TOP_ECO) $(TOP_ECO_REPORT)
+	cp -p $(TOP_RESULTS)/6_final.odb $(TOP_ECO)/6_0_routed.odb
+	for stage in 6_0_routed 6_1_fill 6_final; do \
+	  cp -p $(TOP_RESULTS)/6_final.sdc $(TOP_ECO)/$$stage.sdc || exit 1; \
+	done
+	cp -p $(TOP_DRC_REPORT) $(TOP_ECO_REPORT)/
+	$(TOP_FLOW) FLOW_VARIANT=eco run RUN_SCRIPT=$(ROOT)/flow/eco_repair.tcl RUN_LOG_NAME_STEM=eco_repair \
+	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)
+	$(TOP_FLOW) FLOW_VARIANT=eco do-6_report do-gds
+	@mkdir -p $(TOP_FINAL)
+	for kind in def gds v spef sdc; do \
+	  cp -p $(TOP_ECO)/6_final.$$kind $(TOP_FINAL)/ars_top.$$kind || exit 1; \
+	done
+	$(TOP_FLOW) FLOW_VARIANT=eco run RUN_SCRIPT=$(ROOT)/flow/report_route.tcl RUN_LOG_NAME_STEM=report_route
+	@grep -h "^eco:" $(TOP_WORK)/logs/asap7/ars_top/eco/eco_repair.log
+	@cat $(TOP_ECO_REPORT)/routed.txt
 
 # ----------------------------------------------------------------------------
 # Scan chains
@@ -67,6 +92,7 @@ TOP_FINAL := $(TOP_WORK)/final
 TOP_DRC_REPORT := $(TOP_WORK)/reports/asap7/ars_top/base/5_route_drc.rpt
 
 gds-top: $(TOP_RESULTS)/5_route.odb
+	rm -rf $(TOP_WORK)/results/asap7/ars_top/eco $(TOP_WORK)/reports/asap7/ars_top/eco
 	@markers=$$(grep -c "^violation type" $(TOP_DRC_REPORT)); \
 	if [ "$$markers" -gt 0 ]; then \
 	  echo "gds-top: $$markers router markers, so the final report has no extraction and no SPEF"; \

@@ -13,7 +13,8 @@ VIEWS_PYTHON   ?= $(or $(PYTHON_EXE),python3)
 
 # Final databases, the slice's from its ECO where there is one
 VIEWS_SLICE_DB := $(SLICE_WORK)/results/asap7/ars_slice/$(SLICE_VARIANT)/6_final.odb
-VIEWS_TOP_DB   := $(TOP_RESULTS)/6_final.odb
+TOP_VARIANT     = $(if $(wildcard $(TOP_WORK)/results/asap7/ars_top/eco/6_final.odb),eco,base)
+VIEWS_TOP_DB   := $(TOP_WORK)/results/asap7/ars_top/$(TOP_VARIANT)/6_final.odb
 
 VIEWS_CORNERS  := slow typ fast
 VIEWS_MODES    := func shift capture bist
@@ -26,7 +27,7 @@ VIEWS_RCX_MODELS := $(shell sed -n 's/^DensityModel  *\([0-9][0-9]*\).*/\1/p' $(
 # from the levels' own run folders.
 VIEWS_SLICE_RUN = $(SLICE_FLOW) FLOW_VARIANT=$(SLICE_VARIANT) LOG_DIR=$(VIEWS_WORK)/logs/slice \
                   OBJECTS_DIR=$(VIEWS_WORK)/objects/slice VIEW_DIR=$(VIEWS_DIR) run
-VIEWS_TOP_RUN   = $(TOP_FLOW) LOG_DIR=$(VIEWS_WORK)/logs/top \
+VIEWS_TOP_RUN   = $(TOP_FLOW) FLOW_VARIANT=$(TOP_VARIANT) LOG_DIR=$(VIEWS_WORK)/logs/top \
                   OBJECTS_DIR=$(VIEWS_WORK)/objects/top VIEW_DIR=$(VIEWS_DIR) run
 
 # ----------------------------------------------------------------------------

@@ -94,13 +94,15 @@ export HOLD_SLACK_MARGIN                = 4
 # ----------------------------------------------------------------------------
 
 # The channels still overflow at global route, so this pass routes despite
-# the overflow, and detailed routing stops after a bounded number of rounds.
-# Its markers are listed as open items. The repair after global route
-# buffered every detoured wire (120,190 buffers) until detailed placement
-# found no room (DPL-0036), so it is left out while the overflow stands.
+# the overflow, and detailed routing is called again on its own result until
+# it leaves no marker or stops gaining (route_open.tcl). The repair after
+# global route buffered every detoured wire (120,190 buffers in run 06) until
+# detailed placement found no room (DPL-0036), so it is left out while the
+# overflow stands.
 export GLOBAL_ROUTE_ARGS                = -allow_congestion -congestion_iterations 30 -verbose
 export SKIP_INCREMENTAL_REPAIR          = 1
-export DETAILED_ROUTE_END_ITERATION     = 10
+export DETAILED_ROUTE_END_ITERATION     = 64
+export DETAILED_ROUTE_CALLS             = 16
 
 export POST_DETAIL_ROUTE_TCL            = $(FLOW_DIR)/route_repair.tcl
 export ROUTE_SETUP_MARGIN               = 3
