@@ -162,9 +162,11 @@ def slice_pin_side(name):
     """Edge of the slice's own frame that must hold this signal pin."""
     if name.startswith("in_"):
         return "south"
-    if name.startswith("out_"):
+    if name.startswith("chain_in_"):
+        return "west"
+    if name.startswith(("chain_out_", "out_")):
         return "east"
-    return "west"
+    return "north"
 
 
 def signal_pin_edge(master):
@@ -381,8 +383,9 @@ def check_slice(checks, layout, masters, config):
     check_taps(checks, "slice", layout)
     check_scan_flops(checks, "slice", layout, config)
 
-    # pins: ingress bus south (toward its margin), egress bus east, the rest
-    # west, supplies on M6
+    # pins: ingress bus south (toward its margin), the chain in on the west and
+    # out on the east with request and grant, the rest north (toward the middle
+    # channel), supplies on M6
     wrong_side = []
     wrong_layer = []
     for name, point, layers in layout.pins:
