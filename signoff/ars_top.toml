@@ -125,11 +125,6 @@ reason = "lockup latch at the end of each scan chain, transparent while core_clk
 # ----------------------------------------------------------------------------
 
 [[allow]]
-what   = "constant_output"
-names  = ["egr_block[284]", "egr_block[285]", "egr_block[286]", "egr_block[287]"]
-reason = "bits 287:284 of a block are reserved and always 0 (Riseland-ARS interface, section 2)"
-
-[[allow]]
 what   = "unread_input"
 names  = ["ing0_flit[288]", "ing0_flit[289]", "ing0_flit[290]", "ing0_flit[291]", "ing0_flit[292]", "ing0_flit[293]", "ing0_flit[294]", "ing0_flit[295]", "ing0_flit[296]", "ing0_flit[297]", "ing0_flit[298]", "ing0_flit[299]", "ing0_flit[300]", "ing0_flit[301]", "ing0_flit[302]", "ing0_flit[303]", "ing1_flit[288]", "ing1_flit[289]", "ing1_flit[290]", "ing1_flit[291]", "ing1_flit[292]", "ing1_flit[293]", "ing1_flit[294]", "ing1_flit[295]", "ing1_flit[296]", "ing1_flit[297]", "ing1_flit[298]", "ing1_flit[299]", "ing1_flit[300]", "ing1_flit[301]", "ing1_flit[302]", "ing1_flit[303]"]
 reason = "bits 303:288 of a flit are reserved and ignored (Riseland-ARS interface, section 2)"

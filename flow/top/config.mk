@@ -102,7 +102,7 @@ export HOLD_SLACK_MARGIN                = 4
 export GLOBAL_ROUTE_ARGS                = -allow_congestion -congestion_iterations 30 -verbose
 export SKIP_INCREMENTAL_REPAIR          = 1
 export DETAILED_ROUTE_END_ITERATION     = 64
-export DETAILED_ROUTE_CALLS             = 16
+export DETAILED_ROUTE_CALLS            ?= 16
 
 export POST_DETAIL_ROUTE_TCL            = $(FLOW_DIR)/route_repair.tcl
 export ROUTE_SETUP_MARGIN               = 3
