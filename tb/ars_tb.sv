@@ -3151,6 +3151,82 @@ module ars_tb;
     end
   endtask
 
+  // core_clk cycle of a start request, taken at the falling tck edge in
+  // Update-DR; edge k of the run is the edge that makes cycle request + k
+  task automatic mbist_request(output longint request_cycle);
+    logic [63:0] data;
+    fork
+      tap_dr(64'd1, 1, data);
+      begin
+        @(tap_update_dr_event);
+        @(negedge tck);
+        request_cycle = cycle;
+      end
+    join
+  endtask
+
+  // test_mode over edges first to last of the run
+  task automatic test_mode_window(input longint request_cycle, input int first, input int last);
+    @(negedge core_clk);
+    while (cycle < request_cycle + first - 1 && !finished) begin
+      @(negedge core_clk);
+    end
+    test_mode = 1'b1;
+    while (cycle < request_cycle + last && !finished) begin
+      @(negedge core_clk);
+    end
+    test_mode = 1'b0;
+  endtask
+
+  // test_mode in mid-run hands the macros back to their functional ports,
+  // which drops the BIST writes of those cycles. Edges 600 to 629 lose the
+  // w0 of element 5 at words 45 to 16, so the r0 of element 6 must fail every
+  // macro of every slice. An engine that finishes before edge 600 misses the
+  // window and reports a pass.
+  task automatic bist_test_mode_late();
+    longint      request;
+    logic [3:0]  captured;
+    logic [24:0] status;
+    tap_ir(IR_MBIST_RUN, captured);
+    mbist_request(request);
+    test_mode_window(request, 600, 629);
+    mbist_wait_done('1, status);
+  endtask
+
+  // A start in mid-run must drop the read that is in flight at that edge.
+  // test_mode over edges 270 to 385 drops the w0 of element 3 at words 8 to
+  // 123, so the r0 of element 4 fails on edges 394 to 509, and the second
+  // start is placed there. The second run then reports only the planted fault.
+  // Its DR scan adds about 120 cycles to the wait.
+  localparam int RESTART_WAIT = 325;
+
+  task automatic bist_restart();
+    longint      first_request;
+    longint      second_request;
+    longint      landing;
+    logic [3:0]  captured;
+    logic [24:0] status;
+    tap_ir(IR_MBIST_RUN, captured);
+    mbist_request(first_request);
+    fork
+      test_mode_window(first_request, 270, 385);
+      begin
+        while (cycle < first_request + RESTART_WAIT && !finished) begin
+          @(negedge core_clk);
+        end
+        mbist_request(second_request);
+      end
+    join
+
+    // the engine takes a start at edge 5 of its request
+    landing = second_request - first_request + 5;
+    $display("bist: second start taken at edge %0d of the first run", landing);
+    if (landing < 400 || landing > 500) begin
+      fail($sformatf("second BIST start taken at edge %0d of the first run, outside 400 to 500", landing));
+    end
+    mbist_wait_done(expected_fail_bits(), status);
+  endtask
+
   task automatic test_bist();
     logic [24:0] status;
     logic [3:0]  captured;
@@ -3172,6 +3248,10 @@ module ars_tb;
       read_identity();
       clear_slot_errors();
     end
+
+    // runs disturbed by test_mode, and a start in mid-run
+    bist_test_mode_late();
+    bist_restart();
 
     // the engine still works after the runs
     tap_ir(IR_BYPASS, captured);
