@@ -1,5 +1,5 @@
 # ============================================================================
-# eco_repair.tcl : timing repair and incremental reroute of the routed slice
+# eco_repair.tcl : timing repair and incremental reroute of a routed level
 # ============================================================================
 
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -19,7 +19,14 @@ set hold_margin  $::env(ECO_HOLD_MARGIN)
 
 define_process_corner -ext_model_index 0 X
 
+# The extractor keeps no parasitics of a layout with router markers
+# (RCX-0577), which the top still has, so there the repair works on the
+# global routes' parasitics instead.
 proc read_extracted {spef} {
+  if {[info exists ::env(ECO_PARASITICS)] && $::env(ECO_PARASITICS) eq "global_route"} {
+    estimate_parasitics -global_routing
+    return
+  }
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $spef
   foreach corner $::env(CORNERS) {
@@ -54,6 +61,12 @@ if {$setup_ends + $hold_ends > 0} {
   }
 
   global_route -start_incremental
+  # Routed, the top's long bus and scan wires into the channels' registers
+  # and ports broke the slew limit, which no repair after global route had
+  # met (it is left out while the global route overflows).
+  if {[info exists ::env(ECO_REPAIR_DESIGN)] && $::env(ECO_REPAIR_DESIGN)} {
+    repair_design -verbose
+  }
   repair_timing -setup -setup_margin $setup_margin -skip_cell_moves -verbose
   repair_timing -hold -hold_margin $hold_margin -skip_cell_moves -verbose
 

@@ -31,10 +31,21 @@ eco-top: $(TOP_RESULTS)/6_final.odb
 	done
 	cp -p $(TOP_DRC_REPORT) $(TOP_ECO_REPORT)/
 	$(TOP_FLOW) FLOW_VARIANT=eco run RUN_SCRIPT=$(ROOT)/flow/eco_repair.tcl RUN_LOG_NAME_STEM=eco_repair \
-	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)
-	$(TOP_FLOW) FLOW_VARIANT=eco do-6_report do-gds
+	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	  ECO_PARASITICS=global_route ECO_REPAIR_DESIGN=1
+	@markers=$$(grep -c "^violation type" $(TOP_ECO_REPORT)/5_route_drc.rpt); \
+	if [ "$$markers" -gt 0 ]; then \
+	  echo "eco-top: $$markers router markers, so the final report has no extraction and no SPEF"; \
+	  $(TOP_FLOW) FLOW_VARIANT=eco do-6_report do-gds RCX_RULES= || exit 1; \
+	else \
+	  $(TOP_FLOW) FLOW_VARIANT=eco do-6_report do-gds || exit 1; \
+	fi
 	@mkdir -p $(TOP_FINAL)
-	for kind in def gds v spef sdc; do \
+	rm -f $(TOP_FINAL)/ars_top.spef
+	for kind in def gds v sdc spef; do \
+	  if [ $$kind = spef ] && [ ! -e $(TOP_ECO)/6_final.spef ]; then \
+	    echo "eco-top: no SPEF to hand on"; continue; \
+	  fi; \
 	  cp -p $(TOP_ECO)/6_final.$$kind $(TOP_FINAL)/ars_top.$$kind || exit 1; \
 	done
 	$(TOP_FLOW) FLOW_VARIANT=eco run RUN_SCRIPT=$(ROOT)/flow/report_route.tcl RUN_LOG_NAME_STEM=report_route
