@@ -330,3 +330,15 @@ ones. The ``bist_fault`` run takes ``+test=bist_fault
 more, and in each it applies a core reset 4, 16 or 28 core_clk cycles before
 a status capture. That capture must still return the planted fail bit with
 done, and the next read must return 0.
+
+Both bench runs, ``bist`` and ``bist_fault``, also disturb two runs on
+purpose, because a fault inside an engine that ends an element early or
+compares a read across a start shows at the ports only then. ``test_mode``
+held high over core_clk edges 600 to 629 of a run, late in element 5, hands
+the macros back to their functional ports, so every engine still running
+misses its last writes and the first status with done must show all 24 fail
+bits (0x1FFFFFF). After a run disturbed in the same way over edges 270 to
+385, a second start lands in element 4 (between edges 400 and 500, which the
+bench checks), and that second run must report only the planted fault. These
+sequences lie outside the conditions of section 3.1, under which a run is
+started only while the engines are idle and with ``test_mode`` at 0.
