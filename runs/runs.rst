@@ -155,6 +155,36 @@ macros.
      - 106,959
      - 9,809
      - `06_both_levels_to_gds`_
+   * - 07
+     - slice
+     - detailed route
+     - +0.2
+     - 0
+     - +2.0
+     - 0
+     - 0
+     - 10,092
+     - `07_egress_revision`_
+   * - 07
+     - top
+     - placement (P16)
+     - +66.7
+     - 0
+     - +2.8
+     - 4,596
+     - not routed
+     - 7,119
+     - `07_egress_revision`_
+   * - 07
+     - top
+     - detailed route (158 markers)
+     - -108.0 (estimate)
+     - -2,851
+     - -86.5
+     - 3,885
+     - 158
+     - 7,513
+     - `07_egress_revision`_
 
 .. _01_first_synthesis: 01_first_synthesis.rst
 .. _02_first_placement: 02_first_placement.rst
@@ -162,3 +192,4 @@ macros.
 .. _04_slice_back_end: 04_slice_back_end.rst
 .. _05_stacked_top: 05_stacked_top.rst
 .. _06_both_levels_to_gds: 06_both_levels_to_gds.rst
+.. _07_egress_revision: 07_egress_revision.rst
