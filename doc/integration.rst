@@ -14,8 +14,9 @@ between and around them. core_clk runs at 1.11 GHz at the SS corner (0.63 V,
 the internal structure in the Riseland-ARS specification. The figures below
 are those needed to place, connect, supply and test the block.
 
-Cells that read "release run" hold figures of the top that are not yet
-measured. They are filled from the release sign-off run of the top.
+The top's figures are from its whole sign-off run of run 07, which is not
+signed off (its route leaves router markers); they will be replaced by those
+of the release run.
 
 1 Outline and pins
 ==================
@@ -151,11 +152,11 @@ Clock     Source                       Period, func,   Period, shift  Mean arriv
                                        capture, bist                  at registers,
                                                                       SS
 ========= ============================ =============== ============== ==============
-core_clk  Port                         0.9009 ns       5 ns           release run
-cfg_clk   Output of the gate           1.8018 ns,      5 ns, follows  release run
+core_clk  Port                         0.9009 ns       5 ns           583.2 ps
+cfg_clk   Output of the gate           1.8018 ns,      5 ns, follows  676.1 ps
           ``u_clk_div/u_gate``, edges  high 0.45045 ns core_clk
           1, 2 and 5 of core_clk
-tck       Port                         20 ns           20 ns          release run
+tck       Port                         20 ns           20 ns          204.2 ps
 ========= ============================ =============== ============== ==============
 
 cfg_clk is core_clk through a clock gate whose enable toggles on every core_clk
@@ -306,13 +307,13 @@ latest sign-off runs are listed below.
 =================================== ========= ================ ====================
 Item                                Limit     Figure           Run
 =================================== ========= ================ ====================
-Power of one slice                  none      53.671 mW        06, recorded
-Power of the logic of the top       none      release run      release run
-Power of the block                  none      release run      release run
-Static drop, slice, VDD             0.8%      0.88%            06
-Static drop, slice, VSS             0.8%      within 0.8%       06
-Static drop, top, VDD and VSS       1.6%      release run      release run
-Static drop of the block at         3%        release run      release run
+Power of one slice                  none      54.05 mW         07, recorded
+Power of the logic of the top       none      22.0 mW          07, top run
+Power of the block                  none      346.3 mW         07, top run
+Static drop, slice, VDD             0.8%      0.48%            07, recorded
+Static drop, slice, VSS             0.8%      0.49%            07, recorded
+Static drop, top, VDD and VSS       1.6%      8.35%, 7.55%     07, top run
+Static drop of the block at         3%        about 11%        07, scaled
 1.25 times its power
 =================================== ========= ================ ====================
 
@@ -320,7 +321,10 @@ Of the slice power, 16 mW is the four macros. The slice of run 06 missed its
 share at the row ends beside the macros (0.88% on VDD at the clock buffer
 ``clkbuf_macro_0``). The slice of the egress revision has its core M5 straps
 every 2.7 um instead of 5.4 um, and its layout drops 0.48% on VDD and 0.49% on
-VSS. Its sign-off run is not yet recorded.
+VSS in its recorded sign-off run (run 07). The block's drop at 1.25 times
+its power is scaled from the workload figures, since static drop is linear in
+current: 1.25 x (8.35% + 0.49%) is about 11%, against 3%. The top's grid
+above M7 must be strengthened before the block meets it.
 
 5 Use in the switch
 ===================
@@ -404,10 +408,9 @@ Macro power                     4 mW assigned to each instance, not          16 
                                 modelled                                     block, drop at the macros
 Macro layout                    No layout of its own in the slice GDS        DRC and LVS inside the macro
                                                                              footprints
-Slice power                     Run 06, before the egress revision           53.671 mW and the block power
-Slice drop                      Egress-revision layout, no recorded          0.48% and 0.49%
-                                sign-off run
-Top timing, power and drop      Route of run 06 unfinished                   Every "release run" cell
+Slice power                     Workload activity without cell delays        54.05 mW and the block power
+Block drop at 1.25 times power  Scaled from the workload run                 About 11%
+Top timing, power and drop      Route of run 07 with 158 router markers      Clock arrivals, top power, drop
 Slice clock-pin lead            Balanced at SS only                          Hold across the slice boundary
                                                                              at FF
 =============================== ============================================ ==================================

@@ -156,6 +156,7 @@ measured for the first time::
     OPEN  clocks    clock slew 62.1 ps against 60 at TT on 4 pins
     OPEN  ir        8.35% on VDD at u_slice1's pins against 1.6%
     figures: power_mw=346.3 placed_cells=46,383 all_levels_cells=312,695
+             clock_arrival_core_clk_func_SS_ns=0.583
 
 The drop comes from the grid above M7: the slices' 324 mW reach their M6
 pins through M7 straps 0.544 um wide every 9.4 um, from M8 and M9 straps 50
