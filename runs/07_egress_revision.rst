@@ -172,3 +172,6 @@ without a planted fault and the feed points; they fail on the top's hold
 buffers (7.03%), flat timing (no top SPEF) and the top's SPEF and Liberty
 views. A replay of ``.ci/run`` on a clean clone of commit 04554c3 with an
 empty HOME passed in 20 minutes.
+
+The slice's release run (``--release``, commit 9d2b860, -j 8, 32 minutes)
+ended SIGNOFF PASS with 29 checks, its record row among them.
