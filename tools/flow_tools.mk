@@ -12,3 +12,8 @@ TOP_NETLIST   ?= $(BUILD)/top/synth/ars_top.v
 # The simulator runs the scan shift bench: {files} is its file list and
 # {top} the bench. The cell models need no timing.
 SCAN_SIMULATOR := poppy sim -f {files} --top {top} --seed 1 -nospecify --threads $(THREADS)
+
+# Options of the router's timing repair beyond OpenROAD's: the flow's own
+# repair steps move no placed cell and never place the die again, so that the
+# stacked buses and fenced units stay where the floorplan put them.
+FLOW_TOOL_ARGS += REPAIR_TIMING_ARGS="-skip_cell_moves -skip_placing_again"
