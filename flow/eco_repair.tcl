@@ -9,6 +9,7 @@ load_design 6_0_routed.odb 6_0_routed.sdc
 set_dont_use $::env(DONT_USE_CELLS)
 set_propagated_clock [all_clocks]
 
+source [file join [file dirname $::env(DESIGN_CONFIG)] .. repair_args.tcl]
 set block        [ord::get_db_block]
 set setup_margin $::env(ECO_SETUP_MARGIN)
 set hold_margin  $::env(ECO_HOLD_MARGIN)
@@ -67,8 +68,8 @@ if {$setup_ends + $hold_ends > 0} {
   if {[info exists ::env(ECO_REPAIR_DESIGN)] && $::env(ECO_REPAIR_DESIGN)} {
     repair_design -verbose
   }
-  repair_timing -setup -setup_margin $setup_margin -skip_cell_moves -verbose
-  repair_timing -hold -hold_margin $hold_margin -skip_cell_moves -verbose
+  repair_timing -setup -setup_margin $setup_margin {*}[repair_timing_args] -verbose
+  repair_timing -hold -hold_margin $hold_margin {*}[repair_timing_args] -verbose
 
   # Cells that the repair left alone are locked, so that legalization moves
   # only new and resized cells and the other wires stay valid.

@@ -11,6 +11,7 @@
 # take the slow-slew delay cells that the flow bars.
 set_dont_use $::env(DONT_USE_CELLS)
 
+source [file join [file dirname $::env(DESIGN_CONFIG)] .. repair_args.tcl]
 set block [ord::get_db_block]
 set setup_margin $::env(ROUTE_SETUP_MARGIN)
 set hold_margin  $::env(ROUTE_HOLD_MARGIN)
@@ -64,8 +65,8 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
-repair_timing -setup -setup_margin $setup_margin -skip_cell_moves -verbose
-repair_timing -hold -hold_margin $hold_margin -skip_cell_moves -verbose
+repair_timing -setup -setup_margin $setup_margin {*}[repair_timing_args] -verbose
+repair_timing -hold -hold_margin $hold_margin {*}[repair_timing_args] -verbose
 detailed_placement
 
 # Wires of every net on a cell that is new, moved or resized are removed, so

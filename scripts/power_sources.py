@@ -73,56 +73,63 @@ def read_straps(path, nets, layers):
 # Feed points
 # ----------------------------------------------------------------------------
 
-def centre_lines(boxes, vertical):
-    """Centre lines of the straps that run in one direction."""
-    lines = set()
-    for x0, y0, x1, y1 in boxes:
-        if vertical and y1 - y0 > x1 - x0:
-            lines.add(round((x0 + x1) / 2, 4))
-        elif not vertical and x1 - x0 > y1 - y0:
-            lines.add(round((y0 + y1) / 2, 4))
-    return sorted(lines)
-
-
-def feed_points(net, die, straps, layer, cross_layer, pitch):
-    """A bump stands where a net's strap on the feed layer crosses its own
-    strap on the layer below, and those crossings form the bump grid."""
+def feed_points(net, die, straps, layer, origin, pitch, pad, step):
+    """The net's bumps stand on a grid of the given pitch from its origin.
+    Each bump's pad, a square of the given side, feeds every strap of the net
+    on the feed layer that lies wholly under it, at points one step apart
+    along the strap and inside the pad and the die."""
     feed = straps.get((net, layer), [])
-    cross = straps.get((net, cross_layer), [])
-    if not feed or not cross:
-        raise SourceError(f"{net} has no straps on {layer} and {cross_layer}")
+    if not feed:
+        raise SourceError(f"{net} has no straps on {layer}")
     vertical = sum(1 for x0, y0, x1, y1 in feed if y1 - y0 > x1 - x0) > len(feed) / 2
-    along = centre_lines(feed, vertical)
-    across = centre_lines(cross, not vertical)
-    for name, values in ((layer, along), (cross_layer, across)):
-        steps = {round(b - a, 3) for a, b in zip(values, values[1:])}
-        if len(values) < 2 or steps != {pitch}:
-            raise SourceError(f"{net} straps on {name} are not on a {pitch} um pitch: {values}")
+    half = pad / 2
+    bumps = []
+    x = origin[0]
+    while x <= die[2]:
+        y = origin[1]
+        while y <= die[3]:
+            bumps.append((x, y))
+            y += pitch
+        x += pitch
+    if not bumps:
+        raise SourceError(f"{net} has no bump inside the die")
 
     points = []
-    for first in along:
-        for second in across:
-            x, y = (first, second) if vertical else (second, first)
-            on_wire = any(x0 <= x <= x1 and y0 <= y <= y1 for x0, y0, x1, y1 in feed)
-            in_die = die[0] <= x <= die[2] and die[1] <= y <= die[3]
-            if not (on_wire and in_die):
-                raise SourceError(f"{net} point ({x}, {y}) is not on its {layer} wire inside the die")
-            points.append((x, y))
-    return points
+    for bx, by in bumps:
+        fed = 0
+        for x0, y0, x1, y1 in feed:
+            across = (x0, x1) if vertical else (y0, y1)
+            centre = bx if vertical else by
+            if across[0] < centre - half or across[1] > centre + half:
+                continue
+            line = (across[0] + across[1]) / 2
+            offset = -half + step / 2
+            while offset < half:
+                along = (by if vertical else bx) + offset
+                px, py = (line, along) if vertical else (along, line)
+                on_wire = x0 <= px <= x1 and y0 <= py <= y1
+                in_die = die[0] <= px <= die[2] and die[1] <= py <= die[3]
+                if on_wire and in_die:
+                    points.append((round(px, 3), round(py, 3)))
+                    fed += 1
+                offset += step
+        if fed == 0:
+            raise SourceError(f"{net} bump at ({bx:.3f}, {by:.3f}) covers none of its {layer} straps")
+    return bumps, points
 
 
 # ----------------------------------------------------------------------------
 # Output
 # ----------------------------------------------------------------------------
 
-def write_toml(path, def_path, layer, points):
+def write_toml(path, def_path, layer, pad, points):
     rule = "# " + "=" * 76
     lines = [
         rule,
         f"# {os.path.basename(path)} : supply feed points, written by scripts/power_sources.py",
         rule,
         "",
-        f"# Bumps on the {layer} straps of {os.path.relpath(def_path)}",
+        f"# Bumps with {pad:g} um pads on the {layer} straps of {os.path.relpath(def_path)}",
         "",
         "[power]",
     ]
@@ -136,19 +143,39 @@ def write_toml(path, def_path, layer, points):
 def main():
     parser = argparse.ArgumentParser(description="Writes the feed points of each supply for sign-off.")
     parser.add_argument("--def", dest="def_path", required=True)
-    parser.add_argument("--net", action="append", required=True)
+    parser.add_argument("--net", action="append", required=True,
+                        help="NET=X,Y: a supply and the centre of its first bump, um")
     parser.add_argument("--layer", default="M9")
-    parser.add_argument("--cross-layer", default="M8")
     parser.add_argument("--pitch", type=float, default=50.0, help="bump pitch of each rail, um")
+    parser.add_argument("--pad", type=float, default=16.0, help="side of a bump's pad, um")
+    parser.add_argument("--step", type=float, default=2.0, help="feed points' spacing along a strap, um")
     parser.add_argument("--output", required=True)
     args = parser.parse_args()
 
     try:
+        origins = {}
+        for text in args.net:
+            match = re.fullmatch(r"(\w+)=(-?[\d.]+),(-?[\d.]+)", text)
+            if not match:
+                raise SourceError(f"--net wants NET=X,Y: {text}")
+            origins[match.group(1)] = (float(match.group(2)), float(match.group(3)))
         if not os.path.exists(args.def_path):
             raise SourceError(f"missing {args.def_path}")
-        die, straps = read_straps(args.def_path, set(args.net), {args.layer, args.cross_layer})
-        points = {net: feed_points(net, die, straps, args.layer, args.cross_layer, args.pitch)
-                  for net in args.net}
+        die, straps = read_straps(args.def_path, set(origins), {args.layer})
+        points = {}
+        bumps = {}
+        for net, origin in origins.items():
+            bumps[net], points[net] = feed_points(net, die, straps, args.layer, origin,
+                                                  args.pitch, args.pad, args.step)
+        for net, net_bumps in bumps.items():
+            for other, other_bumps in bumps.items():
+                if other <= net:
+                    continue
+                for ax, ay in net_bumps:
+                    for bx, by in other_bumps:
+                        if abs(ax - bx) < args.pad and abs(ay - by) < args.pad:
+                            raise SourceError(f"pads of {net} ({ax:.3f}, {ay:.3f}) and {other} "
+                                              f"({bx:.3f}, {by:.3f}) overlap")
         taken = [point for net_points in points.values() for point in net_points]
         if len(set(taken)) != len(taken):
             raise SourceError("two nets share a feed point")
@@ -156,9 +183,9 @@ def main():
         print(f"power sources: FAIL: {error}")
         return 1
 
-    write_toml(args.output, args.def_path, args.layer, points)
-    counts = ", ".join(f"{net} {len(net_points)}" for net, net_points in points.items())
-    print(f"power sources: PASS: {counts} feed points on {args.layer} at a {args.pitch:g} um pitch, "
+    write_toml(args.output, args.def_path, args.layer, args.pad, points)
+    counts = ", ".join(f"{net} {len(points[net])} points under {len(bumps[net])} bumps" for net in points)
+    print(f"power sources: PASS: {counts}, {args.pad:g} um pads on {args.layer} at a {args.pitch:g} um pitch, "
           f"die {die[2] - die[0]:.3f} x {die[3] - die[1]:.3f} um, written to {args.output}")
     return 0
 

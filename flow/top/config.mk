@@ -32,6 +32,7 @@ export POST_FLOORPLAN_TCL               = $(FLOW_DIR)/top/swap_constraints.tcl
 export MACRO_PLACEMENT_TCL              = $(FLOW_DIR)/top/slices.tcl
 export POST_MACRO_PLACE_TCL             = $(FLOW_DIR)/top/regions.tcl
 export PDN_TCL                          = $(FLOW_DIR)/top/pdn.tcl
+export POST_PDN_TCL                     = $(FLOW_DIR)/top/pdn_thin.tcl
 
 export MACRO_PLACE_HALO                 = 0.54 0.54
 export MACRO_ROWS_HALO_X                = 0.54
@@ -40,6 +41,7 @@ export MACRO_ROWS_HALO_Y                = 0.54
 export MIN_ROUTING_LAYER                = M2
 export MAX_ROUTING_LAYER                = M7
 export FASTROUTE_TCL                    = $(FLOW_DIR)/top/fastroute.tcl
+export PRE_GLOBAL_ROUTE_TCL             = $(FLOW_DIR)/top/grt_repair.tcl
 
 # ----------------------------------------------------------------------------
 # Pins
@@ -93,14 +95,14 @@ export HOLD_SLACK_MARGIN                = 4
 # Route
 # ----------------------------------------------------------------------------
 
-# The channels still overflow at global route, so this pass routes despite
+# The margins still overflow at global route, so this pass routes despite
 # the overflow, and detailed routing is called again on its own result until
 # it leaves no marker or stops gaining (route_open.tcl). The repair after
-# global route buffered every detoured wire (120,190 buffers in run 06) until
-# detailed placement found no room (DPL-0036), so it is left out while the
-# overflow stands.
+# global route is back (run 08): it buffered every detoured wire while 71,044
+# tracks overflowed (120,190 buffers in run 06, DPL-0036), and it moves no
+# placed cell (grt_repair.tcl).
 export GLOBAL_ROUTE_ARGS                = -allow_congestion -congestion_iterations 30 -verbose
-export SKIP_INCREMENTAL_REPAIR          = 1
+export SKIP_INCREMENTAL_REPAIR          = 0
 export DETAILED_ROUTE_END_ITERATION     = 64
 export DETAILED_ROUTE_CALLS            ?= 16
 

@@ -10,6 +10,7 @@
 # registers trail it by no more than the slices' insertion delay at the slow
 # corner and 8 ps.
 
+source [file join [file dirname $::env(DESIGN_CONFIG)] .. repair_args.tcl]
 global detached_clock_pins
 set block [ord::get_db_block]
 
@@ -134,6 +135,11 @@ detailed_placement
 # Repair
 # ----------------------------------------------------------------------------
 
+# The repair takes the options of REPAIR_TIMING_ARGS, which keep it from
+# moving placed cells: with 9.6 ps of setup slack after the tree, it once
+# placed the whole top again for the margin that it keeps in hand, inserted
+# 15,382 buffers and undid the stacked buses, and the global route overflowed
+# on 29% of the die.
 estimate_parasitics -placement
-repair_timing_helper
+repair_timing_helper {*}[repair_timing_args]
 detailed_placement

@@ -14,23 +14,32 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Channel rails, M7 mesh and bump straps
 # ----------------------------------------------------------------------------
 
-# VDD and VSS bumps stand each on a 50 um grid, offset by half a pitch, and
-# the M8 and M9 straps run under them. The M7 straps repeat every 9.4 um, so
-# that a VDD and a VSS strap fall wholly inside every 10 um channel between
-# columns and feed its rails.
+# VDD and VSS bumps stand each on a 50 um grid, offset by half a pitch. The
+# M7 straps repeat every 9.4 um, so that a VDD and a VSS strap fall wholly
+# inside every 10 um channel between columns and feed its rails.
+#
+# M8 and M9 carry no signal, so they are nearly solid: straps of 1.76 um (the
+# deck allows 2.0 at most) with 1.04 um between them, VDD and VSS alternating,
+# each net every 5.6 um. A bump's pad covers two or three of its net's M9
+# straps, and no M7 strap runs more than 2.8 um to an M8 strap of its net.
+# With 1.6 um straps every 50 um (run 07), the M7 straps carried the slices'
+# current up to 25 um and the top's drop was 8.35%.
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 4.156 -pitch 9.40  -offset 1.0
-add_pdn_stripe -grid top -layer M8 -width 1.600 -spacing 23.40 -pitch 50.00 -offset 24.2
-add_pdn_stripe -grid top -layer M9 -width 1.600 -spacing 23.40 -pitch 50.00 -offset 24.2
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 4.156 -pitch 9.40 -offset 1.0
+add_pdn_stripe -grid top -layer M8 -width 1.760 -spacing 1.040 -pitch 5.60 -offset 1.0
+add_pdn_stripe -grid top -layer M9 -width 1.760 -spacing 1.040 -pitch 5.60 -offset 1.0
 
 # Default via arrays from M6 up break the cut spacing of V6 to V8.
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M7} -cut_pitch 0.078
-add_pdn_connect -grid top -layers {M7 M8} -cut_pitch 0.078
-add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
+# Six rows of cuts at each M7 to M8 crossing and eight by eight at each M8 to
+# M9 crossing pass a crossing's share of the current (about 0.2 mA) with well
+# under 0.1 mV, and keep the layout's via count small.
+add_pdn_connect -grid top -layers {M7 M8} -cut_pitch 0.078 -max_rows 6
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114 -max_rows 8 -max_columns 8
 
 # ----------------------------------------------------------------------------
 # Slices

@@ -1,0 +1,99 @@
+# ============================================================================
+# pdn_thin.tcl : fewer rail via stacks in the margins that run east to west
+# ============================================================================
+
+# Each M7 strap meets every rail of its net with a via stack from M2 to M7,
+# whose pads on M4 and M6 take the horizontal tracks beside each rail. In the
+# south and north margins and the middle channel, the ingress buses run east
+# to west across every strap, and the strap columns held the global route's
+# tightest cells (run 07: 17 to 24 tracks where 29 stand between straps).
+# There the rails run the die's whole width, so each strap feeds only every
+# other rail of its net, alternating from strap to strap: every rail is still
+# fed every 18.8 um, and the rail's own drop over that span stays under about
+# 2 mV at the channels' cell density. The channels between columns, whose
+# rails are only 10 um long, keep every stack.
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set die   [$block getDieArea]
+
+set strap_pitch [expr {round(9.40 * $dbu)}]
+set rail_pitch  [expr {round(0.54 * $dbu)}]
+set stack_vias  {VIA23 VIA34 VIA45 via5_6 via6_7}
+
+# Rows of the slices: a stack whose centre lies in no slice row's height
+# stands in a margin that runs east to west.
+set rows {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "BLOCK"} {
+    set box [$inst getBBox]
+    lappend rows [list [$box yMin] [$box yMax]]
+  }
+}
+if {[llength $rows] == 0} {
+  utl::error FLW 790 "pdn_thin: no slice placed"
+}
+
+proc in_margin {y rows} {
+  foreach row $rows {
+    lassign $row y0 y1
+    if {$y >= $y0 && $y <= $y1} {
+      return 0
+    }
+  }
+  return 1
+}
+
+proc via_name {box} {
+  if {[$box getTechVia] ne "NULL"} {
+    return [[$box getTechVia] getName]
+  }
+  return [[$box getBlockVia] getName]
+}
+
+foreach net_name {VDD VSS} {
+  set net [$block findNet $net_name]
+  set stacks [dict create]
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia]} {
+        continue
+      }
+      set name [via_name $box]
+      set stack_via 0
+      foreach prefix $stack_vias {
+        if {[string match "${prefix}_*" $name] && ![string match "via6_7_544_288*" $name]} {
+          set stack_via 1
+        }
+      }
+      if {!$stack_via} {
+        continue
+      }
+      lassign [$box getViaXY] x y
+      dict lappend stacks "$x $y" $box
+    }
+  }
+  set kept 0
+  set removed 0
+  dict for {centre boxes} $stacks {
+    lassign $centre x y
+    if {![in_margin $y $rows]} {
+      incr kept
+      continue
+    }
+    set strap [expr {($x - [$die xMin]) / $strap_pitch}]
+    set rail  [expr {($y - [$die yMin]) / $rail_pitch}]
+    if {($strap + $rail) % 2 == 0} {
+      incr kept
+      continue
+    }
+    foreach box $boxes {
+      odb::dbSBox_destroy $box
+    }
+    incr removed
+  }
+  if {$removed == 0} {
+    utl::error FLW 791 "pdn_thin: no rail stack of $net_name stands in a margin"
+  }
+  puts "pdn_thin: $net_name keeps $kept rail stacks and drops $removed in the margins"
+}
