@@ -14,6 +14,9 @@ TOP_NETLIST   ?= $(BUILD)/top/synth/ars_top.v
 SCAN_SIMULATOR := poppy sim -f {files} --top {top} --seed 1 -nospecify --threads $(THREADS)
 
 # Options of the router's timing repair beyond OpenROAD's: the flow's own
-# repair steps move no placed cell and never place the die again, so that the
-# stacked buses and fenced units stay where the floorplan put them.
-FLOW_TOOL_ARGS += REPAIR_TIMING_ARGS="-skip_cell_moves -skip_placing_again"
+# repair steps move no placed cell, never place the die again and rebuild no
+# cone of logic, so that the stacked buses and fenced units stay where the
+# floorplan put them. Rebuilding cones for one output port 96 ps short after
+# the tree, a repair removed 13,767 buffers and inserted 15,619.
+FLOW_TOOL_ARGS += REPAIR_TIMING_ARGS="-skip_cell_moves -skip_placing_again -skip_remap"
+
