@@ -98,11 +98,13 @@ export HOLD_SLACK_MARGIN                = 4
 # The margins still overflow at global route, so this pass routes despite
 # the overflow, and detailed routing is called again on its own result until
 # it leaves no marker or stops gaining (route_open.tcl). The repair after
-# global route is back (run 08): it buffered every detoured wire while 71,044
-# tracks overflowed (120,190 buffers in run 06, DPL-0036), and it moves no
-# placed cell (grt_repair.tcl).
+# global route is left out: it buffered every detoured wire while 71,044
+# tracks overflowed (120,190 buffers in run 06, DPL-0036), and with 3,890
+# left it still resized 86,924 cells and inserted 132,808 buffers in 104,302
+# nets, most for the margin that it keeps for wires still to be routed
+# (run 08). The repairs after detailed routing work on extracted wires.
 export GLOBAL_ROUTE_ARGS                = -allow_congestion -congestion_iterations 30 -verbose
-export SKIP_INCREMENTAL_REPAIR          = 0
+export SKIP_INCREMENTAL_REPAIR          = 1
 export DETAILED_ROUTE_END_ITERATION     = 64
 export DETAILED_ROUTE_CALLS            ?= 16
 

@@ -22,12 +22,16 @@ set rail_pitch  [expr {round(0.54 * $dbu)}]
 set stack_vias  {VIA23 VIA34 VIA45 via5_6 via6_7}
 
 # Rows of the slices: a stack whose centre lies in no slice row's height
-# stands in a margin that runs east to west.
+# stands in a margin that runs east to west. The rails of the rows next to a
+# slice row end at the slices' halo, in pieces as short as a channel, so the
+# stacks within 1.08 um of a slice row all stay (1,220 pins on such pieces
+# were cut off in run 08 without this).
+set edge [expr {round(1.08 * $dbu)}]
 set rows {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getType] eq "BLOCK"} {
     set box [$inst getBBox]
-    lappend rows [list [$box yMin] [$box yMax]]
+    lappend rows [list [expr {[$box yMin] - $edge}] [expr {[$box yMax] + $edge}]]
   }
 }
 if {[llength $rows] == 0} {
@@ -51,12 +55,24 @@ proc via_name {box} {
   return [[$box getBlockVia] getName]
 }
 
+# A stack is its vias from V2 to V6 and the pads that pdngen draws for them
+# on M3 to M6, all centred on the crossing of strap and rail.
+set pad_layers {M3 M4 M5 M6}
+set pad_size   [expr {round(1.0 * $dbu)}]
+
 foreach net_name {VDD VSS} {
   set net [$block findNet $net_name]
   set stacks [dict create]
+  set pads   [dict create]
   foreach swire [$net getSWires] {
     foreach box [$swire getWires] {
       if {![$box isVia]} {
+        if {[[$box getTechLayer] getName] in $pad_layers &&
+            [$box getDX] < $pad_size && [$box getDY] < $pad_size} {
+          set x [expr {([$box xMin] + [$box xMax]) / 2}]
+          set y [expr {([$box yMin] + [$box yMax]) / 2}]
+          dict lappend pads "$x $y" $box
+        }
         continue
       }
       set name [via_name $box]
@@ -86,6 +102,9 @@ foreach net_name {VDD VSS} {
     if {($strap + $rail) % 2 == 0} {
       incr kept
       continue
+    }
+    if {[dict exists $pads $centre]} {
+      lappend boxes {*}[dict get $pads $centre]
     }
     foreach box $boxes {
       odb::dbSBox_destroy $box
