@@ -88,26 +88,18 @@ foreach stream {0 1} {
 # East: egress
 # ----------------------------------------------------------------------------
 
-# The egress bus stands along the whole east edge, with valid and ready at
-# its middle, so that each bit's FIFO entries and output register stack
-# beside its pin and the enable tree of egr_ready spreads from the centre.
-# Both rows' chains end at the east margin's middle third, bit 0 farthest from
-# the middle channel in each row, as the north row is mirrored. Bits 0 to 143
-# stand in the south half in bit order, and bits 287 down to 144 in the north
-# half, so that each bit's pin follows its pin of the north chain as the south
-# half's follow the south chain. In bit order along the whole edge (run 07) the
-# north half's bits ran against their north chain pins: counted from the pins'
-# heights, the wires of 343 bits then crossed the margin 20 um above the
-# middle, against 268 in this order, where the margin has about 520 vertical
-# tracks.
+# The egress bus stands in bit order along the whole east edge, with valid
+# and ready at its middle, so that each bit's FIFO entries and output
+# register stack beside its pin and the enable tree of egr_ready spreads from
+# the centre. Both rows' chains end at the east margin's middle third.
 set egress {}
-for {set bit 0} {$bit < 144} {incr bit} {
+for {set bit 0} {$bit < 288} {incr bit} {
+  if {$bit == 144} {
+    lappend egress egr_valid egr_ready
+  }
   lappend egress "egr_block\[$bit\]"
 }
-lappend egress egr_valid egr_ready
-for {set bit 287} {$bit >= 144} {incr bit -1} {
-  lappend egress "egr_block\[$bit\]"
-}
+
 set layer  [[ord::get_db_tech] findLayer M4]
 set tracks [[$block findTrackGrid $layer] getGridY]
 set low    [ord::microns_to_dbu 1.0]
@@ -132,14 +124,14 @@ foreach pin $egress {
 # South: clock, resets, configuration and TAP
 # ----------------------------------------------------------------------------
 
-# These pins stand on M5 and M7 at the foot of the channel between columns 1
-# and 2, whose control units they serve, so that their wires rise straight up
-# the channel on vertical layers. Under the east end of u_slice1 (run 07) they
-# rose over the slice to the middle channel; with the control units moved
-# into the channel, their wires ran along the south margin instead and
-# crowded ingress stream 0's bus there.
-set control_x0 [expr {2.0 * ($channel_x + $slice_width) + 0.6}]
-set control_x1 [expr {$control_x0 + $channel_x - 1.2}]
+# These pins stand on M7 under the east end of u_slice1, below the control
+# units in the middle of the middle channel, so that their wires rise
+# straight over the slice. On M5 they ran along the south margin to the
+# channel between columns and crowded ingress stream 0's bus there. core_clk
+# is among them, near the middle of the edge, so that the top's tree and the
+# slices' clock pins are fed from the middle of the die.
+set control_x1 [expr {2.0 * ($channel_x + $slice_width) - 3.0}]
+set control_x0 [expr {$control_x1 - 62.0}]
 set centre_x   [expr {$die_width / 2.0}]
 
 set control_pins [ports {core_clk rst_n cfg_rst_n tck tms tdi tdo tdo_en trst_n scan_en test_mode cfg_phase s_axi_*}]
@@ -189,88 +181,26 @@ proc free_m7_tracks {from to} {
   return $slots
 }
 
-# Free tracks of a vertical layer between two x, clear of supply shapes on
-# the layer and of the rail via stacks under the M7 straps.
-proc free_tracks {layer_name from to} {
-  set block  [ord::get_db_block]
-  set layer  [[ord::get_db_tech] findLayer $layer_name]
-  set m7     [[ord::get_db_tech] findLayer M7]
-  set tracks [[$block findTrackGrid $layer] getGridX]
-  set low    [ord::microns_to_dbu $from]
-  set high   [ord::microns_to_dbu $to]
-  set keep_out [expr {[$layer getPitch] + [$layer getWidth] / 2}]
-  set straps {}
-  foreach net [$block getNets] {
-    if {![$net isSpecial]} {
-      continue
-    }
-    foreach swire [$net getSWires] {
-      foreach box [$swire getWires] {
-        if {![$box isVia] && ([$box getTechLayer] eq $layer || [$box getTechLayer] eq $m7)} {
-          lappend straps [list [$box xMin] [$box xMax]]
-        }
-      }
-    }
-  }
-  set slots {}
-  foreach track $tracks {
-    if {$track < $low || $track > $high} {
-      continue
-    }
-    set free 1
-    foreach strap $straps {
-      lassign $strap strap_low strap_high
-      if {$track > $strap_low - $keep_out && $track < $strap_high + $keep_out} {
-        set free 0
-        break
-      }
-    }
-    if {$free} {
-      lappend slots $track
-    }
-  }
-  return $slots
-}
-
-proc place_south {pin layer_name track} {
-  set width [ord::dbu_to_microns [[[ord::get_db_tech] findLayer $layer_name] getWidth]]
-  place_pin -pin_name $pin -layer $layer_name -location [list [ord::dbu_to_microns $track] $width] \
+proc place_south_m7 {pin track} {
+  set width [ord::dbu_to_microns [[[ord::get_db_tech] findLayer M7] getWidth]]
+  place_pin -pin_name $pin -layer M7 -location [list [ord::dbu_to_microns $track] $width] \
     -pin_size [list $width [expr {2.0 * $width}]]
 }
 
-proc place_south_m7 {pin track} {
-  place_south $pin M7 $track
-}
-
-# Every other free track of M7 and every free track of M5, whose wires leave
-# straight up, the pins shared between the two layers in proportion and in
-# order along the edge.
-proc spread_south {pins from to} {
-  set slots {}
-  foreach layer_name {M7 M5} {
-    set index 0
-    foreach track [free_tracks $layer_name $from $to] {
-      if {$layer_name eq "M5" || $index % 2 == 0} {
-        lappend slots [list $track $layer_name]
-      }
-      incr index
-    }
+proc spread_south_m7 {pins from to} {
+  set slots [free_m7_tracks $from $to]
+  if {[llength $slots] < 2 * [llength $pins]} {
+    utl::error FLW 764 "south edge has [llength $slots] M7 tracks for [llength $pins] pins"
   }
-  if {[llength $slots] < [llength $pins]} {
-    utl::error FLW 764 "south edge has [llength $slots] pin slots for [llength $pins] pins"
-  }
-  set slots [lsort -integer -index 0 $slots]
   set share [expr {double([llength $slots]) / [llength $pins]}]
   set index 0
   foreach pin $pins {
-    lassign [lindex $slots [expr {int(($index + 0.5) * $share)}]] track layer_name
-    place_south $pin $layer_name $track
+    place_south_m7 $pin [lindex $slots [expr {int(($index + 0.5) * $share)}]]
     incr index
   }
-  puts "pins: [llength $pins] control pins on [llength $slots] slots of M5 and M7"
 }
 
-spread_south [lsort -dictionary $control_pins] $control_x0 $control_x1
+spread_south_m7 [lsort -dictionary $control_pins] $control_x0 $control_x1
 
 # ----------------------------------------------------------------------------
 # Scan

@@ -38,20 +38,16 @@ set regions [dict create]
 # out the repair buffers of the very buses that run through the margins.
 
 # The configuration slave, TAP, BIST controller, clock divider and reset
-# synchronizers stand in the channel between columns 1 and 2, 65 um above and
-# below the middle channel, where the slices' configuration answers reach
-# them from both rows and the middle channel brings their pins' wires. In the
-# south margin they stood in ingress stream 0's path (run 06); in the middle
-# channel above u_slice1 they kept column 1's entries for the other row's
-# stream in the south margin, which left it four register bands and the
-# global route's tightest cells (run 07). The channels between columns carry
-# only the chain hops, straight across.
-set column_x1 [expr {2.0 * ($cx + $width)}]
-set control_x0 [expr {$column_x1 + 0.54}]
-set control_x1 [expr {$column_x1 + $cx - 0.54}]
+# synchronizers stand in the middle of the middle channel, above their pins
+# under u_slice1, so that the slices' configuration answers converge on them
+# from both sides. In the south margin they stood in ingress stream 0's path,
+# and the margin overflowed there (run 06). The middle channel carries no
+# egress now, and the slices' configuration and BIST pins face it.
+set centre_x [expr {$die_width / 2.0}]
 dict set regions control units {u_axi u_tap u_mbist_ctrl u_clk_div u_reset_sync}
 dict set regions control boxes [list \
-  [list $control_x0 [expr {$middle_y0 - 65.0}] $control_x1 [expr {$middle_y1 + 65.0}]]]
+  [list [expr {$centre_x - 57.0}] $middle_y0 [expr {$centre_x + 57.0}] $middle_y1]]
+
 # The configuration registers of each slice stay free, so that they stand
 # beside the slice's own pins and only the shared request bits and the read
 # data cross the channels.

@@ -336,12 +336,13 @@ dict for {key members} $stages {
   }
   lassign [dict get $bands $band] first last
 
-  # The entry for the other row's stream stands in the middle channel, on
-  # the side of its own row. Its flits cross the other row's slice on M7 on
-  # their way, so the entry costs no wire, and the margins keep three
-  # register bands instead of four. Column 1 kept its entries in the margins
-  # while the control units took the middle channel above it (run 07).
-  if {$band eq "entry_across"} {
+  # In columns 0 and 2 the entry for the other row's stream stands in the
+  # middle channel, on the side of its own row. Its flits cross the other
+  # row's slice on M7 on their way, so the entry costs no wire, and the
+  # margins there keep three register bands instead of four. Column 1 keeps
+  # its entries in the margins, because the control units take the middle
+  # channel above it.
+  if {$band eq "entry_across" && $index % 3 != 1} {
     set rows [middle_rows $north]
     lassign {0 5} first last
   }
