@@ -21,10 +21,21 @@ set hold_margin  $::env(ECO_HOLD_MARGIN)
 define_process_corner -ext_model_index 0 X
 
 # The extractor keeps no parasitics of a layout with router markers
-# (RCX-0577), which the top still has, so there the repair works on the
-# global routes' parasitics instead.
+# (RCX-0577), so where the route has markers and the level asks for it
+# (ECO_PARASITICS=global_route), the repair works on the global routes'
+# parasitics instead.
+set ::eco_markers 0
+set report [open $::env(REPORTS_DIR)/5_route_drc.rpt]
+while {[gets $report line] >= 0} {
+  if {[string match "violation type:*" $line]} {
+    incr ::eco_markers
+  }
+}
+close $report
+puts "eco: the route has $::eco_markers router markers"
+
 proc read_extracted {spef} {
-  if {[info exists ::env(ECO_PARASITICS)] && $::env(ECO_PARASITICS) eq "global_route"} {
+  if {$::eco_markers > 0 && [info exists ::env(ECO_PARASITICS)] && $::env(ECO_PARASITICS) eq "global_route"} {
     estimate_parasitics -global_routing
     return
   }
