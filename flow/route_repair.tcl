@@ -52,17 +52,7 @@ read_extracted $spef
 set setup_misses [llength [find_timing_paths -path_delay max -slack_max $setup_margin -group_path_count 100000]]
 set hold_misses  [llength [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 100000]]
 puts "route repair: $setup_misses endpoints under $setup_margin ps of setup, $hold_misses under $hold_margin ps of hold"
-
-# Where the level asks for it (ROUTE_REPAIR_DESIGN), slew and capacitance
-# are repaired too: the top has no repair after global route, so a wire
-# that the global route detoured keeps its placement-time buffering.
-set repair_design [expr {[info exists ::env(ROUTE_REPAIR_DESIGN)] && $::env(ROUTE_REPAIR_DESIGN)}]
-set electrical_misses 0
-if {$repair_design} {
-  set electrical_misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
-  puts "route repair: $electrical_misses slew and capacitance misses"
-}
-if {$setup_misses + $hold_misses + $electrical_misses == 0} {
+if {$setup_misses + $hold_misses == 0} {
   return
 }
 
@@ -75,9 +65,6 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
-if {$repair_design} {
-  repair_design -verbose
-}
 repair_timing -setup -setup_margin $setup_margin {*}[repair_timing_args] -verbose
 repair_timing -hold -hold_margin $hold_margin {*}[repair_timing_args] -verbose
 detailed_placement

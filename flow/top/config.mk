@@ -109,9 +109,6 @@ export DETAILED_ROUTE_END_ITERATION     = 64
 export DETAILED_ROUTE_CALLS            ?= 16
 
 export POST_DETAIL_ROUTE_TCL            = $(FLOW_DIR)/route_repair.tcl
-# With no repair after global route, run 07's routed top kept 114 slew
-# misses on detoured bus wires; the repair on extracted wires takes them.
-export ROUTE_REPAIR_DESIGN              = 1
 export ROUTE_SETUP_MARGIN               = 3
 export ROUTE_HOLD_MARGIN                = 4
 
