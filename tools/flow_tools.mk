@@ -20,3 +20,8 @@ SCAN_SIMULATOR := poppy sim -f {files} --top {top} --seed 1 -nospecify --threads
 # the tree, a repair removed 13,767 buffers and inserted 15,619.
 FLOW_TOOL_ARGS += REPAIR_TIMING_ARGS="-skip_cell_moves -skip_placing_again -skip_remap"
 
+
+# The ECO's hold repair keeps no margin in hand at endpoints that already
+# meet it: on the extracted top it met four failing endpoints with 178
+# buffers and then went on to 1,522 while every endpoint met the margin.
+FLOW_TOOL_ARGS += HOLD_REPAIR_ARGS="-hold_missed_only"
