@@ -15,122 +15,309 @@ set setup_margin $::env(ECO_SETUP_MARGIN)
 set hold_margin  $::env(ECO_HOLD_MARGIN)
 
 # ----------------------------------------------------------------------------
+# Router markers
+# ----------------------------------------------------------------------------
+
+proc count_markers {} {
+  set markers 0
+  set report [open $::env(REPORTS_DIR)/5_route_drc.rpt]
+  while {[gets $report line] >= 0} {
+    if {[string match "violation type:*" $line]} {
+      incr markers
+    }
+  }
+  close $report
+  return $markers
+}
+
+# Signal and clock nets named in the markers' sources.
+proc marker_nets {block} {
+  set nets [dict create]
+  set report [open $::env(REPORTS_DIR)/5_route_drc.rpt]
+  while {[gets $report line] >= 0} {
+    if {![string match "*srcs:*" $line]} {
+      continue
+    }
+    foreach source [lrange [split [string trim $line]] 1 end] {
+      if {![string match "net:?*" $source]} {
+        continue
+      }
+      set net [$block findNet [string range $source 4 end]]
+      if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  close $report
+  return $nets
+}
+
+proc route_drc {} {
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt \
+    -output_maze $::env(RESULTS_DIR)/maze.log -verbose 1
+}
+
+proc marker_boxes {} {
+  set boxes {}
+  set report [open $::env(REPORTS_DIR)/5_route_drc.rpt]
+  while {[gets $report line] >= 0} {
+    if {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x0 y0 x1 y1]} {
+      lappend boxes [list $x0 $y0 $x1 $y1]
+    }
+  }
+  close $report
+  return $boxes
+}
+
+# Rail via stacks (V2 to V6 with their pads on M3 to M6) of the supply
+# straps beside a marker in a margin that runs east to west. There each rail
+# runs the die's whole width and is fed by the stacks of the other straps
+# (pdn_thin.tcl), so a stack whose pads take the tracks of the last markers
+# can go. Stacks beside the slices' rows stay, as in pdn_thin.tcl.
+proc drop_marker_stacks {block boxes} {
+  set dbu   [$block getDbUnitsPerMicron]
+  set reach [expr {round(1.0 * $dbu)}]
+  set edge  [expr {round(1.08 * $dbu)}]
+  set rows {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] eq "BLOCK"} {
+      set box [$inst getBBox]
+      lappend rows [list [expr {[$box yMin] - $edge}] [expr {[$box yMax] + $edge}]]
+    }
+  }
+  set near {}
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    lappend near [list [expr {round($x0 * $dbu) - $reach}] [expr {round($y0 * $dbu) - $reach}] \
+                       [expr {round($x1 * $dbu) + $reach}] [expr {round($y1 * $dbu) + $reach}]]
+  }
+  set pad_layers {M3 M4 M5 M6}
+  set pad_size   [expr {round(1.0 * $dbu)}]
+  set dropped 0
+  foreach net_name {VDD VSS} {
+    set net [$block findNet $net_name]
+    set stacks [dict create]
+    set pads   [dict create]
+    foreach swire [$net getSWires] {
+      foreach sbox [$swire getWires] {
+        if {![$sbox isVia]} {
+          if {[[$sbox getTechLayer] getName] in $pad_layers &&
+              [$sbox getDX] < $pad_size && [$sbox getDY] < $pad_size} {
+            dict lappend pads "[expr {([$sbox xMin] + [$sbox xMax]) / 2}] [expr {([$sbox yMin] + [$sbox yMax]) / 2}]" $sbox
+          }
+          continue
+        }
+        if {[$sbox getTechVia] ne "NULL"} {
+          set name [[$sbox getTechVia] getName]
+        } else {
+          set name [[$sbox getBlockVia] getName]
+        }
+        if {![regexp {^(VIA23|VIA34|VIA45|via5_6|via6_7)_} $name] || [string match "via6_7_544_288*" $name]} {
+          continue
+        }
+        lassign [$sbox getViaXY] x y
+        dict lappend stacks "$x $y" $sbox
+      }
+    }
+    dict for {centre sboxes} $stacks {
+      lassign $centre x y
+      set in_row 0
+      foreach row $rows {
+        if {$y >= [lindex $row 0] && $y <= [lindex $row 1]} {
+          set in_row 1
+        }
+      }
+      if {$in_row} {
+        continue
+      }
+      set hit 0
+      foreach box $near {
+        lassign $box x0 y0 x1 y1
+        if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+          set hit 1
+        }
+      }
+      if {!$hit} {
+        continue
+      }
+      if {[dict exists $pads $centre]} {
+        lappend sboxes {*}[dict get $pads $centre]
+      }
+      foreach sbox $sboxes {
+        odb::dbSBox_destroy $sbox
+      }
+      incr dropped
+      puts "eco: dropped the $net_name rail stack at ([ord::dbu_to_microns $x], [ord::dbu_to_microns $y])"
+    }
+  }
+  return $dropped
+}
+
+# A few markers that the router's own calls left where the global route
+# overflows are cleared here, for up to ECO_MARKER_ROUNDS rounds while the
+# count falls. Each round drops the rail stacks beside the markers in the
+# margins (where ECO_MARKER_STACKS is set), gives the markers' nets new
+# global routes around what the others use, and routes them again with the
+# other nets' wires in place.
+set ::eco_markers [count_markers]
+puts "eco: the route has $::eco_markers router markers"
+set rounds [expr {[info exists ::env(ECO_MARKER_ROUNDS)] ? $::env(ECO_MARKER_ROUNDS) : 0}]
+set drop_stacks [expr {[info exists ::env(ECO_MARKER_STACKS)] && $::env(ECO_MARKER_STACKS)}]
+set fillers_removed 0
+for {set round 0} {$round < $rounds && $::eco_markers > 0} {incr round} {
+  if {!$fillers_removed} {
+    remove_fillers
+    set fillers_removed 1
+  }
+  set nets [marker_nets $block]
+  if {$drop_stacks} {
+    puts "eco: marker round $round dropped [drop_marker_stacks $block [marker_boxes]] rail stacks"
+  }
+  global_route -start_incremental
+  dict for {name net} $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    # A pin taken off and put back marks the net for the incremental route.
+    set iterm [lindex [$net getITerms] 0]
+    if {$iterm ne ""} {
+      $iterm disconnect
+      $iterm connect $net
+    }
+  }
+  global_route -end_incremental
+  route_drc
+  set left [count_markers]
+  puts "eco: marker round $round routed [dict size $nets] nets again, $::eco_markers markers before, $left after"
+  set markers_before $::eco_markers
+  set ::eco_markers $left
+  if {$left >= $markers_before} {
+    break
+  }
+}
+
+# ----------------------------------------------------------------------------
 # Extraction
 # ----------------------------------------------------------------------------
 
 define_process_corner -ext_model_index 0 X
 
 # The extractor keeps no parasitics of a layout with router markers
-# (RCX-0577), so where the route has markers and the level asks for it
-# (ECO_PARASITICS=global_route), the repair works on the global routes'
-# parasitics instead.
-set ::eco_markers 0
-set report [open $::env(REPORTS_DIR)/5_route_drc.rpt]
-while {[gets $report line] >= 0} {
-  if {[string match "violation type:*" $line]} {
-    incr ::eco_markers
-  }
-}
-close $report
-puts "eco: the route has $::eco_markers router markers"
-
-proc read_extracted {spef} {
-  if {$::eco_markers > 0 && [info exists ::env(ECO_PARASITICS)] && $::env(ECO_PARASITICS) eq "global_route"} {
-    estimate_parasitics -global_routing
-    return
-  }
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $spef
-  foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $spef
-  }
+# (RCX-0577), so where the route still has markers and the level asks for
+# it (ECO_PARASITICS=global_route), the repair works on the global routes'
+# parasitics instead; without that, such a route is handed on unrepaired.
+set eco_skip 0
+if {$::eco_markers > 0 && !([info exists ::env(ECO_PARASITICS)] && $::env(ECO_PARASITICS) eq "global_route")} {
+  utl::warn FLW 793 "eco: $::eco_markers router markers left, so no extraction and no repair"
+  set eco_skip 1
 }
 
-proc report_corners {label} {
-  foreach corner $::env(CORNERS) {
-    puts [format "eco: %s, %s corner, setup %.1f ps, hold %.1f ps" $label $corner \
-      [worst_slack -corner $corner -max] [worst_slack -corner $corner -min]]
-  }
-}
-
-set spef $::env(RESULTS_DIR)/6_0_routed.spef
-read_extracted $spef
-report_corners "before"
-
-set setup_ends [llength [find_timing_paths -path_delay max -slack_max $setup_margin -group_path_count 100000]]
-set hold_ends  [llength [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 100000]]
-puts "eco: $setup_ends endpoints under $setup_margin ps of setup, $hold_ends under $hold_margin ps of hold"
-
-# ----------------------------------------------------------------------------
-# Repair
-# ----------------------------------------------------------------------------
-
-if {$setup_ends + $hold_ends > 0} {
-  remove_fillers
-
-  foreach inst [$block getInsts] {
-    set before([$inst getName]) [list [$inst getLocation] [[$inst getMaster] getName]]
-  }
-
-  global_route -start_incremental
-  # Routed, the top's long bus and scan wires into the channels' registers
-  # and ports broke the slew limit, which no repair after global route had
-  # met (it is left out while the global route overflows).
-  if {[info exists ::env(ECO_REPAIR_DESIGN)] && $::env(ECO_REPAIR_DESIGN)} {
-    repair_design -verbose
-  }
-  repair_timing -setup -setup_margin $setup_margin {*}[repair_timing_args] -verbose
-  repair_timing -hold -hold_margin $hold_margin {*}[repair_timing_args] -verbose
-
-  # Cells that the repair left alone are locked, so that legalization moves
-  # only new and resized cells and the other wires stay valid.
-  set locked {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[info exists before($name)] && [$inst getPlacementStatus] eq "PLACED" &&
-        $before($name) eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
+if {!$eco_skip} {
+  proc read_extracted {spef} {
+    if {$::eco_markers > 0} {
+      estimate_parasitics -global_routing
+      return
+    }
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $spef
+    foreach corner $::env(CORNERS) {
+      read_spef -corner $corner $spef
     }
   }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
+
+  proc report_corners {label} {
+    foreach corner $::env(CORNERS) {
+      puts [format "eco: %s, %s corner, setup %.1f ps, hold %.1f ps" $label $corner \
+        [worst_slack -corner $corner -max] [worst_slack -corner $corner -min]]
+    }
   }
 
-  # Wires of every net on a new, moved or resized cell are drawn again.
-  set touched {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[info exists before($name)] &&
-        $before($name) eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
-      continue
+  set spef $::env(RESULTS_DIR)/6_0_routed.spef
+  read_extracted $spef
+  report_corners "before"
+
+  set setup_ends [llength [find_timing_paths -path_delay max -slack_max $setup_margin -group_path_count 100000]]
+  set hold_ends  [llength [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 100000]]
+  puts "eco: $setup_ends endpoints under $setup_margin ps of setup, $hold_ends under $hold_margin ps of hold"
+
+  # ----------------------------------------------------------------------------
+  # Repair
+  # ----------------------------------------------------------------------------
+
+  if {$setup_ends + $hold_ends > 0} {
+    if {!$fillers_removed} {
+      remove_fillers
+      set fillers_removed 1
     }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
-        dict set touched [$net getName] $net
+
+    foreach inst [$block getInsts] {
+      set before([$inst getName]) [list [$inst getLocation] [[$inst getMaster] getName]]
+    }
+
+    global_route -start_incremental
+    # Routed, the top's long bus and scan wires into the channels' registers
+    # and ports broke the slew limit, which no repair after global route had
+    # met (it is left out while the global route overflows).
+    if {[info exists ::env(ECO_REPAIR_DESIGN)] && $::env(ECO_REPAIR_DESIGN)} {
+      repair_design -verbose
+    }
+    repair_timing -setup -setup_margin $setup_margin {*}[repair_timing_args] -verbose
+    repair_timing -hold -hold_margin $hold_margin {*}[repair_timing_args] {*}[hold_repair_args] -verbose
+
+    # Cells that the repair left alone are locked, so that legalization moves
+    # only new and resized cells and the other wires stay valid.
+    set locked {}
+    foreach inst [$block getInsts] {
+      set name [$inst getName]
+      if {[info exists before($name)] && [$inst getPlacementStatus] eq "PLACED" &&
+          $before($name) eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
       }
     }
-  }
-  dict for {name net} $touched {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
+    detailed_placement
+    foreach inst $locked {
+      $inst setPlacementStatus PLACED
     }
+
+    # Wires of every net on a new, moved or resized cell are drawn again.
+    set touched {}
+    foreach inst [$block getInsts] {
+      set name [$inst getName]
+      if {[info exists before($name)] &&
+          $before($name) eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+        continue
+      }
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+          dict set touched [$net getName] $net
+        }
+      }
+    }
+    dict for {name net} $touched {
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+    }
+    puts "eco: [dict size $touched] nets to route again"
+
+    global_route -end_incremental
+    route_drc
+    set ::eco_markers [count_markers]
+    puts "eco: the repaired route has $::eco_markers router markers"
+
+    read_extracted $spef
+    report_corners "after"
   }
-  puts "eco: [dict size $touched] nets to route again"
+}
 
-  global_route -end_incremental
-  detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt \
-    -output_maze $::env(RESULTS_DIR)/maze.log -verbose 1
-
+if {$fillers_removed} {
   filler_placement $::env(FILL_CELLS)
   global_connect
   check_placement
-
-  read_extracted $spef
-  report_corners "after"
 }
 
 # ----------------------------------------------------------------------------

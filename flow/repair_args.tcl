@@ -10,3 +10,11 @@ proc repair_timing_args {} {
   }
   return {}
 }
+
+# HOLD_REPAIR_ARGS, from the same include, go to the ECO's hold repair only.
+proc hold_repair_args {} {
+  if {[info exists ::env(HOLD_REPAIR_ARGS)]} {
+    return $::env(HOLD_REPAIR_ARGS)
+  }
+  return {}
+}

@@ -16,9 +16,21 @@ place-top: $(TOP_NETLIST) $(TOP_SDC)
 	  PLACED_NETLIST=$(TOP_WORK)/placed.v
 	$(call overflow_lines,$(TOP_WORK))
 
-# ECO on the routed top, as at the slice: repair on extracted wires, route
-# the touched nets again, and hand the result to the final report and GDS
-# merge as a flow variant of its own, whose final files replace gds-top's.
+# ECO on the routed top, as at the slice: the nets of the router's last
+# markers are routed again first, then the repair works on extracted wires,
+# the touched nets are routed again, and the result goes to the final report
+# and GDS merge as a flow variant of its own, whose final files replace
+# gds-top's. A route that keeps markers is handed on unrepaired, since a
+# repair on global-route parasitics touched 62,822 nets (run 07).
+ECO_MARKER_ROUNDS ?= 4
+# repair_design on the extracted top inserted 8,186 buffers in 5,967 nets for
+# 404 slew misses and 3,548 long wires, and the router then could not close
+# the 20,646 nets that it had to route again (run 08), so it stays off.
+ECO_REPAIR_DESIGN ?= 0
+# With a hold margin of 3 ps, the repair met the six failing endpoints of
+# the extracted top (-3.5 ps at FF) within 309 buffers, then went on to 1,809
+# while one endpoint stayed at +2.6 ps (run 08); the top's ECO aims at 1 ps.
+TOP_ECO_HOLD_MARGIN ?= 1
 TOP_ECO        := $(TOP_WORK)/results/asap7/ars_top/eco
 TOP_ECO_REPORT := $(TOP_WORK)/reports/asap7/ars_top/eco
 
@@ -31,8 +43,8 @@ eco-top: $(TOP_RESULTS)/6_final.odb
 	done
 	cp -p $(TOP_DRC_REPORT) $(TOP_ECO_REPORT)/
 	$(TOP_FLOW) FLOW_VARIANT=eco run RUN_SCRIPT=$(ROOT)/flow/eco_repair.tcl RUN_LOG_NAME_STEM=eco_repair \
-	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
-	  ECO_PARASITICS=global_route ECO_REPAIR_DESIGN=1
+	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
+	  ECO_MARKER_ROUNDS=$(ECO_MARKER_ROUNDS) ECO_MARKER_STACKS=1 ECO_REPAIR_DESIGN=$(ECO_REPAIR_DESIGN)
 	@markers=$$(grep -c "^violation type" $(TOP_ECO_REPORT)/5_route_drc.rpt); \
 	if [ "$$markers" -gt 0 ]; then \
 	  echo "eco-top: $$markers router markers, so the final report has no extraction and no SPEF"; \
