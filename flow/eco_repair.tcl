@@ -3,7 +3,17 @@
 # ============================================================================
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 6_0_routed.odb 6_0_routed.sdc
+# ECO_SOURCE names the stage to start from. ECO_HOLD_ONLY repairs hold alone,
+# in a session with the fast corner only (CORNERS=fast): with both corners
+# loaded, a divided clock takes the slow corner's latency up to its divider
+# at the fast corner too, and sign-off, which loads one corner, read hold
+# misses on cfg_clk paths that met 5 ps here (run 08).
+set eco_source [expr {[info exists ::env(ECO_SOURCE)] ? $::env(ECO_SOURCE) : "6_0_routed"}]
+set hold_only  [expr {[info exists ::env(ECO_HOLD_ONLY)] && $::env(ECO_HOLD_ONLY)}]
+# ECO_SOURCE_SDC replaces the stage's written SDC, which names the slow
+# corner's libraries and cannot be read with the fast corner alone.
+set eco_source_sdc [expr {[info exists ::env(ECO_SOURCE_SDC)] ? $::env(ECO_SOURCE_SDC) : "$eco_source.sdc"}]
+load_design $eco_source.odb $eco_source_sdc
 
 # The stock steps set no cell exclusions in a session of their own.
 set_dont_use $::env(DONT_USE_CELLS)
@@ -161,7 +171,7 @@ proc drop_marker_stacks {block boxes} {
 # other nets' wires in place.
 set ::eco_markers [count_markers]
 puts "eco: the route has $::eco_markers router markers"
-set rounds [expr {[info exists ::env(ECO_MARKER_ROUNDS)] ? $::env(ECO_MARKER_ROUNDS) : 0}]
+set rounds [expr {[info exists ::env(ECO_MARKER_ROUNDS)] && !$hold_only ? $::env(ECO_MARKER_ROUNDS) : 0}]
 set drop_stacks [expr {[info exists ::env(ECO_MARKER_STACKS)] && $::env(ECO_MARKER_STACKS)}]
 set fillers_removed 0
 for {set round 0} {$round < $rounds && $::eco_markers > 0} {incr round} {
@@ -195,6 +205,55 @@ for {set round 0} {$round < $rounds && $::eco_markers > 0} {incr round} {
   if {$left >= $markers_before} {
     break
   }
+}
+
+# ----------------------------------------------------------------------------
+# Level's own edits
+# ----------------------------------------------------------------------------
+
+# ECO_PRE_REPAIR_TCL edits the netlist or placement of a route without
+# markers; it returns the nets to route again in ::eco_hook_nets and the
+# cells to legalize in ::eco_hook_insts. Only those cells move.
+proc legalize_only {insts} {
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $insts $inst] < 0} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+if {$::eco_markers == 0 && !$hold_only && [info exists ::env(ECO_PRE_REPAIR_TCL)] && $::env(ECO_PRE_REPAIR_TCL) ne ""} {
+  if {!$fillers_removed} {
+    remove_fillers
+    set fillers_removed 1
+  }
+  global_route -start_incremental
+  source $::env(ECO_PRE_REPAIR_TCL)
+  legalize_only $::eco_hook_insts
+  foreach inst $::eco_hook_insts {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+        dict set ::eco_hook_nets [$net getName] $net
+      }
+    }
+  }
+  dict for {name net} $::eco_hook_nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -end_incremental
+  route_drc
+  set ::eco_markers [count_markers]
+  puts "eco: the level's edits routed [dict size $::eco_hook_nets] nets again, $::eco_markers router markers"
 }
 
 # ----------------------------------------------------------------------------
@@ -235,9 +294,65 @@ if {!$eco_skip} {
 
   set spef $::env(RESULTS_DIR)/6_0_routed.spef
   read_extracted $spef
+
+  # The layout SDC counts its port budgets from the registers' mean clock
+  # arrival, which it finds when it is read. Read again here, it finds them
+  # on the extracted tree, as sign-off does. ECO_EXTRA_SDC adds the level's
+  # ECO terms.
+  if {[info exists ::env(ECO_SDC)] && $::env(ECO_SDC) ne ""} {
+    set ::clock_tree_built 1
+    read_sdc $::env(ECO_SDC)
+  }
+  if {[info exists ::env(ECO_EXTRA_SDC)]} {
+    foreach extra $::env(ECO_EXTRA_SDC) {
+      read_sdc $extra
+    }
+  }
+  set_propagated_clock [all_clocks]
   report_corners "before"
 
-  set setup_ends [llength [find_timing_paths -path_delay max -slack_max $setup_margin -group_path_count 100000]]
+  # Nets whose load pins break a slew or capacitance limit
+  proc electrical_nets {block} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -max_capacitance -violators
+    set text [sta::redirect_string_end]
+    set nets [dict create]
+    foreach line [split $text "\n"] {
+      if {![string match "*VIOLATED*" $line]} {
+        continue
+      }
+      set name [lindex $line 0]
+      set slash [string last "/" $name]
+      if {$slash < 0} {
+        set bterm [$block findBTerm $name]
+        set net [expr {$bterm eq "NULL" ? "NULL" : [$bterm getNet]}]
+      } else {
+        set inst_name [string range $name 0 [expr {$slash - 1}]]
+        set inst [$block findInst $inst_name]
+        if {$inst eq "NULL"} {
+          set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
+        }
+        if {$inst eq "NULL"} {
+          utl::error FLW 794 "eco: no instance for the violator $name"
+        }
+        set net [[$inst findITerm [string range $name [expr {$slash + 1}] end]] getNet]
+      }
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+        dict set nets [$net getName] $net
+      }
+    }
+    return $nets
+  }
+  set slew_nets [dict create]
+  if {!$hold_only && [info exists ::env(ECO_SLEW_NETS)] && $::env(ECO_SLEW_NETS)} {
+    set slew_nets [electrical_nets $block]
+  }
+  puts "eco: [dict size $slew_nets] nets over a slew or capacitance limit"
+
+  set setup_ends 0
+  if {!$hold_only} {
+    set setup_ends [llength [find_timing_paths -path_delay max -slack_max $setup_margin -group_path_count 100000]]
+  }
   set hold_ends  [llength [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 100000]]
   puts "eco: $setup_ends endpoints under $setup_margin ps of setup, $hold_ends under $hold_margin ps of hold"
 
@@ -245,7 +360,7 @@ if {!$eco_skip} {
   # Repair
   # ----------------------------------------------------------------------------
 
-  if {$setup_ends + $hold_ends > 0} {
+  if {$setup_ends + $hold_ends + [dict size $slew_nets] > 0} {
     if {!$fillers_removed} {
       remove_fillers
       set fillers_removed 1
@@ -261,8 +376,46 @@ if {!$eco_skip} {
     # met (it is left out while the global route overflows).
     if {[info exists ::env(ECO_REPAIR_DESIGN)] && $::env(ECO_REPAIR_DESIGN)} {
       repair_design -verbose
+    } elseif {[dict size $slew_nets] > 0} {
+      # A buffer that drives a net over its limit takes the strongest buffer
+      # of its threshold voltage first: on the top these are bus wires that
+      # the global route detoured over the slices on M7.
+      set upsized 0
+      dict for {name net} $slew_nets {
+        foreach iterm [$net getITerms] {
+          if {![$iterm isOutputSignal]} {
+            continue
+          }
+          set inst [$iterm getInst]
+          set master_name [[$inst getMaster] getName]
+          if {[regexp {^BUFx[0-9a-z]+_ASAP7_75t_([A-Z]+)$} $master_name -> vt]} {
+            set strong [[ord::get_db] findMaster "BUFx16f_ASAP7_75t_$vt"]
+            if {$strong ne "NULL" && $master_name ne [$strong getName]} {
+              $inst swapMaster $strong
+              incr upsized
+            }
+          }
+        }
+      }
+      puts "eco: $upsized drivers of nets over a limit upsized"
+      # Only the nets over a limit are repaired: every other signal net is
+      # held untouched for the call.
+      set held {}
+      foreach net [$block getNets] {
+        if {[$net getSigType] eq "SIGNAL" && ![dict exists $slew_nets [$net getName]] && ![$net isDoNotTouch]} {
+          $net setDoNotTouch 1
+          lappend held $net
+        }
+      }
+      repair_design -verbose
+      foreach net $held {
+        $net setDoNotTouch 0
+      }
+      puts "eco: slew repair held [llength $held] nets"
     }
-    repair_timing -setup -setup_margin $setup_margin {*}[repair_timing_args] -verbose
+    if {$setup_ends > 0} {
+      repair_timing -setup -setup_margin $setup_margin {*}[repair_timing_args] -verbose
+    }
     repair_timing -hold -hold_margin $hold_margin {*}[repair_timing_args] {*}[hold_repair_args] -verbose
 
     # Cells that the repair left alone are locked, so that legalization moves

@@ -27,10 +27,18 @@ ECO_MARKER_ROUNDS ?= 4
 # 404 slew misses and 3,548 long wires, and the router then could not close
 # the 20,646 nets that it had to route again (run 08), so it stays off.
 ECO_REPAIR_DESIGN ?= 0
-# With a hold margin of 3 ps, the repair met the six failing endpoints of
-# the extracted top (-3.5 ps at FF) within 309 buffers, then went on to 1,809
-# while one endpoint stayed at +2.6 ps (run 08); the top's ECO aims at 1 ps.
-TOP_ECO_HOLD_MARGIN ?= 1
+# Sign-off read 2.3 ps of hold missed on a cfg_clk path where the ECO's own
+# timing had +2.9 ps at FF (run 08), so the top's ECO keeps 5 ps of hold and
+# 10 ps of setup in hand.
+TOP_ECO_SETUP_MARGIN ?= 10
+TOP_ECO_HOLD_MARGIN  ?= 5
+# The second, fast-corner session still left sign-off 2.4 ps of hold short on
+# a core_clk to cfg_clk path that it read at +5.1 ps (run 08): it keeps 10 ps.
+TOP_ECO_FAST_HOLD_MARGIN ?= 10
+# The layout SDC is read again on the extracted tree, with the scan-output
+# terms of the ECO, and the top's hook moves the chains' output latches.
+TOP_ECO_ARGS = ECO_SDC=$(TOP_SDC) ECO_EXTRA_SDC=$(ROOT)/constraints/ars_top_eco.sdc \
+               ECO_PRE_REPAIR_TCL=$(ROOT)/flow/top/eco_lockups.tcl ECO_SLEW_NETS=1
 TOP_ECO        := $(TOP_WORK)/results/asap7/ars_top/eco
 TOP_ECO_REPORT := $(TOP_WORK)/reports/asap7/ars_top/eco
 
@@ -43,8 +51,13 @@ eco-top: $(TOP_RESULTS)/6_final.odb
 	done
 	cp -p $(TOP_DRC_REPORT) $(TOP_ECO_REPORT)/
 	$(TOP_FLOW) FLOW_VARIANT=eco run RUN_SCRIPT=$(ROOT)/flow/eco_repair.tcl RUN_LOG_NAME_STEM=eco_repair \
-	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
-	  ECO_MARKER_ROUNDS=$(ECO_MARKER_ROUNDS) ECO_MARKER_STACKS=1 ECO_REPAIR_DESIGN=$(ECO_REPAIR_DESIGN)
+	  ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
+	  ECO_MARKER_ROUNDS=$(ECO_MARKER_ROUNDS) ECO_MARKER_STACKS=1 ECO_REPAIR_DESIGN=$(ECO_REPAIR_DESIGN) \
+	  $(TOP_ECO_ARGS)
+	cp -p $(TOP_SDC) $(TOP_ECO)/6_1_hold.sdc
+	$(TOP_FLOW) FLOW_VARIANT=eco run RUN_SCRIPT=$(ROOT)/flow/eco_repair.tcl RUN_LOG_NAME_STEM=eco_hold \
+	  ECO_SOURCE=6_1_fill ECO_SOURCE_SDC=6_1_hold.sdc ECO_HOLD_ONLY=1 CORNERS=fast ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) \
+	  ECO_HOLD_MARGIN=$(TOP_ECO_FAST_HOLD_MARGIN) $(TOP_ECO_ARGS)
 	@markers=$$(grep -c "^violation type" $(TOP_ECO_REPORT)/5_route_drc.rpt); \
 	if [ "$$markers" -gt 0 ]; then \
 	  echo "eco-top: $$markers router markers, so the final report has no extraction and no SPEF"; \
@@ -61,7 +74,7 @@ eco-top: $(TOP_RESULTS)/6_final.odb
 	  cp -p $(TOP_ECO)/6_final.$$kind $(TOP_FINAL)/ars_top.$$kind || exit 1; \
 	done
 	$(TOP_FLOW) FLOW_VARIANT=eco run RUN_SCRIPT=$(ROOT)/flow/report_route.tcl RUN_LOG_NAME_STEM=report_route
-	@grep -h "^eco:" $(TOP_WORK)/logs/asap7/ars_top/eco/eco_repair.log
+	@grep -h "^eco:" $(TOP_WORK)/logs/asap7/ars_top/eco/eco_repair.log $(TOP_WORK)/logs/asap7/ars_top/eco/eco_hold.log
 	@cat $(TOP_ECO_REPORT)/routed.txt
 
 # ----------------------------------------------------------------------------

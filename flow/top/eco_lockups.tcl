@@ -1,0 +1,123 @@
+# ============================================================================
+# eco_lockups.tcl : the top chains' output latches moved beside their ports
+# ============================================================================
+
+# Scan stitching puts a chain's output latch at its last flop, wherever
+# placement ended the chain, and the wire to the scan_out port on the south
+# edge follows the falling edge that the latch launches on. In run 08,
+# chain 1 ended in the north-west corner and its latch reached scan_out[1]
+# 555 um away through nine buffers, 300 ps late in shift. Here the latch
+# moves beside its port and the buffers move before it, so that the long
+# wire runs from the last flop's rising edge to the latch instead. Sourced
+# by eco_repair.tcl (ECO_PRE_REPAIR_TCL), which routes the nets returned in
+# ::eco_hook_nets and legalizes the cells in ::eco_hook_insts.
+
+set block [ord::get_db_block]
+set ::eco_hook_nets  [dict create]
+set ::eco_hook_insts {}
+set moved 0
+
+proc eco_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+for {set chain 0} {1} {incr chain} {
+  set latch [$block findInst "scan_lockup_${chain}_out"]
+  if {$latch eq "NULL"} {
+    break
+  }
+  set bterm [$block findBTerm "scan_out\[$chain\]"]
+  if {$bterm eq "NULL"} {
+    utl::error FLW 795 "eco_lockups: no port scan_out\[$chain\] for [$latch getName]"
+  }
+  set port_net [$bterm getNet]
+  set d_term   [$latch findITerm D]
+  set q_term   [$latch findITerm Q]
+  set d_net    [$d_term getNet]
+  set q_net    [$q_term getNet]
+
+  if {$q_net ne $port_net} {
+    # latch -> buffers -> port becomes buffers -> latch -> port
+    set last [eco_driver $port_net]
+    if {$last eq ""} {
+      utl::error FLW 796 "eco_lockups: scan_out\[$chain\] has no driver"
+    }
+    $d_term disconnect
+    $q_term disconnect
+    foreach iterm [$q_net getITerms] {
+      $iterm disconnect
+      $iterm connect $d_net
+    }
+    odb::dbNet_destroy $q_net
+    $last disconnect
+    set feed [odb::dbNet_create $block "scan_lockup_${chain}_out_feed"]
+    $last connect $feed
+    $d_term connect $feed
+    $q_term connect $port_net
+    dict set ::eco_hook_nets [$feed getName] $feed
+    dict set ::eco_hook_nets [$d_net getName] $d_net
+  }
+  dict set ::eco_hook_nets [$port_net getName] $port_net
+
+  # Beside the port, one row inside the die edge; legalization finds the site.
+  set box [$bterm getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set die [$block getDieArea]
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  if {[$box yMin] <= [$die yMin]} {
+    set y [expr {[$die yMin] + $row_height}]
+  } elseif {[$box yMax] >= [$die yMax]} {
+    set y [expr {[$die yMax] - 2 * $row_height}]
+  } else {
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  $latch setLocation $x $y
+  $latch setPlacementStatus PLACED
+
+  # The latch takes its clock from the nearest leaf of the ungated core_clk
+  # tree, not from the last flop's leaf across the die.
+  set clk_term [$latch findITerm CLK]
+  set old_clock [$clk_term getNet]
+  set best ""
+  set best_distance 0
+  foreach inst [$block getInsts] {
+    if {$inst eq $latch || [[$inst getMaster] getType] ne "CORE"} {
+      continue
+    }
+    set clk [$inst findITerm CLK]
+    if {$clk eq "NULL"} {
+      continue
+    }
+    set net [$clk getNet]
+    if {$net eq "NULL" || ![string match "*_core_clk" [$net getName]]} {
+      continue
+    }
+    lassign [$inst getLocation] ix iy
+    set distance [expr {abs($ix - $x) + abs($iy - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    utl::error FLW 798 "eco_lockups: no core_clk leaf for [$latch getName]"
+  }
+  if {$best ne $old_clock} {
+    $clk_term disconnect
+    $clk_term connect $best
+    dict set ::eco_hook_nets [$best getName] $best
+    dict set ::eco_hook_nets [$old_clock getName] $old_clock
+  }
+  puts "eco: [$latch getName] to scan_out\[$chain\] at ([ord::dbu_to_microns $x], [ord::dbu_to_microns $y]), clocked from [$best getName]"
+  lappend ::eco_hook_insts $latch
+  incr moved
+}
+if {$moved == 0} {
+  utl::error FLW 797 "eco_lockups: no chain output latch found"
+}
+puts "eco: moved $moved chain output latches beside their ports"
