@@ -66,6 +66,7 @@ CHECK_TIMING_LIBS := $(addprefix --lib slow:,$(call check_libs,SS)) \
 
 SIGNOFF_CHECKS := check-slvt-slice check-slvt-top check-hold-slice check-hold-top \
                   check-floorplan-final check-chains-slice check-chains-top \
+                  check-scan-slice check-scan-top \
                   check-reset-rtl check-reset-netlist check-bist check-bist-fault \
                   check-timing check-clock-slew power-sources
 
@@ -108,6 +109,19 @@ check-chains-slice:
 
 check-chains-top:
 	$(CHECK_PYTHON) scripts/check_chains.py --name chains-top --chains $(CHECK_TOP_CHAINS)
+
+# Routed scan shift through every chain, on the committed chain definitions
+check-scan-slice:
+	$(CHECK_PYTHON) scripts/scan_shift.py --netlist $(CHECK_SLICE_NETLIST) --top ars_slice \
+	  --chains $(CHECK_SLICE_CHAINS) $(addprefix --liberty ,$(SCAN_LIBS)) \
+	  --model $(CHECK_MACRO_MODEL) --work $(CHECK_WORK)/scan_slice \
+	  --simulator "$(SCAN_SIMULATOR)" $(SCAN_ARGS)
+
+check-scan-top:
+	$(CHECK_PYTHON) scripts/scan_shift.py --netlist $(CHECK_TOP_NETLIST) --top ars_top \
+	  --chains $(CHECK_TOP_CHAINS) $(addprefix --liberty ,$(SCAN_LIBS)) \
+	  --model $(CHECK_MACRO_MODEL) --model $(CHECK_SLICE_NETLIST) --work $(CHECK_WORK)/scan_top \
+	  --simulator "$(SCAN_SIMULATOR)" $(SCAN_ARGS)
 
 # Four-state reset
 check-reset-rtl:
