@@ -27,6 +27,12 @@ link_design ars_top
 # The top's bist constraints leave the macro multiplexers to the slices, whose
 # own bist mode holds the engine's active flag. Its flop has an inverted
 # output only, so the pin takes the complement.
+# With the tree built, the SDC counts its port budgets from the registers'
+# mean clock arrival, as sign-off does; without this flag they count from
+# the ideal clock edge, 0.6 ns ahead of the routed registers.
+if {$::env(FLAT_PROPAGATED)} {
+  set ::clock_tree_built 1
+}
 foreach {mode sdc} $::env(FLAT_MODES) {
   set_mode $mode
   read_sdc $sdc
