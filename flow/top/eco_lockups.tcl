@@ -121,3 +121,38 @@ if {$moved == 0} {
   utl::error FLW 797 "eco_lockups: no chain output latch found"
 }
 puts "eco: moved $moved chain output latches beside their ports"
+
+# All the latches on one leaf broke the clock slew limit (130 ps at TT on 14
+# pins, run 08), so one buffer in their midst drives them from that leaf.
+set xs {}
+set ys {}
+foreach latch $::eco_hook_insts {
+  lassign [$latch getLocation] lx ly
+  lappend xs $lx
+  lappend ys $ly
+}
+set cx [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+set cy [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+set leaf [[[lindex $::eco_hook_insts 0] findITerm CLK] getNet]
+set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
+if {$master eq "NULL"} {
+  utl::error FLW 799 "eco_lockups: no BUFx4_ASAP7_75t_R"
+}
+set buffer [odb::dbInst_create $block $master scan_lockup_clkbuf]
+set feed [odb::dbNet_create $block scan_lockup_clk]
+$feed setSigType CLOCK
+[$buffer findITerm A] connect $leaf
+[$buffer findITerm Y] connect $feed
+foreach latch $::eco_hook_insts {
+  set clk_term [$latch findITerm CLK]
+  set net [$clk_term getNet]
+  dict set ::eco_hook_nets [$net getName] $net
+  $clk_term disconnect
+  $clk_term connect $feed
+}
+$buffer setLocation $cx [expr {$cy + $row_height}]
+$buffer setPlacementStatus PLACED
+lappend ::eco_hook_insts $buffer
+dict set ::eco_hook_nets [$feed getName] $feed
+dict set ::eco_hook_nets [$leaf getName] $leaf
+puts "eco: scan_lockup_clkbuf drives the $moved latches from [$leaf getName]"
