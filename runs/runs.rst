@@ -185,6 +185,46 @@ macros.
      - 158
      - 7,513
      - `07_egress_revision`_
+   * - 08
+     - slice
+     - detailed route (built again)
+     - +0.2
+     - 0
+     - +2.0
+     - 0
+     - 0
+     - 10,092
+     - `08_top_closure`_
+   * - 08
+     - top
+     - placement (P28)
+     - +90.1
+     - 0
+     - +2.6
+     - 3,250
+     - not routed
+     - 7,108
+     - `08_top_closure`_
+   * - 08
+     - top
+     - detailed route (16 markers)
+     - -93.1 (estimate)
+     - -614
+     - -56.7
+     - 2,178
+     - 16
+     - 7,403
+     - `08_top_closure`_
+   * - 08
+     - top
+     - ECO stage (0 markers)
+     - -80.7
+     - -973
+     - +5.9
+     - 2,178
+     - 0
+     - 7,551
+     - `08_top_closure`_
 
 .. _01_first_synthesis: 01_first_synthesis.rst
 .. _02_first_placement: 02_first_placement.rst
@@ -193,3 +233,4 @@ macros.
 .. _05_stacked_top: 05_stacked_top.rst
 .. _06_both_levels_to_gds: 06_both_levels_to_gds.rst
 .. _07_egress_revision: 07_egress_revision.rst
+.. _08_top_closure: 08_top_closure.rst
