@@ -174,38 +174,46 @@ puts "eco: the route has $::eco_markers router markers"
 set rounds [expr {[info exists ::env(ECO_MARKER_ROUNDS)] && !$hold_only ? $::env(ECO_MARKER_ROUNDS) : 0}]
 set drop_stacks [expr {[info exists ::env(ECO_MARKER_STACKS)] && $::env(ECO_MARKER_STACKS)}]
 set fillers_removed 0
-for {set round 0} {$round < $rounds && $::eco_markers > 0} {incr round} {
-  if {!$fillers_removed} {
-    remove_fillers
-    set fillers_removed 1
-  }
-  set nets [marker_nets $block]
-  if {$drop_stacks} {
-    puts "eco: marker round $round dropped [drop_marker_stacks $block [marker_boxes]] rail stacks"
-  }
-  global_route -start_incremental
-  dict for {name net} $nets {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
+proc clear_markers {label} {
+  set block [ord::get_db_block]
+  for {set round 0} {$round < $::eco_rounds && $::eco_markers > 0} {incr round} {
+    if {!$::fillers_removed} {
+      remove_fillers
+      set ::fillers_removed 1
     }
-    # A pin taken off and put back marks the net for the incremental route.
-    set iterm [lindex [$net getITerms] 0]
-    if {$iterm ne ""} {
-      $iterm disconnect
-      $iterm connect $net
+    set nets [marker_nets $block]
+    if {$::eco_drop_stacks} {
+      puts "eco: $label marker round $round dropped [drop_marker_stacks $block [marker_boxes]] rail stacks"
     }
-  }
-  global_route -end_incremental
-  route_drc
-  set left [count_markers]
-  puts "eco: marker round $round routed [dict size $nets] nets again, $::eco_markers markers before, $left after"
-  set markers_before $::eco_markers
-  set ::eco_markers $left
-  if {$left >= $markers_before} {
-    break
+    global_route -start_incremental
+    dict for {name net} $nets {
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+      # A pin taken off and put back marks the net for the incremental route.
+      set iterm [lindex [$net getITerms] 0]
+      if {$iterm ne ""} {
+        $iterm disconnect
+        $iterm connect $net
+      }
+    }
+    global_route -end_incremental
+    route_drc
+    set left [count_markers]
+    puts "eco: $label marker round $round routed [dict size $nets] nets again, $::eco_markers markers before, $left after"
+    set markers_before $::eco_markers
+    set ::eco_markers $left
+    if {$left >= $markers_before} {
+      break
+    }
   }
 }
+set ::eco_rounds $rounds
+set ::eco_drop_stacks $drop_stacks
+set ::fillers_removed $fillers_removed
+clear_markers "route"
+set fillers_removed $::fillers_removed
 
 # ----------------------------------------------------------------------------
 # Level's own edits
@@ -254,6 +262,8 @@ if {$::eco_markers == 0 && !$hold_only && [info exists ::env(ECO_PRE_REPAIR_TCL)
   route_drc
   set ::eco_markers [count_markers]
   puts "eco: the level's edits routed [dict size $::eco_hook_nets] nets again, $::eco_markers router markers"
+  set ::fillers_removed $fillers_removed
+  clear_markers "edit"
 }
 
 # ----------------------------------------------------------------------------
@@ -461,6 +471,8 @@ if {!$eco_skip} {
     route_drc
     set ::eco_markers [count_markers]
     puts "eco: the repaired route has $::eco_markers router markers"
+    set ::fillers_removed $fillers_removed
+    clear_markers "repair"
 
     read_extracted $spef
     report_corners "after"

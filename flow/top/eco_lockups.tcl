@@ -15,6 +15,7 @@
 set block [ord::get_db_block]
 set ::eco_hook_nets  [dict create]
 set ::eco_hook_insts {}
+set latches {}
 set moved 0
 
 proc eco_driver {net} {
@@ -24,6 +25,59 @@ proc eco_driver {net} {
     }
   }
   return ""
+}
+
+# Free sites in the rows beside a port: the nearest gap of the given width
+# in the rows that the port's edge margin holds, searched outward in x. The
+# legalizer alone moved two latches into the middle channel, 180 um away.
+proc eco_free_spot {block x y width} {
+  set die   [$block getDieArea]
+  set reach [expr {40 * [$block getDbUnitsPerMicron]}]
+  set rows {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box xMin] > $x || [$box xMax] < $x} {
+      continue
+    }
+    lappend rows [list [expr {abs([$box yMin] - $y)}] $row]
+  }
+  set busy [dict create]
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if {[$box xMax] < $x - $reach || [$box xMin] > $x + $reach ||
+        [$box yMax] < $y - $reach || [$box yMin] > $y + $reach} {
+      continue
+    }
+    dict lappend busy [$box yMin] [list [$box xMin] [$box xMax]]
+  }
+  foreach entry [lsort -integer -index 0 $rows] {
+    set row [lindex $entry 1]
+    set box [$row getBBox]
+    if {[lindex $entry 0] > $reach} {
+      break
+    }
+    set site [[$row getSite] getWidth]
+    set taken [expr {[dict exists $busy [$box yMin]] ? [dict get $busy [$box yMin]] : {}}]
+    set start [expr {[$box xMin] + (($x - [$box xMin]) / $site) * $site}]
+    for {set step 0} {$step * $site <= $reach} {incr step} {
+      foreach candidate [list [expr {$start + $step * $site}] [expr {$start - $step * $site}]] {
+        if {$candidate < [$box xMin] || $candidate + $width > [$box xMax]} {
+          continue
+        }
+        set clear 1
+        foreach span $taken {
+          if {$candidate < [lindex $span 1] && $candidate + $width > [lindex $span 0]} {
+            set clear 0
+            break
+          }
+        }
+        if {$clear} {
+          return [list $candidate [$box yMin] [$row getOrient]]
+        }
+      }
+    }
+  }
+  return {}
 }
 
 for {set chain 0} {1} {incr chain} {
@@ -58,13 +112,22 @@ for {set chain 0} {1} {incr chain} {
     set feed [odb::dbNet_create $block "scan_lockup_${chain}_out_feed"]
     $last connect $feed
     $d_term connect $feed
-    $q_term connect $port_net
     dict set ::eco_hook_nets [$feed getName] $feed
     dict set ::eco_hook_nets [$d_net getName] $d_net
+  } else {
+    $q_term disconnect
   }
+
+  # The port keeps a buffer of its own between the latch and the pin.
+  set out_buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_R] "scan_out_buf_$chain"]
+  set q_net [odb::dbNet_create $block "scan_lockup_${chain}_out_q"]
+  $q_term connect $q_net
+  [$out_buffer findITerm A] connect $q_net
+  [$out_buffer findITerm Y] connect $port_net
+  dict set ::eco_hook_nets [$q_net getName] $q_net
   dict set ::eco_hook_nets [$port_net getName] $port_net
 
-  # Beside the port, one row inside the die edge; legalization finds the site.
+  # Beside the port, in the nearest free sites of its margin
   set box [$bterm getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
   set die [$block getDieArea]
@@ -76,8 +139,21 @@ for {set chain 0} {1} {incr chain} {
   } else {
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
   }
-  $latch setLocation $x $y
+  set pair_width [expr {[[$latch getMaster] getWidth] + [[$out_buffer getMaster] getWidth]}]
+  set spot [eco_free_spot $block $x $y $pair_width]
+  if {$spot eq ""} {
+    utl::error FLW 800 "eco_lockups: no free sites beside scan_out\[$chain\]"
+  }
+  lassign $spot sx sy orient
+  $out_buffer setOrient $orient
+  $out_buffer setLocation $sx $sy
+  $out_buffer setPlacementStatus PLACED
+  $latch setOrient $orient
+  $latch setLocation [expr {$sx + [[$out_buffer getMaster] getWidth]}] $sy
   $latch setPlacementStatus PLACED
+  lappend ::eco_hook_insts $out_buffer
+  set x $sx
+  set y $sy
 
   # The latch takes its clock from the nearest leaf of the ungated core_clk
   # tree, not from the last flop's leaf across the die.
@@ -115,6 +191,7 @@ for {set chain 0} {1} {incr chain} {
   }
   puts "eco: [$latch getName] to scan_out\[$chain\] at ([ord::dbu_to_microns $x], [ord::dbu_to_microns $y]), clocked from [$best getName]"
   lappend ::eco_hook_insts $latch
+  lappend latches $latch
   incr moved
 }
 if {$moved == 0} {
@@ -126,14 +203,14 @@ puts "eco: moved $moved chain output latches beside their ports"
 # pins, run 08), so one buffer in their midst drives them from that leaf.
 set xs {}
 set ys {}
-foreach latch $::eco_hook_insts {
+foreach latch $latches {
   lassign [$latch getLocation] lx ly
   lappend xs $lx
   lappend ys $ly
 }
 set cx [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
 set cy [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
-set leaf [[[lindex $::eco_hook_insts 0] findITerm CLK] getNet]
+set leaf [[[lindex $latches 0] findITerm CLK] getNet]
 set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
 if {$master eq "NULL"} {
   utl::error FLW 799 "eco_lockups: no BUFx4_ASAP7_75t_R"
@@ -143,14 +220,20 @@ set feed [odb::dbNet_create $block scan_lockup_clk]
 $feed setSigType CLOCK
 [$buffer findITerm A] connect $leaf
 [$buffer findITerm Y] connect $feed
-foreach latch $::eco_hook_insts {
+foreach latch $latches {
   set clk_term [$latch findITerm CLK]
   set net [$clk_term getNet]
   dict set ::eco_hook_nets [$net getName] $net
   $clk_term disconnect
   $clk_term connect $feed
 }
-$buffer setLocation $cx [expr {$cy + $row_height}]
+set spot [eco_free_spot $block $cx $cy [$master getWidth]]
+if {$spot eq ""} {
+  utl::error FLW 801 "eco_lockups: no free sites for scan_lockup_clkbuf"
+}
+lassign $spot bx by orient
+$buffer setOrient $orient
+$buffer setLocation $bx $by
 $buffer setPlacementStatus PLACED
 lappend ::eco_hook_insts $buffer
 dict set ::eco_hook_nets [$feed getName] $feed
