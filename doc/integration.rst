@@ -14,9 +14,27 @@ between and around them. core_clk runs at 1.11 GHz at the SS corner (0.63 V,
 the internal structure in the Riseland-ARS specification. The figures below
 are those needed to place, connect, supply and test the block.
 
-The top's figures are from its whole sign-off run of run 07, which is not
-signed off (its route leaves router markers); they will be replaced by those
-of the release run.
+The top's figures are from the release run of the top (commit cf55b44),
+made on the routed top after its ECO stage, whose route has 0 router
+markers. The top is not signed off: the release run failed the checks
+listed below, each held with its reason among the open items of the
+sign-off configuration.
+
+=========== ======= ==========================================================
+Check       Result  Worst figure
+=========== ======= ==========================================================
+slack       failed  Setup -178.0 ps at SS in func, capture and bist, 9
+                    endpoints, on ingress stream 0's hop into column 1
+                    (``u_ingress0.head_data[252]`` to
+                    ``u_xbar.u_stream0_column1.flit_data[252]``); hold met
+electrical  failed  26 pins over the 0.32 ns slew limit at SS, worst
+                    1.198 ns at ``u_xbar.u_stream0_column1.flit_data[262]``,
+                    and one over capacitance (``rebuffer22915``, 94.8 fF)
+ir          failed  4.24% on VDD and 3.08% on VSS against 1.6% (section 4.3)
+clocks      failed  Clock slew 173.5 ps against 60 ps at TT at the clock pin
+                    of ``scan_lockup_13_out``, 14 of 11,315 clock pins over
+record      failed  No recorded run of the top
+=========== ======= ==========================================================
 
 1 Outline and pins
 ==================
@@ -61,20 +79,27 @@ u_slice5   north   2        238.896      181.944      MX
 ----------
 
 The slices route on M1 to M6 and the top on M2 to M7. M8 and M9 carry only
-the supply grid (section 4). The ports have no buffers of their own. Ingress
-inputs enter their skid registers beside the pins, the egress outputs come
-from the output register beside the pins, and the south pins rise on M7
-straight over ``u_slice1`` or over the slice whose chains they serve.
+the supply grid (section 4). Ingress inputs enter their skid registers beside
+the pins, the egress outputs come from the output register beside the pins,
+and the south pins rise on M7 straight over ``u_slice1`` or over the slice
+whose chains they serve. The design gives the ports no buffers of their own,
+but the repairs of the routed top of run 08 place a buffer at nearly every
+port. Each ingress bit reaches its skid registers through a chain of hold
+buffers, and 203 of the 288 egress bits leave through a hold buffer. The
+exceptions are the other 85 egress bits, driven by an inverter after the
+output register. The top's 14 scan outputs each leave through a buffer
+beside the port, after their lockup latches (section 6.1).
 
 1.3 Pins
 --------
 
 The pins are grouped by interface as listed below. West and east pins are
 0.084 x 0.024 um shapes on M4 at the die edge, and south pins are
-0.032 x 0.064 um shapes on M7. Spans are the centres of the first and last
-pin of each group. On the south edge the M7 supply straps take their own
-track and one track on either side, and the pins of a group skip those
-tracks.
+0.032 x 0.064 um shapes on M7, except ``scan_in[13:0]`` and bits 0 and 1 of
+``s_axi_araddr`` and ``s_axi_awaddr``, which are 0.032 x 0.070 um. Spans are
+the centres of the first and last pin of each group. On the south edge the
+M7 supply straps take their own track and one track on either side, and the
+pins of a group skip those tracks.
 
 =================== ========================== ===== ===== ==================== ================================
 Interface           Ports                      Edge  Layer Span (um)            Order along the edge
@@ -116,8 +141,12 @@ slice in ascending chain order from west to east.
 1.4 Views
 ---------
 
-The flow writes the views below under ``build/``. It does not yet write an
-abstract or timing model of the top itself.
+The flow writes the views below under ``build/``. ``make views`` collects
+the hand-off views of both levels into ``build/views/`` with a generated
+manifest (``MANIFEST.rst``): the top's GDS with the slices merged, the LEF of
+the slice and of the top, Liberty of both levels at SS, TT and FF, the
+routed netlists with and without power pins, SPEF and the SDC of each mode.
+The Liberty of both levels rests on the macro's typical-only view.
 
 =============================== =================================================
 View                            File
@@ -133,6 +162,7 @@ Slice abstract                  ``build/slice/views/ars_slice.lef``
 Slice timing models             ``build/slice/views/ars_slice_slow.lib``,
                                 ``ars_slice_typ.lib``, ``ars_slice_fast.lib``
 Slice layout                    ``build/slice/final/ars_slice.gds``
+Hand-off views and manifest     ``build/views/``
 Supply feed points              ``signoff/ars_top.sources.toml``
 Scan-chain definitions          ``doc/scan/ars_top_chains.json``,
                                 ``doc/scan/ars_slice_chains.json``
@@ -145,18 +175,19 @@ Scan-chain definitions          ``doc/scan/ars_top_chains.json``,
 ----------
 
 The block has two clock ports and one internal clock, as listed below. tck is
-asynchronous to core_clk and cfg_clk.
+asynchronous to core_clk and cfg_clk. The arrivals are the means at SS in
+the release run of the top (run 08).
 
 ========= ============================ =============== ============== ==============
 Clock     Source                       Period, func,   Period, shift  Mean arrival
                                        capture, bist                  at registers,
                                                                       SS
 ========= ============================ =============== ============== ==============
-core_clk  Port                         0.9009 ns       5 ns           583.2 ps
-cfg_clk   Output of the gate           1.8018 ns,      5 ns, follows  676.1 ps
+core_clk  Port                         0.9009 ns       5 ns           572.3 ps
+cfg_clk   Output of the gate           1.8018 ns,      5 ns, follows  636.6 ps
           ``u_clk_div/u_gate``, edges  high 0.45045 ns core_clk
           1, 2 and 5 of core_clk
-tck       Port                         20 ns           20 ns          204.2 ps
+tck       Port                         20 ns           20 ns          216.0 ps
 ========= ============================ =============== ============== ==============
 
 cfg_clk is core_clk through a clock gate whose enable toggles on every core_clk
@@ -238,8 +269,9 @@ Ports                          Clock     func, capture, bist     shift
 ``trst_n``                               inside, hold not timed  port inside
 ============================== ========= ======================= =================
 
-``ing0_ready`` and ``ing1_ready`` come straight from registers, and the
-ingress inputs enter their skid registers with no logic before them.
+``ing0_ready`` and ``ing1_ready`` come from registers through buffers only,
+and the ingress inputs reach their skid registers through hold buffers only
+(section 1.2).
 ``egr_valid`` and ``egr_block`` come from the output register. ``egr_ready`` is
 the load enable of that register, which loads while ``egr_ready`` is 1 or
 ``egr_valid`` is 0, and it also reads the egress FIFO. The remaining 0.54 ns
@@ -255,19 +287,23 @@ edge of tck and is taken on the next rising edge outside.
 ---------
 
 VDD and VSS bumps each stand on a 50 um grid, and the two grids are offset by
-half a pitch in x and in y. Each bump feeds the block where an M9 strap of its
-net crosses an M8 strap of the same net. The 49 feed points of each net are
-listed below.
+half a pitch in x and in y. Each bump has a 16 um square pad, which feeds
+every M9 strap of its net that lies wholly under it at points 2 um apart
+along the strap. A pad covers two or three straps of its net. The bumps of
+each net and its feed points on the routed top of run 08 are listed below.
 
-====== ============ ==================================== ====================================
-Net    Points       x (um)                               y (um)
-====== ============ ==================================== ====================================
-VDD    7 x 7        49.200 to 349.200, every 50          49.470 to 349.470, every 50
-VSS    7 x 7        24.200 to 324.200, every 50          24.470 to 324.470, every 50
-====== ============ ==================================== ====================================
+====== ========= ==================== ==================== ===========
+Net    Bumps     First centre (um)    Last centre (um)     Feed points
+====== ========= ==================== ==================== ===========
+VDD    7 x 7     (49.200, 49.470)     (349.200, 349.470)   1,080
+VSS    7 x 7     (24.200, 24.470)     (324.200, 324.470)   1,120
+====== ========= ==================== ==================== ===========
 
-The supply pins of the block are its M9 straps, seven of each net over the
-full height of the die.
+The pads of the north row of VDD bumps reach past the die edge, and their
+points beyond it are dropped, so VDD has fewer points than VSS. The supply
+pins of the block are its M9 straps, 63 of each net, which run from y 0.261 to
+353.439 um. The routed DEF also lists as pin shapes of each net the ends of
+its M8 straps and of its M1 and M2 rails at the west and east die edges.
 
 4.2 Grid
 --------
@@ -278,12 +314,17 @@ of one net.
 ======= ======== =============== ============ ===============================================
 Level   Layer    Width (um)      Pitch (um)   Use
 ======= ======== =============== ============ ===============================================
-Top     M9       1.600           50.00        Vertical straps under the bumps, supply pins
-Top     M8       1.600           50.00        Horizontal straps under the bumps
+Top     M9       1.760           5.60         Vertical straps, VDD and VSS alternating
+                                              1.04 um apart, supply pins
+Top     M8       1.760           5.60         Horizontal straps, VDD and VSS alternating
+                                              1.04 um apart
 Top     M7       0.544           9.40         Vertical straps over the slices and channels,
                                               a VDD and a VSS strap inside every channel
                                               between columns
-Top     M1, M2   0.018           0.54         Rails of the channel rows, fed from M7
+Top     M1, M2   0.018           0.54         Rails of the channel rows, fed from M7 at
+                                              every rail in the channels between columns and
+                                              at every other rail of a net in the margins
+                                              that run east to west
 Slice   M6       0.288           10.80        Horizontal straps over the full width, the
                                               supply pins of the slice, fed from M7
 Slice   M5       0.120           2.70         Vertical straps of the core rows
@@ -291,6 +332,18 @@ Slice   M5       0.120           1.08         Straps over each macro, joining it
                                               to M6
 Slice   M1, M2   0.018           0.54         Rails of the core rows
 ======= ======== =============== ============ ===============================================
+
+The margins that run east to west are the south and north margins and the
+middle channel, where the ingress buses cross every M7 strap. There each M7
+strap feeds only every other rail of its net, alternating from strap to
+strap, to leave the horizontal tracks beside the rails to the buses. The
+rails of the rows next to the slices keep every stack. Every rail is still
+fed every 18.8 um, except where the ECO stage of run 08 dropped 12 stacks in
+the south margin at the west end of column 1 to clear the router's last
+markers. These are five VDD stacks on the strap at x 127.9 um (rails y 0.54
+to 4.86 um) and seven VSS stacks on the strap at x 132.6 um (rails y 1.35 to
+7.83 um). Those rails are fed 37.6 um apart there, VDD from x 109.1 to
+146.7 um and VSS from x 113.8 to 151.4 um.
 
 4.3 Power and static drop
 -------------------------
@@ -308,12 +361,12 @@ latest sign-off runs are listed below.
 Item                                Limit     Figure           Run
 =================================== ========= ================ ====================
 Power of one slice                  none      54.05 mW         07, recorded
-Power of the logic of the top       none      22.0 mW          07, top run
-Power of the block                  none      346.3 mW         07, top run
+Power of the logic of the top       none      22.4 mW          08, release
+Power of the block                  none      346.7 mW         08, release
 Static drop, slice, VDD             0.8%      0.48%            07, recorded
 Static drop, slice, VSS             0.8%      0.49%            07, recorded
-Static drop, top, VDD and VSS       1.6%      8.35%, 7.55%     07, top run
-Static drop of the block at         3%        about 11%        07, scaled
+Static drop, top, VDD and VSS       1.6%      4.24%, 3.08%     08, release
+Static drop of the block at         3%        about 5.9%       08, scaled
 1.25 times its power
 =================================== ========= ================ ====================
 
@@ -321,10 +374,19 @@ Of the slice power, 16 mW is the four macros. The slice of run 06 missed its
 share at the row ends beside the macros (0.88% on VDD at the clock buffer
 ``clkbuf_macro_0``). The slice of the egress revision has its core M5 straps
 every 2.7 um instead of 5.4 um, and its layout drops 0.48% on VDD and 0.49% on
-VSS in its recorded sign-off run (run 07). The block's drop at 1.25 times
-its power is scaled from the workload figures, since static drop is linear in
-current: 1.25 x (8.35% + 0.49%) is about 11%, against 3%. The top's grid
-above M7 must be strengthened before the block meets it.
+VSS in its recorded sign-off run (run 07). The slice was built again
+unchanged in run 08.
+
+The power of the logic of the top is the block's 346.7 mW less the six
+slices at 54.05 mW each. The top's worst VDD drop is 4.24% (29.7 mV) at the
+cell ``rebuffer13130`` at (123.768, 1.62) um in the south margin, on the
+rails whose stacks the ECO stage dropped (section 4.2). Its worst VSS drop
+is 3.08% (21.5 mV) at ``u_slice3`` at (62.208, 265.374) um. The block's drop
+at 1.25 times its power is scaled from the workload figures, since static
+drop is linear in current: 1.25 x (4.24% + 0.49%) is about 5.9%, against 3%.
+This is an estimate, not a run. The top's drop must come down to 1.6%,
+beside the dropped stacks and at the slices, before the block meets the
+limit.
 
 5 Use in the switch
 ===================
@@ -380,9 +442,17 @@ The scan-chain definitions (section 1.4) give the flops of every chain in
 order with the parity before each flop, and whether the chain inverts. A
 slice definition applies to all six slices through the port map above. They
 are summarized in the documents "Scan chains of ars_top" and "Scan chains of
-ars_slice". The definitions committed now were traced from the run-06
-netlists, with 20 top chains and 16 a slice, and are replaced by those of the
-release netlists.
+ars_slice". They were traced from the routed netlists of run 08, which have
+14 top chains of 803 or 804 flops and 18 chains a slice of 833 or 834 flops.
+
+The ECO stage of run 08 moved the output latch of every top chain
+(``scan_lockup_N_out``) to the south margin beside its ``scan_out`` port, at
+x 212.5 to 236.7 um, with a buffer of its own (``scan_out_buf_N``) between
+the latch and the port. The 14 latches are clocked through one clock buffer
+(``scan_lockup_clkbuf``) from the ungated core_clk leaf nearest the ports
+(``clknet_leaf_7_core_clk``). The buffers that stood between the last flop
+and the port now stand ahead of the latch. The latches still launch on the
+falling edge, so the shift behaviour at the ports is unchanged.
 
 6.2 TAP and memory BIST
 -----------------------
@@ -393,6 +463,14 @@ interface, section 8). ``tdo_en`` is high while ``tdo`` carries data. A BIST
 run performs March C- on all 24 macros on core_clk in about 800 cycles and
 overwrites them. It is started only while the engine is idle. The test
 procedures are given in the Riseland-ARS test access document.
+
+The BIST simulation through the TAP on the routed netlists of run 08 (the
+checks check-bist and check-bist-fault of ``make signoff``) sees done at its
+second status read, 1,555 core_clk cycles after the start scan ends. That
+count is the instruction scan and two 25-bit status reads with tck at
+50 MHz (70 tck periods), within which the run ends. The fail bits read 000000 without a
+fault and 040000 with the fault that check-bist-fault plants in macro 2 of
+``u_slice4``, as expected.
 
 7 Estimated figures
 ===================
@@ -409,8 +487,9 @@ Macro power                     4 mW assigned to each instance, not          16 
 Macro layout                    No layout of its own in the slice GDS        DRC and LVS inside the macro
                                                                              footprints
 Slice power                     Workload activity without cell delays        54.05 mW and the block power
-Block drop at 1.25 times power  Scaled from the workload run                 About 11%
-Top timing, power and drop      Route of run 07 with 158 router markers      Clock arrivals, top power, drop
+Block drop at 1.25 times power  Scaled from the workload run                 About 5.9%
+Top timing, power and drop      Route of run 08 after its ECO stage, 0       Clock arrivals, top power, drop
+                                router markers, not signed off
 Slice clock-pin lead            Balanced at SS only                          Hold across the slice boundary
                                                                              at FF
 =============================== ============================================ ==================================

@@ -319,7 +319,10 @@ fault is set by the ``CHECK_FAULT`` plusargs in ``scripts/checks.mk``
 1 to 4, and polls at most 40 times. It fails on a nonzero status before done
 and on fail bits at the first done that differ from the planted macro. The
 check passes only when the simulator exits with 0 and the only result line
-of the log is ``gate bench: PASS``.
+of the log is ``gate bench: PASS``. On the routed netlists of run 08 both
+checks pass, and the bench sees done at its second status read, 1,555
+core_clk cycles after the start scan ends (the 70 tck periods of step 3 and
+two reads of step 4), with the fail bits of the table.
 
 The gatesim check of the sign-off command (``signoff run
 signoff/ars_top.toml``) runs every bench run of ``design.json`` on the

@@ -220,6 +220,51 @@ Its flow figures after the ECO are setup -92.5 ps at SS, hold +11.1 ps at SS
 and +6.6 ps at FF on extracted wires, with 0 router markers and no open
 net; the routed top netlist was proved equal to the RTL again.
 
+Sign-off's port_buffers item then failed on scan_out[13:0], which the moved
+latches drove with no buffer between, and the legalizer had put the latches
+of chains 3 and 13 in the middle channel, 180 um from their ports. Version 9
+(commit cf55b44) puts a buffer between each latch and its port, places both
+in the nearest free sites of the south margin (x 212.5 to 236.7 um), and
+clears markers with the same rounds after every route of the ECO: the
+repair's route had left one marker at the same hot spot, which one round
+cleared by dropping two more stacks. Its flow figures are setup -139.5 ps at
+SS (TNS -385 ps) and hold +11.9 and +5.3 ps on extracted wires, with 0
+markers; the routed netlist is equal to the RTL and the routed scan shift
+passes all 122 chains. Version 9 is the release's layout; its figures are
+those of the release run below.
+
+Release runs
+============
+
+``make signoff`` ran from a clean checkout of commit cf55b44 and passed
+every project check but flat timing (setup -139.5 ps at SS on the same hop,
+-12.7 ps in shift; hold -9.4 ps at SS at the egress outputs and -27.4 ps at
+FF at the configuration inputs, where the flat port budgets count from the
+slices' registers too). The release runs then read::
+
+    ars_slice (commit 7fa8410)  SIGNOFF PASS, 28 checks
+    ars_top   (commit cf55b44)  SIGNOFF FAIL, 24 checks passed
+      FAIL  slack       setup -178.0 ps at SS (9 of 26,360 endpoints, stream
+                        0's hop into column 1); hold and shift met
+      FAIL  electrical  26 pins over the slew limit at SS (worst 1.198 ns),
+                        one over capacitance (rebuffer22915, 94.8 fF)
+      FAIL  ir          4.24% on VDD (29.7 mV at rebuffer13130), 3.08% on VSS
+                        at u_slice3's pins
+      FAIL  clocks      clock slew 173.5 ps at TT at the 14 output latches
+      FAIL  record      no row of the top
+      figures: power_mw=346.7 placed_cells=46,314 all_levels_cells=312,695
+
+The clock slew comes from chain 13's latch: the ECO's timing repair resized
+it after the hook had placed it, and legalization moved it into the middle
+channel, 172 um from the latches' clock buffer. Holding the hook's cells
+untouched through the repair is the next step; it was not run before the
+release.
+
+A replay of ``.ci/run`` on a clean clone of commit cf55b44 with an empty HOME
+passed in 48 minutes, side by side with the two release runs; the top's
+router, called twice there, left 22 markers, which ``top_routed_drc``
+holds.
+
 The setup and slew misses that remain are all on ingress stream 0's hop
 into column 1: its wires were sent by the global route over the slices on
 M7 round the full south margin, and no repair at the wires' ends can make a
