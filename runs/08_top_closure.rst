@@ -256,9 +256,13 @@ slices' registers too). The release runs then read::
 
 The clock slew comes from chain 13's latch: the ECO's timing repair resized
 it after the hook had placed it, and legalization moved it into the middle
-channel, 172 um from the latches' clock buffer. Holding the hook's cells
-untouched through the repair is the next step; it was not run before the
-release.
+channel, 172 um from the latches' clock buffer. A trial after the release,
+on a copy of the routed top, held the hook's cells untouched through the
+first session's repairs: setup then read -56.8 ps at SS in the flow, but the
+fast-corner hold session still resized the latches (DLLx3 to DLLx1 and
+DLLx2) and moved chain 13's latch into the middle channel again. Holding
+them through that session as well is the next step; it was neither run nor
+committed, and no sign-off check was run on the trial.
 
 A replay of ``.ci/run`` on a clean clone of commit cf55b44 with an empty HOME
 passed in 48 minutes, side by side with the two release runs; the top's
