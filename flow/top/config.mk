@@ -33,6 +33,10 @@ export MACRO_PLACEMENT_TCL              = $(FLOW_DIR)/top/slices.tcl
 export POST_MACRO_PLACE_TCL             = $(FLOW_DIR)/top/regions.tcl
 export PDN_TCL                          = $(FLOW_DIR)/top/pdn.tcl
 export POST_PDN_TCL                     = $(FLOW_DIR)/top/pdn_thin.tcl
+# Rail stacks stay thinned only where the global route overflowed on
+# horizontal edges: the south margin from x 100 to 240 um (run 08's base
+# route: 824 units at x 120 to 140 and 330 more up to x 230).
+export TOP_PDN_THIN_BOXES              ?= 100 0 240 10
 
 export MACRO_PLACE_HALO                 = 0.54 0.54
 export MACRO_ROWS_HALO_X                = 0.54

@@ -13,8 +13,31 @@
 # 2 mV at the channels' cell density. The channels between columns, whose
 # rails are only 10 um long, keep every stack.
 
+# Thinned, though, the margins' rails dropped 10 to 14 mV between stacks in
+# the release run, against 11.2 mV for the whole top, so the thinning now
+# stands only in the boxes of TOP_PDN_THIN_BOXES (x0 y0 x1 y1 in um, four
+# numbers a box): the stretches where the global route overflows on
+# horizontal edges. Everywhere else each strap feeds every rail of its net.
+
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
+set thin_boxes {}
+foreach {x0 y0 x1 y1} $::env(TOP_PDN_THIN_BOXES) {
+  lappend thin_boxes [list [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+                           [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]]
+}
+if {[llength $thin_boxes] == 0} {
+  utl::error FLW 792 "pdn_thin: TOP_PDN_THIN_BOXES holds no box"
+}
+proc in_thin_box {x y boxes} {
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+      return 1
+    }
+  }
+  return 0
+}
 set die   [$block getDieArea]
 
 set strap_pitch [expr {round(9.40 * $dbu)}]
@@ -93,7 +116,7 @@ foreach net_name {VDD VSS} {
   set removed 0
   dict for {centre boxes} $stacks {
     lassign $centre x y
-    if {![in_margin $y $rows]} {
+    if {![in_margin $y $rows] || ![in_thin_box $x $y $thin_boxes]} {
       incr kept
       continue
     }
