@@ -220,7 +220,7 @@ set fillers_removed $::fillers_removed
 # ----------------------------------------------------------------------------
 
 # ECO_PRE_REPAIR_TCL edits the netlist or placement of a route without
-# markers; it returns the nets to route again in ::eco_hook_nets and the
+# markers; its scripts return the nets to route again in ::eco_hook_nets and the
 # cells to legalize in ::eco_hook_insts. Only those cells move.
 proc legalize_only {insts} {
   set locked {}
@@ -242,7 +242,10 @@ if {$::eco_markers == 0 && !$hold_only && [info exists ::env(ECO_PRE_REPAIR_TCL)
     set fillers_removed 1
   }
   global_route -start_incremental
-  source $::env(ECO_PRE_REPAIR_TCL)
+  # ECO_PRE_REPAIR_TCL may name several scripts, sourced in order.
+  foreach hook $::env(ECO_PRE_REPAIR_TCL) {
+    source $hook
+  }
   legalize_only $::eco_hook_insts
   foreach inst $::eco_hook_insts {
     foreach iterm [$inst getITerms] {
@@ -265,6 +268,40 @@ if {$::eco_markers == 0 && !$hold_only && [info exists ::env(ECO_PRE_REPAIR_TCL)
   set ::fillers_removed $fillers_removed
   clear_markers "edit"
 }
+
+# ----------------------------------------------------------------------------
+# Cells kept as they stand
+# ----------------------------------------------------------------------------
+
+# ECO_KEEP_INSTS lists name patterns of cells that no repair of this session
+# may resize, move or remove: on the top, the chains' output latches, their
+# port buffers and their clock buffer, which the hook placed beside the
+# ports. Sign-off read 173.5 ps of clock slew at the latches in the release
+# run, after the timing repair had resized one latch and legalization had
+# moved it 172 um from its clock buffer. They are held in both ECO sessions
+# and set free again before the database is written.
+set ::eco_kept {}
+proc keep_insts {} {
+  if {![info exists ::env(ECO_KEEP_INSTS)] || $::env(ECO_KEEP_INSTS) eq ""} {
+    return
+  }
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach pattern $::env(ECO_KEEP_INSTS) {
+      if {[string match $pattern [$inst getName]] && ![$inst isDoNotTouch]} {
+        $inst setDoNotTouch 1
+        lappend ::eco_kept $inst
+        break
+      }
+    }
+  }
+  if {[llength $::eco_kept] == 0} {
+    # Where markers kept the level's hook from running, there is nothing
+    # to keep yet.
+    utl::warn FLW 795 "eco: no cell matches ECO_KEEP_INSTS ($::env(ECO_KEEP_INSTS))"
+  }
+  puts "eco: [llength $::eco_kept] cells kept as they stand"
+}
+keep_insts
 
 # ----------------------------------------------------------------------------
 # Extraction
@@ -353,130 +390,149 @@ if {!$eco_skip} {
     }
     return $nets
   }
-  set slew_nets [dict create]
-  if {!$hold_only && [info exists ::env(ECO_SLEW_NETS)] && $::env(ECO_SLEW_NETS)} {
-    set slew_nets [electrical_nets $block]
-  }
-  puts "eco: [dict size $slew_nets] nets over a slew or capacitance limit"
-
-  set setup_ends 0
-  if {!$hold_only} {
-    set setup_ends [llength [find_timing_paths -path_delay max -slack_max $setup_margin -group_path_count 100000]]
-  }
-  set hold_ends  [llength [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 100000]]
-  puts "eco: $setup_ends endpoints under $setup_margin ps of setup, $hold_ends under $hold_margin ps of hold"
-
-  # ----------------------------------------------------------------------------
-  # Repair
-  # ----------------------------------------------------------------------------
-
-  if {$setup_ends + $hold_ends + [dict size $slew_nets] > 0} {
-    if {!$fillers_removed} {
-      remove_fillers
-      set fillers_removed 1
+  # ECO_REPAIR_ROUNDS repeats the repair on the parasitics of its own
+  # route. The repair sizes and buffers by the estimated wires of new nets,
+  # and on the top the router then sent some of them over the slices on M7
+  # round the full south margin (release run: a BUFx2 that repair had put on
+  # stream 0's hop into column 1 drove 94.8 fF, 511 ps into its load). A
+  # further round sees those wires as routed. Rounds stop once nothing is
+  # left to repair.
+  set repair_rounds [expr {[info exists ::env(ECO_REPAIR_ROUNDS)] ? $::env(ECO_REPAIR_ROUNDS) : 1}]
+  for {set repair_round 0} {$repair_round < $repair_rounds} {incr repair_round} {
+    puts "eco: repair round $repair_round"
+    array unset before
+    set slew_nets [dict create]
+    if {!$hold_only && [info exists ::env(ECO_SLEW_NETS)] && $::env(ECO_SLEW_NETS)} {
+      set slew_nets [electrical_nets $block]
     }
+    puts "eco: [dict size $slew_nets] nets over a slew or capacitance limit"
 
-    foreach inst [$block getInsts] {
-      set before([$inst getName]) [list [$inst getLocation] [[$inst getMaster] getName]]
+    set setup_ends 0
+    if {!$hold_only} {
+      set setup_ends [llength [find_timing_paths -path_delay max -slack_max $setup_margin -group_path_count 100000]]
     }
+    set hold_ends  [llength [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 100000]]
+    puts "eco: $setup_ends endpoints under $setup_margin ps of setup, $hold_ends under $hold_margin ps of hold"
 
-    global_route -start_incremental
-    # Routed, the top's long bus and scan wires into the channels' registers
-    # and ports broke the slew limit, which no repair after global route had
-    # met (it is left out while the global route overflows).
-    if {[info exists ::env(ECO_REPAIR_DESIGN)] && $::env(ECO_REPAIR_DESIGN)} {
-      repair_design -verbose
-    } elseif {[dict size $slew_nets] > 0} {
-      # A buffer that drives a net over its limit takes the strongest buffer
-      # of its threshold voltage first: on the top these are bus wires that
-      # the global route detoured over the slices on M7.
-      set upsized 0
-      dict for {name net} $slew_nets {
-        foreach iterm [$net getITerms] {
-          if {![$iterm isOutputSignal]} {
-            continue
-          }
-          set inst [$iterm getInst]
-          set master_name [[$inst getMaster] getName]
-          if {[regexp {^BUFx[0-9a-z]+_ASAP7_75t_([A-Z]+)$} $master_name -> vt]} {
-            set strong [[ord::get_db] findMaster "BUFx16f_ASAP7_75t_$vt"]
-            if {$strong ne "NULL" && $master_name ne [$strong getName]} {
-              $inst swapMaster $strong
-              incr upsized
+    # ----------------------------------------------------------------------------
+    # Repair
+    # ----------------------------------------------------------------------------
+
+    if {$setup_ends + $hold_ends + [dict size $slew_nets] > 0} {
+      if {!$fillers_removed} {
+        remove_fillers
+        set fillers_removed 1
+      }
+
+      foreach inst [$block getInsts] {
+        set before([$inst getName]) [list [$inst getLocation] [[$inst getMaster] getName]]
+      }
+
+      global_route -start_incremental
+      # Routed, the top's long bus and scan wires into the channels' registers
+      # and ports broke the slew limit, which no repair after global route had
+      # met (it is left out while the global route overflows).
+      if {[info exists ::env(ECO_REPAIR_DESIGN)] && $::env(ECO_REPAIR_DESIGN)} {
+        repair_design -verbose
+      } elseif {[dict size $slew_nets] > 0} {
+        # A buffer that drives a net over its limit takes the strongest buffer
+        # of its threshold voltage first: on the top these are bus wires that
+        # the global route detoured over the slices on M7.
+        set upsized 0
+        dict for {name net} $slew_nets {
+          foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal]} {
+              continue
+            }
+            set inst [$iterm getInst]
+            set master_name [[$inst getMaster] getName]
+            if {[regexp {^BUFx[0-9a-z]+_ASAP7_75t_([A-Z]+)$} $master_name -> vt]} {
+              set strong [[ord::get_db] findMaster "BUFx16f_ASAP7_75t_$vt"]
+              if {$strong ne "NULL" && $master_name ne [$strong getName]} {
+                $inst swapMaster $strong
+                incr upsized
+              }
             }
           }
         }
+        puts "eco: $upsized drivers of nets over a limit upsized"
+        # Only the nets over a limit are repaired: every other signal net is
+        # held untouched for the call.
+        set held {}
+        foreach net [$block getNets] {
+          if {[$net getSigType] eq "SIGNAL" && ![dict exists $slew_nets [$net getName]] && ![$net isDoNotTouch]} {
+            $net setDoNotTouch 1
+            lappend held $net
+          }
+        }
+        repair_design -verbose
+        foreach net $held {
+          $net setDoNotTouch 0
+        }
+        puts "eco: slew repair held [llength $held] nets"
       }
-      puts "eco: $upsized drivers of nets over a limit upsized"
-      # Only the nets over a limit are repaired: every other signal net is
-      # held untouched for the call.
-      set held {}
-      foreach net [$block getNets] {
-        if {[$net getSigType] eq "SIGNAL" && ![dict exists $slew_nets [$net getName]] && ![$net isDoNotTouch]} {
-          $net setDoNotTouch 1
-          lappend held $net
+      if {$setup_ends > 0} {
+        repair_timing -setup -setup_margin $setup_margin {*}[repair_timing_args] -verbose
+      }
+      repair_timing -hold -hold_margin $hold_margin {*}[repair_timing_args] {*}[hold_repair_args] -verbose
+
+      # Cells that the repair left alone are locked, so that legalization moves
+      # only new and resized cells and the other wires stay valid.
+      set locked {}
+      foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[info exists before($name)] && [$inst getPlacementStatus] eq "PLACED" &&
+            $before($name) eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+          $inst setPlacementStatus LOCKED
+          lappend locked $inst
         }
       }
-      repair_design -verbose
-      foreach net $held {
-        $net setDoNotTouch 0
+      detailed_placement
+      foreach inst $locked {
+        $inst setPlacementStatus PLACED
       }
-      puts "eco: slew repair held [llength $held] nets"
-    }
-    if {$setup_ends > 0} {
-      repair_timing -setup -setup_margin $setup_margin {*}[repair_timing_args] -verbose
-    }
-    repair_timing -hold -hold_margin $hold_margin {*}[repair_timing_args] {*}[hold_repair_args] -verbose
 
-    # Cells that the repair left alone are locked, so that legalization moves
-    # only new and resized cells and the other wires stay valid.
-    set locked {}
-    foreach inst [$block getInsts] {
-      set name [$inst getName]
-      if {[info exists before($name)] && [$inst getPlacementStatus] eq "PLACED" &&
-          $before($name) eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-      }
-    }
-    detailed_placement
-    foreach inst $locked {
-      $inst setPlacementStatus PLACED
-    }
-
-    # Wires of every net on a new, moved or resized cell are drawn again.
-    set touched {}
-    foreach inst [$block getInsts] {
-      set name [$inst getName]
-      if {[info exists before($name)] &&
-          $before($name) eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
-        continue
-      }
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
-          dict set touched [$net getName] $net
+      # Wires of every net on a new, moved or resized cell are drawn again.
+      set touched {}
+      foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[info exists before($name)] &&
+            $before($name) eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+          continue
+        }
+        foreach iterm [$inst getITerms] {
+          set net [$iterm getNet]
+          if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+            dict set touched [$net getName] $net
+          }
         }
       }
-    }
-    dict for {name net} $touched {
-      set wire [$net getWire]
-      if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
+      dict for {name net} $touched {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+          odb::dbWire_destroy $wire
+        }
       }
+      puts "eco: [dict size $touched] nets to route again"
+
+      global_route -end_incremental
+      route_drc
+      set ::eco_markers [count_markers]
+      puts "eco: the repaired route has $::eco_markers router markers"
+      set ::fillers_removed $fillers_removed
+      clear_markers "repair"
+
+      read_extracted $spef
+      report_corners "after"
     }
-    puts "eco: [dict size $touched] nets to route again"
-
-    global_route -end_incremental
-    route_drc
-    set ::eco_markers [count_markers]
-    puts "eco: the repaired route has $::eco_markers router markers"
-    set ::fillers_removed $fillers_removed
-    clear_markers "repair"
-
-    read_extracted $spef
-    report_corners "after"
+    if {$setup_ends + $hold_ends + [dict size $slew_nets] == 0} {
+      break
+    }
   }
+}
+
+foreach inst $::eco_kept {
+  $inst setDoNotTouch 0
 }
 
 if {$fillers_removed} {

@@ -35,10 +35,22 @@ TOP_ECO_HOLD_MARGIN  ?= 5
 # The second, fast-corner session still left sign-off 2.4 ps of hold short on
 # a core_clk to cfg_clk path that it read at +5.1 ps (run 08): it keeps 10 ps.
 TOP_ECO_FAST_HOLD_MARGIN ?= 10
+# The first session repairs twice, the second time on the wires that the
+# router drew for the first round's new and resized cells.
+TOP_ECO_REPAIR_ROUNDS ?= 2
 # The layout SDC is read again on the extracted tree, with the scan-output
-# terms of the ECO, and the top's hook moves the chains' output latches.
+# terms of the ECO, and the top's hook moves the chains' output latches,
+# their port buffers and their clock buffer, which both sessions then keep
+# as they stand.
+# A second hook delays the clock of the ingress skid buffers' ready and
+# count registers, whose inputs missed setup by up to 67.8 ps (eco_skew.tcl).
+TOP_ECO_KEEP = scan_lockup_*_out scan_out_buf_* scan_lockup_clkbuf eco_skew_*
+TOP_ECO_SKEW_REGS = u_ingress0.ing_ready* u_ingress1.ing_ready* u_ingress0.entry_count* u_ingress1.entry_count*
+TOP_ECO_SKEW_STAGES ?= 3
 TOP_ECO_ARGS = ECO_SDC=$(TOP_SDC) ECO_EXTRA_SDC=$(ROOT)/constraints/ars_top_eco.sdc \
-               ECO_PRE_REPAIR_TCL=$(ROOT)/flow/top/eco_lockups.tcl ECO_SLEW_NETS=1
+               ECO_PRE_REPAIR_TCL="$(ROOT)/flow/top/eco_lockups.tcl $(ROOT)/flow/top/eco_skew.tcl" \
+               ECO_SKEW_REGS="$(TOP_ECO_SKEW_REGS)" ECO_SKEW_STAGES=$(TOP_ECO_SKEW_STAGES) \
+               ECO_SLEW_NETS=1 ECO_KEEP_INSTS="$(TOP_ECO_KEEP)"
 TOP_ECO        := $(TOP_WORK)/results/asap7/ars_top/eco
 TOP_ECO_REPORT := $(TOP_WORK)/reports/asap7/ars_top/eco
 
@@ -53,6 +65,7 @@ eco-top: $(TOP_RESULTS)/6_final.odb
 	$(TOP_FLOW) FLOW_VARIANT=eco run RUN_SCRIPT=$(ROOT)/flow/eco_repair.tcl RUN_LOG_NAME_STEM=eco_repair \
 	  ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
 	  ECO_MARKER_ROUNDS=$(ECO_MARKER_ROUNDS) ECO_MARKER_STACKS=1 ECO_REPAIR_DESIGN=$(ECO_REPAIR_DESIGN) \
+	  ECO_REPAIR_ROUNDS=$(TOP_ECO_REPAIR_ROUNDS) \
 	  $(TOP_ECO_ARGS)
 	cp -p $(TOP_SDC) $(TOP_ECO)/6_1_hold.sdc
 	$(TOP_FLOW) FLOW_VARIANT=eco run RUN_SCRIPT=$(ROOT)/flow/eco_repair.tcl RUN_LOG_NAME_STEM=eco_hold \

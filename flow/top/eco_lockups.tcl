@@ -151,6 +151,15 @@ for {set chain 0} {1} {incr chain} {
   $latch setOrient $orient
   $latch setLocation [expr {$sx + [[$out_buffer getMaster] getWidth]}] $sy
   $latch setPlacementStatus PLACED
+  # A latch that stitching had put among a placement region's cells stays
+  # that region's member, and legalization took chain 13's back into the
+  # middle channel's control region, 172 um from its port (a trial on the
+  # release run's route). It leaves the region with its move.
+  set group [$latch getGroup]
+  if {$group ne "NULL"} {
+    $group removeInst $latch
+    puts "eco: [$latch getName] leaves the placement region [$group getName]"
+  }
   lappend ::eco_hook_insts $out_buffer
   set x $sx
   set y $sy
