@@ -36,20 +36,35 @@ TOP_ECO_HOLD_MARGIN  ?= 5
 # a core_clk to cfg_clk path that it read at +5.1 ps (run 08): it keeps 10 ps.
 TOP_ECO_FAST_HOLD_MARGIN ?= 10
 # The first session repairs twice, the second time on the wires that the
-# router drew for the first round's new and resized cells.
+# router drew for the first round's new and resized cells (run 09).
 TOP_ECO_REPAIR_ROUNDS ?= 2
 # The layout SDC is read again on the extracted tree, with the scan-output
 # terms of the ECO, and the top's hook moves the chains' output latches,
 # their port buffers and their clock buffer, which both sessions then keep
-# as they stand.
-# A second hook delays the clock of the ingress skid buffers' ready and
-# count registers, whose inputs missed setup by up to 67.8 ps (eco_skew.tcl).
-TOP_ECO_KEEP = scan_lockup_*_out scan_out_buf_* scan_lockup_clkbuf eco_skew_*
+# as they stand. A second hook delays the clock of the ingress skid
+# buffers' ready and count registers, whose inputs missed setup by up to
+# 67.8 ps (eco_skew.tcl).
+TOP_ECO_KEEP = scan_lockup_*_out scan_out_buf_* scan_lockup_clkbuf eco_skew_* eco_pin_buf_*
 TOP_ECO_SKEW_REGS = u_ingress0.ing_ready* u_ingress1.ing_ready* u_ingress0.entry_count* u_ingress1.entry_count*
 TOP_ECO_SKEW_STAGES ?= 3
+# Two further hooks stand ready but are off (TOP_ECO_MORE_HOOKS = 1 turns
+# them on): eco_pin_buffers.tcl buffers the slices' scan outputs whose first
+# load stands far from the pin (shift missed by 281.6 ps at scan_out[102],
+# where u_slice4 drove 32.7 fF itself), and eco_clock_buffers.tcl
+# strengthens the long-wire buffers of cfg_clk's tree (12 port registers
+# 109 ps after the mean, against 90 ps of port skew). In run 09, with one
+# skew stage, they brought shift to -60.6 ps, but the repair after them left
+# new buffers driving up to 110.7 fF over the slices: setup -474.9 ps at SS
+# with two repair rounds and -364.5 ps with one, against -29.8 ps without
+# them. See the run 09 record.
+TOP_ECO_MORE_HOOKS ?= 0
+TOP_ECO_HOOKS = $(ROOT)/flow/top/eco_lockups.tcl $(ROOT)/flow/top/eco_skew.tcl \
+                $(if $(filter 1,$(TOP_ECO_MORE_HOOKS)),$(ROOT)/flow/top/eco_pin_buffers.tcl $(ROOT)/flow/top/eco_clock_buffers.tcl)
 TOP_ECO_ARGS = ECO_SDC=$(TOP_SDC) ECO_EXTRA_SDC=$(ROOT)/constraints/ars_top_eco.sdc \
-               ECO_PRE_REPAIR_TCL="$(ROOT)/flow/top/eco_lockups.tcl $(ROOT)/flow/top/eco_skew.tcl" \
+               ECO_PRE_REPAIR_TCL="$(strip $(TOP_ECO_HOOKS))" \
                ECO_SKEW_REGS="$(TOP_ECO_SKEW_REGS)" ECO_SKEW_STAGES=$(TOP_ECO_SKEW_STAGES) \
+               ECO_PIN_BUFFER_PINS="scan_out*" ECO_PIN_BUFFER_REACH=20 \
+               ECO_CLOCK_ROOT=u_clk_div.u_gate.u_icg ECO_CLOCK_REACH=30 \
                ECO_SLEW_NETS=1 ECO_KEEP_INSTS="$(TOP_ECO_KEEP)"
 TOP_ECO        := $(TOP_WORK)/results/asap7/ars_top/eco
 TOP_ECO_REPORT := $(TOP_WORK)/reports/asap7/ars_top/eco

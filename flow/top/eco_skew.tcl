@@ -10,8 +10,12 @@
 # read -67.8 ps on ing1_valid and -25.7 ps on ing0_valid at SS (a trial ECO
 # on run 08's route), with 123 and 159 ps to spare on the ing0_ready and
 # ing1_ready outputs that the same registers launch. A chain of
-# ECO_SKEW_STAGES buffers before their clock pins moves that spare time to
-# the inputs. Every other path of these registers runs to or from registers
+# ECO_SKEW_STAGES buffers before their clock pins moves some of that spare
+# time to the inputs. Sign-off also holds every port register within 5% of
+# the period (45 ps) of the port registers' mean clock arrival: the top's
+# three stages put these registers 74.5 ps after it (run 09), which its
+# clock check holds open. One stage kept them within it in a trial (run
+# 09's record). Every other path of these registers runs to or from registers
 # of the same skid buffer, or to the clock gates' enables (over 300 ps to
 # spare), and the ECO's hold repair sees the new arrivals. Sourced by
 # eco_repair.tcl after eco_lockups.tcl; returns its cells and nets in
