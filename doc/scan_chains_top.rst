@@ -26,24 +26,24 @@ written to ``doc/scan/ars_top_chains.json``.
 The 14 chains of the level's own flops hold 11250 flops, 803 to 804 a chain, as
 listed below.
 
-===== =========== ============ ===== ======== ======= ============================================ ============================================
-Chain Scan in     Scan out     Flops Inverted Latches First flop                                   Last flop
-===== =========== ============ ===== ======== ======= ============================================ ============================================
-0     scan_in[0]  scan_out[0]  804   no       1       u_axi.response_data[1]$_DFFE_PP_             u_xbar.u_merge3.entry_data[21]$_DFFE_PP_
-1     scan_in[1]  scan_out[1]  803   yes      1       u_xbar.u_merge3.entry_data[25]$_DFFE_PP_     u_ingress1.head_data[0]$_DFFE_PP_
-2     scan_in[2]  scan_out[2]  804   no       1       u_ingress1.head_data[1]$_DFFE_PP_            u_xbar.u_merge3.slice_in_data[274]$_DFFE_PP_
-3     scan_in[3]  scan_out[3]  803   yes      1       u_xbar.u_merge3.slice_in_data[275]$_DFFE_PP_ u_axi.rdata_return[1][22]$_DFF_P_
-4     scan_in[4]  scan_out[4]  804   no       1       u_mbist_ctrl.mbist_done$_DFF_P_              u_xbar.u_merge4.slice_in_data[251]$_DFFE_PP_
-5     scan_in[5]  scan_out[5]  803   yes      1       u_xbar.u_merge4.slice_in_data[253]$_DFFE_PP_ u_xbar.u_merge5.entry_data[513]$_DFFE_PP_
-6     scan_in[6]  scan_out[6]  804   no       1       u_xbar.u_merge5.entry_data[514]$_DFFE_PP_    u_egress.u_output.egr_block[204]$_DFFE_PP_
-7     scan_in[7]  scan_out[7]  804   no       1       u_egress.u_fifo.entries[3][203]$_DFFE_PP_    u_egress.u_fifo.entries[1][134]$_DFFE_PP_
-8     scan_in[8]  scan_out[8]  803   yes      1       u_egress.u_fifo.entries[4][134]$_DFFE_PP_    u_xbar.u_merge2.entry_data[326]$_DFFE_PP_
-9     scan_in[9]  scan_out[9]  804   no       1       u_xbar.u_merge2.entry_data[325]$_DFFE_PP_    u_xbar.u_merge2.slice_in_data[14]$_DFFE_PP_
-10    scan_in[10] scan_out[10] 803   yes      1       u_xbar.u_merge2.slice_in_data[3]$_DFFE_PP_   u_egress.u_fifo.entries[0][39]$_DFFE_PP_
-11    scan_in[11] scan_out[11] 804   no       1       u_egress.u_fifo.entries[5][39]$_DFFE_PP_     u_xbar.u_merge0.slice_in_data[47]$_DFFE_PP_
-12    scan_in[12] scan_out[12] 803   yes      1       u_xbar.u_merge0.slice_in_data[46]$_DFFE_PP_  u_ingress0.head_data[223]$_DFFE_PP_
-13    scan_in[13] scan_out[13] 804   no       2       u_ingress0.head_data[224]$_DFFE_PP_          u_axi.result_data[3]$_DFFE_PP_
-===== =========== ============ ===== ======== ======= ============================================ ============================================
+===== =========== ============ ===== ======== ======= ================================================= =================================================
+Chain Scan in     Scan out     Flops Inverted Latches First flop                                        Last flop
+===== =========== ============ ===== ======== ======= ================================================= =================================================
+0     scan_in[0]  scan_out[0]  804   no       1       u_axi.response_data[19]$_DFFE_PP_                 u_ingress0.entries[1][279]$_DFFE_PP_
+1     scan_in[1]  scan_out[1]  803   yes      1       u_xbar.u_merge3.entry_slot[2]$_DFFE_PP_           u_xbar.u_merge3.slice_in_data[1]$_DFFE_PP_
+2     scan_in[2]  scan_out[2]  804   no       1       u_xbar.u_merge3.slice_in_data[8]$_DFFE_PP_        u_xbar.u_merge3.entry_data[545]$_DFFE_PP_
+3     scan_in[3]  scan_out[3]  803   yes      1       u_xbar.u_merge3.entry_data[539]$_DFFE_PP_         u_mbist_ctrl.cleared[3]$_DFF_P_
+4     scan_in[4]  scan_out[4]  804   no       1       u_mbist_ctrl.done_return[1]$_DFF_P_               u_xbar.u_merge4.entry_data[242]$_DFFE_PP_
+5     scan_in[5]  scan_out[5]  803   yes      1       u_xbar.u_merge4.entry_data[243]$_DFFE_PP_         u_xbar.u_stream1_column2.flit_data[230]$_DFFE_PP_
+6     scan_in[6]  scan_out[6]  804   no       1       u_xbar.u_stream1_column2.flit_data[231]$_DFFE_PP_ u_egress.u_fifo.entries[1][205]$_DFFE_PP_
+7     scan_in[7]  scan_out[7]  804   no       1       u_egress.u_fifo.entries[5][205]$_DFFE_PP_         u_egress.u_fifo.entries[3][135]$_DFFE_PP_
+8     scan_in[8]  scan_out[8]  803   yes      1       u_egress.u_output.egr_block[135]$_DFFE_PP_        u_xbar.u_merge2.entry_data[318]$_DFFE_PP_
+9     scan_in[9]  scan_out[9]  804   no       1       u_xbar.u_merge2.entry_data[319]$_DFFE_PP_         u_xbar.u_merge2.slice_in_data[15]$_DFFE_PP_
+10    scan_in[10] scan_out[10] 803   yes      1       u_xbar.u_merge2.slice_in_data[14]$_DFFE_PP_       u_egress.u_fifo.entries[4][39]$_DFFE_PP_
+11    scan_in[11] scan_out[11] 804   no       1       u_egress.u_fifo.entries[0][39]$_DFFE_PP_          u_xbar.u_merge0.slice_in_data[48]$_DFFE_PP_
+12    scan_in[12] scan_out[12] 803   yes      1       u_xbar.u_merge0.slice_in_data[47]$_DFFE_PP_       u_xbar.u_merge0.entry_data[226]$_DFFE_PP_
+13    scan_in[13] scan_out[13] 804   no       2       u_ingress0.head_data[223]$_DFFE_PP_               u_axi.result_data[5]$_DFFE_PP_
+===== =========== ============ ===== ======== ======= ================================================= =================================================
 
 3 Slice chains
 ==============
