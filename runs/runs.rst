@@ -225,6 +225,26 @@ macros.
      - 0
      - 7,551
      - `08_top_closure`_
+   * - 09
+     - top
+     - detailed route (0 markers)
+     - +8.2
+     - 0
+     - -2.7
+     - 2,297
+     - 0
+     - 7,633
+     - `09_top_grid_and_eco`_
+   * - 09
+     - top
+     - ECO stage (sign-off: -29.8)
+     - -7.6
+     - -7.6
+     - +7.8
+     - 2,297
+     - 0
+     - 7,723
+     - `09_top_grid_and_eco`_
 
 .. _01_first_synthesis: 01_first_synthesis.rst
 .. _02_first_placement: 02_first_placement.rst
@@ -234,3 +254,4 @@ macros.
 .. _06_both_levels_to_gds: 06_both_levels_to_gds.rst
 .. _07_egress_revision: 07_egress_revision.rst
 .. _08_top_closure: 08_top_closure.rst
+.. _09_top_grid_and_eco: 09_top_grid_and_eco.rst
