@@ -14,26 +14,30 @@ between and around them. core_clk runs at 1.11 GHz at the SS corner (0.63 V,
 the internal structure in the Riseland-ARS specification. The figures below
 are those needed to place, connect, supply and test the block.
 
-The top's figures are from the release run of the top (commit cf55b44),
-made on the routed top after its ECO stage, whose route has 0 router
-markers. The top is not signed off: the release run failed the checks
-listed below, each held with its reason among the open items of the
-sign-off configuration.
+The top's figures are from the whole sign-off run of run 09 (commit
+e88f3b2), made on the routed top after its ECO stage, whose route has 0
+router markers; the release run of release 1.0 (commit cf55b44) was made on
+run 08's layout, whose figures the README keeps. Sections that name run 08
+describe that layout and were not traced again on run 09's. The top is not
+signed off: the run 09 sign-off run left the checks listed below open, each
+held with its reason among the open items of the sign-off configuration.
 
 =========== ======= ==========================================================
 Check       Result  Worst figure
 =========== ======= ==========================================================
-slack       failed  Setup -178.0 ps at SS in func, capture and bist, 9
-                    endpoints, on ingress stream 0's hop into column 1
-                    (``u_ingress0.head_data[252]`` to
-                    ``u_xbar.u_stream0_column1.flit_data[252]``); hold met
-electrical  failed  26 pins over the 0.32 ns slew limit at SS, worst
-                    1.198 ns at ``u_xbar.u_stream0_column1.flit_data[262]``,
-                    and one over capacitance (``rebuffer22915``, 94.8 fF)
-ir          failed  4.24% on VDD and 3.08% on VSS against 1.6% (section 4.3)
-clocks      failed  Clock slew 173.5 ps against 60 ps at TT at the clock pin
-                    of ``scan_lockup_13_out``, 14 of 11,315 clock pins over
-record      failed  No recorded run of the top
+slack       open    Setup -29.8 ps at SS in func, capture and bist, 3
+                    endpoints, on the streams' hops into columns 1 and 2
+                    (``u_ingress0.head_data[267]`` to
+                    ``u_xbar.u_stream0_column1.flit_data[267]``); shift
+                    -281.6 ps at SS at ``scan_out[102]`` and -251.7 ps at
+                    ``scan_out[45]``; hold met
+electrical  open    22 pins over the 0.32 ns slew limit at SS, worst
+                    0.871 ns at ``load_slew45020/A``; no capacitance miss
+ir          open    2.39% on VDD and 1.94% on VSS against 1.6% (section 4.3)
+clocks      open    Port-register clock skew at SS: 74.5 ps against 45 on
+                    core_clk (``u_ingress1.ing_ready``), 109.3 ps against 90
+                    on cfg_clk (``u_axi.result_data[7]``); clock slew met
+record      open    No recorded run of the top
 =========== ======= ==========================================================
 
 1 Outline and pins
@@ -318,13 +322,15 @@ Top     M9       1.760           5.60         Vertical straps, VDD and VSS alter
                                               1.04 um apart, supply pins
 Top     M8       1.760           5.60         Horizontal straps, VDD and VSS alternating
                                               1.04 um apart
-Top     M7       0.544           9.40         Vertical straps over the slices and channels,
-                                              a VDD and a VSS strap inside every channel
-                                              between columns
+Top     M7       0.544           9.40         Vertical straps over the channels, a VDD and
+                                              a VSS strap inside every channel between
+                                              columns
+Top     M7       0.544           9.40         Vertical straps over each slice, VSS and VDD
+                                              pairs 0.3 um apart, one pair astride the
+                                              slice's centre line, joined to M6 and M8
 Top     M1, M2   0.018           0.54         Rails of the channel rows, fed from M7 at
-                                              every rail in the channels between columns and
-                                              at every other rail of a net in the margins
-                                              that run east to west
+                                              every rail, but at every other rail of a net
+                                              in the south margin from x 100 to 240 um
 Slice   M6       0.288           10.80        Horizontal straps over the full width, the
                                               supply pins of the slice, fed from M7
 Slice   M5       0.120           2.70         Vertical straps of the core rows
@@ -333,17 +339,15 @@ Slice   M5       0.120           1.08         Straps over each macro, joining it
 Slice   M1, M2   0.018           0.54         Rails of the core rows
 ======= ======== =============== ============ ===============================================
 
-The margins that run east to west are the south and north margins and the
-middle channel, where the ingress buses cross every M7 strap. There each M7
-strap feeds only every other rail of its net, alternating from strap to
-strap, to leave the horizontal tracks beside the rails to the buses. The
-rails of the rows next to the slices keep every stack. Every rail is still
-fed every 18.8 um, except where the ECO stage of run 08 dropped 12 stacks in
-the south margin at the west end of column 1 to clear the router's last
-markers. These are five VDD stacks on the strap at x 127.9 um (rails y 0.54
-to 4.86 um) and seven VSS stacks on the strap at x 132.6 um (rails y 1.35 to
-7.83 um). Those rails are fed 37.6 um apart there, VDD from x 109.1 to
-146.7 um and VSS from x 113.8 to 151.4 um.
+The drop analysis of sign-off feeds each slice's current into its M6 supply
+pins at their middles, which all lie on the slice's vertical centre line, so
+one pair of the slice's M7 straps stands astride that line, each strap's
+middle 0.42 um from it (run 09). In the south margin from x 100 to 240 um,
+where the global route overflows on horizontal edges, each M7 strap feeds
+only every other rail of its net, alternating from strap to strap, to leave
+the horizontal tracks beside the rails to the buses; those rails are fed
+every 18.8 um. Everywhere else every strap feeds every rail of its net, and
+the route of run 09 needed no stack dropped.
 
 4.3 Power and static drop
 -------------------------
@@ -361,12 +365,12 @@ latest sign-off runs are listed below.
 Item                                Limit     Figure           Run
 =================================== ========= ================ ====================
 Power of one slice                  none      54.05 mW         07, recorded
-Power of the logic of the top       none      22.4 mW          08, release
-Power of the block                  none      346.7 mW         08, release
+Power of the logic of the top       none      22.4 mW          09, whole run
+Power of the block                  none      346.7 mW         09, whole run
 Static drop, slice, VDD             0.8%      0.48%            07, recorded
 Static drop, slice, VSS             0.8%      0.49%            07, recorded
-Static drop, top, VDD and VSS       1.6%      4.24%, 3.08%     08, release
-Static drop of the block at         3%        about 5.9%       08, scaled
+Static drop, top, VDD and VSS       1.6%      2.39%, 1.94%     09, whole run
+Static drop of the block at         3%        about 3.6%       09, scaled
 1.25 times its power
 =================================== ========= ================ ====================
 
@@ -378,15 +382,17 @@ VSS in its recorded sign-off run (run 07). The slice was built again
 unchanged in run 08.
 
 The power of the logic of the top is the block's 346.7 mW less the six
-slices at 54.05 mW each. The top's worst VDD drop is 4.24% (29.7 mV) at the
-cell ``rebuffer13130`` at (123.768, 1.62) um in the south margin, on the
-rails whose stacks the ECO stage dropped (section 4.2). Its worst VSS drop
-is 3.08% (21.5 mV) at ``u_slice3`` at (62.208, 265.374) um. The block's drop
-at 1.25 times its power is scaled from the workload figures, since static
-drop is linear in current: 1.25 x (4.24% + 0.49%) is about 5.9%, against 3%.
-This is an estimate, not a run. The top's drop must come down to 1.6%,
-beside the dropped stacks and at the slices, before the block meets the
-limit.
+slices at 54.05 mW each. The top's worst VDD drop is 2.39% (16.7 mV) at the
+cell ``rebuffer13488`` at (119.826, 2.7) um in the south margin, on rails
+whose stacks stay thinned (section 4.2). Its worst VSS drop is 1.94%
+(13.6 mV) at ``clkbuf_leaf_91_core_clk`` at (230.202, 170.91) um in the
+middle channel, and the slices' pins read 8.8 to 13.0 mV. In the release run
+on run 08's layout the top read 4.24% and 3.08%. The block's drop at 1.25
+times its power is scaled from the workload figures, since static drop is
+linear in current: 1.25 x (2.39% + 0.49%) is about 3.6%, against 3%. This
+is an estimate, not a run. The top's drop must come down to 1.6% in the
+south margin, the middle channel and at the slices before the block meets
+the limit.
 
 5 Use in the switch
 ===================
@@ -487,8 +493,8 @@ Macro power                     4 mW assigned to each instance, not          16 
 Macro layout                    No layout of its own in the slice GDS        DRC and LVS inside the macro
                                                                              footprints
 Slice power                     Workload activity without cell delays        54.05 mW and the block power
-Block drop at 1.25 times power  Scaled from the workload run                 About 5.9%
-Top timing, power and drop      Route of run 08 after its ECO stage, 0       Clock arrivals, top power, drop
+Block drop at 1.25 times power  Scaled from the workload run                 About 3.6%
+Top timing, power and drop      Route of run 09 after its ECO stage, 0       Clock arrivals, top power, drop
                                 router markers, not signed off
 Slice clock-pin lead            Balanced at SS only                          Hold across the slice boundary
                                                                              at FF
