@@ -108,7 +108,7 @@ the six ingress ready and count registers, repaired in two rounds (746 and
 163 nets routed again, 0 markers after each) and in the fast-corner hold
 session, and ended with the flow's report at setup -7.6 ps at SS
 (ing0_ready, whose register the skew buffers now clock later), hold +7.8 ps
-at SS and +10.1 ps at FF, 45,799 cells and 0 markers. The ECO's own timing,
+at SS and +10.1 ps at FF, 45,208 cells by the flow's count and 0 markers. The ECO's own timing,
 which reads the layout SDC again on the extracted tree, showed -377.6 ps at
 SS on two of the slices' scan outputs that pass through the top
 (scan_out[102] and [45]); the whole run below found them too, in shift.

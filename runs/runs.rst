@@ -243,7 +243,7 @@ macros.
      - +7.8
      - 2,297
      - 0
-     - 7,723
+     - 7,697
      - `09_top_grid_and_eco`_
 
 .. _01_first_synthesis: 01_first_synthesis.rst
