@@ -96,11 +96,14 @@ judged by ``signoff run --only``:
 Whole top route (commit ee429d7)
 ================================
 
-From the netlist, 8 threads: global route after the tree 2,297 tracks of
+From the netlist: global route after the tree 2,297 tracks of
 overflow on 2,018 edges; the detailed router's four calls left 904, 466, 117
 and then 0 markers (16 in run 08), with no rail stack dropped. The flow's
 report on the extracted route: setup +8.2 ps at SS, hold +2.1 ps at SS and
--2.7 ps at FF, 44,448 cells, 7,632.6 um2, hold buffers 461.9 um2.
+-2.7 ps at FF, 44,448 cells, 7,632.6 um2, hold buffers 461.9 um2. Placement
+and global route of this run ran at 4 threads; built again at the
+Makefile's 8, every stage's database from synthesis through global route
+had the same hash, so ``make`` at its default rebuilds this route.
 
 The ECO stage (``make eco-top``) then moved the 14 output latches (chains 3
 and 13 out of the control region), put three BUFx2 before the clock pins of
