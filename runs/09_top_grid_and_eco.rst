@@ -138,6 +138,46 @@ power and gatesim) and ir, slack, clocks, electrical and record open, each in
     figures     power 346.7 mW, placed cells 45,799, all levels 312,695,
                 clock latency 633.2 ps, wire 1,233 mm, 638,761 vias
 
+The verdict lines of that run's log, as printed (8 cores, 44 minutes)::
+
+    N/A   frozen       the configuration freezes nothing
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed, 32 s
+    PASS  size         2 of 2 items passed, 35 s
+    PASS  structure    7 of 7 items passed, 44 s
+    PASS  design       14 of 14 items passed, 86 s
+    PASS  grid         7 of 7 items passed, 196 s
+    PASS  rtl          6 of 6 items passed, 212 s
+    PASS  equiv        6 of 6 items passed, 212 s
+    PASS  crossings    15 of 15 items passed, 256 s
+    PASS  macros       7 of 7 items passed, 496 s
+    PASS  parasitics   3 of 3 items passed, 532 s
+    OPEN  electrical   13 of 25 items passed, 538 s
+    OPEN  slack        79 of 84 items passed, 542 s
+    PASS  corners      17 of 17 items passed, 542 s
+    PASS  coverage     3 of 3 items passed, 619 s
+    PASS  routing      6 of 6 items passed, 631 s
+    PASS  bench        16 of 16 items passed, 685 s
+    PASS  power        4 of 4 items passed, 693 s
+    OPEN  ir           0 of 2 items passed, 871 s
+    PASS  lvs          7 of 7 items passed, 905 s
+    PASS  gatesim      24 of 24 items passed, 1106 s
+    PASS  exceptions   3 of 3 items passed, 1554 s
+    OPEN  clocks       38 of 44 items passed, 1555 s
+    PASS  constrained  33 of 33 items passed, 1555 s
+    PASS  sdc          43 of 43 items passed, 1557 s
+    PASS  mutants      2 of 2 items passed, 1922 s
+    PASS  drc          3 of 3 items passed, 2638 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        2 of 2 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    OPEN  record       0 of 1 items passed, 0 s
+    SIGNOFF OPEN ars_top (not signed off): 25 passed; open: ir, slack,
+      clocks, electrical, record; not applicable: frozen, antenna, rebuilt,
+      faults
+
 Against the release run, static drop fell from 4.24% to 2.39%, setup from
 -178.0 to -29.8 ps at SS in func, slew misses from 26 pins to 22 with no
 capacitance miss, clock slew passed, and the route needs no dropped stack.
