@@ -182,7 +182,12 @@ proc clear_markers {label} {
       set ::fillers_removed 1
     }
     set nets [marker_nets $block]
-    if {$::eco_drop_stacks} {
+    # The first round routes the markers' nets again with every rail stack
+    # in place; stacks are dropped only in later rounds, since each dropped
+    # stack costs static drop: five markers of a repair route cleared so in
+    # run 09 left 29.6 mV beside the ten dropped stacks, against 16.7 mV
+    # before.
+    if {$::eco_drop_stacks && $round > 0} {
       puts "eco: $label marker round $round dropped [drop_marker_stacks $block [marker_boxes]] rail stacks"
     }
     global_route -start_incremental
@@ -204,7 +209,7 @@ proc clear_markers {label} {
     puts "eco: $label marker round $round routed [dict size $nets] nets again, $::eco_markers markers before, $left after"
     set markers_before $::eco_markers
     set ::eco_markers $left
-    if {$left >= $markers_before} {
+    if {$left >= $markers_before && !($round == 0 && $::eco_drop_stacks)} {
       break
     }
   }

@@ -47,19 +47,27 @@ TOP_ECO_REPAIR_ROUNDS ?= 2
 TOP_ECO_KEEP = scan_lockup_*_out scan_out_buf_* scan_lockup_clkbuf eco_skew_* eco_pin_buf_*
 TOP_ECO_SKEW_REGS = u_ingress0.ing_ready* u_ingress1.ing_ready* u_ingress0.entry_count* u_ingress1.entry_count*
 TOP_ECO_SKEW_STAGES ?= 3
-# Two further hooks stand ready but are off (TOP_ECO_MORE_HOOKS = 1 turns
-# them on): eco_pin_buffers.tcl buffers the slices' scan outputs whose first
+# Two further hooks stand ready but are off. TOP_ECO_PIN_BUFFERS = 1 runs
+# eco_pin_buffers.tcl, which buffers the slices' scan outputs whose first
 # load stands far from the pin (shift missed by 281.6 ps at scan_out[102],
-# where u_slice4 drove 32.7 fF itself), and eco_clock_buffers.tcl
-# strengthens the long-wire buffers of cfg_clk's tree (12 port registers
-# 109 ps after the mean, against 90 ps of port skew). In run 09, with one
-# skew stage, they brought shift to -60.6 ps, but the repair after them left
-# new buffers driving up to 110.7 fF over the slices: setup -474.9 ps at SS
-# with two repair rounds and -364.5 ps with one, against -29.8 ps without
-# them. See the run 09 record.
-TOP_ECO_MORE_HOOKS ?= 0
+# where u_slice4 drove 32.7 fF itself): in run 09, with one skew stage, it
+# brought shift to -60.6 ps, but the repair after it left new buffers
+# driving up to 110.7 fF over the slices, setup -474.9 ps at SS with two
+# repair rounds and -364.5 ps with one, against -29.8 ps without it.
+# TOP_ECO_CLOCK_BYPASS = 1 runs eco_clock_buffers.tcl, which takes out the
+# buffers that drive one far clock gate alone in cfg_clk's tree (12 port
+# registers 109 ps after the mean, against 90 ps of port skew) and makes
+# that gate an ICGx4. With it and one skew stage, sign-off's clock check
+# passed in run 09, setup read -17.0 ps at SS and slew 17 pins, but the ECO's
+# repair route left 5 router markers, whose clearing dropped ten rail stacks
+# (drop 4.23% on VDD against 2.39%); cleared without dropping stacks, one of
+# stream 0's hops detoured instead (-220.5 ps in the flow). See the run 09
+# record.
+TOP_ECO_PIN_BUFFERS  ?= 0
+TOP_ECO_CLOCK_BYPASS ?= 0
 TOP_ECO_HOOKS = $(ROOT)/flow/top/eco_lockups.tcl $(ROOT)/flow/top/eco_skew.tcl \
-                $(if $(filter 1,$(TOP_ECO_MORE_HOOKS)),$(ROOT)/flow/top/eco_pin_buffers.tcl $(ROOT)/flow/top/eco_clock_buffers.tcl)
+                $(if $(filter 1,$(TOP_ECO_PIN_BUFFERS)),$(ROOT)/flow/top/eco_pin_buffers.tcl) \
+                $(if $(filter 1,$(TOP_ECO_CLOCK_BYPASS)),$(ROOT)/flow/top/eco_clock_buffers.tcl)
 TOP_ECO_ARGS = ECO_SDC=$(TOP_SDC) ECO_EXTRA_SDC=$(ROOT)/constraints/ars_top_eco.sdc \
                ECO_PRE_REPAIR_TCL="$(strip $(TOP_ECO_HOOKS))" \
                ECO_SKEW_REGS="$(TOP_ECO_SKEW_REGS)" ECO_SKEW_STAGES=$(TOP_ECO_SKEW_STAGES) \

@@ -1,5 +1,5 @@
 # ============================================================================
-# eco_clock_buffers.tcl : stronger buffers on the long wires of a gated tree
+# eco_clock_buffers.tcl : fewer buffers before the clock gates of a gated tree
 # ============================================================================
 
 # cfg_clk is core_clk gated by the clock divider's clock gate, and the tree
@@ -7,17 +7,16 @@
 # slave's registers. In run 09 the tree builder left a BUFx3 on a 9.8 fF wire
 # before the clock gate of u_axi.result_data and result_code: 77.8 ps in
 # that one stage, and those 12 port registers took cfg_clk 109 ps after the
-# port registers' mean, against the 90 ps that sign-off allows. Here every
+# port registers' mean, against the 90 ps that sign-off allows. Here each
 # buffer of the tree below ECO_CLOCK_ROOT (an instance whose output starts
-# the tree) that is weaker than BUFx6f and whose loads lie more than
-# ECO_CLOCK_REACH um (half-perimeter) from it becomes a BUFx12f of its own
-# threshold voltage. Sourced by eco_repair.tcl with the other hooks; returns
-# its cells and nets in ::eco_hook_insts and ::eco_hook_nets.
-#
-# The top's flow runs this hook only with TOP_ECO_MORE_HOOKS = 1 (flow/top.mk):
-# in run 09 it missed its aim: with it, the 12 registers stood 122 ps after
-# the mean (109 ps without), and their clock slew was 64.8 ps at TT against
-# 60 (the run 09 record).
+# the tree) that drives one clock gate alone, with the gate more than
+# ECO_CLOCK_REACH um (half-perimeter) away, is taken out, and the gate takes
+# the buffer's input net: on run 09's route, timed with placement estimates,
+# that brought the latest of the slave's registers from 111 to 41 ps after
+# their mean. Making such buffers BUFx12f instead, the first version of this
+# hook, left the registers 122 ps after the mean in sign-off. Sourced by
+# eco_repair.tcl with the other hooks; returns the nets to route again in
+# ::eco_hook_nets.
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
@@ -46,7 +45,7 @@ proc eco_output_net {inst} {
 # Walk the tree through buffers, inverters and clock gates.
 set queue [list [eco_output_net $root]]
 set seen  [dict create]
-set upsized 0
+set removed 0
 set walked  0
 while {[llength $queue] > 0} {
   set net   [lindex $queue 0]
@@ -66,42 +65,63 @@ while {[llength $queue] > 0} {
     }
     incr walked
     set out [eco_output_net $inst]
-    lappend queue $out
-    if {![regexp {^BUFx(2|3|4|5)_ASAP7_75t_([A-Z]+)$} $master -> size vt] || $out eq "NULL"} {
+    if {![regexp {^BUFx} $master] || $out eq "NULL"} {
+      lappend queue $out
       continue
     }
-    # Half-perimeter of the buffer and its loads
-    set box [$inst getBBox]
-    set x0 [$box xMin]; set x1 [$box xMax]; set y0 [$box yMin]; set y1 [$box yMax]
+    set loads {}
     foreach load [$out getITerms] {
-      set lbox [[$load getInst] getBBox]
-      set x0 [expr {min($x0, [$lbox xMin])}]
-      set x1 [expr {max($x1, [$lbox xMax])}]
-      set y0 [expr {min($y0, [$lbox yMin])}]
-      set y1 [expr {max($y1, [$lbox yMax])}]
-    }
-    set span [expr {($x1 - $x0) + ($y1 - $y0)}]
-    if {$span <= $reach} {
-      continue
-    }
-    set strong [[ord::get_db] findMaster "BUFx12f_ASAP7_75t_$vt"]
-    if {$strong eq "NULL"} {
-      continue
-    }
-    $inst swapMaster $strong
-    lappend ::eco_hook_insts $inst
-    foreach bterm_iterm [$inst getITerms] {
-      set bnet [$bterm_iterm getNet]
-      if {$bnet ne "NULL" && [$bnet getSigType] in {SIGNAL CLOCK}} {
-        dict set ::eco_hook_nets [$bnet getName] $bnet
+      if {[$load getInst] ne $inst} {
+        lappend loads $load
       }
     }
-    puts [format "eco: clock buffer %s (%s) spans %.1f um, now BUFx12f" [$inst getName] $master \
-      [ord::dbu_to_microns $span]]
-    incr upsized
+    if {[llength $loads] != 1 || ![regexp {^ICG} [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+      lappend queue $out
+      continue
+    }
+    set gate [[lindex $loads 0] getInst]
+    # Half-perimeter of the buffer and its gate
+    set box  [$inst getBBox]
+    set gbox [$gate getBBox]
+    set span [expr {max([$box xMax], [$gbox xMax]) - min([$box xMin], [$gbox xMin]) +
+                    max([$box yMax], [$gbox yMax]) - min([$box yMin], [$gbox yMin])}]
+    if {$span <= $reach} {
+      lappend queue $out
+      continue
+    }
+    set in_net [[$inst findITerm A] getNet]
+    set gate_pin [lindex $loads 0]
+    $gate_pin disconnect
+    $gate_pin connect $in_net
+    set name [$inst getName]
+    odb::dbInst_destroy $inst
+    if {[llength [$out getITerms]] == 0 && [llength [$out getBTerms]] == 0} {
+      odb::dbNet_destroy $out
+    }
+    dict set ::eco_hook_nets [$in_net getName] $in_net
+    # The gate now takes the long wire itself: a trial left the clock slew
+    # at its registers 62.8 ps at TT against 60 with the gate as it was, so
+    # it becomes an ICGx4 of its own threshold voltage.
+    if {[regexp {^ICGx[0-9]+_ASAP7_75t_([A-Z]+)$} [[$gate getMaster] getName] -> gate_vt]} {
+      set strong_gate [[ord::get_db] findMaster "ICGx4_ASAP7_75t_$gate_vt"]
+      if {$strong_gate ne "NULL" && [[$gate getMaster] getName] ne [$strong_gate getName]} {
+        $gate swapMaster $strong_gate
+        lappend ::eco_hook_insts $gate
+        foreach gate_iterm [$gate getITerms] {
+          set gate_net [$gate_iterm getNet]
+          if {$gate_net ne "NULL" && [$gate_net getSigType] in {SIGNAL CLOCK}} {
+            dict set ::eco_hook_nets [$gate_net getName] $gate_net
+          }
+        }
+      }
+    }
+    lappend queue [eco_output_net $gate]
+    puts [format "eco: clock buffer %s (%s) before %s spanned %.1f um and is taken out" $name $master \
+      [$gate getName] [ord::dbu_to_microns $span]]
+    incr removed
   }
 }
 if {$walked == 0} {
   utl::error FLW 809 "eco_clock_buffers: no tree below $::env(ECO_CLOCK_ROOT)"
 }
-puts "eco: $upsized of the $walked cells below $::env(ECO_CLOCK_ROOT) upsized"
+puts "eco: $removed of the $walked cells below $::env(ECO_CLOCK_ROOT) taken out"

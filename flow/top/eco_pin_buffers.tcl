@@ -13,7 +13,7 @@
 # the loads. Sourced by eco_repair.tcl after the other hooks; returns its
 # cells and nets in ::eco_hook_insts and ::eco_hook_nets.
 #
-# The top's flow runs this hook only with TOP_ECO_MORE_HOOKS = 1 (flow/top.mk):
+# The top's flow runs this hook only with TOP_ECO_PIN_BUFFERS = 1 (flow/top.mk):
 # in run 09 it took shift at scan_out[102] from -281.6 to -60.6 ps at SS,
 # but the ECO's repair after it left buffers driving up to 110.7 fF over the
 # slices and setup -474.9 ps at SS (the run 09 record).
