@@ -204,12 +204,37 @@ stage:
   endpoints; the second round's 2,258 rerouted nets left rebuffer22749
   driving 110.7 fF over the slices), 41 slew pins and 3 capacitance misses,
   cfg_clk port skew 122.0 ps and clock slew 64.8 ps at TT; with one repair
-  round, setup -364.5 ps and 36 slew pins. Both hooks stay in the flow, off
-  (``TOP_ECO_MORE_HOOKS``), and the top keeps the whole run's settings.
+  round, setup -364.5 ps and 36 slew pins.
+- The clock hook in a second form: it takes out each buffer that drives one
+  far clock gate alone in cfg_clk's tree (two BUFx3, 55.1 and 41.3 um from
+  their gates) and connects the gate to the buffer's input net, with one
+  skew stage and two repair rounds, without the pin buffers. Sign-off
+  (``--only clocks,slack``): port skew met on both clocks, clock slew 62.8 ps
+  at TT at the 12 result registers against 60, setup -212.4 ps at SS on one
+  of stream 0's hops (a new detour).
+- The same, with the bypassed gate made an ICGx4: the whole sign-off run,
+  stopped before drc, mutants and the record, passed clocks (its pending row
+  then had nothing to hold), read setup -17.0 ps at SS (1 endpoint), shift
+  -281.0 ps, 17 slew pins and no capacitance miss, but drop 4.23% on VDD
+  (29.6 mV at rebuffer13514) and 2.75% on VSS: the repair route had left 5
+  router markers, and clearing them dropped ten rail stacks at x 127.9 and
+  132.6 um in the south margin and at x 226.6 um in the middle channel.
+- The same again with the marker rounds routing the markers' nets once with
+  every stack in place before dropping any (flow/eco_repair.tcl now does
+  so): the 5 markers cleared with no stack dropped, but one of stream 0's
+  hops into column 1 detoured, a BUFx2 driving 86.5 fF, and the flow read
+  setup -220.5 ps at SS; no sign-off run was made on it.
+
 - The router's own routed-timing repair (its command is named in tools/):
   on the whole run's ECO result it inserted 7,698 buffers in 5,553 nets for
   297 slew misses and 1,162 long wires, and its first detailed-routing pass
   had 208,464 markers; it was stopped after two minutes and is not used.
+
+Both hooks stay in the flow, off (``TOP_ECO_PIN_BUFFERS``,
+``TOP_ECO_CLOCK_BYPASS``), and the top keeps the whole run's settings: the
+trials closed the clock check only where the crowded south margin cost
+either rail stacks or a detour, and each ECO reroute in that margin moves
+the detours from net to net.
 
 Three well-founded attempts each have now been made on the top's drop (run
 07's mesh, run 08's straps and thinning, this run's slice pairs and margin
