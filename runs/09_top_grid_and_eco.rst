@@ -116,6 +116,9 @@ which reads the layout SDC again on the extracted tree, showed -377.6 ps at
 SS on two of the slices' scan outputs that pass through the top
 (scan_out[102] and [45]); the whole run below found them too, in shift.
 
+At commit 2c695da, ``make eco-top`` on the same route wrote the same final
+netlist and DEF, byte for byte, so the later commits keep this layout.
+
 Sign-off of the whole run
 =========================
 
