@@ -70,6 +70,7 @@ export GPL_ROUTABILITY_DRIVEN           = 1
 export PLACE_DENSITY                    = 0.70
 export PRE_GLOBAL_PLACE_TCL             = $(FLOW_DIR)/top/stacks.tcl
 export POST_GLOBAL_PLACE_TCL            = $(FLOW_DIR)/top/global_placed.tcl
+# detours.tcl also gives each slice scan wire one buffer (scan_ports.tcl).
 export PRE_DETAIL_PLACE_TCL             = $(FLOW_DIR)/top/detours.tcl
 export POST_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_DIR)/top/detours.tcl
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_DIR)/dont_use.tcl

@@ -490,6 +490,12 @@ foreach inst [$block getInsts] {
 puts "detours: $straightened buffer chains spread along their channels"
 
 # ----------------------------------------------------------------------------
+# Slice scan wires
+# ----------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] scan_ports.tcl]
+
+# ----------------------------------------------------------------------------
 # Fence membership
 # ----------------------------------------------------------------------------
 
