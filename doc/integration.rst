@@ -14,29 +14,33 @@ between and around them. core_clk runs at 1.11 GHz at the SS corner (0.63 V,
 the internal structure in the Riseland-ARS specification. The figures below
 are those needed to place, connect, supply and test the block.
 
-The top's figures are from the whole sign-off run of run 09 (commit
-e88f3b2), made on the routed top after its ECO stage, whose route has 0
-router markers; the release run of release 1.0 (commit cf55b44) was made on
-run 08's layout, whose figures the README keeps. Sections that name run 08
-describe that layout and were not traced again on run 09's. The top is not
-signed off: the run 09 sign-off run left the checks listed below open, each
-held with its reason among the open items of the sign-off configuration.
+The top's figures are from the whole sign-off run of run 10 (flow of
+commit cc882c0), made on the routed top after its ECO stage, whose route has
+0 router markers; the release run of release 1.0 (commit cf55b44) was made
+on run 08's layout, whose figures the README keeps. Sections that name run
+08 or run 09 describe those layouts and were not traced again on run 10's.
+The top is not signed off: the run 10 sign-off run left the checks listed
+below open, each held with its reason among the open items of the sign-off
+configuration.
 
 =========== ======= ==========================================================
 Check       Result  Worst figure
 =========== ======= ==========================================================
-slack       open    Setup -29.8 ps at SS in func, capture and bist, 3
+slack       open    Setup -69.0 ps at SS in func, capture and bist, 5
                     endpoints, on the streams' hops into columns 1 and 2
-                    (``u_ingress0.head_data[267]`` to
-                    ``u_xbar.u_stream0_column1.flit_data[267]``); shift
-                    -281.6 ps at SS at ``scan_out[102]`` and -251.7 ps at
-                    ``scan_out[45]``; hold met
-electrical  open    22 pins over the 0.32 ns slew limit at SS, worst
-                    0.871 ns at ``load_slew45020/A``; no capacitance miss
-ir          open    2.39% on VDD and 1.94% on VSS against 1.6% (section 4.3)
-clocks      open    Port-register clock skew at SS: 74.5 ps against 45 on
-                    core_clk (``u_ingress1.ing_ready``), 109.3 ps against 90
-                    on cfg_clk (``u_axi.result_data[7]``); clock slew met
+                    (``u_ingress0.head_data[276]`` to
+                    ``u_xbar.u_stream0_column1.flit_data[276]``); hold
+                    -0.3 ps at FF on one endpoint
+                    (``u_slice3/cfg_rdata[5]``); shift met
+electrical  open    40 pins over the 0.32 ns slew limit at SS, worst
+                    1.097 ns at
+                    ``u_xbar.u_stream1_column2.flit_data[262]/D``; one
+                    capacitance miss (96.3 fF against 92.2)
+ir          open    2.32% on VDD and 1.84% on VSS against 1.6% (section 4.3)
+clocks      open    Port-register clock skew at SS: 130.2 ps against 45 on
+                    core_clk (``u_ingress0.entry_count[1]``), 106.7 ps
+                    against 90 on cfg_clk (``u_axi.result_code[0]``);
+                    clock slew 62.3 ps against 60 at TT on 23 pins
 record      open    No recorded run of the top
 =========== ======= ==========================================================
 
@@ -92,7 +96,14 @@ port. Each ingress bit reaches its skid registers through a chain of hold
 buffers, and 203 of the 288 egress bits leave through a hold buffer. The
 exceptions are the other 85 egress bits, driven by an inverter after the
 output register. The top's 14 scan outputs each leave through a buffer
-beside the port, after their lockup latches (section 6.1).
+beside the port, after their lockup latches (section 6.1). Each of the 108
+slice scan outputs passes one BUFx12f beside its slice pin in the middle
+channel and then a straight M7 wire of about 172 um to its port. Each of
+the 108 slice scan inputs gets one BUFx12f beside its port at placement,
+which later repair may resize or extend: in run 10, 104 of them end with
+one buffer beside the port and a straight wire, and four, buffered again by
+the ECO stage, run through the channels between columns behind three or
+four buffers.
 
 1.3 Pins
 --------
@@ -346,8 +357,9 @@ middle 0.42 um from it (run 09). In the south margin from x 100 to 240 um,
 where the global route overflows on horizontal edges, each M7 strap feeds
 only every other rail of its net, alternating from strap to strap, to leave
 the horizontal tracks beside the rails to the buses; those rails are fed
-every 18.8 um. Everywhere else every strap feeds every rail of its net, and
-the route of run 09 needed no stack dropped.
+every 18.8 um. Everywhere else every strap feeds every rail of its net. The
+route of run 10 needed no stack dropped; its ECO stage dropped four VSS
+rail stacks at x 226.6 um in the middle channel to clear router markers.
 
 4.3 Power and static drop
 -------------------------
@@ -365,12 +377,12 @@ latest sign-off runs are listed below.
 Item                                Limit     Figure           Run
 =================================== ========= ================ ====================
 Power of one slice                  none      54.05 mW         07, recorded
-Power of the logic of the top       none      22.4 mW          09, whole run
-Power of the block                  none      346.7 mW         09, whole run
+Power of the logic of the top       none      22.0 mW          10, whole run
+Power of the block                  none      346.3 mW         10, whole run
 Static drop, slice, VDD             0.8%      0.48%            07, recorded
 Static drop, slice, VSS             0.8%      0.49%            07, recorded
-Static drop, top, VDD and VSS       1.6%      2.39%, 1.94%     09, whole run
-Static drop of the block at         3%        about 3.6%       09, scaled
+Static drop, top, VDD and VSS       1.6%      2.32%, 1.84%     10, whole run
+Static drop of the block at         3%        about 3.5%       10, scaled
 1.25 times its power
 =================================== ========= ================ ====================
 
@@ -381,16 +393,16 @@ every 2.7 um instead of 5.4 um, and its layout drops 0.48% on VDD and 0.49% on
 VSS in its recorded sign-off run (run 07). The slice was built again
 unchanged in run 08.
 
-The power of the logic of the top is the block's 346.7 mW less the six
-slices at 54.05 mW each. The top's worst VDD drop is 2.39% (16.7 mV) at the
-cell ``rebuffer13488`` at (119.826, 2.7) um in the south margin, on rails
-whose stacks stay thinned (section 4.2). Its worst VSS drop is 1.94%
-(13.6 mV) at ``clkbuf_leaf_91_core_clk`` at (230.202, 170.91) um in the
-middle channel, and the slices' pins read 8.8 to 13.0 mV. In the release run
-on run 08's layout the top read 4.24% and 3.08%. The block's drop at 1.25
-times its power is scaled from the workload figures, since static drop is
-linear in current: 1.25 x (2.39% + 0.49%) is about 3.6%, against 3%. This
-is an estimate, not a run. The top's drop must come down to 1.6% in the
+The power of the logic of the top is the block's 346.3 mW less the six
+slices at 54.05 mW each. The top's worst VDD drop is 2.32% (16.2 mV) at the
+cell ``rebuffer21659`` at (117.585, 3.78) um in the south margin, on rails
+whose stacks stay thinned (section 4.2). Its worst VSS drop is 1.84%
+(12.9 mV) at ``rebuffer12995`` at (121.392, 2.43) um, also in the south
+margin, and the slices' pins read 8.8 to 13.0 mV. Run 09's layout read
+2.39% and 1.94%, and the release run on run 08's layout 4.24% and 3.08%.
+The block's drop at 1.25 times its power is scaled from the workload
+figures, since static drop is linear in current: 1.25 x (2.32% + 0.49%) is
+about 3.5%, against 3%. This is an estimate, not a run. The top's drop must come down to 1.6% in the
 south margin, the middle channel and at the slices before the block meets
 the limit.
 
@@ -494,7 +506,7 @@ Macro layout                    No layout of its own in the slice GDS        DRC
                                                                              footprints
 Slice power                     Workload activity without cell delays        54.05 mW and the block power
 Block drop at 1.25 times power  Scaled from the workload run                 About 3.6%
-Top timing, power and drop      Route of run 09 after its ECO stage, 0       Clock arrivals, top power, drop
+Top timing, power and drop      Route of run 10 after its ECO stage, 0       Clock arrivals, top power, drop
                                 router markers, not signed off
 Slice clock-pin lead            Balanced at SS only                          Hold across the slice boundary
                                                                              at FF

@@ -245,6 +245,36 @@ macros.
      - 0
      - 7,697
      - `09_top_grid_and_eco`_
+   * - 10
+     - top
+     - placement
+     - +66.5
+     - 0
+     - +2.6
+     - 2,275
+     - not routed
+     - 7,129
+     - `10_scan_wires`_
+   * - 10
+     - top
+     - detailed route (0 markers)
+     - -206.3
+     - -367.2
+     - -5.0
+     - 2,055
+     - 0
+     - 7,378
+     - `10_scan_wires`_
+   * - 10
+     - top
+     - ECO stage (sign-off: -69.0)
+     - -32.6
+     - -47.3
+     - +8.4
+     - 2,055
+     - 0
+     - 7,442
+     - `10_scan_wires`_
 
 .. _01_first_synthesis: 01_first_synthesis.rst
 .. _02_first_placement: 02_first_placement.rst
@@ -255,3 +285,4 @@ macros.
 .. _07_egress_revision: 07_egress_revision.rst
 .. _08_top_closure: 08_top_closure.rst
 .. _09_top_grid_and_eco: 09_top_grid_and_eco.rst
+.. _10_scan_wires: 10_scan_wires.rst
