@@ -165,6 +165,16 @@ column 2's register band. The top keeps this run's layout, since its
 shift outputs pass and the other misses move from net to net with each
 route of the same crowded margins.
 
+``make signoff`` on the same layout (commit 365f268) passed every project
+check but flat timing: the routed scan shift through all 122 chains of the
+top and slices (194,198 bits) and all 18 slice chains, the routed BIST
+through the TAP with and without a planted fault, the four-state reset, the
+chain lengths (14 top chains of 803 to 804 flops), SLVT 2.4% and top hold
+buffers 6.77% of its cell area against 7%. Flat timing read setup -32.6 ps
+at SS in func (a top chain's output latch, ``scan_lockup_1_out``) and
+-22.5 ps at ``ing0_ready``, shift +66.4 ps (-333.8 ps on run 09's layout),
+and hold -21.1 ps at SS and -21.2 ps at FF at the configuration inputs.
+
 Two readings from this run bear on the ECO:
 
 - On ``net13571``'s stage, the flow's extraction gave 497.6 ps (driver
