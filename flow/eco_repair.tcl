@@ -361,6 +361,16 @@ if {!$eco_skip} {
     }
   }
   set_propagated_clock [all_clocks]
+
+  # ECO_NET_DERATE takes the place of the SDC's late wire derate on data
+  # paths for the repair; on clock wires it would also delay the capture
+  # clock of every hold check (a trial read 4,187 hold endpoints under 5 ps). On a long detour the flow's own extraction gave a stage 73 ps
+  # less than sign-off's parasitics did, most of it in the wire (218 against
+  # 314 ps on net13571, run 10), with nearly equal totals of R and C.
+  if {[info exists ::env(ECO_NET_DERATE)] && $::env(ECO_NET_DERATE) != 1.0} {
+    set_timing_derate -late -data -net_delay $::env(ECO_NET_DERATE)
+    puts "eco: late wire delays derated by $::env(ECO_NET_DERATE)"
+  }
   report_corners "before"
 
   # Nets whose load pins break a slew or capacitance limit

@@ -38,6 +38,8 @@ TOP_ECO_FAST_HOLD_MARGIN ?= 10
 # The first session repairs twice, the second time on the wires that the
 # router drew for the first round's new and resized cells (run 09).
 TOP_ECO_REPAIR_ROUNDS ?= 2
+# The late wire derate of the first session's repair; 1.05 is the SDC's own.
+TOP_ECO_NET_DERATE ?= 1.05
 # The layout SDC is read again on the extracted tree, with the scan-output
 # terms of the ECO, and the top's hook moves the chains' output latches,
 # their port buffers and their clock buffer, which both sessions then keep
@@ -88,7 +90,7 @@ eco-top: $(TOP_RESULTS)/6_final.odb
 	$(TOP_FLOW) FLOW_VARIANT=eco run RUN_SCRIPT=$(ROOT)/flow/eco_repair.tcl RUN_LOG_NAME_STEM=eco_repair \
 	  ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
 	  ECO_MARKER_ROUNDS=$(ECO_MARKER_ROUNDS) ECO_MARKER_STACKS=1 ECO_REPAIR_DESIGN=$(ECO_REPAIR_DESIGN) \
-	  ECO_REPAIR_ROUNDS=$(TOP_ECO_REPAIR_ROUNDS) \
+	  ECO_REPAIR_ROUNDS=$(TOP_ECO_REPAIR_ROUNDS) ECO_NET_DERATE=$(TOP_ECO_NET_DERATE) \
 	  $(TOP_ECO_ARGS)
 	cp -p $(TOP_SDC) $(TOP_ECO)/6_1_hold.sdc
 	$(TOP_FLOW) FLOW_VARIANT=eco run RUN_SCRIPT=$(ROOT)/flow/eco_repair.tcl RUN_LOG_NAME_STEM=eco_hold \
