@@ -193,6 +193,14 @@ Trials
 - The clock-gate bypass of run 09 (``TOP_ECO_CLOCK_BYPASS = 1``, one skew
   stage) on this run's route (6 threads): its first repair route still had
   150 markers after 15 minutes of the router, and it was stopped.
+- A late wire derate of 1.45 on data paths in the ECO's first session
+  (``TOP_ECO_NET_DERATE``, after the reading above; 1.05 is the SDC's own),
+  on this run's route: the repair saw 25 endpoints within 10 ps of setup
+  (6 without it) and routed 676 nets again, and its second round's 66
+  rerouted nets left the flow's derated setup at -503.8 ps at SS, on a new
+  detour. Not kept; the option stays at the SDC's 1.05. A first form that
+  derated clock wires too put 4,187 hold endpoints within 5 ps and was
+  stopped at once.
 - The scan wires with a non-default rule of double width and spacing on M7
   (to bring the 0.347 ns of slew at ``u_slice1/scan_in[13]``, on a
   straight 168.5 um M7 wire from a BUFx12f, under the slice pin's 0.305
