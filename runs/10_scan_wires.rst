@@ -89,6 +89,10 @@ to the RTL. The ECO's repairs buffered four scan input wires again along
 the channels between columns (three or four buffers each); the other 212
 scan wires kept their one buffer.
 
+At commit cd9080b, ``make eco-top`` on the same route wrote the same final
+netlist and DEF, byte for byte. The route itself was made from a checkout of
+commit db4c64b with the change that commit cc882c0 holds.
+
 ``signoff run signoff/ars_top.toml`` on that layout (8 cores, 45 minutes,
 flow of commit cc882c0) ended SIGNOFF OPEN with 25 checks passed and ir,
 slack, clocks, electrical and record open::
