@@ -178,6 +178,10 @@ buffers 6.77% of its cell area against 7%. Flat timing read setup -32.6 ps
 at SS in func (a top chain's output latch, ``scan_lockup_1_out``) and
 -22.5 ps at ``ing0_ready``, shift +66.4 ps (-333.8 ps on run 09's layout),
 and hold -21.1 ps at SS and -21.2 ps at FF at the configuration inputs.
+Run again from a clean checkout of commit 2718a92 (with ``build/`` holding
+this run's databases), ``make signoff`` gave the same verdicts and figures,
+built the 23 hand-off views with their manifest, and left the checkout
+unchanged.
 
 Two readings from this run bear on the ECO:
 
