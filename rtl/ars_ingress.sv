@@ -3,8 +3,9 @@
 // ============================================================================
 
 module ars_ingress #(
-  localparam int SLICES  = 6,
-  localparam int CREDITS = 2
+  parameter  bit NORTH_ROW = 1'b0,
+  localparam int SLICES    = 6,
+  localparam int CREDITS   = 2
 ) (
   input  logic              core_clk,
   input  logic              core_reset,
@@ -14,14 +15,13 @@ module ars_ingress #(
   output logic              ing_ready,
   input  logic [303:0]      ing_flit,
 
-  // head register, the column 0 stage of the stream
-  output logic              dispatch_valid,
-  output logic              head_valid,
-  output logic [2:0]        head_slice,
-  output logic [4:0]        head_slot,
-  output logic [279:0]      head_data,
+  // dispatch register, the head of the row's ingress chain
+  output logic [2:0]        flit_row,
+  output logic [2:0]        flit_cross,
+  output logic [4:0]        flit_slot,
+  output logic [279:0]      flit_data,
 
-  // credits returned along the margin
+  // credits returned through the middle channel
   input  logic [SLICES-1:0] credit_return,
 
   // ERR_SLOT counter
@@ -92,6 +92,10 @@ module ars_ingress #(
   // The decision looks only at this stream's own credits. A slice that was
   // sent a flit in the previous cycle is skipped, so the flits of one stream
   // reach a merge point at least two cycles apart.
+  logic                   head_valid;
+  logic [4:0]             head_slot;
+  logic [279:0]           head_data;
+  logic                   dispatch_valid;
   logic                   head_nonexistent;
   logic [SLICES-1:0]      head_target;
   logic                   head_leaves;
@@ -128,13 +132,46 @@ module ars_ingress #(
   always_ff @(posedge core_clk) begin
     if (head_load) begin
       head_nonexistent <= oldest_slot[7:6] == 2'b11;
-      head_slice       <= 3'(oldest_slot % 8'd6);
       head_slot        <= 5'(oldest_slot / 8'd6);
       head_data        <= oldest.data;
       for (int slice = 0; slice < SLICES; slice++) begin
         head_target[slice] <= oldest_slot[7:6] != 2'b11 && oldest_slot % 8'd6 == 8'(slice);
       end
     end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Dispatch register
+  // ---------------------------------------------------------------------------
+
+  // Slices 0 to 2 stand in the south row and 3 to 5 in the north row, in
+  // columns 0 to 2. The stream enters its own row at column 0, and a flit for
+  // the other row crosses at its slice's column.
+  logic [2:0] target_row;
+  logic [2:0] target_cross;
+
+  always_comb begin
+    for (int column = 0; column < 3; column++) begin
+      target_row[column]   = NORTH_ROW ? sent[3 + column] : sent[column];
+      target_cross[column] = NORTH_ROW ? sent[column] : sent[3 + column];
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (core_reset) begin
+      flit_row   <= '0;
+      flit_cross <= '0;
+    end else begin
+      flit_row   <= target_row;
+      flit_cross <= target_cross;
+    end
+  end
+
+  // The slices load a flit only with a destination bit set, so the flit bits
+  // follow the head every cycle with no enable.
+  always_ff @(posedge core_clk) begin
+    flit_slot <= head_slot;
+    flit_data <= head_data;
   end
 
   // credits of each slice, returned through one more register

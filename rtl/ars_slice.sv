@@ -15,11 +15,28 @@ module ars_slice #(
   input  logic [SLICE_CHAINS-1:0] scan_in,
   output logic [SLICE_CHAINS-1:0] scan_out,
 
-  // contributions from the crossbar
-  input  logic                    in_valid,
-  input  logic [4:0]              in_slot,
-  input  logic [279:0]            in_data,
-  output logic                    in_credit,
+  // ingress chain of the row, west to east
+  input  logic [2:0]              flit_in_row,
+  input  logic [2:0]              flit_in_cross,
+  input  logic [4:0]              flit_in_slot,
+  input  logic [279:0]            flit_in_data,
+  output logic [1:0]              flit_out_row,
+  output logic [1:0]              flit_out_cross,
+  output logic [4:0]              flit_out_slot,
+  output logic [279:0]            flit_out_data,
+
+  // exchange with the slice across the middle channel
+  output logic                    cross_out_valid,
+  output logic [4:0]              cross_out_slot,
+  output logic [279:0]            cross_out_data,
+  input  logic                    cross_in_valid,
+  input  logic [4:0]              cross_in_slot,
+  input  logic [279:0]            cross_in_data,
+
+  // staging credits by stream, and the row tie
+  output logic                    in_credit_row,
+  output logic                    in_credit_cross,
+  input  logic                    north_row,
 
   // egress chain and launch requests
   input  logic                    chain_in_valid,
@@ -53,12 +70,10 @@ module ars_slice #(
 
   // Input registers have no reset, so that nothing stands between a pin and
   // its register. test_mode stays unregistered because it is a static mode
-  // for case analysis and would be lost on a scan chain. The chain inputs
-  // are the exception and go straight to the chain register.
+  // for case analysis and would be lost on a scan chain. Both chains and the
+  // exchange are the exceptions: their pins go straight to the chain stages
+  // and the merge point's exchange entry.
   logic         reset_n_q;
-  logic         in_valid_q;
-  logic [4:0]   in_slot_q;
-  logic [279:0] in_data_q;
   logic         grant_q;
   logic         cfg_req_q;
   logic         cfg_write_q;
@@ -68,9 +83,6 @@ module ars_slice #(
 
   always_ff @(posedge core_clk) begin
     reset_n_q     <= rst_n;
-    in_valid_q    <= in_valid;
-    in_slot_q     <= in_slot;
-    in_data_q     <= in_data;
     grant_q       <= out_grant;
     cfg_req_q     <= cfg_req;
     cfg_write_q   <= cfg_write;
@@ -80,6 +92,60 @@ module ars_slice #(
   end
 
   // ==========================================================================
+  // Ingress chain stage and merge point
+  // ==========================================================================
+
+  logic [2:0]   stage_row;
+  logic [2:0]   stage_cross;
+  logic [4:0]   stage_slot;
+  logic [279:0] stage_data;
+  logic         push_valid;
+  logic [4:0]   push_slot;
+  logic [279:0] push_data;
+  logic         fifo_credit;
+
+  ars_row_stage u_row_stage (
+    .clk           (core_clk),
+    .rst_n         (reset_n_q),
+    .scan_en       (scan_en),
+    .flit_in_row   (flit_in_row),
+    .flit_in_cross (flit_in_cross),
+    .flit_in_slot  (flit_in_slot),
+    .flit_in_data  (flit_in_data),
+    .stage_row     (stage_row),
+    .stage_cross   (stage_cross),
+    .stage_slot    (stage_slot),
+    .stage_data    (stage_data)
+  );
+
+  assign flit_out_row    = stage_row[2:1];
+  assign flit_out_cross  = stage_cross[2:1];
+  assign flit_out_slot   = stage_slot;
+  assign flit_out_data   = stage_data;
+  assign cross_out_valid = stage_cross[0];
+  assign cross_out_slot  = stage_slot;
+  assign cross_out_data  = stage_data;
+
+  ars_merge_point u_merge (
+    .clk          (core_clk),
+    .rst_n        (reset_n_q),
+    .scan_en      (scan_en),
+    .north_row    (north_row),
+    .row_valid    (stage_row[0]),
+    .row_slot     (stage_slot),
+    .row_data     (stage_data),
+    .cross_valid  (cross_in_valid),
+    .cross_slot   (cross_in_slot),
+    .cross_data   (cross_in_data),
+    .push_valid   (push_valid),
+    .push_slot    (push_slot),
+    .push_data    (push_data),
+    .fifo_credit  (fifo_credit),
+    .credit_row   (in_credit_row),
+    .credit_cross (in_credit_cross)
+  );
+
+  // ==========================================================================
   // Staging FIFO
   // ==========================================================================
 
@@ -87,14 +153,13 @@ module ars_slice #(
   logic [4:0]   head_slot;
   logic [279:0] head_data;
   logic         head_pop;
-  logic         fifo_credit;
 
   ars_stage_fifo u_fifo (
     .clk        (core_clk),
     .rst_n      (reset_n_q),
-    .push_valid (in_valid_q),
-    .push_slot  (in_slot_q),
-    .push_data  (in_data_q),
+    .push_valid (push_valid),
+    .push_slot  (push_slot),
+    .push_data  (push_data),
     .head_valid (head_valid),
     .head_slot  (head_slot),
     .head_data  (head_data),
@@ -282,12 +347,10 @@ module ars_slice #(
 
   always_ff @(posedge core_clk) begin
     if (!reset_n_q) begin
-      in_credit <= 1'b0;
       cfg_ack   <= 1'b0;
       cfg_error <= 1'b0;
       bist_done <= 1'b0;
     end else begin
-      in_credit <= fifo_credit;
       cfg_ack   <= response_ack;
       cfg_error <= response_error;
       bist_done <= mbist_done;

@@ -3,7 +3,7 @@
 // ============================================================================
 
 module ars_top #(
-  localparam int TOP_CHAINS   = 14,
+  localparam int TOP_CHAINS   = 7,
   localparam int SLICE_CHAINS = 18,
   localparam int SCAN_PORTS   = TOP_CHAINS + 6 * SLICE_CHAINS
 ) (
@@ -86,68 +86,79 @@ module ars_top #(
   );
 
   // ---------------------------------------------------------------------------
-  // Ingress and crossbar
+  // Ingress
   // ---------------------------------------------------------------------------
 
-  logic [1:0]               dispatch_valid;
-  logic [1:0]               head_valid;
-  logic [1:0][2:0]          head_slice;
-  logic [1:0][4:0]          head_slot;
-  logic [1:0][279:0]        head_data;
+  // Stream 0 enters the south row at u_slice0 and stream 1 the north row at
+  // u_slice3, and each row's chain carries its flits east through the slices.
   logic [1:0][SLICES-1:0]   credit_return;
   logic [1:0]               error_slot_clear;
   logic [1:0][31:0]         error_slot_count;
 
-  logic [SLICES-1:0]        slice_in_valid;
-  logic [SLICES-1:0][4:0]   slice_in_slot;
-  logic [SLICES-1:0][279:0] slice_in_data;
-  logic [SLICES-1:0]        slice_in_credit;
+  logic [SLICES-1:0][2:0]   flit_in_row;
+  logic [SLICES-1:0][2:0]   flit_in_cross;
+  logic [SLICES-1:0][4:0]   flit_in_slot;
+  logic [SLICES-1:0][279:0] flit_in_data;
+  logic [SLICES-1:0][1:0]   flit_out_row;
+  logic [SLICES-1:0][1:0]   flit_out_cross;
+  logic [SLICES-1:0][4:0]   flit_out_slot;
+  logic [SLICES-1:0][279:0] flit_out_data;
+  logic [SLICES-1:0]        cross_valid;
+  logic [SLICES-1:0][4:0]   cross_slot;
+  logic [SLICES-1:0][279:0] cross_data;
+  logic [SLICES-1:0]        in_credit_row;
+  logic [SLICES-1:0]        in_credit_cross;
 
-  ars_ingress u_ingress0 (
-    .core_clk       (core_clk),
-    .core_reset     (core_reset),
-    .ing_valid      (ing0_valid),
-    .ing_ready      (ing0_ready),
-    .ing_flit       (ing0_flit),
-    .dispatch_valid (dispatch_valid[0]),
-    .head_valid     (head_valid[0]),
-    .head_slice     (head_slice[0]),
-    .head_slot      (head_slot[0]),
-    .head_data      (head_data[0]),
-    .credit_return  (credit_return[0]),
-    .error_clear    (error_slot_clear[0]),
-    .error_count    (error_slot_count[0])
+  ars_ingress #(
+    .NORTH_ROW (1'b0)
+  ) u_ingress0 (
+    .core_clk      (core_clk),
+    .core_reset    (core_reset),
+    .ing_valid     (ing0_valid),
+    .ing_ready     (ing0_ready),
+    .ing_flit      (ing0_flit),
+    .flit_row      (flit_in_row[0]),
+    .flit_cross    (flit_in_cross[0]),
+    .flit_slot     (flit_in_slot[0]),
+    .flit_data     (flit_in_data[0]),
+    .credit_return (credit_return[0]),
+    .error_clear   (error_slot_clear[0]),
+    .error_count   (error_slot_count[0])
   );
 
-  ars_ingress u_ingress1 (
-    .core_clk       (core_clk),
-    .core_reset     (core_reset),
-    .ing_valid      (ing1_valid),
-    .ing_ready      (ing1_ready),
-    .ing_flit       (ing1_flit),
-    .dispatch_valid (dispatch_valid[1]),
-    .head_valid     (head_valid[1]),
-    .head_slice     (head_slice[1]),
-    .head_slot      (head_slot[1]),
-    .head_data      (head_data[1]),
-    .credit_return  (credit_return[1]),
-    .error_clear    (error_slot_clear[1]),
-    .error_count    (error_slot_count[1])
+  ars_ingress #(
+    .NORTH_ROW (1'b1)
+  ) u_ingress1 (
+    .core_clk      (core_clk),
+    .core_reset    (core_reset),
+    .ing_valid     (ing1_valid),
+    .ing_ready     (ing1_ready),
+    .ing_flit      (ing1_flit),
+    .flit_row      (flit_in_row[3]),
+    .flit_cross    (flit_in_cross[3]),
+    .flit_slot     (flit_in_slot[3]),
+    .flit_data     (flit_in_data[3]),
+    .credit_return (credit_return[1]),
+    .error_clear   (error_slot_clear[1]),
+    .error_count   (error_slot_count[1])
   );
 
-  ars_xbar u_xbar (
-    .core_clk        (core_clk),
-    .core_reset      (core_reset),
-    .dispatch_valid  (dispatch_valid),
-    .head_valid      (head_valid),
-    .head_slice      (head_slice),
-    .head_slot       (head_slot),
-    .head_data       (head_data),
-    .credit_return   (credit_return),
-    .slice_in_valid  (slice_in_valid),
-    .slice_in_slot   (slice_in_slot),
-    .slice_in_data   (slice_in_data),
-    .slice_in_credit (slice_in_credit)
+  // chain hops between neighbouring slices of a row
+  for (genvar slice = 0; slice < SLICES; slice++) begin : g_hop
+    if (slice % 3 != 0) begin : g_east
+      assign flit_in_row[slice]   = {1'b0, flit_out_row[slice - 1]};
+      assign flit_in_cross[slice] = {1'b0, flit_out_cross[slice - 1]};
+      assign flit_in_slot[slice]  = flit_out_slot[slice - 1];
+      assign flit_in_data[slice]  = flit_out_data[slice - 1];
+    end
+  end
+
+  ars_credit_return u_credit (
+    .core_clk      (core_clk),
+    .core_reset    (core_reset),
+    .credit_row    (in_credit_row),
+    .credit_cross  (in_credit_cross),
+    .credit_return (credit_return)
   );
 
   // ---------------------------------------------------------------------------
@@ -260,7 +271,8 @@ module ars_top #(
   // The top's own chains are stitched by the flow.
   assign scan_out[TOP_CHAINS-1:0] = '0;
 
-  // egress chain of each row, west to east
+  // both chains of each row run west to east, and the slices of a column
+  // exchange flits across the middle channel
 
   ars_slice u_slice0 (
     .core_clk        (core_clk),
@@ -269,10 +281,23 @@ module ars_top #(
     .scan_en         (scan_en),
     .scan_in         (scan_in[TOP_CHAINS + 0 * SLICE_CHAINS +: SLICE_CHAINS]),
     .scan_out        (scan_out[TOP_CHAINS + 0 * SLICE_CHAINS +: SLICE_CHAINS]),
-    .in_valid        (slice_in_valid[0]),
-    .in_slot         (slice_in_slot[0]),
-    .in_data         (slice_in_data[0]),
-    .in_credit       (slice_in_credit[0]),
+    .flit_in_row     (flit_in_row[0]),
+    .flit_in_cross   (flit_in_cross[0]),
+    .flit_in_slot    (flit_in_slot[0]),
+    .flit_in_data    (flit_in_data[0]),
+    .flit_out_row    (flit_out_row[0]),
+    .flit_out_cross  (flit_out_cross[0]),
+    .flit_out_slot   (flit_out_slot[0]),
+    .flit_out_data   (flit_out_data[0]),
+    .cross_out_valid (cross_valid[0]),
+    .cross_out_slot  (cross_slot[0]),
+    .cross_out_data  (cross_data[0]),
+    .cross_in_valid  (cross_valid[3]),
+    .cross_in_slot   (cross_slot[3]),
+    .cross_in_data   (cross_data[3]),
+    .in_credit_row   (in_credit_row[0]),
+    .in_credit_cross (in_credit_cross[0]),
+    .north_row       (1'b0),
     .chain_in_valid  (1'b0),
     .chain_in_block  ('0),
     .chain_out_valid (chain_valid[0]),
@@ -298,10 +323,23 @@ module ars_top #(
     .scan_en         (scan_en),
     .scan_in         (scan_in[TOP_CHAINS + 1 * SLICE_CHAINS +: SLICE_CHAINS]),
     .scan_out        (scan_out[TOP_CHAINS + 1 * SLICE_CHAINS +: SLICE_CHAINS]),
-    .in_valid        (slice_in_valid[1]),
-    .in_slot         (slice_in_slot[1]),
-    .in_data         (slice_in_data[1]),
-    .in_credit       (slice_in_credit[1]),
+    .flit_in_row     (flit_in_row[1]),
+    .flit_in_cross   (flit_in_cross[1]),
+    .flit_in_slot    (flit_in_slot[1]),
+    .flit_in_data    (flit_in_data[1]),
+    .flit_out_row    (flit_out_row[1]),
+    .flit_out_cross  (flit_out_cross[1]),
+    .flit_out_slot   (flit_out_slot[1]),
+    .flit_out_data   (flit_out_data[1]),
+    .cross_out_valid (cross_valid[1]),
+    .cross_out_slot  (cross_slot[1]),
+    .cross_out_data  (cross_data[1]),
+    .cross_in_valid  (cross_valid[4]),
+    .cross_in_slot   (cross_slot[4]),
+    .cross_in_data   (cross_data[4]),
+    .in_credit_row   (in_credit_row[1]),
+    .in_credit_cross (in_credit_cross[1]),
+    .north_row       (1'b0),
     .chain_in_valid  (chain_valid[0]),
     .chain_in_block  (chain_block[0]),
     .chain_out_valid (chain_valid[1]),
@@ -327,10 +365,23 @@ module ars_top #(
     .scan_en         (scan_en),
     .scan_in         (scan_in[TOP_CHAINS + 2 * SLICE_CHAINS +: SLICE_CHAINS]),
     .scan_out        (scan_out[TOP_CHAINS + 2 * SLICE_CHAINS +: SLICE_CHAINS]),
-    .in_valid        (slice_in_valid[2]),
-    .in_slot         (slice_in_slot[2]),
-    .in_data         (slice_in_data[2]),
-    .in_credit       (slice_in_credit[2]),
+    .flit_in_row     (flit_in_row[2]),
+    .flit_in_cross   (flit_in_cross[2]),
+    .flit_in_slot    (flit_in_slot[2]),
+    .flit_in_data    (flit_in_data[2]),
+    .flit_out_row    (flit_out_row[2]),
+    .flit_out_cross  (flit_out_cross[2]),
+    .flit_out_slot   (flit_out_slot[2]),
+    .flit_out_data   (flit_out_data[2]),
+    .cross_out_valid (cross_valid[2]),
+    .cross_out_slot  (cross_slot[2]),
+    .cross_out_data  (cross_data[2]),
+    .cross_in_valid  (cross_valid[5]),
+    .cross_in_slot   (cross_slot[5]),
+    .cross_in_data   (cross_data[5]),
+    .in_credit_row   (in_credit_row[2]),
+    .in_credit_cross (in_credit_cross[2]),
+    .north_row       (1'b0),
     .chain_in_valid  (chain_valid[1]),
     .chain_in_block  (chain_block[1]),
     .chain_out_valid (chain_valid[2]),
@@ -356,10 +407,23 @@ module ars_top #(
     .scan_en         (scan_en),
     .scan_in         (scan_in[TOP_CHAINS + 3 * SLICE_CHAINS +: SLICE_CHAINS]),
     .scan_out        (scan_out[TOP_CHAINS + 3 * SLICE_CHAINS +: SLICE_CHAINS]),
-    .in_valid        (slice_in_valid[3]),
-    .in_slot         (slice_in_slot[3]),
-    .in_data         (slice_in_data[3]),
-    .in_credit       (slice_in_credit[3]),
+    .flit_in_row     (flit_in_row[3]),
+    .flit_in_cross   (flit_in_cross[3]),
+    .flit_in_slot    (flit_in_slot[3]),
+    .flit_in_data    (flit_in_data[3]),
+    .flit_out_row    (flit_out_row[3]),
+    .flit_out_cross  (flit_out_cross[3]),
+    .flit_out_slot   (flit_out_slot[3]),
+    .flit_out_data   (flit_out_data[3]),
+    .cross_out_valid (cross_valid[3]),
+    .cross_out_slot  (cross_slot[3]),
+    .cross_out_data  (cross_data[3]),
+    .cross_in_valid  (cross_valid[0]),
+    .cross_in_slot   (cross_slot[0]),
+    .cross_in_data   (cross_data[0]),
+    .in_credit_row   (in_credit_row[3]),
+    .in_credit_cross (in_credit_cross[3]),
+    .north_row       (1'b1),
     .chain_in_valid  (1'b0),
     .chain_in_block  ('0),
     .chain_out_valid (chain_valid[3]),
@@ -385,10 +449,23 @@ module ars_top #(
     .scan_en         (scan_en),
     .scan_in         (scan_in[TOP_CHAINS + 4 * SLICE_CHAINS +: SLICE_CHAINS]),
     .scan_out        (scan_out[TOP_CHAINS + 4 * SLICE_CHAINS +: SLICE_CHAINS]),
-    .in_valid        (slice_in_valid[4]),
-    .in_slot         (slice_in_slot[4]),
-    .in_data         (slice_in_data[4]),
-    .in_credit       (slice_in_credit[4]),
+    .flit_in_row     (flit_in_row[4]),
+    .flit_in_cross   (flit_in_cross[4]),
+    .flit_in_slot    (flit_in_slot[4]),
+    .flit_in_data    (flit_in_data[4]),
+    .flit_out_row    (flit_out_row[4]),
+    .flit_out_cross  (flit_out_cross[4]),
+    .flit_out_slot   (flit_out_slot[4]),
+    .flit_out_data   (flit_out_data[4]),
+    .cross_out_valid (cross_valid[4]),
+    .cross_out_slot  (cross_slot[4]),
+    .cross_out_data  (cross_data[4]),
+    .cross_in_valid  (cross_valid[1]),
+    .cross_in_slot   (cross_slot[1]),
+    .cross_in_data   (cross_data[1]),
+    .in_credit_row   (in_credit_row[4]),
+    .in_credit_cross (in_credit_cross[4]),
+    .north_row       (1'b1),
     .chain_in_valid  (chain_valid[3]),
     .chain_in_block  (chain_block[3]),
     .chain_out_valid (chain_valid[4]),
@@ -414,10 +491,23 @@ module ars_top #(
     .scan_en         (scan_en),
     .scan_in         (scan_in[TOP_CHAINS + 5 * SLICE_CHAINS +: SLICE_CHAINS]),
     .scan_out        (scan_out[TOP_CHAINS + 5 * SLICE_CHAINS +: SLICE_CHAINS]),
-    .in_valid        (slice_in_valid[5]),
-    .in_slot         (slice_in_slot[5]),
-    .in_data         (slice_in_data[5]),
-    .in_credit       (slice_in_credit[5]),
+    .flit_in_row     (flit_in_row[5]),
+    .flit_in_cross   (flit_in_cross[5]),
+    .flit_in_slot    (flit_in_slot[5]),
+    .flit_in_data    (flit_in_data[5]),
+    .flit_out_row    (flit_out_row[5]),
+    .flit_out_cross  (flit_out_cross[5]),
+    .flit_out_slot   (flit_out_slot[5]),
+    .flit_out_data   (flit_out_data[5]),
+    .cross_out_valid (cross_valid[5]),
+    .cross_out_slot  (cross_slot[5]),
+    .cross_out_data  (cross_data[5]),
+    .cross_in_valid  (cross_valid[2]),
+    .cross_in_slot   (cross_slot[2]),
+    .cross_in_data   (cross_data[2]),
+    .in_credit_row   (in_credit_row[5]),
+    .in_credit_cross (in_credit_cross[5]),
+    .north_row       (1'b1),
     .chain_in_valid  (chain_valid[4]),
     .chain_in_block  (chain_block[4]),
     .chain_out_valid (chain_valid[5]),

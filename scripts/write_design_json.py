@@ -11,6 +11,8 @@ ROOT = Path(__file__).resolve().parent.parent
 # RTL files
 SHARED = ["rtl/ars_sync2.sv", "rtl/ars_clock_gate.sv", "rtl/ars_sram_128x64.sv"]
 SLICE = [
+    "rtl/ars_row_stage.sv",
+    "rtl/ars_merge_point.sv",
     "rtl/ars_stage_fifo.sv",
     "rtl/ars_dequant_lane.sv",
     "rtl/ars_fp32_add.sv",
@@ -27,9 +29,7 @@ TOP = [
     "rtl/ars_reset_sync.sv",
     "rtl/ars_clk_div.sv",
     "rtl/ars_ingress.sv",
-    "rtl/ars_stream_stage.sv",
-    "rtl/ars_merge.sv",
-    "rtl/ars_xbar.sv",
+    "rtl/ars_credit_return.sv",
     "rtl/ars_egress_arb.sv",
     "rtl/ars_egress_merge.sv",
     "rtl/ars_egress_fifo.sv",

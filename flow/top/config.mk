@@ -82,7 +82,7 @@ export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_DIR)/dont_use.tcl
 # The configuration registers are clocked from the divider's gate, so a chain
 # that passes between them and the engine's registers needs a lockup latch.
 # The chains are stitched after the final global placement (global_placed.tcl).
-export SCAN_CHAINS                      = 14
+export SCAN_CHAINS                      = 7
 export SCAN_CLOCK_ROOTS                 = u_clk_div.u_gate.u_icg
 
 # ----------------------------------------------------------------------------
