@@ -14,7 +14,7 @@ THREADS    ?= 8
 all: place
 
 help:
-	@echo "targets: synth-slice place-slice route-slice gds-slice eco-slice views-slice synth-top place-top route-top gds-top equiv-slice equiv-top equiv-slice-final equiv-top-final picture-routed views signoff test"
+	@echo "targets: synth-slice place-slice route-slice gds-slice eco-slice views-slice synth-top place-top route-top gds-top eco-top layout equiv-slice equiv-top equiv-slice-final equiv-top-final picture-routed views signoff signoff-slice signoff-top test"
 
 # ----------------------------------------------------------------------------
 # Checks run on every landing
@@ -56,6 +56,12 @@ FLOW_STEPS := synth-slice equiv-slice place-slice early-slice abstract-slice \
 
 flow-test:
 	$(MAKE) -j1 $(FLOW_STEPS)
+
+# Both levels to their final files: the slice through its routed views, then
+# the top through its ECO stage. The top's synthesis needs nothing of the
+# slice, so only -j1 keeps it behind the slice.
+.PHONY: layout
+layout: views-slice eco-top
 
 # ----------------------------------------------------------------------------
 # Routed results against the open items

@@ -58,6 +58,15 @@ endef
 
 FLOW_KEEP = -o $(1)/1_2_yosys.v -o $(1)/1_2_yosys.sdc
 
+# Each stage writes a file that the next stage reads, so that a target builds
+# the stages before it. A stage named as a goal runs even when that file is
+# up to date, since the flow under it decides for itself what to run again
+# and a trial with other settings must run on the same inputs.
+FLOW_FORCE = $(if $(filter $(1),$(MAKECMDGOALS)),FORCE)
+
+.PHONY: FORCE
+FORCE:
+
 # The router prints its overflow only to the log.
 define overflow_lines
 	@grep -h "GRT-9038\|GRT-9011" $(1)/logs/asap7/*/base/report_place.log \
@@ -72,7 +81,9 @@ endef
 # Slice
 # ----------------------------------------------------------------------------
 
-place-slice: $(SLICE_NETLIST) $(SLICE_SDC)
+place-slice: $(SLICE_RESULTS)/3_6_place_repair_timing.odb
+
+$(SLICE_RESULTS)/3_6_place_repair_timing.odb: $(SLICE_NETLIST) $(SLICE_SDC) $(call FLOW_FORCE,place-slice)
 	$(call netlist_handover,$(SLICE_NETLIST),$(SLICE_RESULTS),$(SLICE_SDC))
 	$(SLICE_FLOW) $(call FLOW_KEEP,$(SLICE_RESULTS)) place_repair_timing
 	$(SLICE_FLOW) run RUN_SCRIPT=$(ROOT)/flow/report_place.tcl \
@@ -91,7 +102,9 @@ abstract-slice: $(SLICE_RESULTS)/3_6_place_repair_timing.odb
 
 # The stock flow starts the clock tree from the placement before its last
 # timing repair, so the repaired placement takes its place.
-route-slice: $(SLICE_RESULTS)/3_6_place_repair_timing.odb
+route-slice: $(SLICE_RESULTS)/5_route.odb
+
+$(SLICE_RESULTS)/5_route.odb: $(SLICE_RESULTS)/3_6_place_repair_timing.odb $(call FLOW_FORCE,route-slice)
 	@if [ $(SLICE_RESULTS)/3_6_place_repair_timing.odb -nt $(SLICE_RESULTS)/3_place.odb ]; then \
 	  cp -p $(SLICE_RESULTS)/3_6_place_repair_timing.odb $(SLICE_RESULTS)/3_place.odb; \
 	  touch $(SLICE_RESULTS)/3_place.odb; \
@@ -100,7 +113,12 @@ route-slice: $(SLICE_RESULTS)/3_6_place_repair_timing.odb
 
 SLICE_FINAL := $(SLICE_WORK)/final
 
-gds-slice: $(SLICE_RESULTS)/5_route.odb
+# The flow copies its final SDC only when the route's SDC changed, so that
+# copy can be older than the database and is no target.
+gds-slice: $(SLICE_RESULTS)/6_final.odb
+
+$(SLICE_RESULTS)/6_final.odb $(addprefix $(SLICE_FINAL)/ars_slice.,def gds v spef) &: $(SLICE_RESULTS)/5_route.odb \
+                                                                    $(call FLOW_FORCE,gds-slice)
 	$(SLICE_FLOW) $(call FLOW_KEEP,$(SLICE_RESULTS)) finish
 	rm -rf $(SLICE_ECO) $(SLICE_ECO_REPORT)
 	@mkdir -p $(SLICE_FINAL)
@@ -142,7 +160,13 @@ eco-slice: $(SLICE_RESULTS)/6_final.odb
 # the ECO's database where there is one.
 SLICE_VARIANT = $(if $(wildcard $(SLICE_ECO)/6_final.odb),eco,base)
 
-views-slice: $(SLICE_RESULTS)/6_final.odb
+SLICE_VIEWS_FILES := $(SLICE_WORK)/views/ars_slice.lef \
+                     $(foreach corner,slow typ fast,$(SLICE_WORK)/views/ars_slice_$(corner).lib \
+                       $(SLICE_WORK)/views/ars_slice_latency_$(corner).txt)
+
+views-slice: $(SLICE_VIEWS_FILES)
+
+$(SLICE_VIEWS_FILES) &: $(SLICE_RESULTS)/6_final.odb $(call FLOW_FORCE,views-slice)
 	@mkdir -p $(SLICE_WORK)/views
 	for corner in slow typ fast; do \
 	  $(SLICE_FLOW) FLOW_VARIANT=$(SLICE_VARIANT) run RUN_SCRIPT=$(ROOT)/flow/abstract.tcl CORNERS=$$corner \

@@ -8,7 +8,11 @@
 # Placement
 # ----------------------------------------------------------------------------
 
-place-top: $(TOP_NETLIST) $(TOP_SDC)
+# The top reads the slice's routed views as a macro. They come first, so
+# that the slice is built ahead of the top's synthesis.
+place-top: $(TOP_RESULTS)/3_6_place_repair_timing.odb
+
+$(TOP_RESULTS)/3_6_place_repair_timing.odb: $(SLICE_VIEWS_FILES) $(TOP_NETLIST) $(TOP_SDC) $(call FLOW_FORCE,place-top)
 	$(call netlist_handover,$(TOP_NETLIST),$(TOP_RESULTS),$(TOP_SDC))
 	$(TOP_FLOW) $(call FLOW_KEEP,$(TOP_RESULTS)) place_repair_timing
 	$(TOP_FLOW) run RUN_SCRIPT=$(ROOT)/flow/report_place.tcl \
@@ -79,7 +83,11 @@ TOP_ECO_ARGS = ECO_SDC=$(TOP_SDC) ECO_EXTRA_SDC=$(ROOT)/constraints/ars_top_eco.
 TOP_ECO        := $(TOP_WORK)/results/asap7/ars_top/eco
 TOP_ECO_REPORT := $(TOP_WORK)/reports/asap7/ars_top/eco
 
-eco-top: $(TOP_RESULTS)/6_final.odb
+# The route report is the ECO's last file, so an ECO that stopped part way
+# runs again.
+eco-top: $(TOP_ECO)/6_final.odb
+
+$(TOP_ECO)/6_final.odb $(TOP_ECO_REPORT)/routed.txt &: $(TOP_RESULTS)/6_final.odb $(call FLOW_FORCE,eco-top)
 	rm -rf $(TOP_ECO) $(TOP_ECO_REPORT)
 	@mkdir -p $(TOP_ECO) $(TOP_ECO_REPORT)
 	cp -p $(TOP_RESULTS)/6_final.odb $(TOP_ECO)/6_0_routed.odb
@@ -145,14 +153,19 @@ scan-top: chains-top
 # Detailed routing is a step of the top's own (route_open.tcl), which keeps
 # a route that leaves nets open.
 # A floorplan is judged at global route, ahead of the detailed route.
-grt-top: $(TOP_RESULTS)/3_6_place_repair_timing.odb $(SLICE_WORK)/views/ars_slice_latency_slow.txt
+grt-top: $(TOP_RESULTS)/5_1_grt.odb
+
+$(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/3_6_place_repair_timing.odb $(SLICE_WORK)/views/ars_slice_latency_slow.txt \
+                            $(call FLOW_FORCE,grt-top)
 	@if [ $(TOP_RESULTS)/3_6_place_repair_timing.odb -nt $(TOP_RESULTS)/3_place.odb ]; then \
 	  cp -p $(TOP_RESULTS)/3_6_place_repair_timing.odb $(TOP_RESULTS)/3_place.odb; \
 	  touch $(TOP_RESULTS)/3_place.odb; \
 	fi
 	$(TOP_FLOW) $(call FLOW_KEEP,$(TOP_RESULTS)) $(TOP_RESULTS)/5_1_grt.odb
 
-route-top: grt-top
+route-top: $(TOP_RESULTS)/5_route.odb
+
+$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb $(call FLOW_FORCE,route-top)
 	@if [ ! $(TOP_RESULTS)/5_2_route.odb -nt $(TOP_RESULTS)/5_1_grt.odb ]; then \
 	  $(TOP_FLOW) run RUN_SCRIPT=$(ROOT)/flow/top/route_open.tcl RUN_LOG_NAME_STEM=5_2_route || exit 1; \
 	fi
@@ -165,7 +178,12 @@ TOP_FINAL := $(TOP_WORK)/final
 # and no SPEF.
 TOP_DRC_REPORT := $(TOP_WORK)/reports/asap7/ars_top/base/5_route_drc.rpt
 
-gds-top: $(TOP_RESULTS)/5_route.odb
+# The ECO stage writes the final files again. Neither the SDC, as at the
+# slice, nor the SPEF, which a route with router markers lacks, is a target.
+gds-top: $(TOP_RESULTS)/6_final.odb
+
+$(TOP_RESULTS)/6_final.odb $(addprefix $(TOP_FINAL)/ars_top.,def gds v) &: $(TOP_RESULTS)/5_route.odb \
+                                                            $(SLICE_FINAL)/ars_slice.gds $(call FLOW_FORCE,gds-top)
 	rm -rf $(TOP_WORK)/results/asap7/ars_top/eco $(TOP_WORK)/reports/asap7/ars_top/eco
 	@markers=$$(grep -c "^violation type" $(TOP_DRC_REPORT)); \
 	if [ "$$markers" -gt 0 ]; then \
@@ -186,3 +204,6 @@ gds-top: $(TOP_RESULTS)/5_route.odb
 	$(TOP_FLOW) run RUN_SCRIPT=$(ROOT)/flow/report_route.tcl RUN_LOG_NAME_STEM=report_route
 	@grep -h "GRT-9011" $(TOP_WORK)/logs/asap7/ars_top/base/5_1_grt.log || true
 	@cat $(TOP_WORK)/reports/asap7/ars_top/base/routed.txt
+
+# Written with the final database
+$(TOP_RESULTS)/6_final.sdc: $(TOP_RESULTS)/6_final.odb ;

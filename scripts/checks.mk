@@ -70,11 +70,28 @@ SIGNOFF_CHECKS := check-slvt-slice check-slvt-top check-hold-slice check-hold-to
                   check-reset-rtl check-reset-netlist check-bist check-bist-fault \
                   check-timing check-clock-slew power-sources
 
-.PHONY: signoff $(SIGNOFF_CHECKS)
+SIGNOFF_OUT ?= $(BUILD)/signoff
 
-# Every check runs, and the target fails if any of them did.
+.PHONY: signoff signoff-slice signoff-top $(SIGNOFF_CHECKS)
+
+# Both levels are built in flow order and the chain definitions traced from
+# the final netlists before anything is judged. Each step is a make of its
+# own, since the chain tracer's netlist, the views' top database and the
+# hold checks' logs are looked up as the makefiles are read. Both sign-off
+# runs and every check run, and the target fails if any of them did.
 signoff:
-	$(MAKE) --no-print-directory -k $(SIGNOFF_CHECKS)
+	$(MAKE) --no-print-directory -j1 layout
+	$(MAKE) --no-print-directory -j1 chains-top
+	$(MAKE) --no-print-directory -j1 -k signoff-slice signoff-top $(SIGNOFF_CHECKS)
+
+# Whole sign-off runs
+signoff-slice:
+	$(SIGNOFF) run signoff/ars_slice.toml --out $(SIGNOFF_OUT)/ars_slice
+
+# The top's IR check reads the feed points that power-sources writes from
+# the final DEF.
+signoff-top: power-sources
+	$(SIGNOFF) run signoff/ars_top.toml --out $(SIGNOFF_OUT)/ars_top
 
 # SLVT share
 check-slvt-slice:
