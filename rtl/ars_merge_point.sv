@@ -37,13 +37,20 @@ module ars_merge_point #(
 
   // Entry 0 takes the own row's flit and entry 1 the other row's. Entry 1 is
   // the exchange input register, loaded straight from the slice's pins.
-  logic [1:0]         arrival;
-  logic [1:0]         entry_valid;
-  logic [1:0][4:0]    entry_slot;
-  logic [1:0][279:0]  entry_data;
-  logic [1:0]         entry_clk;
-  logic [1:0]         take;
-  logic               pointer;
+  localparam int FLIT_BITS = 285;
+  localparam int GATE_BITS = 9;
+  localparam int GATES     = (FLIT_BITS + GATE_BITS - 1) / GATE_BITS;
+
+  logic [1:0]           arrival;
+  logic [1:0]           entry_valid;
+  logic [1:0][4:0]      entry_slot;
+  logic [1:0][279:0]    entry_data;
+  logic                 row_clk;
+  logic [GATES-1:0]     cross_clk;
+  logic [FLIT_BITS-1:0] cross_in;
+  logic [FLIT_BITS-1:0] cross_entry;
+  logic [1:0]           take;
+  logic                 pointer;
 
   assign arrival = {cross_valid, row_valid};
 
@@ -51,25 +58,35 @@ module ars_merge_point #(
     .clk         (clk),
     .enable      (row_valid),
     .test_enable (scan_en),
-    .gated_clk   (entry_clk[0])
+    .gated_clk   (row_clk)
   );
 
-  ars_clock_gate u_cross_gate (
-    .clk         (clk),
-    .enable      (cross_valid),
-    .test_enable (scan_en),
-    .gated_clk   (entry_clk[1])
-  );
-
-  always_ff @(posedge entry_clk[0]) begin
+  always_ff @(posedge row_clk) begin
     entry_slot[0] <= row_slot;
     entry_data[0] <= row_data;
   end
 
-  always_ff @(posedge entry_clk[1]) begin
-    entry_slot[1] <= cross_slot;
-    entry_data[1] <= cross_data;
+  // cross_valid comes straight from its pin, so the exchange entry has a
+  // gate for every 9 bits, as the chain stage has.
+  assign cross_in = {cross_slot, cross_data};
+
+  for (genvar gate = 0; gate < GATES; gate++) begin : g_cross_gate
+    localparam int LOW  = gate * GATE_BITS;
+    localparam int HIGH = (LOW + GATE_BITS < FLIT_BITS ? LOW + GATE_BITS : FLIT_BITS) - 1;
+
+    ars_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (cross_valid),
+      .test_enable (scan_en),
+      .gated_clk   (cross_clk[gate])
+    );
+
+    always_ff @(posedge cross_clk[gate]) begin
+      cross_entry[HIGH:LOW] <= cross_in[HIGH:LOW];
+    end
   end
+
+  assign {entry_slot[1], entry_data[1]} = cross_entry;
 
   // ==========================================================================
   // Round robin

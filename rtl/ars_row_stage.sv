@@ -40,23 +40,38 @@ module ars_row_stage (
 
   // The OR of the destination pins is the only logic between a pin and the
   // stage, so that a flit travels no further than its own column. It is timed
-  // as a pin path of the slice.
-  logic load;
-  logic load_clk;
+  // as a pin path of the slice. Each gate clocks 9 bits, so that its gated
+  // clock needs no buffer level of its own and the gate's clock arrives near
+  // the registers' own, which leaves the enable its share of the period.
+  localparam int FLIT_BITS  = 285;
+  localparam int GATE_BITS  = 9;
+  localparam int GATES      = (FLIT_BITS + GATE_BITS - 1) / GATE_BITS;
 
-  assign load = |{flit_in_row, flit_in_cross};
+  logic                 load;
+  logic [GATES-1:0]     load_clk;
+  logic [FLIT_BITS-1:0] flit_in;
+  logic [FLIT_BITS-1:0] flit;
 
-  ars_clock_gate u_gate (
-    .clk         (clk),
-    .enable      (load),
-    .test_enable (scan_en),
-    .gated_clk   (load_clk)
-  );
+  assign load    = |{flit_in_row, flit_in_cross};
+  assign flit_in = {flit_in_slot, flit_in_data};
 
-  always_ff @(posedge load_clk) begin
-    stage_slot <= flit_in_slot;
-    stage_data <= flit_in_data;
+  for (genvar gate = 0; gate < GATES; gate++) begin : g_gate
+    localparam int LOW  = gate * GATE_BITS;
+    localparam int HIGH = (LOW + GATE_BITS < FLIT_BITS ? LOW + GATE_BITS : FLIT_BITS) - 1;
+
+    ars_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (load),
+      .test_enable (scan_en),
+      .gated_clk   (load_clk[gate])
+    );
+
+    always_ff @(posedge load_clk[gate]) begin
+      flit[HIGH:LOW] <= flit_in[HIGH:LOW];
+    end
   end
+
+  assign {stage_slot, stage_data} = flit;
 
   // ==========================================================================
   // Checks
