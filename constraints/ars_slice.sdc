@@ -53,15 +53,19 @@ if {$mode eq "shift"} {
   set budget [expr {0.75 * $core_period}]
 }
 
-# Reset, ingress channel, egress chain and grant, configuration bus and BIST
-# start. The chain inputs pass one multiplexer before the chain register.
-set engine_inputs [get_ports {rst_n in_valid in_slot* in_data* chain_in_valid chain_in_block* out_grant cfg_req cfg_write cfg_address* cfg_wdata* bist_start}]
+# Reset, ingress chain and exchange, row tie, egress chain and grant,
+# configuration bus and BIST start. The egress chain inputs pass one
+# multiplexer before the chain register, the ingress chain's destination pins
+# reach the stage's clock gate through one OR, and the exchange pins load the
+# merge point's exchange entry. north_row is tied at the top and is timed as
+# any other input.
+set engine_inputs [get_ports {rst_n flit_in_* cross_in_* north_row chain_in_valid chain_in_block* out_grant cfg_req cfg_write cfg_address* cfg_wdata* bist_start}]
 set_input_delay {*}$outside -max $budget $engine_inputs
 set_input_delay {*}$outside -min 0       $engine_inputs
 
-# Ingress credit, egress chain and request, configuration answer and BIST
-# status
-set engine_outputs [get_ports {in_credit chain_out_valid chain_out_block* out_request cfg_ack cfg_error cfg_rdata* bist_done bist_fail*}]
+# Ingress chain, exchange and credits, egress chain and request,
+# configuration answer and BIST status
+set engine_outputs [get_ports {flit_out_* cross_out_* in_credit_* chain_out_valid chain_out_block* out_request cfg_ack cfg_error cfg_rdata* bist_done bist_fail*}]
 set_output_delay {*}$outside -max $budget $engine_outputs
 set_output_delay {*}$outside -min 0       $engine_outputs
 

@@ -151,6 +151,97 @@ read_sdc $::env(RESULTS_DIR)/1_2_yosys.sdc
 set_propagated_clock [all_clocks]
 
 # ----------------------------------------------------------------------------
+# Clock gates on pin paths
+# ----------------------------------------------------------------------------
+
+# A clock gate whose enable comes from the block's pins has only the block's
+# share of the period for that enable. The tree builder clocks a gate a
+# level ahead of the registers, about 65 ps early at SS, which that share
+# cannot spare. Delay buffers go ahead of each such gate until it is clocked
+# no more than CTS_LATE_GATE_LEAD ahead of the registers' mean, and its own
+# registers then trail it by the gate's delay alone.
+proc mean_register_arrival {} {
+  set total 0.0
+  set count 0
+  foreach pin [get_pins -of_objects [all_registers -edge_triggered] -filter "direction==input && is_clock"] {
+    set arrival [get_property $pin arrival_max_rise]
+    if {[string is double -strict $arrival]} {
+      set total [expr {$total + $arrival}]
+      incr count
+    }
+  }
+  return [expr {$total / max(1, $count)}]
+}
+
+set late_gates {}
+if {[info exists ::env(CTS_LATE_GATES)]} {
+  foreach inst [$block getInsts] {
+    foreach pattern $::env(CTS_LATE_GATES) {
+      if {[string match $pattern [$inst getName]] && [string match "ICG*" [[$inst getMaster] getName]]} {
+        lappend late_gates "[$inst getName]/CLK"
+        break
+      }
+    }
+  }
+  if {[llength $late_gates] == 0} {
+    utl::error FLW 767 "no clock gate matches $::env(CTS_LATE_GATES)"
+  }
+}
+# Each such gate drives its nine registers itself, which stand beside it,
+# so the buffer that the tree builder put after it goes, and the gate takes
+# a stronger cell of the same function (CTS_LATE_GATE_CELL), which the
+# wrapper's ICGx1 is not: it gave the nine registers 89 ps of slew.
+set gate_master [[ord::get_db] findMaster $::env(CTS_LATE_GATE_CELL)]
+set gate_buffers 0
+foreach name $late_gates {
+  set gate [$block findInst [lindex [split $name /] 0]]
+  if {$gate_master eq "NULL" || ![$gate swapMaster $gate_master]} {
+    utl::error FLW 768 "[$gate getName] does not take $::env(CTS_LATE_GATE_CELL)"
+  }
+  set gated [[$gate findITerm GCLK] getNet]
+  foreach iterm [$gated getITerms] {
+    set buffer [$iterm getInst]
+    if {![$iterm isInputSignal] || ![string match "BUF*" [[$buffer getMaster] getName]]} {
+      continue
+    }
+    set output [[$buffer findITerm Y] getNet]
+    foreach load [$output getITerms] {
+      if {[$load isInputSignal]} {
+        $load disconnect
+        $load connect $gated
+      }
+    }
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $output
+    incr gate_buffers
+  }
+}
+puts "clock: $gate_buffers buffers after clock gates on pin paths removed"
+
+set gate_delays 0
+for {set step 0} {$step < 4 && [llength $late_gates] > 0} {incr step} {
+  estimate_parasitics -placement
+  set target [expr {[mean_register_arrival] - $::env(CTS_LATE_GATE_LEAD)}]
+  set early {}
+  foreach name $late_gates {
+    if {[get_property [get_pins $name] arrival_max_rise] < $target} {
+      lappend early $name
+    }
+  }
+  puts [format "clock: step %d, %d of %d pin-path gates clocked before %.1f ps" \
+    $step [llength $early] [llength $late_gates] $target]
+  if {[llength $early] == 0} {
+    break
+  }
+  foreach name $early {
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [get_pins $name] \
+      -buffer_name gate_clock_delay_$gate_delays -net_name gate_clock_delay_net_$gate_delays
+    incr gate_delays
+  }
+}
+puts "clock: $gate_delays delay buffers ahead of clock gates on pin paths"
+
+# ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
 

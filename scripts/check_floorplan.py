@@ -27,8 +27,20 @@ SLICE_MACRO = "fakeregfile_128x64"
 SLICE_MASTER = "ars_slice"
 INGRESS = ("ing0_", "ing1_")
 EGRESS = ("egr_",)
+EGRESS_SPAN_UM = 200.0
 SUPPLIES = ("VDD", "VSS")
 EPSILON_UM = 0.001
+
+# Slice pins: both chains in one band on the west and east edges next to the
+# north edge, clear of the macro columns, each input bit level with its
+# output bit on the same layer. Exchange pairs on the north edge within one
+# track of each other.
+SLICE_BAND_UM = 64.0
+SLICE_BAND_LAYERS = ("M4", "M6")
+SLICE_CHAIN_PAIRS = (("flit_in_", "flit_out_"), ("chain_in_", "chain_out_"))
+SLICE_EXCHANGE_PAIR = ("cross_out_", "cross_in_")
+SLICE_EXCHANGE_LAYERS = ("M3", "M5")
+TRACK_PITCH_UM = {"M3": 0.036, "M5": 0.048}
 
 
 def layer_number(layer):
@@ -160,11 +172,9 @@ def transform(point, x, y, orient, master):
 
 def slice_pin_side(name):
     """Edge of the slice's own frame that must hold this signal pin."""
-    if name.startswith("in_"):
-        return "south"
-    if name.startswith("chain_in_"):
+    if name.startswith(("flit_in_", "chain_in_")):
         return "west"
-    if name.startswith(("chain_out_", "out_")):
+    if name.startswith(("flit_out_", "chain_out_", "out_")):
         return "east"
     return "north"
 
@@ -383,9 +393,8 @@ def check_slice(checks, layout, masters, config):
     check_taps(checks, "slice", layout)
     check_scan_flops(checks, "slice", layout, config)
 
-    # pins: ingress bus south (toward its margin), the chain in on the west and
-    # out on the east with request and grant, the rest north (toward the middle
-    # channel), supplies on M6
+    # pins: both chains in on the west and out on the east with request and
+    # grant, the rest north (toward the middle channel), supplies on M6
     wrong_side = []
     wrong_layer = []
     for name, point, layers in layout.pins:
@@ -400,6 +409,79 @@ def check_slice(checks, layout, masters, config):
                   % (len(wrong_side), (", such as " + wrong_side[0]) if wrong_side else ""))
     checks.result("slice.supply_pins", not wrong_layer, "supply pins on %s only%s"
                   % (SLICE_SUPPLY_LAYER, (", not " + " ".join(wrong_layer)) if wrong_layer else ""))
+
+    # band: west and east pins next to the north edge and above the macro rows
+    pins = {name: (point, layers) for name, point, layers in layout.pins if name not in SUPPLIES}
+    macro_top = max(oriented_box(x, y, orient, master)[3] for name, m, x, y, orient in macros) + halo_y
+    band_low = max(die[3] - SLICE_BAND_UM, macro_top)
+    side = [(name, point, layers) for name, (point, layers) in sorted(pins.items())
+            if point is not None and edge_of(point, die) in ("west", "east")]
+    outside = [name for name, point, layers in side if not band_low - EPSILON_UM <= point[1] <= die[3]]
+    chain_layers = defaultdict(set)
+    for name, point, layers in side:
+        for prefixes in SLICE_CHAIN_PAIRS:
+            if name.startswith(prefixes):
+                chain_layers[prefixes[0]].update(layers)
+    off_layer = ["%s on %s" % (prefix + "*", "+".join(sorted(layers))) for prefix, layers in sorted(chain_layers.items())
+                 if len(layers) != 1 or not layers <= set(SLICE_BAND_LAYERS)]
+    off_layer += ["no %s* pins" % west for west, east in SLICE_CHAIN_PAIRS if west not in chain_layers]
+    if len(chain_layers) == len(SLICE_CHAIN_PAIRS) and len(set.union(*chain_layers.values())) < len(SLICE_CHAIN_PAIRS):
+        off_layer.append("both chains on one layer")
+    low = min((point[1] for name, point, layers in side), default=0.0)
+    high = max((point[1] for name, point, layers in side), default=0.0)
+    checks.result("slice.pin_band", bool(side) and not outside and not off_layer,
+                  "%d west and east pins at y %.3f to %.3f, band %.3f to %.3f on %s%s%s"
+                  % (len(side), low, high, band_low, die[3], " and ".join(SLICE_BAND_LAYERS),
+                     (", outside: %d such as %s" % (len(outside), outside[0])) if outside else "",
+                     (", " + ", ".join(off_layer)) if off_layer else ""))
+
+    # levels: each output bit level with its input bit, on the same layer
+    level_pairs = defaultdict(int)
+    unlevel = []
+    for west_prefix, east_prefix in SLICE_CHAIN_PAIRS:
+        for name, (point, layers) in sorted(pins.items()):
+            if not name.startswith(east_prefix):
+                continue
+            partner = west_prefix + name[len(east_prefix):]
+            partner_point, partner_layers = pins.get(partner, (None, []))
+            if point is None or partner_point is None:
+                unlevel.append("%s or %s unplaced" % (name, partner))
+            elif abs(point[1] - partner_point[1]) > EPSILON_UM or layers != partner_layers:
+                unlevel.append("%s at %.3f on %s, %s at %.3f on %s" % (
+                    partner, partner_point[1], "+".join(partner_layers), name, point[1], "+".join(layers)))
+            else:
+                level_pairs[east_prefix] += 1
+    empty = [east_prefix + "*" for west_prefix, east_prefix in SLICE_CHAIN_PAIRS if not level_pairs[east_prefix]]
+    checks.result("slice.pin_levels", not unlevel and not empty,
+                  "%s level with their inputs%s%s"
+                  % (", ".join("%d %s*" % (level_pairs[east], east) for west, east in SLICE_CHAIN_PAIRS),
+                     (", none of " + " ".join(empty)) if empty else "",
+                     (", %d not, such as %s" % (len(unlevel), unlevel[0])) if unlevel else ""))
+
+    # exchange: each cross_out bit within one track of its cross_in bit
+    out_prefix, in_prefix = SLICE_EXCHANGE_PAIR
+    exchange_pairs = 0
+    apart = []
+    for name, (point, layers) in sorted(pins.items()):
+        if name.startswith(in_prefix) and out_prefix + name[len(in_prefix):] not in pins:
+            apart.append("%s without %s" % (name, out_prefix + name[len(in_prefix):]))
+        if not name.startswith(out_prefix):
+            continue
+        partner = in_prefix + name[len(out_prefix):]
+        partner_point, partner_layers = pins.get(partner, (None, []))
+        both = list(layers) + list(partner_layers)
+        if point is None or partner_point is None:
+            apart.append("%s or %s unplaced" % (name, partner))
+        elif not both or any(layer not in SLICE_EXCHANGE_LAYERS for layer in both):
+            apart.append("%s or %s on %s" % (name, partner, "+".join(both)))
+        elif abs(point[0] - partner_point[0]) > max(TRACK_PITCH_UM[layer] for layer in both) + EPSILON_UM:
+            apart.append("%s at x %.3f, %s at x %.3f" % (name, point[0], partner, partner_point[0]))
+        else:
+            exchange_pairs += 1
+    checks.result("slice.exchange_pairs", exchange_pairs > 0 and not apart,
+                  "%d %s bits within one track of their %s bits on %s%s"
+                  % (exchange_pairs, out_prefix + "*", in_prefix + "*", " or ".join(SLICE_EXCHANGE_LAYERS),
+                     (", %d not, such as %s" % (len(apart), apart[0])) if apart else ""))
 
     check_top_layer(checks, "slice", config, SLICE_TOP_LAYER)
     check_pin_layers(checks, "slice", layout, SLICE_TOP_LAYER)
@@ -434,15 +516,17 @@ def check_top(checks, layout, masters, config):
                   % ((", wrong orientation: " + " ".join(wrong)) if wrong else "",
                      (", outside the die: " + " ".join(outside)) if outside else ""))
 
-    # ingress pin edges face the margin of their row
+    # chain bands and exchange pins face the middle channel: the slice frame's
+    # north edge, which is the box's top in the south row and its bottom in
+    # the mirrored north row
+    middle = (south[0][3] + north[0][1]) / 2.0
     facing = []
     for name, m, x, y, orient in slices:
         box = boxes[name]
-        upright = orient in ("N", "FN")
-        pin_y = box[1] if upright else box[3]
-        if min(pin_y - die[1], die[3] - pin_y) > CHANNEL_LIMIT_UM + EPSILON_UM:
+        inner_y = box[3] if orient in ("N", "FN") else box[1]
+        if abs(inner_y - middle) > CHANNEL_LIMIT_UM / 2.0 + EPSILON_UM:
             facing.append(name)
-    checks.result("top.slice_pin_edges", not facing, "ingress pin edges on the die margins%s"
+    checks.result("top.slice_pin_edges", not facing, "slice inner edges on the middle channel%s"
                   % ((", not: " + " ".join(facing)) if facing else ""))
 
     # channels
@@ -502,6 +586,25 @@ def check_top(checks, layout, masters, config):
             wrong_side.append("%s (%s)" % (name, required))
     checks.result("top.pin_sides", not wrong_side, "%d pins on the wrong edge%s"
                   % (len(wrong_side), (", such as " + wrong_side[0]) if wrong_side else ""))
+
+    # each ingress stream on its own row's half of the west edge, and the
+    # egress pins within the middle 200 um of the east edge
+    centre_y = (die[1] + die[3]) / 2.0
+    misplaced = []
+    for name, point, layers in layout.pins:
+        if point is None:
+            continue
+        if name.startswith("ing0_") and point[1] > centre_y:
+            misplaced.append(name)
+        elif name.startswith("ing1_") and point[1] < centre_y:
+            misplaced.append(name)
+        elif name.startswith(EGRESS) and abs(point[1] - centre_y) > EGRESS_SPAN_UM / 2.0:
+            misplaced.append(name)
+    checks.result("top.pin_spans", not misplaced,
+                  "ingress streams on their rows' halves of the west edge, egress within %.0f um of "
+                  "the east edge's middle%s" % (EGRESS_SPAN_UM,
+                                                 (", not: %d such as %s" % (len(misplaced), misplaced[0]))
+                                                 if misplaced else ""))
 
     check_top_layer(checks, "top", config, TOP_TOP_LAYER)
     check_pin_layers(checks, "top", layout, TOP_TOP_LAYER)

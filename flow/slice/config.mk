@@ -53,6 +53,9 @@ export IO_PLACER_V                      = M5
 export GPL_TIMING_DRIVEN                = 1
 export GPL_ROUTABILITY_DRIVEN           = 1
 export PLACE_DENSITY_LB_ADDON           = 0.20
+export PRE_GLOBAL_PLACE_TCL             = $(FLOW_DIR)/slice/stage_stack.tcl
+export POST_GLOBAL_PLACE_TCL            = $(FLOW_DIR)/slice/stage_release.tcl
+export STAGE_STACK_X                   ?= 4.0
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_DIR)/dont_use.tcl
 
 # ----------------------------------------------------------------------------
@@ -70,6 +73,11 @@ export SCAN_CHAINS                      = 18
 
 export LAYER_PARASITICS_FILE            = $(FLOW_DIR)/slice/wire_rc.tcl
 export PRE_CTS_TCL                      = $(FLOW_DIR)/cts_detach.tcl
+# Clock gates whose enables come from the chain's destination pins and the
+# exchange valid pin
+export CTS_LATE_GATES                   = u_row_stage.g_gate* u_merge.g_cross_gate*
+export CTS_LATE_GATE_LEAD              ?= 30
+export CTS_LATE_GATE_CELL               = ICGx3_ASAP7_75t_SL
 export POST_CTS_TCL                     = $(FLOW_DIR)/cts_repair.tcl
 export SKIP_CTS_REPAIR_TIMING           = 1
 
