@@ -303,6 +303,19 @@ module ars_tb;
   // slots whose blocks were lost to a core reset
   bit            stale_slot          [SLOTS];
 
+  // Flits in the order in which they entered their staging FIFOs, taken from
+  // the slice pins, for runs in which every flit finishes a block.
+  typedef struct packed {
+    int slice;
+    int slot;
+  } staged_t;
+
+  staged_t       staged_order        [$];
+  bit            staged_order_on;
+
+  // a block that must leave egress after the block of another slot
+  int            precede_slot        [SLOTS];
+
   bias_entry_t   bias_queue          [$];
   bit            bias_slot           [SLOTS];
   real           bias_deviation;
@@ -334,6 +347,7 @@ module ars_tb;
     ingress_queue_1.delete();
     bias_queue.delete();
     directed_queue.delete();
+    staged_order.delete();
   endfunction
 
   function automatic int queue_size(input int stream);
@@ -516,6 +530,25 @@ module ars_tb;
     directed_slot[slot] = 1'b1;
   endfunction
 
+  // blocks of one slice leave in the order of their flits at the staging FIFO
+  function automatic void staged_order_observe(input int slot);
+    int slice;
+    slice = slot % SLICES;
+    for (int index = 0; index < staged_order.size(); index++) begin
+      if (staged_order[index].slice == slice) begin
+        if (staged_order[index].slot != slot) begin
+          fail($sformatf("block of slot %0d leaves slice %0d before the block of slot %0d, whose flit entered the staging FIFO first",
+                         slot, slice, staged_order[index].slot));
+        end
+        staged_order.delete(index);
+        return;
+      end
+    end
+    if (staged_order_on) begin
+      fail($sformatf("block of slot %0d, but no flit of slice %0d was seen entering its staging FIFO", slot, slice));
+    end
+  endfunction
+
   task automatic check_block(input logic [287:0] block);
     int           slot;
     int           slice;
@@ -536,6 +569,14 @@ module ars_tb;
       fail($sformatf("unexpected block for slot %0d", slot));
       return;
     end
+    if (precede_slot[slot] >= 0) begin
+      if (expected_count[precede_slot[slot]] > 0) begin
+        fail($sformatf("block of slot %0d leaves before the block of slot %0d, whose flit the merge point sends first",
+                       slot, precede_slot[slot]));
+      end
+      precede_slot[slot] = -1;
+    end
+    staged_order_observe(slot);
     for (int index = 0; index < expected_blocks.size(); index++) begin
       if (expected_blocks[index].slot == slot) begin
         entry = expected_blocks[index];
@@ -1165,8 +1206,443 @@ module ars_tb;
     end
   endtask
 
+  // ==========================================================================
+  // Slice ingress pins
+  // ==========================================================================
+
+  // The slice is a hard macro, so these pins keep their names in the
+  // netlists.
+  wire [SLICES-1:0]        pin_reset_n;
+  wire [SLICES-1:0]        pin_north_row;
+  wire [SLICES-1:0][2:0]   pin_row_in;
+  wire [SLICES-1:0][2:0]   pin_cross_in;
+  wire [SLICES-1:0][4:0]   pin_slot_in;
+  wire [SLICES-1:0][279:0] pin_data_in;
+  wire [SLICES-1:0][1:0]   pin_row_out;
+  wire [SLICES-1:0][1:0]   pin_cross_out;
+  wire [SLICES-1:0][4:0]   pin_slot_out;
+  wire [SLICES-1:0][279:0] pin_data_out;
+  wire [SLICES-1:0]        pin_exchange_out_valid;
+  wire [SLICES-1:0][4:0]   pin_exchange_out_slot;
+  wire [SLICES-1:0][279:0] pin_exchange_out_data;
+  wire [SLICES-1:0]        pin_exchange_in_valid;
+  wire [SLICES-1:0][4:0]   pin_exchange_in_slot;
+  wire [SLICES-1:0][279:0] pin_exchange_in_data;
+  wire [SLICES-1:0]        pin_credit_row;
+  wire [SLICES-1:0]        pin_credit_cross;
+
+`define ARS_TB_SLICE_PINS(index) \
+  assign pin_reset_n[index]            = dut.u_slice``index``.rst_n; \
+  assign pin_north_row[index]          = dut.u_slice``index``.north_row; \
+  assign pin_row_in[index]             = dut.u_slice``index``.flit_in_row; \
+  assign pin_cross_in[index]           = dut.u_slice``index``.flit_in_cross; \
+  assign pin_slot_in[index]            = dut.u_slice``index``.flit_in_slot; \
+  assign pin_data_in[index]            = dut.u_slice``index``.flit_in_data; \
+  assign pin_row_out[index]            = dut.u_slice``index``.flit_out_row; \
+  assign pin_cross_out[index]          = dut.u_slice``index``.flit_out_cross; \
+  assign pin_slot_out[index]           = dut.u_slice``index``.flit_out_slot; \
+  assign pin_data_out[index]           = dut.u_slice``index``.flit_out_data; \
+  assign pin_exchange_out_valid[index] = dut.u_slice``index``.cross_out_valid; \
+  assign pin_exchange_out_slot[index]  = dut.u_slice``index``.cross_out_slot; \
+  assign pin_exchange_out_data[index]  = dut.u_slice``index``.cross_out_data; \
+  assign pin_exchange_in_valid[index]  = dut.u_slice``index``.cross_in_valid; \
+  assign pin_exchange_in_slot[index]   = dut.u_slice``index``.cross_in_slot; \
+  assign pin_exchange_in_data[index]   = dut.u_slice``index``.cross_in_data; \
+  assign pin_credit_row[index]         = dut.u_slice``index``.in_credit_row; \
+  assign pin_credit_cross[index]       = dut.u_slice``index``.in_credit_cross;
+
+  `ARS_TB_SLICE_PINS(0)
+  `ARS_TB_SLICE_PINS(1)
+  `ARS_TB_SLICE_PINS(2)
+  `ARS_TB_SLICE_PINS(3)
+  `ARS_TB_SLICE_PINS(4)
+  `ARS_TB_SLICE_PINS(5)
+
+`undef ARS_TB_SLICE_PINS
+
+  // The merge point is read directly only in RTL runs, which define
+  // ARS_TB_RTL_PROBES. A netlist has no such instance.
+`ifdef ARS_TB_RTL_PROBES
+  wire [SLICES-1:0][1:0]   probe_arrival;
+  wire [SLICES-1:0][1:0]   probe_valid;
+  wire [SLICES-1:0][1:0]   probe_take;
+  wire [SLICES-1:0]        probe_push;
+
+`define ARS_TB_MERGE_PROBES(index) \
+  assign probe_arrival[index] = dut.u_slice``index``.u_merge.arrival; \
+  assign probe_valid[index]   = dut.u_slice``index``.u_merge.entry_valid; \
+  assign probe_take[index]    = dut.u_slice``index``.u_merge.take; \
+  assign probe_push[index]    = dut.u_slice``index``.u_merge.push_valid;
+
+  `ARS_TB_MERGE_PROBES(0)
+  `ARS_TB_MERGE_PROBES(1)
+  `ARS_TB_MERGE_PROBES(2)
+  `ARS_TB_MERGE_PROBES(3)
+  `ARS_TB_MERGE_PROBES(4)
+  `ARS_TB_MERGE_PROBES(5)
+
+`undef ARS_TB_MERGE_PROBES
+`endif
+
+  // ==========================================================================
+  // Ingress chain and merge point model
+  // ==========================================================================
+
+  // Each slice's chain stage and merge point are followed from its pins. The
+  // stage holds the flit_in pins of the cycle before, entry 0 takes the
+  // stage's flit for this slice and entry 1 the exchange input, and the
+  // pointer follows the order rule of the Riseland-ARS interface, section
+  // 5.2. Entry 0 carries stream 0 in the south row and stream 1 in the north
+  // row. The model is armed by the first reset it sees, so a random start is
+  // never judged.
+  bit           slice_armed          [SLICES];
+  bit           slice_pin_high       [SLICES];
+  bit           slice_pin_low        [SLICES];
+  bit           slice_running        [SLICES];
+  bit           slice_held           [SLICES];
+  logic [2:0]   stage_row            [SLICES];
+  logic [2:0]   stage_cross          [SLICES];
+  logic [4:0]   stage_slot           [SLICES];
+  logic [279:0] stage_data           [SLICES];
+  bit           stage_loaded         [SLICES];
+  bit   [1:0]   entry_arrival        [SLICES];
+  bit   [1:0]   entry_valid          [SLICES];
+  bit   [1:0]   entry_take           [SLICES];
+  bit           entry_pointer        [SLICES];
+  logic [4:0]   entry_slot           [2 * SLICES];
+  bit           merge_sent           [SLICES];
+
+  // pins of the previous cycle
+  bit   [2:0]   last_row_in          [SLICES];
+  bit   [2:0]   last_cross_in        [SLICES];
+  logic [4:0]   last_slot_in         [SLICES];
+  logic [279:0] last_data_in         [SLICES];
+  logic [4:0]   last_exchange_slot   [SLICES];
+
+  // staging entries by filling entry, in FIFO order, for the credit pins
+  typedef struct packed {
+    int slice;
+    int entry;
+  } credit_tag_t;
+
+  credit_tag_t  credit_tags          [$];
+
+  // flits of each stream sent to each slice whose credit has not left it
+  int           flits_unreturned     [2 * SLICES];
+
+  // both entries filled in one cycle, and the stream that went first by row
+  // (south stream 0, south stream 1, north stream 0, north stream 1)
+  int           merge_meetings       [SLICES];
+  bit           meeting_pending      [SLICES];
+  int           meeting_first        [4];
+
+  // core reset asserted by the model once a register holds a flit
+  localparam int HOLD_STAGE    = 0;
+  localparam int HOLD_EXCHANGE = 1;
+  localparam int HOLD_OWN_ROW  = 2;
+
+  int           reset_hold_kind;
+  int           reset_hold_slice;
+  int           reset_hold_busy;
+  bit [SLICES-1:0] reset_stages;
+  bit [SLICES-1:0] reset_exchange;
+  bit [SLICES-1:0] reset_own_row;
+
+`ifdef ARS_TB_RTL_PROBES
+  bit   [1:0]   probe_waiting        [SLICES];
+`endif
+
+  function automatic int entry_stream(input int slice, input int entry);
+    return (slice >= 3) ? 1 - entry : entry;
+  endfunction
+
+  function automatic void model_stage_and_merge(input int slice);
+    bit running;
+    running = slice_running[slice];
+
+    // entry data loads whenever a flit arrives, as their gates do
+    if (entry_arrival[slice][0]) begin
+      entry_slot[2 * slice] = stage_slot[slice];
+    end
+    if (entry_arrival[slice][1]) begin
+      entry_slot[2 * slice + 1] = last_exchange_slot[slice];
+    end
+    if (!running) begin
+      entry_valid[slice]   = 2'b00;
+      entry_pointer[slice] = (slice >= 3);
+      merge_sent[slice]    = 1'b0;
+      slice_armed[slice]   = slice_armed[slice] | slice_held[slice];
+    end else begin
+      if (entry_take[slice] != 2'b00) begin
+        entry_pointer[slice] = entry_take[slice][0];
+      end
+      entry_valid[slice] = entry_arrival[slice] | (entry_valid[slice] & ~entry_take[slice]);
+    end
+
+    // chain stage
+    stage_row[slice]   = running ? last_row_in[slice] : 3'b000;
+    stage_cross[slice] = running ? last_cross_in[slice] : 3'b000;
+    if ((last_row_in[slice] | last_cross_in[slice]) != 3'b000) begin
+      stage_slot[slice]   = last_slot_in[slice];
+      stage_data[slice]   = last_data_in[slice];
+      stage_loaded[slice] = 1'b1;
+    end
+    slice_running[slice] = slice_pin_high[slice];
+    slice_held[slice]    = slice_pin_low[slice];
+  endfunction
+
+  function automatic void check_stage_pins(input int slice);
+    if (pin_north_row[slice] !== 1'(slice >= 3)) begin
+      fail($sformatf("u_slice%0d north_row is %b", slice, pin_north_row[slice]));
+    end
+    if (pin_row_out[slice] !== stage_row[slice][2:1] || pin_cross_out[slice] !== stage_cross[slice][2:1] ||
+        pin_exchange_out_valid[slice] !== stage_cross[slice][0]) begin
+      fail($sformatf("u_slice%0d sends row %b cross %b exchange %b east and north, but took row %b cross %b a cycle before",
+                     slice, pin_row_out[slice], pin_cross_out[slice], pin_exchange_out_valid[slice],
+                     stage_row[slice], stage_cross[slice]));
+    end
+    if (stage_loaded[slice] && (pin_slot_out[slice] !== stage_slot[slice] || pin_data_out[slice] !== stage_data[slice])) begin
+      fail($sformatf("u_slice%0d flit_out_slot %h or flit_out_data differs from the flit it took, slot %h",
+                     slice, pin_slot_out[slice], stage_slot[slice]));
+    end
+    if (stage_cross[slice][0] && (pin_exchange_out_slot[slice] !== stage_slot[slice] ||
+                                  pin_exchange_out_data[slice] !== stage_data[slice])) begin
+      fail($sformatf("u_slice%0d passes slot %h across, but took the flit of slot %h", slice,
+                     pin_exchange_out_slot[slice], stage_slot[slice]));
+    end
+  endfunction
+
+  // An entry waits at most one cycle because the pointer names it next, so
+  // what the pins can show is the premise: no entry gets flits in
+  // consecutive cycles, and none gets a flit while it waits.
+  function automatic void check_merge_entries(input int slice, input bit [1:0] previous_arrival);
+    for (int entry = 0; entry < 2; entry++) begin
+      if (entry_arrival[slice][entry] && previous_arrival[entry]) begin
+        fail($sformatf("u_slice%0d: entry %0d of the merge point gets flits in two consecutive cycles", slice, entry));
+      end
+      if (entry_arrival[slice][entry] && entry_valid[slice][entry] && !entry_take[slice][entry]) begin
+        fail($sformatf("u_slice%0d: a flit reaches entry %0d of the merge point while it still waits", slice, entry));
+      end
+    end
+  endfunction
+
+  // pushes into the staging FIFO, and credits returned in the same order
+  function automatic void follow_staging(input int slice, input bit credit_allowed, input bit judged);
+    credit_tag_t tag;
+    staged_t     staged;
+    int          entry;
+    bit          found;
+    if (pin_credit_row[slice] === 1'b1 || pin_credit_cross[slice] === 1'b1) begin
+      found = 1'b0;
+      for (int index = 0; index < credit_tags.size(); index++) begin
+        if (credit_tags[index].slice == slice) begin
+          tag   = credit_tags[index];
+          found = 1'b1;
+          credit_tags.delete(index);
+          break;
+        end
+      end
+      if (judged && (!credit_allowed || !found)) begin
+        fail($sformatf("u_slice%0d returns a credit for no flit that entered its staging FIFO since its reset", slice));
+      end else if (judged && (pin_credit_row[slice] !== 1'(tag.entry == 0) ||
+                              pin_credit_cross[slice] !== 1'(tag.entry == 1))) begin
+        fail($sformatf("u_slice%0d credit pins row %b cross %b for a staging entry filled by entry %0d", slice,
+                       pin_credit_row[slice], pin_credit_cross[slice], tag.entry));
+      end
+    end
+    if (!slice_running[slice]) begin
+      for (int index = credit_tags.size() - 1; index >= 0; index--) begin
+        if (credit_tags[index].slice == slice) begin
+          credit_tags.delete(index);
+        end
+      end
+      return;
+    end
+    if (entry_take[slice] == 2'b00) begin
+      return;
+    end
+    entry        = entry_take[slice][1] ? 1 : 0;
+    tag.slice    = slice;
+    tag.entry    = entry;
+    credit_tags.push_back(tag);
+    merge_sent[slice] = 1'b1;
+    if (staged_order_on) begin
+      staged.slice = slice;
+      staged.slot  = SLICES * int'(entry_slot[2 * slice + entry]) + slice;
+      staged_order.push_back(staged);
+    end
+  endfunction
+
+  function automatic void count_meetings(input int slice);
+    int row;
+    row = slice / 3;
+    if (meeting_pending[slice] && entry_take[slice] != 2'b00) begin
+      meeting_first[2 * row + entry_stream(slice, entry_take[slice][1] ? 1 : 0)]++;
+    end
+    meeting_pending[slice] = slice_running[slice] && entry_arrival[slice] == 2'b11;
+    if (meeting_pending[slice]) begin
+      merge_meetings[slice]++;
+    end
+  endfunction
+
+`ifdef ARS_TB_RTL_PROBES
+  function automatic void check_merge_probes(input int slice, input bit running);
+    for (int entry = 0; entry < 2; entry++) begin
+      if (running && probe_waiting[slice][entry] && probe_take[slice][entry] !== 1'b1) begin
+        fail($sformatf("u_slice%0d.u_merge: entry %0d waits more than one cycle", slice, entry));
+      end
+    end
+    if (probe_arrival[slice] !== entry_arrival[slice] || probe_valid[slice] !== entry_valid[slice] ||
+        probe_take[slice] !== entry_take[slice] || probe_push[slice] !== (entry_valid[slice] != 2'b00)) begin
+      fail($sformatf("u_slice%0d.u_merge: arrival %b valid %b take %b push %b, but its pins give %b %b %b",
+                     slice, probe_arrival[slice], probe_valid[slice], probe_take[slice], probe_push[slice],
+                     entry_arrival[slice], entry_valid[slice], entry_take[slice]));
+    end
+    probe_waiting[slice] = probe_valid[slice] & ~probe_take[slice];
+  endfunction
+`endif
+
+  // The dispatch registers drive the pins of u_slice0 and u_slice3, so a
+  // stream may have at most two flits for a slice whose credits have not
+  // yet left the slice's pins.
+  function automatic void count_dispatch(input int slice, input int stream, input bit judged [SLICES]);
+    flits_unreturned[2 * slice + stream]++;
+    if (judged[slice] && flits_unreturned[2 * slice + stream] > 2) begin
+      fail($sformatf("stream %0d sends a third flit to u_slice%0d before a credit has come back", stream, slice));
+    end
+  endfunction
+
+  function automatic void count_credits(input bit judged [SLICES]);
+    int target;
+    for (int stream = 0; stream < 2; stream++) begin
+      for (int column = 0; column < 3; column++) begin
+        if (pin_row_in[3 * stream][column] === 1'b1) begin
+          count_dispatch(3 * stream + column, stream, judged);
+        end
+        if (pin_cross_in[3 * stream][column] === 1'b1) begin
+          count_dispatch(3 * (1 - stream) + column, stream, judged);
+        end
+      end
+    end
+    for (int slice = 0; slice < SLICES; slice++) begin
+      for (int entry = 0; entry < 2; entry++) begin
+        target = 2 * slice + entry_stream(slice, entry);
+        if ((entry == 0) ? pin_credit_row[slice] === 1'b1 : pin_credit_cross[slice] === 1'b1) begin
+          flits_unreturned[target]--;
+          if (judged[slice] && flits_unreturned[target] < 0) begin
+            fail($sformatf("u_slice%0d returns a credit to stream %0d, which sent it no flit", slice,
+                           entry_stream(slice, entry)));
+          end
+        end
+      end
+      if (!slice_running[slice]) begin
+        flits_unreturned[2 * slice]     = 0;
+        flits_unreturned[2 * slice + 1] = 0;
+      end
+    end
+  endfunction
+
+  // the hops of each row's chain and the exchange are plain wires in the top
+  function automatic void check_hops(input int slice);
+    int across;
+    across = (slice + 3) % SLICES;
+    if (slice % 3 != 0) begin
+      if (pin_row_in[slice] !== {1'b0, pin_row_out[slice - 1]} ||
+          pin_cross_in[slice] !== {1'b0, pin_cross_out[slice - 1]}) begin
+        fail($sformatf("u_slice%0d flit_in row %b cross %b, but u_slice%0d sends row %b cross %b", slice,
+                       pin_row_in[slice], pin_cross_in[slice], slice - 1, pin_row_out[slice - 1],
+                       pin_cross_out[slice - 1]));
+      end else if ((pin_row_in[slice] | pin_cross_in[slice]) != 3'b000 &&
+                   (pin_slot_in[slice] !== pin_slot_out[slice - 1] || pin_data_in[slice] !== pin_data_out[slice - 1])) begin
+        fail($sformatf("u_slice%0d takes slot %h, but u_slice%0d sends slot %h", slice, pin_slot_in[slice],
+                       slice - 1, pin_slot_out[slice - 1]));
+      end
+    end
+    if (pin_exchange_in_valid[slice] !== pin_exchange_out_valid[across]) begin
+      fail($sformatf("u_slice%0d cross_in_valid %b, but u_slice%0d sends %b", slice, pin_exchange_in_valid[slice],
+                     across, pin_exchange_out_valid[across]));
+    end else if (pin_exchange_in_valid[slice] === 1'b1 &&
+                 (pin_exchange_in_slot[slice] !== pin_exchange_out_slot[across] ||
+                  pin_exchange_in_data[slice] !== pin_exchange_out_data[across])) begin
+      fail($sformatf("u_slice%0d takes slot %h across, but u_slice%0d sends slot %h", slice,
+                     pin_exchange_in_slot[slice], across, pin_exchange_out_slot[across]));
+    end
+  endfunction
+
+  // the register of the round holds a flit, and at first six of the
+  // eighteen must
+  function automatic bit reset_hold_met();
+    int busy;
+    bit held;
+    busy = 0;
+    for (int slice = 0; slice < SLICES; slice++) begin
+      busy += int'((stage_row[slice] | stage_cross[slice]) != 3'b000) + int'(entry_valid[slice][0]) +
+              int'(entry_valid[slice][1]);
+    end
+    case (reset_hold_kind)
+      HOLD_STAGE:    held = (stage_row[reset_hold_slice] | stage_cross[reset_hold_slice]) != 3'b000;
+      HOLD_EXCHANGE: held = entry_valid[reset_hold_slice][1];
+      HOLD_OWN_ROW:  held = entry_valid[reset_hold_slice][0];
+      default:       held = 1'b0;
+    endcase
+    return held && busy >= reset_hold_busy;
+  endfunction
+
+  task automatic slice_cycle();
+    bit [1:0] previous_arrival;
+    bit       credit_allowed;
+    bit       judged [SLICES];
+    for (int slice = 0; slice < SLICES; slice++) begin
+      previous_arrival = entry_arrival[slice];
+      credit_allowed   = slice_running[slice];
+      model_stage_and_merge(slice);
+      if (!credit_allowed) begin
+        previous_arrival = 2'b00;
+      end
+      entry_arrival[slice] = {pin_exchange_in_valid[slice] === 1'b1, stage_row[slice][0]};
+      entry_take[slice][1] = entry_valid[slice][1] & (~entry_valid[slice][0] | entry_pointer[slice]);
+      entry_take[slice][0] = entry_valid[slice][0] & ~entry_take[slice][1];
+      judged[slice]        = checks_on && slice_armed[slice];
+      follow_staging(slice, credit_allowed, judged[slice]);
+      if (judged[slice]) begin
+        check_stage_pins(slice);
+        check_merge_entries(slice, previous_arrival);
+        count_meetings(slice);
+`ifdef ARS_TB_RTL_PROBES
+        check_merge_probes(slice, credit_allowed);
+`endif
+      end else begin
+        meeting_pending[slice] = 1'b0;
+      end
+    end
+    count_credits(judged);
+    for (int slice = 0; slice < SLICES; slice++) begin
+      if (checks_on && slice_armed[slice] && slice_armed[(slice + 3) % SLICES] &&
+          (slice % 3 == 0 || slice_armed[slice - 1])) begin
+        check_hops(slice);
+      end
+      slice_pin_high[slice]     = pin_reset_n[slice] === 1'b1;
+      slice_pin_low[slice]      = pin_reset_n[slice] === 1'b0;
+      last_row_in[slice]        = pin_row_in[slice];
+      last_cross_in[slice]      = pin_cross_in[slice];
+      last_slot_in[slice]       = pin_slot_in[slice];
+      last_data_in[slice]       = pin_data_in[slice];
+      last_exchange_slot[slice] = pin_exchange_in_slot[slice];
+    end
+    if (reset_hold_kind >= 0 && rst_n === 1'b1 && reset_hold_met()) begin
+      rst_n           = 1'b0;
+      reset_hold_kind = -1;
+      for (int slice = 0; slice < SLICES; slice++) begin
+        reset_stages[slice]   = (stage_row[slice] | stage_cross[slice]) != 3'b000;
+        reset_exchange[slice] = entry_valid[slice][1];
+        reset_own_row[slice]  = entry_valid[slice][0];
+      end
+    end
+  endtask
+
   always @(negedge core_clk) begin
     if (!finished) begin
+      slice_cycle();
       monitor_cycle();
       egress_cycle();
       ready_run_cycle();
@@ -1615,7 +2091,50 @@ module ars_tb;
       bias_slot[slot]      = 1'b0;
       directed_slot[slot]  = 1'b0;
       stale_slot[slot]     = 1'b0;
+      precede_slot[slot]   = -1;
     end
+    staged_order_on       = 1'b0;
+    credit_tags.delete();
+    for (int slice = 0; slice < SLICES; slice++) begin
+      slice_armed[slice]        = 1'b0;
+      slice_pin_high[slice]     = 1'b0;
+      slice_pin_low[slice]      = 1'b0;
+      slice_running[slice]      = 1'b0;
+      slice_held[slice]         = 1'b0;
+      stage_row[slice]          = '0;
+      stage_cross[slice]        = '0;
+      stage_slot[slice]         = '0;
+      stage_data[slice]         = '0;
+      stage_loaded[slice]       = 1'b0;
+      entry_arrival[slice]      = '0;
+      entry_valid[slice]        = '0;
+      entry_take[slice]         = '0;
+      entry_pointer[slice]      = 1'b0;
+      entry_slot[2 * slice]     = '0;
+      entry_slot[2 * slice + 1] = '0;
+      merge_sent[slice]         = 1'b0;
+      last_row_in[slice]        = '0;
+      last_cross_in[slice]      = '0;
+      last_slot_in[slice]       = '0;
+      last_data_in[slice]       = '0;
+      last_exchange_slot[slice] = '0;
+      merge_meetings[slice]     = 0;
+      meeting_pending[slice]    = 1'b0;
+      flits_unreturned[2 * slice]     = 0;
+      flits_unreturned[2 * slice + 1] = 0;
+`ifdef ARS_TB_RTL_PROBES
+      probe_waiting[slice]      = '0;
+`endif
+    end
+    for (int index = 0; index < 4; index++) begin
+      meeting_first[index] = 0;
+    end
+    reset_hold_kind       = -1;
+    reset_hold_slice      = 0;
+    reset_hold_busy       = 0;
+    reset_stages          = '0;
+    reset_exchange        = '0;
+    reset_own_row         = '0;
     model_core_reset();
     tap_state             = TLR;
     axi_requests          = 0;
@@ -2104,6 +2623,9 @@ module ars_tb;
     randomize_seeds();
     window_enabled   = 1'b1;
     window_threshold = 200;
+
+    // every block leaves its slice in the order that the merge model gives
+    staged_order_on = 1'b1;
     for (int round = 0; round < 4 && !finished; round++) begin
       for (int slot = 0; slot < SLOTS / 2; slot++) begin
         queue_random(0, slot);
@@ -2111,6 +2633,10 @@ module ars_tb;
       end
     end
     wait_drained();
+    staged_order_on = 1'b0;
+    if (staged_order.size() != 0) begin
+      fail($sformatf("%0d flits entered staging FIFOs without a block", staged_order.size()));
+    end
     report_window("fp32_accumulations_per_cycle_fanin1", 30.0);
     check_registers();
   endtask
@@ -2881,6 +3407,63 @@ module ars_tb;
     end
   endtask
 
+  // Straight after a core reset every pointer names stream 0. Both streams
+  // send to one slice in the same cycle, slice after slice: slot k from
+  // stream 0 and slot 6 + k from stream 1, both in slice k, so slot k's
+  // block leaves first. A lone flit of stream 0 to each slice then turns its
+  // pointer to stream 1 for a second round of pairs.
+  localparam int PAIR_SLICES [SLICES] = '{3, 0, 4, 1, 5, 2};
+
+  task automatic crossbar_reset_pairs();
+    int     slice;
+    int     first;
+    int     second;
+    int     met [SLICES];
+    longint start;
+    for (slice = 0; slice < SLICES; slice++) begin
+      if (merge_sent[slice] || !slice_armed[slice]) begin
+        fail($sformatf("the pairs after the core reset find u_slice%0d not fresh from its reset", slice));
+      end
+    end
+    for (int slot = 0; slot < 3 * SLICES && !finished; slot++) begin
+      set_fanin(slot, 1);
+      stale_slot[slot] = 1'b0;
+    end
+    staged_order_on = 1'b1;
+    for (int round = 0; round < 2 && !finished; round++) begin
+      for (slice = 0; slice < SLICES; slice++) begin
+        met[slice] = merge_meetings[slice];
+      end
+      start = cycle + 3;
+      if (round == 1) begin
+        for (int index = 0; index < SLICES; index++) begin
+          queue_random(0, 2 * SLICES + PAIR_SLICES[index], start);
+        end
+        start = start + longint'(SLICES);
+      end
+      for (int index = 0; index < SLICES; index++) begin
+        slice  = PAIR_SLICES[index];
+        first  = (round == 0) ? slice : SLICES + slice;
+        second = (round == 0) ? SLICES + slice : slice;
+        precede_slot[second] = first;
+        queue_random(0, slice, start);
+        queue_random(1, SLICES + slice, start);
+      end
+      wait_drained();
+      for (slice = 0; slice < SLICES; slice++) begin
+        if (merge_meetings[slice] == met[slice]) begin
+          fail($sformatf("round %0d: the pair for u_slice%0d (north_row %0d) never filled both merge entries in one cycle",
+                         round, slice, slice / 3));
+        end
+      end
+    end
+    staged_order_on = 1'b0;
+    if (staged_order.size() != 0) begin
+      fail($sformatf("%0d flits entered staging FIFOs after the core reset without a block", staged_order.size()));
+      staged_order.delete();
+    end
+  endtask
+
   task automatic config_bad_slots();
     int slot;
     slot = SLICES * 12 + 5;
@@ -3083,6 +3666,58 @@ module ars_tb;
     end
   endtask
 
+  // Both streams present a flit in the same cycle, every two to four cycles,
+  // to the same slice half of the time. Flits meet at merge points in
+  // mid-traffic with the pointer at either stream, and each slice's blocks
+  // must leave in the order that its merge point gave.
+  task automatic config_crossbar_traffic();
+    int     first_before [4];
+    int     slices [2];
+    bit     done;
+    longint start;
+    for (int slot = 0; slot < 48 && !finished; slot++) begin
+      if (fanin_model[slot] != 1) begin
+        set_fanin(slot, 1);
+      end
+    end
+    for (int index = 0; index < 4; index++) begin
+      first_before[index] = meeting_first[index];
+    end
+    staged_order_on = 1'b1;
+    for (int batch = 0; batch < 6 && !finished; batch++) begin
+      start = cycle + 4;
+      for (int step = 0; step < 40; step++) begin
+        slices[0] = int'($urandom_range(SLICES - 1));
+        slices[1] = ($urandom_range(1) == 1) ? slices[0] : int'($urandom_range(SLICES - 1));
+        for (int stream = 0; stream < 2; stream++) begin
+          queue_random(stream, slices[stream] + SLICES * (2 * int'($urandom_range(3)) + stream), start);
+        end
+        start = start + longint'($urandom_range(4, 2));
+      end
+      wait_drained();
+      done = 1'b1;
+      for (int index = 0; index < 4; index++) begin
+        done = done && meeting_first[index] >= first_before[index] + 3;
+      end
+      if (done) begin
+        break;
+      end
+    end
+    staged_order_on = 1'b0;
+    if (staged_order.size() != 0) begin
+      fail($sformatf("%0d flits entered staging FIFOs without a block", staged_order.size()));
+      staged_order.delete();
+    end
+    for (int index = 0; index < 4; index++) begin
+      $display("config: %0d meetings in mid-traffic in the %s row with stream %0d first",
+               meeting_first[index] - first_before[index], (index < 2) ? "south" : "north", index % 2);
+      if (meeting_first[index] == first_before[index]) begin
+        fail($sformatf("no meeting in mid-traffic in the %s row with stream %0d first",
+                       (index < 2) ? "south" : "north", index % 2));
+      end
+    end
+  endtask
+
   task automatic config_special_values();
     int slot;
     slot = SLICES * 15 + 1;
@@ -3107,6 +3742,7 @@ module ars_tb;
     watchdog_cycles = 60000;
     start_run();
     randomize_seeds();
+    crossbar_reset_pairs();
     config_registers();
     config_fanin_midround();
     config_crossbar_order();
@@ -3116,6 +3752,7 @@ module ars_tb;
     config_counter_collision();
     config_full_egress();
     config_single_slice_backlog();
+    config_crossbar_traffic();
     check_registers();
   endtask
 
@@ -3288,6 +3925,7 @@ module ars_tb;
     end
     wait_drained();
     core_reset_pulse(8);
+    crossbar_reset_pairs();
     for (int slot = 0; slot < SLOTS && !finished; slot++) begin
       set_fanin(slot, 1);
       queue_random(owner_stream(slot), slot);
@@ -3419,6 +4057,9 @@ module ars_tb;
     // blocks in flight on egress
     reset_egress_bursts();
     reset_egress_fills();
+
+    // flits in the ingress chains
+    reset_ingress_flits();
   endtask
 
   // ==========================================================================
@@ -3578,6 +4219,105 @@ module ars_tb;
   endtask
 
   // ==========================================================================
+  // Core reset with flits in the ingress chains
+  // ==========================================================================
+
+  // Both streams send flits of random slots at fan-in 0, so the chains,
+  // exchange registers and merge entries of every column carry flits, and
+  // rst_n falls in the first cycle in which the register of the round holds
+  // a flit: the chain stage, the exchange register and the own-row entry of
+  // each slice in turn. A flit that reached a staging FIFO after the reset
+  // would return a credit for no flit seen at the pins, and would be issued
+  // at fan-in 0 and counted in ERR_FANIN0.
+  localparam int    INGRESS_RESETS = 3 * SLICES;
+  localparam string HOLD_NAMES [3] = '{"chain stage", "exchange register", "own-row entry"};
+
+  function automatic string slice_bits(input bit [SLICES-1:0] bits);
+    string text;
+    text = "";
+    for (int slice = 0; slice < SLICES; slice++) begin
+      text = {text, bits[slice] ? "1" : "0"};
+    end
+    return text;
+  endfunction
+
+  task automatic reset_ingress_flits();
+    int              waited;
+    bit [SLICES-1:0] stages;
+    bit [SLICES-1:0] exchange;
+    bit [SLICES-1:0] own_row;
+    core_reset_pulse(8);
+    stages   = '0;
+    exchange = '0;
+    own_row  = '0;
+    for (int index = 0; index < INGRESS_RESETS && !finished; index++) begin
+      ingress_enable = 2'b11;
+      for (waited = 0; rst_n === 1'b1 && !finished; waited++) begin
+        if (ingress_queue_0.size() < 16 || ingress_queue_1.size() < 16) begin
+          for (int count = 0; count < 32; count++) begin
+            queue_random(0, int'($urandom_range(SLOTS - 1)));
+            queue_random(1, int'($urandom_range(SLOTS - 1)));
+          end
+        end
+        if (waited == 24) begin
+          reset_hold_slice = index % SLICES;
+          reset_hold_kind  = index / SLICES;
+          reset_hold_busy  = 6;
+        end
+        if (waited == 300) begin
+          reset_hold_busy = 1;
+        end
+        @(negedge core_clk);
+        if (waited > 800) begin
+          fail($sformatf("ingress reset %0d: the %s of u_slice%0d never held a flit", index,
+                         HOLD_NAMES[index / SLICES], index % SLICES));
+          reset_hold_kind = -1;
+          rst_n           = 1'b0;
+        end
+      end
+      stages   = stages | reset_stages;
+      exchange = exchange | reset_exchange;
+      own_row  = own_row | reset_own_row;
+      $display("reset_core: ingress reset %0d, flits in the stages %s, exchange registers %s, own-row entries %s of slices 0 to 5",
+               index, slice_bits(reset_stages), slice_bits(reset_exchange), slice_bits(reset_own_row));
+
+      // the flits presented are withdrawn, so the pointers stay at stream 0
+      wait_cycles(3);
+      ingress_enable = 2'b00;
+      ingress_queue_0.delete();
+      ingress_queue_1.delete();
+      ing_valid       = 2'b00;
+      ingress_pending = 2'b00;
+      wait_cycles(5);
+      rst_n = 1'b1;
+      model_core_reset();
+    end
+    ingress_enable = 2'b11;
+    if (stages != '1 || exchange != '1 || own_row != '1) begin
+      fail($sformatf("the resets found no flit in some stages %s, exchange registers %s or own-row entries %s",
+                     slice_bits(stages), slice_bits(exchange), slice_bits(own_row)));
+    end
+
+    // a stale flit has been issued by now, with every fan-in 0
+    wait_cycles(40);
+    for (int slice = 0; slice < SLICES && !finished; slice++) begin
+      reg_expect(slice_address(slice, OFF_ERR_FANIN0), 32'(err_fanin0_model[slice]));
+    end
+    crossbar_reset_pairs();
+
+    // every slice at its full rate from both streams after the resets
+    clear_slot_errors();
+    for (int slot = 0; slot < 48; slot++) begin
+      stale_slot[slot] = 1'b0;
+    end
+    configure_fanin(0, 48, 2, 3);
+    randomize_seeds();
+    queue_shared_traffic(0, 48, 2);
+    wait_drained();
+    check_registers();
+  endtask
+
+  // ==========================================================================
   // Run: configuration reset
   // ==========================================================================
 
@@ -3728,6 +4468,7 @@ module ars_tb;
       scoreboard_on = 1'b1;
       read_identity();
       clear_slot_errors();
+      crossbar_reset_pairs();
       configure_fanin(iteration * 24, 24, 2, 3);
       randomize_seeds();
       queue_shared_traffic(iteration * 24, 24, 2);
@@ -3928,6 +4669,10 @@ module ars_tb;
       fail("bist_fault needs +sram_fault_inst");
     end
     $display("blocks checked: %0d", blocks_checked);
+    if (merge_meetings.sum() > 0) begin
+      $display("merge points: %0d meetings, first from stream 0 or 1: south %0d %0d, north %0d %0d",
+               merge_meetings.sum(), meeting_first[0], meeting_first[1], meeting_first[2], meeting_first[3]);
+    end
     if (order_blocks > 0) begin
       $display("egress order: %0d blocks checked after holds, %0d windows run to the end", order_blocks,
                order_windows);
