@@ -35,8 +35,8 @@ EPSILON_UM = 0.001
 # north edge, clear of the macro columns, each input bit level with its
 # output bit on the same layer. Exchange pairs on the north edge within one
 # track of each other.
-SLICE_BAND_UM = 64.0
-SLICE_BAND_LAYERS = ("M4", "M6")
+SLICE_BAND_UM = 68.0
+SLICE_BAND_LAYERS = ("M4",)
 SLICE_CHAIN_PAIRS = (("flit_in_", "flit_out_"), ("chain_in_", "chain_out_"))
 SLICE_EXCHANGE_PAIR = ("cross_out_", "cross_in_")
 SLICE_EXCHANGE_LAYERS = ("M3", "M5")
@@ -425,8 +425,6 @@ def check_slice(checks, layout, masters, config):
     off_layer = ["%s on %s" % (prefix + "*", "+".join(sorted(layers))) for prefix, layers in sorted(chain_layers.items())
                  if len(layers) != 1 or not layers <= set(SLICE_BAND_LAYERS)]
     off_layer += ["no %s* pins" % west for west, east in SLICE_CHAIN_PAIRS if west not in chain_layers]
-    if len(chain_layers) == len(SLICE_CHAIN_PAIRS) and len(set.union(*chain_layers.values())) < len(SLICE_CHAIN_PAIRS):
-        off_layer.append("both chains on one layer")
     low = min((point[1] for name, point, layers in side), default=0.0)
     high = max((point[1] for name, point, layers in side), default=0.0)
     checks.result("slice.pin_band", bool(side) and not outside and not off_layer,

@@ -24,7 +24,7 @@ set height [ord::dbu_to_microns [$die dy]]
 
 # The macro columns cover the west and east edges up to 70.3 um.
 set band_y1  [expr {$height - 4.0}]
-set band_y0  [expr {$band_y1 - 60.0}]
+set band_y0  [expr {$band_y1 - 64.0}]
 set grant_y1 [expr {$height - 1.0}]
 set north_x0 1.0
 set north_x1 [expr {$width - 1.0}]
@@ -197,16 +197,36 @@ proc spread_pins {entries layer_name edge from to} {
 # Chain band on the west and east edges
 # ----------------------------------------------------------------------------
 
-# The egress chain keeps M4 and the flit chain takes M6. The band has 1250
-# tracks of M4 and 859 free tracks of M6, so either chain fits either layer
-# at two tracks a pin. The M6 supply straps cross the whole slice, so both
-# edges lose the same tracks and the spread comes out level.
-set flit_west  [spread_pins $flit_in   M6 west $band_y0 $band_y1]
-set flit_east  [spread_pins $flit_out  M6 east $band_y0 $band_y1]
-set chain_west [spread_pins $chain_in  M4 west $band_y0 $band_y1]
-set chain_east [spread_pins $chain_out M4 east $band_y0 $band_y1]
+# Both chains share M4, bit by bit in turn, so that the north row, mirrored
+# half an M4 pitch off the grid, keeps every side pin on the top's tracks.
+# M6 side pins could not be: the M4 and M6 track origins differ by a quarter
+# of the M4 pitch, which one mirror offset cannot meet for both layers. The
+# band's 1333 tracks of M4 take its 580 pins at two tracks a pin.
+proc interleave {first second} {
+  set merged {}
+  for {set index 0} {$index < max([llength $first], [llength $second])} {incr index} {
+    if {$index < [llength $first]} {
+      lappend merged [list [lindex $first $index]]
+    }
+    if {$index < [llength $second]} {
+      lappend merged [list [lindex $second $index]]
+    }
+  }
+  return $merged
+}
 
-if {$flit_west ne $flit_east || $chain_west ne $chain_east} {
+set west_entries {}
+foreach entry [interleave $flit_in $chain_in] {
+  lappend west_entries [lindex $entry 0]
+}
+set east_entries {}
+foreach entry [interleave $flit_out $chain_out] {
+  lappend east_entries [lindex $entry 0]
+}
+set west [spread_pins $west_entries M4 west $band_y0 $band_y1]
+set east [spread_pins $east_entries M4 east $band_y0 $band_y1]
+
+if {$west ne $east} {
   utl::error FLW 760 "chain pins are not level on the west and east edges"
 }
 

@@ -218,26 +218,20 @@ proc fifo_bit {index} {
 }
 
 # Each stage maps to a list of {bus bit instance} entries. Registers keep
-# their RTL name, with escaped brackets and a cell type suffix. Merge entry and
-# FIFO entry names carry the stream or entry ahead of the bit.
+# their RTL name, with escaped brackets and a cell type suffix. FIFO entry
+# names carry the entry ahead of the bit.
 set stages [dict create]
 foreach inst [$block getInsts] {
   set name [string map {\\ {}} [$inst getName]]
   if {![regexp {\$_[A-Z0-9_]+$} $name]} {
     continue
   }
-  if {[regexp {^u_xbar\.u_merge([0-5])\.slice_in_(data|slot)\[([0-9]+)\]} $name -> slice field bit]} {
-    dict lappend stages [list merge $slice boundary] [list in_$field $bit $inst]
-  } elseif {[regexp {^u_xbar\.u_merge([0-5])\.entry_(data|slot)\[([0-9]+)\]} $name -> slice field index]} {
-    set size [expr {$field eq "data" ? 280 : 5}]
-    dict lappend stages [list merge $slice entry[expr {$index / $size}]] \
-      [list in_$field [expr {$index % $size}] $inst]
-  } elseif {[regexp {^u_xbar\.u_stream([01])_column([12])\.flit_(data|slot)\[([0-9]+)\]} $name -> stream column field bit]} {
-    dict lappend stages [list merge [expr {3 * $stream + $column}] stream] [list in_$field $bit $inst]
-  } elseif {[regexp {^u_ingress([01])\.entries\[([01])\]\[([0-9]+)\]} $name -> stream entry bit]} {
+  if {[regexp {^u_ingress([01])\.entries\[([01])\]\[([0-9]+)\]} $name -> stream entry bit]} {
     dict lappend stages [list ingress [expr {$entry + 1}]] [list ing${stream}_flit $bit $inst]
   } elseif {[regexp {^u_ingress([01])\.head_(data|slot)\[([0-9]+)\]} $name -> stream field bit]} {
-    dict lappend stages [list merge [expr {3 * $stream}] stream] [list in_$field $bit $inst]
+    dict lappend stages [list band $stream head] [list flit_in_$field $bit $inst]
+  } elseif {[regexp {^u_ingress([01])\.flit_(data|slot)\[([0-9]+)\]} $name -> stream field bit]} {
+    dict lappend stages [list band $stream dispatch] [list flit_in_$field $bit $inst]
   } elseif {[regexp {^u_egress\.u_fifo\.entries\[([0-9]+)\]\[([0-9]+)\]} $name -> entry index]} {
     dict lappend stages [list egress [expr {$entry + 1}]] [list egr_block [fifo_bit $index] $inst]
   } elseif {[regexp {^u_egress\.u_output\.[a-z_]*block\[([0-9]+)\]} $name -> bit]} {
@@ -266,109 +260,41 @@ proc pin_centre {slice name} {
 }
 
 # ----------------------------------------------------------------------------
-# Margin stages
+# Head and dispatch registers beside the band
 # ----------------------------------------------------------------------------
 
-# The rows of each margin are counted from the slice edge outwards. The
-# boundary register lies next to the slice, then the entry of the stream that
-# arrives over the slices on M7, then the entry of the margin's own stream,
-# then the margin's stream register. The gaps hold the boundary multiplexers.
-# The ingress head register is the stream register of column 0. Its skid
-# entries stand at the west edge beside their pins (below), which leaves the
-# slot decode a whole period from the skid to this band.
-set bands {boundary {0 5} entry_across {9 14} entry_own {15 20} stream {22 27}}
-
-proc margin_rows {slice} {
-  global row_ys row_height halo
-  set box [$slice getBBox]
-  set die [[ord::get_db_block] getDieArea]
-  set rows {}
-  if {[$box yMin] < [$die yMax] / 2} {
-    foreach y [lsort -integer -decreasing $row_ys] {
-      if {$y + $row_height <= [$box yMin] - $halo && $y >= [$die yMin]} {
-        lappend rows $y
-      }
-    }
-  } else {
-    foreach y $row_ys {
-      if {$y >= [$box yMax] + $halo && $y + $row_height <= [$die yMax]} {
-        lappend rows $y
-      }
-    }
-  }
-  return $rows
-}
-
-# Rows of the middle channel, counted from the slice of the given row.
-proc middle_rows {north} {
-  global row_ys row_height halo slices
-  set low  [expr {[[[dict get $slices 0] getBBox] yMax] + $halo}]
-  set high [expr {[[[dict get $slices 3] getBBox] yMin] - $halo}]
-  set rows {}
-  foreach y $row_ys {
-    if {$y >= $low && $y + $row_height <= $high} {
-      lappend rows $y
-    }
-  }
-  return [expr {$north ? [lreverse $rows] : $rows}]
-}
-
+# Each stream's head and dispatch registers stand in the west margin level
+# with the chain pins of the row's first slice, the dispatch register nearest
+# the slice, so that the dispatch wires cross the margin straight. The skid
+# entries stay spread along the row's half of the edge (below), and only one
+# wire a bit converges from them on the band, because the skid's read
+# multiplexer stands beside the entries and not beside the head register.
 set report {}
 set placed {}
 set failed 0
+set flop_pitch [ord::microns_to_dbu 1.40]
+set west_x1 [expr {[$die xMin] + $channel_x - $halo}]
+set west    [list [$die xMin] [$die yMin] $west_x1 [$die yMax]]
 
 dict for {key members} $stages {
-  lassign $key kind index part
-  if {$kind ne "merge"} {
+  lassign $key kind stream part
+  if {$kind ne "band"} {
     continue
   }
-  set slice [dict get $slices $index]
-  set rows  [margin_rows $slice]
-  set north [expr {$index >= 3}]
-  if {$part eq "boundary"} {
-    set band boundary
-  } elseif {$part eq "stream"} {
-    set band stream
-  } elseif {$part eq "entry$north"} {
-    set band entry_own
-  } else {
-    set band entry_across
-  }
-  lassign [dict get $bands $band] first last
-
-  # In columns 0 and 2 the entry for the other row's stream stands in the
-  # middle channel, on the side of its own row. Its flits cross the other
-  # row's slice on M7 on their way, so the entry costs no wire, and the
-  # margins there keep three register bands instead of four. Column 1 keeps
-  # its entries in the margins, because the control units take the middle
-  # channel above it.
-  if {$band eq "entry_across" && $index % 3 != 1} {
-    set rows [middle_rows $north]
-    lassign {0 5} first last
-  }
-  set band_rows [lrange $rows $first $last]
-  set low  [lindex [lsort -integer $band_rows] 0]
-  set high [expr {[lindex [lsort -integer $band_rows] end] + $row_height}]
-  set box  [$slice getBBox]
-  set area [list [$box xMin] $low [$box xMax] $high]
-  set logic_area [list [$box xMin] [lindex [lsort -integer $rows] 0] \
-                       [$box xMax] [expr {[lindex [lsort -integer $rows] end] + $row_height}]]
-
+  set slice [dict get $slices [expr {3 * $stream}]]
+  set column [expr {$part eq "dispatch" ? 1 : 3}]
   set shift 0
-  set order 0
   foreach member [lsort -integer -index 1 $members] {
     lassign $member bus bit inst
     lassign [pin_centre $slice "${bus}\[$bit\]"] pin_x pin_y
-    set width [[$inst getMaster] getWidth]
-    set row [lindex $band_rows [expr {$order % [llength $band_rows]}]]
-    set moved [place_register $inst [expr {$pin_x - $width / 2}] $row $area]
+    set x [expr {$west_x1 - $column * $flop_pitch}]
+    set moved [place_register $inst $x [expr {$pin_y - $row_height / 2}] $west]
     if {$moved < 0} {
       incr failed
     } else {
       incr shift $moved
-      lappend placed [list $inst $logic_area 1 [expr {[string match u_ingress* [$inst getName]] ? 0 : 1}]]
+      lappend placed [list $inst $west 1 [expr {$part eq "dispatch" ? 1 : 0}]]
     }
-    incr order
   }
   lappend report [list $key [llength $members] [expr {$shift / max(1, [llength $members])}]]
 }
@@ -386,7 +312,6 @@ set east   [[[dict get $slices 2] getBBox] xMax]
 set x0     [expr {$east + $halo}]
 set x1     [expr {[$die xMax] - $halo}]
 set margin [list $x0 [$die yMin] $x1 [$die yMax]]
-set flop_pitch [ord::microns_to_dbu 1.40]
 
 set shifts [dict create]
 dict for {key members} $stages {
@@ -418,14 +343,8 @@ dict for {key members} $stages {
 # Ingress
 # ----------------------------------------------------------------------------
 
-# A bit's two skid entries stand in one row of the west margin beside the
-# bit's pin. The head register is the stream register of column 0 and stands
-# in that band of its margin under the slice pin of its bit, so that the
-# stream's bus turns into its margin once and the flits for the other row
-# cross column 0 on M7.
-set west_x1 [expr {[$die xMin] + $channel_x - $halo}]
-set west    [list [$die xMin] [$die yMin] $west_x1 [$die yMax]]
-
+# A bit's two skid entries stand in one row at the outer side of the west
+# margin beside the bit's pin.
 dict for {key members} $stages {
   lassign $key kind part
   if {$kind ne "ingress"} {
@@ -439,7 +358,7 @@ dict for {key members} $stages {
       utl::error FLW 775 "no port ${bus}\[$bit\] for [$inst getName]"
     }
     set pin_y [expr {([[$bterm getBBox] yMin] + [[$bterm getBBox] yMax]) / 2}]
-    set x [expr {$west_x1 - ($part + 1) * $flop_pitch}]
+    set x [expr {[$die xMin] + $halo + ($part - 1) * $flop_pitch}]
     set moved [place_register $inst $x [expr {$pin_y - $row_height / 2}] $west]
     if {$moved < 0} {
       incr failed
