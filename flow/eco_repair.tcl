@@ -67,112 +67,13 @@ proc route_drc {} {
     -output_maze $::env(RESULTS_DIR)/maze.log -verbose 1
 }
 
-proc marker_boxes {} {
-  set boxes {}
-  set report [open $::env(REPORTS_DIR)/5_route_drc.rpt]
-  while {[gets $report line] >= 0} {
-    if {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x0 y0 x1 y1]} {
-      lappend boxes [list $x0 $y0 $x1 $y1]
-    }
-  }
-  close $report
-  return $boxes
-}
-
-# Rail via stacks (V2 to V6 with their pads on M3 to M6) of the supply
-# straps beside a marker in a margin that runs east to west. There each rail
-# runs the die's whole width and is fed by the stacks of the other straps
-# (pdn_thin.tcl), so a stack whose pads take the tracks of the last markers
-# can go. Stacks beside the slices' rows stay, as in pdn_thin.tcl.
-proc drop_marker_stacks {block boxes} {
-  set dbu   [$block getDbUnitsPerMicron]
-  set reach [expr {round(1.0 * $dbu)}]
-  set edge  [expr {round(1.08 * $dbu)}]
-  set rows {}
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getType] eq "BLOCK"} {
-      set box [$inst getBBox]
-      lappend rows [list [expr {[$box yMin] - $edge}] [expr {[$box yMax] + $edge}]]
-    }
-  }
-  set near {}
-  foreach box $boxes {
-    lassign $box x0 y0 x1 y1
-    lappend near [list [expr {round($x0 * $dbu) - $reach}] [expr {round($y0 * $dbu) - $reach}] \
-                       [expr {round($x1 * $dbu) + $reach}] [expr {round($y1 * $dbu) + $reach}]]
-  }
-  set pad_layers {M3 M4 M5 M6}
-  set pad_size   [expr {round(1.0 * $dbu)}]
-  set dropped 0
-  foreach net_name {VDD VSS} {
-    set net [$block findNet $net_name]
-    set stacks [dict create]
-    set pads   [dict create]
-    foreach swire [$net getSWires] {
-      foreach sbox [$swire getWires] {
-        if {![$sbox isVia]} {
-          if {[[$sbox getTechLayer] getName] in $pad_layers &&
-              [$sbox getDX] < $pad_size && [$sbox getDY] < $pad_size} {
-            dict lappend pads "[expr {([$sbox xMin] + [$sbox xMax]) / 2}] [expr {([$sbox yMin] + [$sbox yMax]) / 2}]" $sbox
-          }
-          continue
-        }
-        if {[$sbox getTechVia] ne "NULL"} {
-          set name [[$sbox getTechVia] getName]
-        } else {
-          set name [[$sbox getBlockVia] getName]
-        }
-        if {![regexp {^(VIA23|VIA34|VIA45|via5_6|via6_7)_} $name] || [string match "via6_7_544_288*" $name]} {
-          continue
-        }
-        lassign [$sbox getViaXY] x y
-        dict lappend stacks "$x $y" $sbox
-      }
-    }
-    dict for {centre sboxes} $stacks {
-      lassign $centre x y
-      set in_row 0
-      foreach row $rows {
-        if {$y >= [lindex $row 0] && $y <= [lindex $row 1]} {
-          set in_row 1
-        }
-      }
-      if {$in_row} {
-        continue
-      }
-      set hit 0
-      foreach box $near {
-        lassign $box x0 y0 x1 y1
-        if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
-          set hit 1
-        }
-      }
-      if {!$hit} {
-        continue
-      }
-      if {[dict exists $pads $centre]} {
-        lappend sboxes {*}[dict get $pads $centre]
-      }
-      foreach sbox $sboxes {
-        odb::dbSBox_destroy $sbox
-      }
-      incr dropped
-      puts "eco: dropped the $net_name rail stack at ([ord::dbu_to_microns $x], [ord::dbu_to_microns $y])"
-    }
-  }
-  return $dropped
-}
-
-# A few markers that the router's own calls left where the global route
-# overflows are cleared here, for up to ECO_MARKER_ROUNDS rounds while the
-# count falls. Each round drops the rail stacks beside the markers in the
-# margins (where ECO_MARKER_STACKS is set), gives the markers' nets new
-# global routes around what the others use, and routes them again with the
-# other nets' wires in place.
+# A few markers that the router's own calls left are cleared here, for up
+# to ECO_MARKER_ROUNDS rounds while the count falls. Each round gives the
+# markers' nets new global routes around what the others use, and routes
+# them again with the other nets' wires in place.
 set ::eco_markers [count_markers]
 puts "eco: the route has $::eco_markers router markers"
 set rounds [expr {[info exists ::env(ECO_MARKER_ROUNDS)] && !$hold_only ? $::env(ECO_MARKER_ROUNDS) : 0}]
-set drop_stacks [expr {[info exists ::env(ECO_MARKER_STACKS)] && $::env(ECO_MARKER_STACKS)}]
 set fillers_removed 0
 proc clear_markers {label} {
   set block [ord::get_db_block]
@@ -182,14 +83,6 @@ proc clear_markers {label} {
       set ::fillers_removed 1
     }
     set nets [marker_nets $block]
-    # The first round routes the markers' nets again with every rail stack
-    # in place; stacks are dropped only in later rounds, since each dropped
-    # stack costs static drop: five markers of a repair route cleared so in
-    # run 09 left 29.6 mV beside the ten dropped stacks, against 16.7 mV
-    # before.
-    if {$::eco_drop_stacks && $round > 0} {
-      puts "eco: $label marker round $round dropped [drop_marker_stacks $block [marker_boxes]] rail stacks"
-    }
     global_route -start_incremental
     dict for {name net} $nets {
       set wire [$net getWire]
@@ -209,13 +102,12 @@ proc clear_markers {label} {
     puts "eco: $label marker round $round routed [dict size $nets] nets again, $::eco_markers markers before, $left after"
     set markers_before $::eco_markers
     set ::eco_markers $left
-    if {$left >= $markers_before && !($round == 0 && $::eco_drop_stacks)} {
+    if {$left >= $markers_before} {
       break
     }
   }
 }
 set ::eco_rounds $rounds
-set ::eco_drop_stacks $drop_stacks
 set ::fillers_removed $fillers_removed
 clear_markers "route"
 set fillers_removed $::fillers_removed

@@ -47,38 +47,11 @@ TOP_ECO_NET_DERATE ?= 1.05
 # The layout SDC is read again on the extracted tree, with the scan-output
 # terms of the ECO, and the top's hook moves the chains' output latches,
 # their port buffers and their clock buffer, which both sessions then keep
-# as they stand. A second hook delays the clock of the ingress skid
-# buffers' ready and count registers, whose inputs missed setup by up to
-# 67.8 ps (eco_skew.tcl).
-TOP_ECO_KEEP = scan_lockup_*_out scan_out_buf_* scan_lockup_clkbuf eco_skew_* eco_pin_buf_*
-TOP_ECO_SKEW_REGS = u_ingress0.ing_ready* u_ingress1.ing_ready* u_ingress0.entry_count* u_ingress1.entry_count*
-TOP_ECO_SKEW_STAGES ?= 3
-# Two further hooks stand ready but are off. TOP_ECO_PIN_BUFFERS = 1 runs
-# eco_pin_buffers.tcl, which buffers the slices' scan outputs whose first
-# load stands far from the pin (shift missed by 281.6 ps at scan_out[102],
-# where u_slice4 drove 32.7 fF itself): in run 09, with one skew stage, it
-# brought shift to -60.6 ps, but the repair after it left new buffers
-# driving up to 110.7 fF over the slices, setup -474.9 ps at SS with two
-# repair rounds and -364.5 ps with one, against -29.8 ps without it.
-# TOP_ECO_CLOCK_BYPASS = 1 runs eco_clock_buffers.tcl, which takes out the
-# buffers that drive one far clock gate alone in cfg_clk's tree (12 port
-# registers 109 ps after the mean, against 90 ps of port skew) and makes
-# that gate an ICGx4. With it and one skew stage, sign-off's clock check
-# passed in run 09, setup read -17.0 ps at SS and slew 17 pins, but the ECO's
-# repair route left 5 router markers, whose clearing dropped ten rail stacks
-# (drop 4.23% on VDD against 2.39%); cleared without dropping stacks, one of
-# stream 0's hops detoured instead (-220.5 ps in the flow). See the run 09
-# record.
-TOP_ECO_PIN_BUFFERS  ?= 0
-TOP_ECO_CLOCK_BYPASS ?= 0
-TOP_ECO_HOOKS = $(ROOT)/flow/top/eco_lockups.tcl $(ROOT)/flow/top/eco_skew.tcl \
-                $(if $(filter 1,$(TOP_ECO_PIN_BUFFERS)),$(ROOT)/flow/top/eco_pin_buffers.tcl) \
-                $(if $(filter 1,$(TOP_ECO_CLOCK_BYPASS)),$(ROOT)/flow/top/eco_clock_buffers.tcl)
+# as they stand.
+TOP_ECO_KEEP = scan_lockup_*_out scan_out_buf_* scan_lockup_clkbuf
+TOP_ECO_HOOKS = $(ROOT)/flow/top/eco_lockups.tcl
 TOP_ECO_ARGS = ECO_SDC=$(TOP_SDC) ECO_EXTRA_SDC=$(ROOT)/constraints/ars_top_eco.sdc \
                ECO_PRE_REPAIR_TCL="$(strip $(TOP_ECO_HOOKS))" \
-               ECO_SKEW_REGS="$(TOP_ECO_SKEW_REGS)" ECO_SKEW_STAGES=$(TOP_ECO_SKEW_STAGES) \
-               ECO_PIN_BUFFER_PINS="scan_out*" ECO_PIN_BUFFER_REACH=20 \
-               ECO_CLOCK_ROOT=u_clk_div.u_gate.u_icg ECO_CLOCK_REACH=30 \
                ECO_SLEW_NETS=1 ECO_KEEP_INSTS="$(TOP_ECO_KEEP)"
 TOP_ECO        := $(TOP_WORK)/results/asap7/ars_top/eco
 TOP_ECO_REPORT := $(TOP_WORK)/reports/asap7/ars_top/eco
@@ -97,7 +70,7 @@ $(TOP_ECO)/6_final.odb $(TOP_ECO_REPORT)/routed.txt &: $(TOP_RESULTS)/6_final.od
 	cp -p $(TOP_DRC_REPORT) $(TOP_ECO_REPORT)/
 	$(TOP_FLOW) FLOW_VARIANT=eco run RUN_SCRIPT=$(ROOT)/flow/eco_repair.tcl RUN_LOG_NAME_STEM=eco_repair \
 	  ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
-	  ECO_MARKER_ROUNDS=$(ECO_MARKER_ROUNDS) ECO_MARKER_STACKS=1 ECO_REPAIR_DESIGN=$(ECO_REPAIR_DESIGN) \
+	  ECO_MARKER_ROUNDS=$(ECO_MARKER_ROUNDS) ECO_REPAIR_DESIGN=$(ECO_REPAIR_DESIGN) \
 	  ECO_REPAIR_ROUNDS=$(TOP_ECO_REPAIR_ROUNDS) ECO_NET_DERATE=$(TOP_ECO_NET_DERATE) \
 	  $(TOP_ECO_ARGS)
 	cp -p $(TOP_SDC) $(TOP_ECO)/6_1_hold.sdc

@@ -30,13 +30,7 @@ export SCAN_EXCLUDE                     = u_tap.*
 export PRE_FLOORPLAN_TCL                = $(FLOW_DIR)/top/outline.tcl
 export POST_FLOORPLAN_TCL               = $(FLOW_DIR)/top/swap_constraints.tcl
 export MACRO_PLACEMENT_TCL              = $(FLOW_DIR)/top/slices.tcl
-export POST_MACRO_PLACE_TCL             = $(FLOW_DIR)/top/regions.tcl
 export PDN_TCL                          = $(FLOW_DIR)/top/pdn.tcl
-export POST_PDN_TCL                     = $(FLOW_DIR)/top/pdn_thin.tcl
-# Rail stacks stay thinned only where the global route overflowed on
-# horizontal edges: the south margin from x 100 to 240 um (run 08's base
-# route: 824 units at x 120 to 140 and 330 more up to x 230).
-export TOP_PDN_THIN_BOXES              ?= 100 0 240 10
 
 export MACRO_PLACE_HALO                 = 0.54 0.54
 export MACRO_ROWS_HALO_X                = 0.54
@@ -70,9 +64,6 @@ export GPL_ROUTABILITY_DRIVEN           = 1
 export PLACE_DENSITY                    = 0.70
 export PRE_GLOBAL_PLACE_TCL             = $(FLOW_DIR)/top/stacks.tcl
 export POST_GLOBAL_PLACE_TCL            = $(FLOW_DIR)/top/global_placed.tcl
-# detours.tcl also gives each slice scan wire one buffer (scan_ports.tcl).
-export PRE_DETAIL_PLACE_TCL             = $(FLOW_DIR)/top/detours.tcl
-export POST_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_DIR)/top/detours.tcl
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_DIR)/dont_use.tcl
 
 # ----------------------------------------------------------------------------
@@ -100,16 +91,10 @@ export HOLD_SLACK_MARGIN                = 4
 # Route
 # ----------------------------------------------------------------------------
 
-# The margins still overflow at global route, so this pass routes despite
-# the overflow, and detailed routing is called again on its own result until
-# it leaves no marker or stops gaining (route_open.tcl). The repair after
-# global route is left out: it buffered every detoured wire while 71,044
-# tracks overflowed (120,190 buffers in run 06, DPL-0036), and with 3,890
-# left it still resized 86,924 cells and inserted 132,808 buffers in 104,302
-# nets, most for the margin that it keeps for wires still to be routed
-# (run 08). The repairs after detailed routing work on extracted wires.
-export GLOBAL_ROUTE_ARGS                = -allow_congestion -congestion_iterations 30 -verbose
-export SKIP_INCREMENTAL_REPAIR          = 1
+# The global route must leave no overflow, and the repair after it runs on
+# its wires. Detailed routing is called again on its own result until it
+# leaves no marker or stops gaining (route_open.tcl).
+export GLOBAL_ROUTE_ARGS                = -congestion_iterations 30 -verbose
 export DETAILED_ROUTE_END_ITERATION     = 64
 export DETAILED_ROUTE_CALLS            ?= 16
 

@@ -74,6 +74,20 @@ foreach iterm [[[[$block findInst $inst_name] findITerm $pin_name] getNet] getIT
 $slice_buffer setLocation $centre_x $centre_y
 $slice_buffer setPlacementStatus PLACED
 
+# The port then drives only the root buffers of both trees, far up the die,
+# which gave its net 116 ps of slew at SS (26.7 fF). One strong buffer beside
+# the port drives them.
+set port [$block findBTerm core_clk]
+insert_buffer -buffer_cell BUFx16f_ASAP7_75t_R -net [get_nets [[$port getNet] getName]] \
+  -buffer_name clock_port_buffer -net_name clock_port_net
+set port_buffer NULL
+foreach iterm [[$port getNet] getITerms] {
+  set port_buffer [$iterm getInst]
+}
+set port_box [$port getBBox]
+$port_buffer setLocation [$port_box xMin] [expr {[$port_box yMax] + [ord::microns_to_dbu 0.6]}]
+$port_buffer setPlacementStatus PLACED
+
 proc top_register_arrival {} {
   set total 0.0
   set count 0
@@ -140,6 +154,8 @@ detailed_placement
 # placed the whole top again for the margin that it keeps in hand, inserted
 # 15,382 buffers and undid the stacked buses, and the global route overflowed
 # on 29% of the die.
+# Setup only, as after global route (grt_repair.tcl): hold waits for the
+# extracted route.
 estimate_parasitics -placement
-repair_timing_helper {*}[repair_timing_args]
+repair_timing_helper -setup {*}[repair_timing_args]
 detailed_placement

@@ -88,25 +88,24 @@ foreach stream {0 1} {
 # East: egress
 # ----------------------------------------------------------------------------
 
-# The egress bus stands in bit order along the whole east edge, with valid
-# and ready at its middle, so that each bit's FIFO entries and output
-# register stack beside its pin and the enable tree of egr_ready spreads from
-# the centre. Both rows' chains end at the east margin's middle third.
+# The egress bus stands in bit order over the middle 200 um of the east edge,
+# so that each bit's FIFO entries and output register stack beside its pin
+# near the ends of both rows' chains, which leave the slices beside the
+# middle channel. Every bit's two chain wires lie on either side of the
+# middle, so about 290 of them cross it in the east margin; the bus leaves
+# the middle 12 um to them and to the arbiter, with only valid and ready
+# there, from which the enable tree of egr_ready spreads.
 set egress {}
 for {set bit 0} {$bit < 288} {incr bit} {
-  if {$bit == 144} {
-    lappend egress egr_valid egr_ready
-  }
   lappend egress "egr_block\[$bit\]"
 }
 
 set layer  [[ord::get_db_tech] findLayer M4]
 set tracks [[$block findTrackGrid $layer] getGridY]
-set low    [ord::microns_to_dbu 1.0]
-set high   [ord::microns_to_dbu [expr {$die_height - 1.0}]]
 set slots  {}
 foreach track $tracks {
-  if {$track >= $low && $track <= $high} {
+  set offset [expr {abs([ord::dbu_to_microns $track] - $centre_y)}]
+  if {$offset >= 6.0 && $offset <= 100.0} {
     lappend slots $track
   }
 }
@@ -118,6 +117,17 @@ foreach pin $egress {
   place_pin -pin_name $pin -layer M4 -location [list $edge_x [ord::dbu_to_microns $track]] \
     -pin_size {0.084 0.024}
   incr index
+}
+foreach {pin offset} {egr_valid -1.0 egr_ready 1.0} {
+  set target [ord::microns_to_dbu [expr {$centre_y + $offset}]]
+  set best [lindex $tracks 0]
+  foreach track $tracks {
+    if {abs($track - $target) < abs($best - $target)} {
+      set best $track
+    }
+  }
+  place_pin -pin_name $pin -layer M4 -location [list $edge_x [ord::dbu_to_microns $best]] \
+    -pin_size {0.084 0.024}
 }
 
 # ----------------------------------------------------------------------------
