@@ -14,7 +14,9 @@ reading, S1 to S5 from a second reading of the plan against the requirements,
 and L1 to L3 from the implementation runs. After the top's global route
 overflowed in run 06, the egress was revised so that its merge chain runs
 through the slices, and R18 to R21 came from reading that revision against
-the specification.
+the specification. After run 10 the ingress streams were moved into the
+slices as well, and R22 to R24 came from reading that revision against the
+requirements and the specification.
 
 1 Findings
 ==========
@@ -260,3 +262,44 @@ The findings are listed with their severity and cover.
        carries egress, and their pins stand on M7 under ``u_slice1``, so that
        their wires rise over the slice instead of running along the margin.
      - Top global route with no overflow in the south margin (run 07)
+   * - R22
+     - The six slices share one netlist, and their merge entries are now the
+       own row's and the other row's, so a single reset value of the pointer
+       names stream 1 in one of the rows. After a core reset at fan-in 1,
+       stream 0's flit for slot 3 and stream 1's for slot 9, both owned by
+       ``u_slice3``, leave their heads in one cycle and meet at its merge
+       point. The interface sends slot 3's block first, but a pointer reset to
+       the own-row entry sends slot 9's. Slots 0 and 6 in ``u_slice0`` fail
+       the other reset value in the same way.
+     - Medium
+     - The slice takes the tie ``north_row`` (0 in the south row, 1 in the
+       north row), and the pointer resets to the entry that carries stream 0
+       (specification, section 2.3).
+     - ``config``, ``reset_core`` and ``reset_all``, in which both streams
+       send to one slice of each row in the same cycle straight after each
+       core reset, for both pointer orders, and in mid-traffic, with the
+       block order checked against the model
+   * - R23
+     - Each stream's skid entries, head and dispatch register (about 1,156
+       registers, 470 um2) gathered into the west margin beside its band fill
+       that stretch to nearly 80% before the tree, hold and port buffers and
+       the rail via stacks. The egress units beside the two bands alone come
+       to about 75% of the east margin there.
+     - Medium
+     - The skid entries stay spread along their row's half of the west edge,
+       and only the head and dispatch register stand beside the band. The
+       egress units spread over the middle 200 um of the east margin and the
+       middle channel's east end, about 45% (specification, section 8).
+     - Top placement density map and global-route congestion map of the west
+       and east margins
+   * - R24
+     - The drop at the slices' pins in run 10 was first put at 2.06% of
+       0.63 V, but the sign-off IR check refers its percentages to 0.70 V.
+       13.0 mV is 1.86%, and with 7.0 to 8.4 mV left for the path from the
+       bumps to M6 it must fall by a third to a half.
+     - Low
+     - The figures are restated on the check's 0.70 V, and the top grid's path
+       to the slices' M6 pins is derived against the whole 11.2 mV share
+       (specification, section 8.1).
+     - Top sign-off IR check, with the drop at the slices' pins reported in
+       the run record

@@ -11,22 +11,27 @@ Riseland-ARS specification
 
 Riseland-ARS is the gradient dequantize-reduce-requantize engine of one packet
 pipeline of a training-fabric switch. Six identical slices (``ars_slice``,
-instances ``u_slice0`` to ``u_slice5``) do the arithmetic, and a shared top
-(``ars_top``) holds the ingress crossbar, the egress arbiter, the
-configuration slave, the clock divider, the TAP and the BIST controller. The
-process is ASAP7, and core_clk runs at 1.11 GHz at the SS corner (0.63 V,
-100 C). What is seen at the ports and registers is specified in the interface
-document (Riseland-ARS interface). This document gives the internal structure,
-the slice boundary, the pipelines, the clocking and the floorplan.
+instances ``u_slice0`` to ``u_slice5``) do the arithmetic and carry both
+ingress streams and the egress in chains through their rows. A shared top
+(``ars_top``) holds the ingress skid buffers and dispatchers, the credit
+return, the egress arbiter and FIFO, the configuration slave, the clock
+divider, the TAP and the BIST controller. The process is ASAP7, and core_clk
+runs at 1.11 GHz at the SS corner (0.63 V, 100 C). What is seen at the ports
+and registers is specified in the interface document (Riseland-ARS
+interface). This document gives the internal structure, the slice boundary,
+the pipelines, the clocking and the floorplan.
 
 2 Slice boundary
 ================
 
-Every signal between the top and a slice is registered on both sides of the
-slice boundary, with no logic between a slice pin and its register. Streams
-across the boundary use valid plus a returned credit, or a request and a
-grant, so no ready signal crosses it. The egress chain between neighbouring
-slices of a row is the one exception (section 2.2).
+Every signal between the top and a slice, or between two slices, leaves a
+register on one side and enters a register on the other, with no logic
+between a slice pin and its register. Streams across the boundary use valid
+plus a returned credit, or a request and a grant, so no ready signal crosses
+it. The exceptions are the pins of the two chains that run through each row
+and of the exchange between the rows, which have one level of logic before
+their registers and are timed as pin paths of the slice (section 2.2), and
+``north_row``, which is a tie.
 
 2.1 Slice ports
 ---------------
@@ -44,10 +49,32 @@ test_mode                  in    Test mode
 scan_en                    in    Scan shift enable
 scan_in[SLICE_CHAINS-1:0]  in    Scan chain inputs
 scan_out[SLICE_CHAINS-1:0] out   Scan chain outputs (ends of the chains)
-in_valid                   in    Contribution present (one cycle per flit)
-in_slot[4:0]               in    Local slot
-in_data[279:0]             in    Flit bits 279:0 (values, scale, zero-point)
-in_credit                  out   One-cycle pulse for each staging entry freed
+flit_in_row[2:0]           in    One-hot column, counted from this slice, of a
+                                 flit owned by a slice of this row, 0 when none
+flit_in_cross[2:0]         in    One-hot column of a flit owned by a slice of
+                                 the other row, 0 when none
+flit_in_slot[4:0]          in    Local slot of the flit
+flit_in_data[279:0]        in    Flit bits 279:0 (values, scale, zero-point)
+flit_out_row[1:0]          out   Bits 2:1 of the chain stage's row destination
+flit_out_cross[1:0]        out   Bits 2:1 of the chain stage's other-row
+                                 destination
+flit_out_slot[4:0]         out   Chain stage's local slot
+flit_out_data[279:0]       out   Chain stage's flit bits
+cross_out_valid            out   The chain stage holds a flit owned by the slice
+                                 across (the stage's ``flit_in_cross[0]``)
+cross_out_slot[4:0]        out   Chain stage's local slot, the register of
+                                 ``flit_out_slot``
+cross_out_data[279:0]      out   Chain stage's flit bits, the register of
+                                 ``flit_out_data``
+cross_in_valid             in    Flit from the slice across present
+cross_in_slot[4:0]         in    Local slot of that flit
+cross_in_data[279:0]       in    Flit bits of that flit
+in_credit_row              out   One-cycle pulse for each staging entry freed
+                                 that the own row's stream filled, from a
+                                 register
+in_credit_cross            out   The same for the other row's stream
+north_row                  in    Row tie, 0 for ``u_slice0`` to ``u_slice2``
+                                 and 1 for ``u_slice3`` to ``u_slice5``
 out_request                out   One-cycle pulse for each block written into
                                  the output buffer, from a register with reset
 out_grant                  in    One-cycle pulse: launch the oldest waiting
@@ -74,8 +101,31 @@ bist_fail[3:0]             out   Level: sticky fail bit of each macro
 
 The top starts with four ingress credits for each slice, two for each ingress
 stream, and sends a flit only while it holds one. The slice returns a credit
-on ``in_credit`` when an entry of its staging FIFO is freed. A core reset
-returns every credit to its reset count.
+when an entry of its staging FIFO is freed, on the wire of the stream that
+filled the entry. That is ``in_credit_row`` for the stream of the slice's own
+row and ``in_credit_cross`` for the other row's. A core reset returns every
+credit to its reset count.
+
+Each ingress stream runs east through the chain stage (``u_row_stage``) of
+every slice of its row. The stage's destination registers load
+``flit_in_row`` and ``flit_in_cross`` in every cycle and are cleared by the
+core reset. Its slot and flit bits load only in a cycle in which one of the
+six destination pins is set, through clock gates (one for every 9 bits) whose
+enable is the OR of those pins and whose test enable is ``scan_en``, so a
+flit's bits go no further east than its own column. That OR is the only logic
+between an ingress chain pin and the stage, and the path is timed as a pin
+path of the slice. ``flit_out_*`` and ``cross_out_*`` come straight from the
+stage. The top wires ``flit_out_row`` and ``flit_out_cross`` to bits 1:0 of
+the next slice's destination pins, with bit 2 at 0, and leaves ``flit_out_*``
+of ``u_slice2`` and ``u_slice5`` open.
+
+A flit held in the stage in cycle t enters a merge entry at the end of cycle
+t. With the stage's row bit 0 set it enters the slice's own-row entry. With
+its other-row bit 0 set it leaves on ``cross_out`` and enters the exchange
+input register of the slice across the middle channel, which is that slice's
+other-row merge entry (section 3.2). The exchange register's slot and flit
+bits load through clock gates enabled by ``cross_in_valid``, which also sets
+the entry's valid bit, and these paths are timed as pin paths of the slice.
 
 The slice pulses ``out_request`` once for each block written into its output
 buffer, and the top answers each request with one ``out_grant`` pulse, which
@@ -110,10 +160,26 @@ macros. ``bist_fail`` is kept through a core reset and cleared only by the next
 
 The top synchronizes ``rst_n`` with two core_clk stages and drives each slice's
 ``rst_n`` from a register, which the slice registers once more. The slices
-therefore leave reset two cycles after the top's own core logic, and every path
-from an ingress pin to a slice's staging FIFO is at least four registers deep,
-so a flit accepted in the first cycle after the top leaves reset reaches a
-slice that is already out of reset.
+therefore leave reset two cycles after the top's own core logic. A flit passes
+three top registers (skid entry, head register and dispatch register) before
+the first slice register, the chain stage of column 0, so a flit accepted in
+the first cycle after the top leaves reset reaches a slice that is already out
+of reset.
+
+In each slice the core reset clears the chain stage's destination registers,
+the valid bits of both merge entries (the exchange register's included), the
+merge pointer, the pointers of the stream record and the two credit outputs.
+The flit bits of the stage and the entries are not reset, since nothing reads
+them without a destination or valid bit. The pointer resets to the entry that
+carries stream 0, which is the own-row entry where ``north_row`` is 0 and the
+other-row entry where it is 1, so every pointer names stream 0 after a core
+reset as the interface requires (finding R22). In the top the core reset
+clears the dispatch registers' destination bits, the credit counts and the
+credit return registers. In the two cycles in which the top is in reset and
+the slices are not, flits already in a chain can still reach a staging FIFO
+and return credits, which the top's cleared registers drop. The slices' own
+reset then empties their FIFOs, so both sides leave reset with every credit at
+the top.
 
 3 Top units
 ===========
@@ -128,16 +194,13 @@ ars_ingress               u_ingress0, 1            Two-entry skid buffer at the
                                                    west edge, slot decode into
                                                    the head register, dispatcher
                                                    with two credits per slice,
-                                                   drop of nonexistent slots
-ars_xbar                  u_xbar                   Stream registers and merge
-                                                   points of the ingress
-ars_stream_stage          u_xbar.u_stream0_column1 Column register of a stream
-                          and _column2, likewise   in its margin channel, with
-                          u_stream1                the credit return from the
-                                                   columns east of it
-ars_merge                 u_xbar.u_merge0 to 5     One entry per stream, round
-                                                   robin, boundary registers,
-                                                   stream record of the credits
+                                                   drop of nonexistent slots,
+                                                   dispatch register that drives
+                                                   the row's chain
+ars_credit_return         u_credit                 Staging credits of the six
+                                                   slices, sorted by stream and
+                                                   brought west through the
+                                                   middle channel
 ars_egress                u_egress                 Egress units of the east
                                                    margin
 ars_egress_arb            u_egress.u_arb           Request registers and counts,
@@ -163,32 +226,43 @@ ars_mbist_ctrl            u_mbist_ctrl             BIST start, done and the 24
 3.1 Ingress streams
 -------------------
 
-Slice k stands in column k mod 3. Stream 0 runs east along the south margin
-and stream 1 along the north margin, with one register per column. The head
-register of the ingress unit is the column 0 register of its stream and holds
-a flit until it is dispatched. The registers of columns 1 and 2 move every
-cycle. At the column of its slice a flit drops to the slice's merge point in
-the margin of the slice's row, crossing both slices of the column on M7 when
-the slice is in the other row. The slot is decoded between the
-skid entries and the head register, so no logic stands between an ingress
-pin and its first register.
+Slice k stands in column k mod 3, and ``u_slice0`` to ``u_slice2`` form the
+south row. Stream 0 enters the south row at ``u_slice0`` and stream 1 the
+north row at ``u_slice3``, and each runs east through the chain stage of every
+slice of its row (section 2.2). The ingress unit's dispatch register drives
+the ``flit_in_*`` pins of the row's first slice with no logic after it. Its
+destination bits are loaded in every cycle with the dispatched target or 0,
+and its slot and flit bits from the head register. Stream 0 sets
+``flit_row[c]`` for the south slice of column c and ``flit_cross[c]`` for the
+north slice, and stream 1 the opposite. A flit for a slice of the other row
+crosses the middle channel from the stage of its column to the slice facing
+it. The slot is decoded between the skid entries and the head register, so no
+logic stands between an ingress pin and its first register.
 
 The table gives the edges at which a flit for a slice in column c is loaded,
 counted from the edge that accepts it, when it meets no wait.
 
-=========== ==================================== ============================
+=========== ==================================== ==============================
 Edge        Register                             Place
-=========== ==================================== ============================
-0           Skid entry                           West edge
-1           Head register, slot decoded          West end of the margin
-1 + j       Column register j, for j = 1 to c    Margin channel, column j
-2 + c       Merge point entry                    Row margin, column c
-3 + c       Boundary register to the slice       Row margin, column c
-=========== ==================================== ============================
+=========== ==================================== ==============================
+0           Skid entry                           West margin, beside the bit's
+                                                 pin
+1           Head register, slot decoded          West margin, beside the band
+                                                 of the row's first slice
+2           Dispatch register                    West margin, beside the band,
+                                                 nearest the slice
+3 + c       Chain stage                          Slice in column c of the
+                                                 stream's row
+4 + c       Own-row merge entry, or the exchange Slice that owns the flit
+            register of the slice across
+5 + c       Staging FIFO entry                   Slice that owns the flit
+=========== ==================================== ==============================
 
-A flit therefore reaches the slice pin 4 + c cycles after it is accepted, and
-passes at least five registers before the staging FIFO, which the reset
-relationship of section 2.3 requires.
+These are the edges of the crossbar that stood in the top's margins before
+this revision, so the order rule of the interface (section 5.2), the
+reference model and the testbench's expectations stand. A flit passes the
+skid entry, the head register, the dispatch register, a chain stage and a
+merge entry before the staging FIFO.
 
 3.2 Credits and merge points
 ----------------------------
@@ -199,21 +273,48 @@ not send to slice k in the previous cycle. It looks at no state of the other
 stream. A flit with a nonexistent slot is dropped and counted in its first
 cycle in the head register.
 
-The merge point of slice k has one entry per stream and a one-bit pointer. The
-order rule is given in the interface (section 5.2). Because each stream sends
-to one slice at most every second cycle, and a waiting entry is always the
-one that the pointer names, an entry waits at most one cycle and is free when
-its stream's next flit arrives. Assertions check both. Both streams have the
-same number of registers to every merge point, so flits dispatched in the same
-cycle meet there.
+The merge point (``u_merge``) stands in the slice and has two entries and a
+one-bit pointer. The own-row entry takes the chain stage's flit, and the
+other-row entry is the exchange input register, which takes ``cross_in_*``.
+Stream 0 therefore fills the own-row entries of the south row and the
+other-row entries of the north row, and stream 1 the opposite. The merge
+point's output goes straight into the staging FIFO. The order rule is given in
+the interface (section 5.2). Because each stream sends to one slice at most
+every second cycle, and a waiting entry is always the one that the pointer
+names, an entry waits at most one cycle and is free when its stream's next
+flit arrives. Assertions check both. Both streams reach every merge point in
+the same number of cycles (table of section 3.1), so flits dispatched in the
+same cycle meet there.
 
-The merge point records the sending stream of each flit that it passes to the
-slice in a four-entry FIFO. The slice returns its credits in FIFO order, so the
-record names the owner of each credit. A credit is registered at the merge
-point and travels west through the stream's column registers and one register
-in the ingress unit. The table gives the credit loop from the dispatch cycle
-to the first cycle in which the returned credit can be spent, without waits
-in the staging FIFO.
+The merge point records which entry filled each staging entry in a four-entry
+FIFO. The staging FIFO frees its entries in order, and its registered credit
+pulse reads the record and sets ``in_credit_row`` or ``in_credit_cross``,
+each from a register. The credit return (``u_credit``) gives stream 0
+``in_credit_row`` of ``u_slice0`` to ``u_slice2`` and ``in_credit_cross`` of
+``u_slice3`` to ``u_slice5``, and stream 1 the opposite. It brings the
+credits west through the middle channel, in an arrival register beside each
+column and one more register at each channel junction, 1 + c registers for a
+slice in column c, to the return register of the ingress unit, which raises
+the count. The table follows one credit for a slice in column c from the
+dispatch cycle d, without waits in the staging FIFO.
+
+=============== ==============================================================
+Cycle           Register or step holding the flit or its credit
+=============== ==============================================================
+d               Head flit dispatched, credit taken
+d+1             Dispatch register
+d+2+c           Chain stage of column c
+d+3+c           Merge entry, pushed into the staging FIFO
+d+4+c           Head of the staging FIFO, popped by the accumulator
+d+5+c           Credit register of the staging FIFO
+d+6+c           Credit output register of the merge point
+d+7+c to d+7+2c Arrival register, then one register at each of c junctions
+d+8+2c          Return register of the ingress unit
+d+9+2c          Count raised, the credit can be spent
+=============== ==============================================================
+
+The table gives the resulting credit loop from the dispatch cycle to the first
+cycle in which the returned credit can be spent.
 
 ======= ============ ==========================================================
 Column  Loop         Limit from two credits, one stream to one slice
@@ -312,6 +413,10 @@ The slice units are listed below.
 =================== ================= ==========================================
 Unit                Instance          Function
 =================== ================= ==========================================
+ars_row_stage       u_row_stage       Chain stage of the row's ingress stream,
+                                      flit to the slice across
+ars_merge_point     u_merge           Own-row entry and exchange register, round
+                                      robin, stream record, credit outputs
 ars_stage_fifo      u_fifo            Four-flit staging FIFO, credit return
 ars_accum           u_accum           Slot table, issue, dequantize lanes, macro
                                       read, forwarding, FP32 add, write-back
@@ -451,9 +556,9 @@ view, by 10%.
 ===========
 
 The outline was computed from the synthesized cell area of the slice at 66%
-utilization and fixed at RTL freeze (run 05). Revision 1 keeps it. The table
-gives the projection that the flow's outline step reports for the revised
-slice (run 07).
+utilization and fixed at RTL freeze (run 05), and it has not changed since.
+The table gives the projection that the flow's outline step reported for the
+slice with its egress chain stage (run 07).
 
 =============================== ============ ===================================
 Item                            Value        Source
@@ -471,6 +576,10 @@ Die                             353.376 x    three columns and two rows with
                                 353.928 um   10 um channels
 =============================== ============ ===================================
 
+The ingress chain stage, the merge entries and their clock gates bring the
+slice to 15,587 registers at synthesis, and the slice's route with the chain
+band takes 70.2% of the core.
+
 The slices stand in two rows of three. The south row holds ``u_slice0`` to
 ``u_slice2`` from west to east, and the north row ``u_slice3`` to ``u_slice5``
 mirrored about the x axis. Every channel is 9.936 um across, a whole number of
@@ -478,62 +587,248 @@ sites, and the top's logic stands in the channels. Slices route on M1 to M6
 and the top on M1 to M7, whose vertical tracks cross the slices. M8 and M9
 carry power only.
 
-The first placements put every slice pin on the edge facing the middle
-channel, and the horizontal channels overflowed (run 03). In run 06 the top's
-global route overflowed by 71,044 tracks where the 288-bit egress heads met
-the merge chain in the middle channel, because a 10 um channel has about 450
-usable horizontal tracks once its own cells take M2. The chain now runs
-through the slices, and a slice's pins stand on all four edges, each bus in
-bit order so that the registers of every bus stage can stand under the pin of
-their bit. Bit i of ``chain_in`` and ``chain_out``
-stand at the same height, so the chain crosses each channel between columns on
-straight wires. The table gives the edges of a slice in its own frame and the
-top units beside them.
+Buses along the top's horizontal channels overflowed its global route, the
+egress in run 06 and the ingress streams with their register bands in run 10,
+so both ingress streams and the egress run through the slices and the
+channels carry only short straight hops between them. A slice's pins stand on
+its west, east and north edges, each bus in bit order so that the registers of
+every bus stage can stand beside the pins of their bits. Both row chains enter
+on the west edge and leave on the east edge in one band of 64 um next to the
+north edge (slice frame), which faces the middle channel in both rows. Bit i
+of each input bus stands at the same height as bit i of its output bus, so
+each chain crosses a channel between columns on straight wires. The band's
+580 pins on each edge share M4, the two chains' bits in turn. The north row
+stands half an M4 pitch off the grid so that its mirrored M4 pins meet the
+top's tracks, and M6 pins could not meet them in both rows as well, because
+the M4 and M6 track origins differ by a quarter of the M4 pitch. The exchange
+pins stand along the north edge on M3, each ``cross_out`` bit on the track
+beside the ``cross_in`` bit of the same index. The slice facing it across the
+middle channel has the same x positions, so each hop is straight but for a
+jog of one track. The table gives the edges of a slice in its own frame and
+the top's units and wires beside them.
 
-============== ================= ============================================
-Slice edge     Pins              Top units beside it
-============== ================= ============================================
-South          ``in_*``          Merge points and boundary registers of the
-                                 row, stream column registers (margin)
-East           ``chain_out_*``,  Wires to the next column, or at column 2 the
-               ``out_request``,  egress units (east margin), request and
-               ``out_grant``     grant wires to the arbiter
-West           ``chain_in_*``    Wires from the column to the west, or the
-                                 tie to 0 at column 0
-North          configuration,    Configuration and test distribution
-               BIST, scan, test  (middle channel)
-============== ================= ============================================
+============== ====================== ========================================
+Slice edge     Pins                   Top units and wires beside it
+============== ====================== ========================================
+West           ``flit_in_*`` and      Wires from the column to the west, or at
+               ``chain_in_*`` in the  column 0 the dispatch register and the
+               band, on M4            tie of ``chain_in`` to 0 (west margin)
+East           ``flit_out_*`` and     Wires to the next column, or at column 2
+               ``chain_out_*`` in the the egress units (east margin), where
+               band, on M4, and       ``flit_out_*`` stays open, and the
+               ``out_request`` and    request and grant wires to the arbiter
+               ``out_grant`` at the
+               north end
+North          Exchange pins on M3,   Exchange hops to the slice across, the
+               and the credit, row    credit return registers, configuration
+               tie, configuration,    and test distribution (middle channel)
+               BIST, scan, test,
+               clock and reset pins
+               on M5
+South          None                   Rail stacks of the margin
+============== ====================== ========================================
 
-The mirrored north row turns its south edge to the north margin and its north
-edge to the middle channel, so each margin holds the merge points of its own
-row. The east margin holds the egress units. The FIFO takes ``chain_out`` of
-``u_slice2`` and ``u_slice5`` directly, with its write enable and row select as
-the only logic after the pins, so the margin's block registers are those of
-the FIFO (7 x 284 bits) and the output register. About 340 wires cross the
-east margin vertically near y = 211 um, which its vertical tracks and M7 over
-the east column carry.
+The mirrored north row turns its north edge to the middle channel as well, so
+both rows' bands and exchange pins face each other across it. The table gives
+the top's logic and wiring in each channel.
+
+=============== ================================= ============================
+Channel         Top logic                         Wiring
+=============== ================================= ============================
+West margin     Skid entries beside their pins    Each stream's wires
+                along each row's half of the      converging on the band of
+                edge, and the head and dispatch   its row's first slice
+                registers beside the bands of
+                ``u_slice0`` and ``u_slice3``
+South and north Full rail stacks, and the control Control and scan port wires
+margins         units if placement puts them      rising on M7 over the
+                beside their pins                 slices
+Middle channel  Credit return registers, the      572 straight exchange hops
+                control units if placement puts   at each column, and the
+                them above ``u_slice1``, and      credit, request, grant,
+                egress units at its east end      configuration and test
+                                                  wires
+Between columns None                              578 straight chain wires a
+                                                  row
+East margin     Arbiter, row merge, egress FIFO   Egress bus, and about 290
+                and output register over its      chain wires across the
+                middle 200 um                     margin's middle
+=============== ================================= ============================
+
+Ingress pins stand on the west edge in bit order on M4, stream 0 from the
+south end up and stream 1 from the north end down, each to 3 um short of the
+middle of the edge. Each bit's two skid entries stand at the outer side of the
+west margin beside its pin, with their read multiplexer, so that one wire a
+bit runs from them to the head register. Only the head and dispatch registers
+of each stream (about 580 registers, about 35% of the margin's area there)
+stand beside the band of the row's first slice, level with the chain pins of
+their bits and with the dispatch register nearest the slice, so that its
+wires cross the margin straight. No ingress wire crosses between the rows.
+Each stream's skid entries, head and dispatch register together (about 1,156
+registers) would fill the stretch of margin beside its band to nearly 80%
+before the tree, hold and port buffers and the rail via stacks, so the skid
+entries stay spread along the edge (finding R23).
+
+``chain_out`` of ``u_slice2`` and ``u_slice5`` leaves the slices beside the
+middle channel's east end. The egress pins stand on M4 in bit order over the
+middle 200 um of the east edge, with ``egr_valid`` and ``egr_ready`` at its
+middle, and each bit's seven FIFO entries and output register stand in two
+rows beside its pin. The FIFO takes ``chain_out`` directly, with its write
+enable and row select as the only logic after the pins, so the margin's block
+registers are those of the FIFO (7 x 284 bits) and the output register. The
+egress units (about 2,380 registers and the FIFO's read multiplexer, about
+970 um2) spread over the middle 200 um of the east margin and the middle
+channel's east end, about 45% of that area. In the 130 um beside the two bands
+alone they would come to about 75% (finding R23). Each bit's two chain wires
+lie on either side of the middle, so about 290 wires cross the margin's middle
+vertically, and elsewhere the margin carries no vertical bus. The top's
+placement density and congestion maps of the west and east margins confirm
+these densities.
 
 The configuration slave, TAP, BIST controller, clock divider and reset
-synchronizers stand in the middle of the middle channel, above ``u_slice1``,
-so that the slices' configuration answers converge on them from both sides.
-The middle channel carries no egress now and faces the slices'
-configuration and BIST pins. In the south margin these units stood in the
-path of ingress stream 0, which overflowed there at x 100 to 124 um (run 06).
+synchronizers serve pins on M7 on the south edge under ``u_slice1`` and the
+slices' configuration, BIST and test pins on their north edges. They stand
+either beside their south pins, in the south margin, which no longer carries
+a stream, or in the middle of the middle channel above ``u_slice1``, where
+the slices' answers converge from both sides. The top's placement decides
+between the two by its density and congestion maps. The top's scan ports
+stand on M7 on the south edge, each slice scan port straight below the slice's
+own scan pin, so that their wires rise over the slices to the middle channel
+instead of running along the south margin. The global route keeps 10% of the
+tracks of M4 to M7 in reserve, since the channels' buses are long straight
+wires there, and 25% of M2 and M3, which reach the cells' pins.
 
-Ingress pins are on the west edge in bit order, stream 0 from the south end
-up and stream 1 from the north end down. Each bit's two skid entries stand in
-the west margin beside its pin, with their read multiplexer, and the head
-register stands in the stream band of its margin under the slice pin of its
-bit, where columns 1 and 2 have their stream registers. In columns 0 and 2 the
-merge points' entries for the other row's stream stand in the middle channel
-on the side of their own row, since those flits cross the other row's slice
-on M7 anyway, and the margins there hold three register bands instead of
-four. Egress pins are on the east edge in bit order, with valid and ready at
-its middle, and each bit's seven FIFO entries and output register stand in two
-rows beside its pin. The configuration, TAP, clock, reset and test pins and
-the top's scan ports stand on M7 on the south edge under ``u_slice1``, and
-each slice scan port straight below the slice's own scan pin, so that their
-wires rise over the slices to the middle channel instead of running along the
-south margin. The global route keeps 10% of the tracks of M4 to M7 in
-reserve, since the channels' buses are long straight wires there, and 25% of
-M2 and M3, which reach the cells' pins.
+8.1 Static drop of the top grid
+-------------------------------
+
+The sign-off IR check refers its percentages to 0.70 V. The top's share of the
+static drop is 1.6% (11.2 mV), and it also covers the rails of the top's own
+cells in the channels, so the path from the bumps through M9, M8 and M7 to the
+slices' M6 supply pins is held to about 1.0 to 1.2% (7.0 to 8.4 mV). Run 10
+read 8.8 to 13.0 mV at the slices' pins, so the worst pin must fall by a third
+to a half (finding R24). With no bus along the south and north margins, every
+M7 strap there feeds every rail of its net again. The grid is listed in the
+integration notes (Riseland-ARS integration notes, section 4.2).
+
+The derivation takes the kit's resistances below. The kit's RC table gives
+each layer's resistance per micron at its 0.032 um default width, from which
+the sheet resistance follows.
+
+====== ============== ========================================================
+Layer  Resistance     Source
+====== ============== ========================================================
+M6     0.380 ohm/sq   Kit's RC table, 11.86 ohm/um at 0.032 um
+M7     0.401 ohm/sq   Kit's RC table, 12.53 ohm/um at 0.032 um
+M8, M9 0.401 ohm/sq   None in the kit's RC table. The sign-off check takes
+                      M7's value, and the kit's extraction rules give 0.338
+                      and 0.356, so the figures below err high on the mesh.
+V6, V7 8.2 ohm a cut  Kit's RC table
+V8     6.3 ohm a cut  Kit's RC table
+====== ============== ========================================================
+
+The derivation rests on these assumptions:
+
+* Each slice draws 54.05 mW at the workload (run 07), which is 77.2 mA on each
+  net at 0.70 V. The top's own cells (22.0 mW) draw through the channels'
+  straps and are left out of the path to the slices.
+* The check feeds a slice's current into its 15 M6 pin straps of each net at
+  their middles, which all lie on the slice's vertical centre line, and shares
+  it by the grid's own resistance. That is 5.15 mA a pin on average, and the
+  pins of ``u_slice1`` took 4.4 to 6.5 mA on VDD in run 10.
+* The cuts of a via array conduct in parallel. M8 and M9 are taken as sheets
+  of their straps' share of the area, 1.76 / 5.6 = 31% for one net, which
+  gives 1.28 ohm/sq.
+* Each net's bumps stand on a 50 um grid with 16 um pads, the VDD columns at
+  x = 49.2 + 50i um and the VSS columns at x = 24.2 + 50i um (Riseland-ARS
+  integration notes, section 4.1).
+
+The table gives each segment at the worst pin of run 10, ``u_slice1`` on VDD,
+at 5.2 mA. Its centre line runs at x = 176.7 um, 27.5 um east of one VDD bump
+column and 22.5 um west of the next.
+
+========== ================================= ================== ============
+Segment    Path                              Resistance         Drop
+========== ================================= ================== ============
+M6         0.422 um of the 0.288 um pin      0.38 x 0.422 /     2.9 mV
+           strap, from the pin's middle to   0.288 = 0.56 ohm
+           the middle of the top's M7 strap
+V6         4 x 7 cuts at the crossing        8.2 / 28 =         1.5 mV
+                                             0.29 ohm
+M7, V7     0 to 2.8 um of the 0.544 um M7    0.2 to 1.1 ohm by  1.8 mV
+           strap (0.74 ohm/um) to the middle the crossing's
+           of an M8 strap of the net, then   place, about 0.35
+           6 x 7 cuts (0.20 ohm)             ohm at the pins
+                                             that carry most
+M8, M9     From the centre line to the bump  1.28 x 27.5 / 50   7.5 mV
+           columns on either side, 23.8 mA   = 0.70 ohm and
+           for each 50 um of line (one bump  0.57 ohm in
+           row), as strips 50 um wide        parallel, 0.32 ohm
+V8, pads   8 x 8 cuts at each M8 to M9       under 0.01 ohm a   under 0.3 mV
+           crossing, pads on two or three M9 row
+           straps
+Total                                                           about 14 mV
+========== ================================= ================== ============
+
+Run 10 read 13.0 mV at this slice's pin. The first three segments, about 6 mV,
+are much the same at every slice. The mesh segment depends on how far the
+slice's centre line runs from the bump columns of its net, as the table shows.
+Distances run from the centre line to the nearest bump column west and east,
+in um, and drops are in mV. Run 10's readings are those of the south and the
+north slice of the column at the pin that the check reports for each slice.
+
+====== ============= ====== ============= ====== ============== ==============
+Column VDD distances Mesh   VSS distances Mesh   Run 10, VDD    Run 10, VSS
+====== ============= ====== ============= ====== ============== ==============
+0      13.0 / 37.0   5.8    38.0 / 12.0   5.5    11.8, 11.3     10.6, 10.9
+1      27.5 / 22.5   7.5    2.5 / 47.5    1.4    13.0, 12.5     8.8, 9.1
+2      42.0 / 8.0    4.1    17.0 / 33.0   6.8    10.5, 10.2     11.4, 11.7
+====== ============= ====== ============= ====== ============== ==============
+
+The readings follow the mesh figures in order on both nets. A centre line
+2.5 um beside a bump column (column 1 on VSS) still drops about 3 mV in the
+mesh, because its current runs along the column to pads 50 um apart, which
+the strips leave out.
+
+At the worst pin, then, over half of the drop lies in the mesh between the
+slice's centre line and the bump columns and the rest within 3 um of the pin,
+and both come from the check feeding each slice's 77 mA on one line. The
+table gives the worst pin of each net for changes within the deck's limits.
+The figures come from a resistor model of the M6 to M9 straps of run 10's
+layout, fed as the check feeds it, which reads 0.2 to 0.5 mV above the check
+at the twelve pins that the check reports.
+
+=== ===================================================== ========= =========
+No. Change                                                VDD       VSS
+=== ===================================================== ========= =========
+0   None (run 10's grid)                                  13.7 mV   12.6 mV
+1   The top's M7 pair 0.072 um apart, the spacing of      13.1 mV   11.9 mV
+    wide M7, so that each strap's middle is 0.308 um
+    from the centre line
+2   Change 1, with M8 and M9 straps of 2.0 um, the        12.7 mV   11.6 mV
+    deck's widest, 1.0 um apart as wide straps need
+    (6.0 um pitch)
+3   Change 2, with the slice's M6 pin straps at 0.544 um, 10.3 mV   9.4 mV
+    the widest of M6, and 7 x 7 cuts under each M7 strap
+4   Change 3, with the slice's M6 pin straps every 5.4 um 8.3 mV    7.4 mV
+    on each net (30 pins a net)
+5   None to the grid, but each slice M6 pin strap given   6.5 mV    3.6 mV
+    to the slice's abstract as 11 pin shapes of 9.5 um
+=== ===================================================== ========= =========
+
+No change to the top's straps alone meets 7.0 to 8.4 mV, because the mesh
+segment by itself comes to 7.5 mV at column 1. The strap change that meets it
+is change 4, at 8.3 mV on VDD, the top of the range. It raises the slice's M6
+supply straps from 5.3% to 20% of the layer and needs a new slice route and
+sign-off. Change 5 keeps both grids and changes only the slice's abstract.
+The slice draws its current along the whole width of every strap, and with
+its pins given as pieces the check feeds it there too, so the mesh carries
+each slice's current as a sheet. The worst pin is then at the west end of
+``u_slice0`` and ``u_slice3``, which reach 39 um beyond the first VDD bump
+column. Their 4.56 uA/um2 drops 1.28 ohm x 4.56 uA/um2 x (39 um)^2 / 2 =
+4.5 mV across that stretch of M8, and the crowding into the pads adds about
+2 mV, so the pin reads about 6.5 mV. Elsewhere the pins read about 4 mV or
+less, which leaves the channel rails at least 4.7 mV of the share. The plan is
+change 5, provided that the check feeds each pin shape at its middle as it
+feeds each strap now, which one top IR check on the new slice abstract shows,
+and change 4 otherwise. The top's sign-off IR check decides, with the drop at
+the slices' pins reported in its run record.
