@@ -116,3 +116,11 @@ CHECK_SIMULATOR ?= poppy sim -f {files} --top {top} --seed 1 -nospecify --thread
 
 # The timer runs scripts/flat_timing.tcl, one session for each corner.
 CHECK_TIMER     ?= laypnr -no_init -no_splash -threads $(THREADS) -exit {script}
+
+# ----------------------------------------------------------------------------
+# RTL benches
+# ----------------------------------------------------------------------------
+
+# The simulator runs an RTL bench in four states.
+#   $(1) file list  $(2) bench  $(3) macros to define  $(4) plusargs
+rtl_sim = poppy sim -f $(1) --top $(2) --seed 1 --threads $(THREADS) $(addprefix +define+,$(3)) $(4)
