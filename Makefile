@@ -14,7 +14,7 @@ THREADS    ?= 8
 all: place
 
 help:
-	@echo "targets: synth-slice place-slice route-slice gds-slice eco-slice views-slice synth-top place-top route-top gds-top eco-top layout equiv-slice equiv-top equiv-slice-final equiv-top-final picture-routed views signoff signoff-slice signoff-top test"
+	@echo "targets: synth-slice place-slice route-slice gds-slice eco-slice views-slice synth-top place-top route-top gds-top eco-top layout equiv-slice equiv-top equiv-slice-final equiv-top-final picture-routed views signoff signoff-slice signoff-top slice-bench bench-monitor test"
 
 # ----------------------------------------------------------------------------
 # Checks run on every landing
@@ -27,7 +27,7 @@ FUNCTION_SLICE_CHECKS ?= lock,design,bench,mutants,coverage
 .PHONY: test model-test function-slice function-top early-slice early-top flow-test
 
 # The three groups run side by side; the flow keeps its own order.
-test: model-test
+test: model-test slice-bench bench-monitor
 	$(MAKE) -j3 --output-sync=target function-top function-slice flow-test
 
 model-test:
@@ -52,7 +52,7 @@ early-top: place-top
 FLOW_STEPS := synth-slice equiv-slice place-slice early-slice abstract-slice \
               route-slice gds-slice views-slice check-routed-slice equiv-slice-final \
               synth-top equiv-top place-top early-top check-floorplan \
-              route-top gds-top check-routed-top equiv-top-final
+              route-top gds-top eco-top check-routed-top equiv-top-final
 
 flow-test:
 	$(MAKE) -j1 $(FLOW_STEPS)
@@ -68,7 +68,7 @@ layout: views-slice eco-top
 # ----------------------------------------------------------------------------
 
 ROUTED_SUMMARY_SLICE ?= $(BUILD)/slice/reports/asap7/ars_slice/base/routed.txt
-ROUTED_SUMMARY_TOP   ?= $(BUILD)/top/reports/asap7/ars_top/base/routed.txt
+ROUTED_SUMMARY_TOP   ?= $(BUILD)/top/reports/asap7/ars_top/eco/routed.txt
 
 .PHONY: check-routed-slice check-routed-top
 
@@ -77,6 +77,47 @@ check-routed-slice:
 
 check-routed-top:
 	python3 scripts/check_routed.py --level top --summary $(ROUTED_SUMMARY_TOP) --pending signoff/pending
+
+# ----------------------------------------------------------------------------
+# RTL benches
+# ----------------------------------------------------------------------------
+
+BENCH_WORK        ?= $(BUILD)/bench
+BENCH_RTL         := $(sort $(wildcard rtl/*.sv))
+BENCH_MODELS      := tb/cells/icg_model.sv models/fakeregfile_128x64.sv
+SLICE_BENCH_FILES := $(BENCH_MODELS) $(BENCH_RTL) tb/ars_slice_tb.sv
+TOP_BENCH_FILES   := $(BENCH_MODELS) $(BENCH_RTL) tb/ars_tb_pkg.sv tb/ars_tb.sv
+
+# A run passes when the simulator exits cleanly and the bench prints BENCH
+# PASS. The top bench reports its own failures and still exits cleanly.
+#   $(1) log  $(2) simulator command
+bench_run = if $(2) < /dev/null > $(1) 2>&1 && grep -q '^BENCH PASS' $(1); then \
+              echo "pass  $(1)"; else echo "FAIL  $(1)"; tail -n 5 $(1); failed=1; fi
+
+.PHONY: slice-bench bench-monitor
+
+# the slice bench once for each row tie
+slice-bench:
+	@mkdir -p $(BENCH_WORK)/slice
+	@printf '%s\n' $(SLICE_BENCH_FILES) > $(BENCH_WORK)/slice/files.f
+	@failed=0; \
+	for row in 0 1; do \
+	  $(call bench_run,$(BENCH_WORK)/slice/north_row$$row.log,$(call rtl_sim,$(BENCH_WORK)/slice/files.f,ars_slice_tb,,+north_row=$$row)); \
+	done; \
+	exit $$failed
+
+# the top bench's runs with the monitor of the slice pins
+bench-monitor:
+	@mkdir -p $(BENCH_WORK)/monitor
+	@printf '%s\n' $(TOP_BENCH_FILES) > $(BENCH_WORK)/monitor/files.f
+	@python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' \
+	  > $(BENCH_WORK)/monitor/runs.txt
+	@failed=0; \
+	while read -r args; do \
+	  name=$${args%% *}; name=$${name#+test=}; \
+	  $(call bench_run,$(BENCH_WORK)/monitor/$$name.log,$(call rtl_sim,$(BENCH_WORK)/monitor/files.f,ars_tb,ARS_TB_SLICE_MONITOR,$$args)); \
+	done < $(BENCH_WORK)/monitor/runs.txt; \
+	exit $$failed
 
 # ----------------------------------------------------------------------------
 # Tool-specific rules

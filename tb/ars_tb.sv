@@ -303,12 +303,27 @@ module ars_tb;
   // slots whose blocks were lost to a core reset
   bit            stale_slot          [SLOTS];
 
+`ifdef ARS_TB_SLICE_MONITOR
   // Flits in the order in which they entered their staging FIFOs, taken from
   // the slice pins, for runs in which every flit finishes a block.
   typedef struct packed {
     int slice;
     int slot;
   } staged_t;
+`else
+  // Flits in the order in which the ingress pins took them, for runs in
+  // which every flit finishes a block. The top's ports do not show how the
+  // two streams meet at a merge point, but a slice keeps the order of each
+  // stream's own flits.
+  typedef struct packed {
+    int slice;
+    int stream;
+    int slot;
+  } staged_t;
+
+  // cycle in which the ingress pins last took a flit of each slot
+  longint        taken_cycle         [SLOTS];
+`endif
 
   staged_t       staged_order        [$];
   bit            staged_order_on;
@@ -530,6 +545,7 @@ module ars_tb;
     directed_slot[slot] = 1'b1;
   endfunction
 
+`ifdef ARS_TB_SLICE_MONITOR
   // blocks of one slice leave in the order of their flits at the staging FIFO
   function automatic void staged_order_observe(input int slot);
     int slice;
@@ -548,6 +564,45 @@ module ars_tb;
       fail($sformatf("block of slot %0d, but no flit of slice %0d was seen entering its staging FIFO", slot, slice));
     end
   endfunction
+`else
+  // blocks of one slice from one stream leave in the order of their flits
+  function automatic void staged_order_observe(input int slot);
+    int found;
+    found = -1;
+    for (int index = 0; index < staged_order.size(); index++) begin
+      if (staged_order[index].slot == slot) begin
+        found = index;
+        break;
+      end
+    end
+    if (found < 0) begin
+      if (staged_order_on) begin
+        fail($sformatf("block of slot %0d, but no flit of it was taken at the ingress pins", slot));
+      end
+      return;
+    end
+    for (int index = 0; index < found; index++) begin
+      if (staged_order[index].slice == staged_order[found].slice &&
+          staged_order[index].stream == staged_order[found].stream) begin
+        fail($sformatf("block of slot %0d leaves slice %0d before the block of slot %0d, which stream %0d sent first",
+                       slot, staged_order[found].slice, staged_order[index].slot, staged_order[found].stream));
+        break;
+      end
+    end
+    staged_order.delete(found);
+  endfunction
+
+  function automatic void staged_order_taken(input int stream, input int slot);
+    staged_t staged;
+    taken_cycle[slot] = cycle;
+    if (staged_order_on) begin
+      staged.slice  = slot % SLICES;
+      staged.stream = stream;
+      staged.slot   = slot;
+      staged_order.push_back(staged);
+    end
+  endfunction
+`endif
 
   task automatic check_block(input logic [287:0] block);
     int           slot;
@@ -665,6 +720,9 @@ module ars_tb;
     if (!item.manual) begin
       add_contribution(slot, item.flit);
     end
+`ifndef ARS_TB_SLICE_MONITOR
+    staged_order_taken(stream, slot);
+`endif
   endtask
 
   function automatic bit item_ready(input flit_item_t item);
@@ -1207,6 +1265,27 @@ module ars_tb;
   endtask
 
   // ==========================================================================
+  // Core reset with a flit in a given register
+  // ==========================================================================
+
+  // core reset asserted by the model once a register holds a flit
+  localparam int HOLD_STAGE    = 0;
+  localparam int HOLD_EXCHANGE = 1;
+  localparam int HOLD_OWN_ROW  = 2;
+
+  int           reset_hold_kind;
+  int           reset_hold_slice;
+  int           reset_hold_busy;
+  bit [SLICES-1:0] reset_stages;
+  bit [SLICES-1:0] reset_exchange;
+  bit [SLICES-1:0] reset_own_row;
+
+  // The monitor reads the slice pins inside the design, so it is compiled
+  // only with ARS_TB_SLICE_MONITOR. Without it the bench sees the top's
+  // ports alone.
+`ifdef ARS_TB_SLICE_MONITOR
+
+  // ==========================================================================
   // Slice ingress pins
   // ==========================================================================
 
@@ -1335,18 +1414,6 @@ module ars_tb;
   int           merge_meetings       [SLICES];
   bit           meeting_pending      [SLICES];
   int           meeting_first        [4];
-
-  // core reset asserted by the model once a register holds a flit
-  localparam int HOLD_STAGE    = 0;
-  localparam int HOLD_EXCHANGE = 1;
-  localparam int HOLD_OWN_ROW  = 2;
-
-  int           reset_hold_kind;
-  int           reset_hold_slice;
-  int           reset_hold_busy;
-  bit [SLICES-1:0] reset_stages;
-  bit [SLICES-1:0] reset_exchange;
-  bit [SLICES-1:0] reset_own_row;
 
 `ifdef ARS_TB_RTL_PROBES
   bit   [1:0]   probe_waiting        [SLICES];
@@ -1640,9 +1707,93 @@ module ars_tb;
     end
   endtask
 
+`else
+
+  // ==========================================================================
+  // Ingress chain timing
+  // ==========================================================================
+
+  // A flit that meets no wait in the dispatcher is in the chain stage of
+  // column j of its stream's row 3 + j cycles after the ingress pin took it,
+  // and in the merge entry of its slice, in column c, at 4 + c. The core
+  // reset is asserted by these counts, since the registers themselves are
+  // not seen. A flit held back for a credit is then a register behind.
+  localparam int CHAIN_AGES = 7;
+
+  int              chain_slot [2][CHAIN_AGES];
+  bit [SLICES-1:0] due_stages;
+  bit [SLICES-1:0] due_exchange;
+  bit [SLICES-1:0] due_own_row;
+
+  function automatic void chain_registers();
+    int slot;
+    int slice;
+    int column;
+    due_stages   = '0;
+    due_exchange = '0;
+    due_own_row  = '0;
+    for (int stream = 0; stream < 2; stream++) begin
+      for (int age = 0; age < CHAIN_AGES; age++) begin
+        slot = chain_slot[stream][age];
+        if (slot < 0) begin
+          continue;
+        end
+        slice  = slot % SLICES;
+        column = slice % 3;
+        if (age >= 3 && age <= 3 + column) begin
+          due_stages[3 * stream + age - 3] = 1'b1;
+        end
+        if (age == 4 + column) begin
+          if (slice / 3 == stream) begin
+            due_own_row[slice] = 1'b1;
+          end else begin
+            due_exchange[slice] = 1'b1;
+          end
+        end
+      end
+    end
+  endfunction
+
+  task automatic chain_cycle();
+    int  busy;
+    bit  held;
+    for (int stream = 0; stream < 2; stream++) begin
+      for (int age = CHAIN_AGES - 1; age > 0; age--) begin
+        chain_slot[stream][age] = chain_slot[stream][age - 1];
+      end
+      chain_slot[stream][0] = -1;
+      if (ingress_pending[stream] && int'(ingress_item[stream].flit[287:280]) < SLOTS) begin
+        chain_slot[stream][0] = int'(ingress_item[stream].flit[287:280]);
+      end
+    end
+    chain_registers();
+    if (reset_hold_kind >= 0 && rst_n === 1'b1) begin
+      busy = $countones(due_stages) + $countones(due_exchange) + $countones(due_own_row);
+      case (reset_hold_kind)
+        HOLD_STAGE:    held = due_stages[reset_hold_slice];
+        HOLD_EXCHANGE: held = due_exchange[reset_hold_slice];
+        HOLD_OWN_ROW:  held = due_own_row[reset_hold_slice];
+        default:       held = 1'b0;
+      endcase
+      if (held && busy >= reset_hold_busy) begin
+        rst_n           = 1'b0;
+        reset_hold_kind = -1;
+        reset_stages    = due_stages;
+        reset_exchange  = due_exchange;
+        reset_own_row   = due_own_row;
+      end
+    end
+  endtask
+
+`endif
+
   always @(negedge core_clk) begin
     if (!finished) begin
+`ifdef ARS_TB_SLICE_MONITOR
       slice_cycle();
+`else
+      chain_cycle();
+`endif
       monitor_cycle();
       egress_cycle();
       ready_run_cycle();
@@ -2094,6 +2245,7 @@ module ars_tb;
       precede_slot[slot]   = -1;
     end
     staged_order_on       = 1'b0;
+`ifdef ARS_TB_SLICE_MONITOR
     credit_tags.delete();
     for (int slice = 0; slice < SLICES; slice++) begin
       slice_armed[slice]        = 1'b0;
@@ -2129,6 +2281,16 @@ module ars_tb;
     for (int index = 0; index < 4; index++) begin
       meeting_first[index] = 0;
     end
+`else
+    for (int stream = 0; stream < 2; stream++) begin
+      for (int age = 0; age < CHAIN_AGES; age++) begin
+        chain_slot[stream][age] = -1;
+      end
+    end
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      taken_cycle[slot] = 0;
+    end
+`endif
     reset_hold_kind       = -1;
     reset_hold_slice      = 0;
     reset_hold_busy       = 0;
@@ -3418,22 +3580,26 @@ module ars_tb;
     int     slice;
     int     first;
     int     second;
-    int     met [SLICES];
     longint start;
+`ifdef ARS_TB_SLICE_MONITOR
+    int     met [SLICES];
     for (slice = 0; slice < SLICES; slice++) begin
       if (merge_sent[slice] || !slice_armed[slice]) begin
         fail($sformatf("the pairs after the core reset find u_slice%0d not fresh from its reset", slice));
       end
     end
+`endif
     for (int slot = 0; slot < 3 * SLICES && !finished; slot++) begin
       set_fanin(slot, 1);
       stale_slot[slot] = 1'b0;
     end
     staged_order_on = 1'b1;
     for (int round = 0; round < 2 && !finished; round++) begin
+`ifdef ARS_TB_SLICE_MONITOR
       for (slice = 0; slice < SLICES; slice++) begin
         met[slice] = merge_meetings[slice];
       end
+`endif
       start = cycle + 3;
       if (round == 1) begin
         for (int index = 0; index < SLICES; index++) begin
@@ -3450,12 +3616,22 @@ module ars_tb;
         queue_random(1, SLICES + slice, start);
       end
       wait_drained();
+`ifdef ARS_TB_SLICE_MONITOR
       for (slice = 0; slice < SLICES; slice++) begin
         if (merge_meetings[slice] == met[slice]) begin
           fail($sformatf("round %0d: the pair for u_slice%0d (north_row %0d) never filled both merge entries in one cycle",
                          round, slice, slice / 3));
         end
       end
+`else
+      // a pair taken in one cycle meets at the merge point
+      for (slice = 0; slice < SLICES; slice++) begin
+        if (taken_cycle[slice] != taken_cycle[SLICES + slice]) begin
+          fail($sformatf("round %0d: the ingress pins took the pair for slice %0d in cycles %0d and %0d",
+                         round, slice, taken_cycle[slice], taken_cycle[SLICES + slice]));
+        end
+      end
+`endif
     end
     staged_order_on = 1'b0;
     if (staged_order.size() != 0) begin
@@ -3671,18 +3847,22 @@ module ars_tb;
   // mid-traffic with the pointer at either stream, and each slice's blocks
   // must leave in the order that its merge point gave.
   task automatic config_crossbar_traffic();
-    int     first_before [4];
     int     slices [2];
-    bit     done;
     longint start;
+`ifdef ARS_TB_SLICE_MONITOR
+    int     first_before [4];
+    bit     done;
+`endif
     for (int slot = 0; slot < 48 && !finished; slot++) begin
       if (fanin_model[slot] != 1) begin
         set_fanin(slot, 1);
       end
     end
+`ifdef ARS_TB_SLICE_MONITOR
     for (int index = 0; index < 4; index++) begin
       first_before[index] = meeting_first[index];
     end
+`endif
     staged_order_on = 1'b1;
     for (int batch = 0; batch < 6 && !finished; batch++) begin
       start = cycle + 4;
@@ -3695,6 +3875,9 @@ module ars_tb;
         start = start + longint'($urandom_range(4, 2));
       end
       wait_drained();
+
+      // the meetings are counted on the slice pins, so without them every batch runs
+`ifdef ARS_TB_SLICE_MONITOR
       done = 1'b1;
       for (int index = 0; index < 4; index++) begin
         done = done && meeting_first[index] >= first_before[index] + 3;
@@ -3702,12 +3885,14 @@ module ars_tb;
       if (done) begin
         break;
       end
+`endif
     end
     staged_order_on = 1'b0;
     if (staged_order.size() != 0) begin
       fail($sformatf("%0d flits entered staging FIFOs without a block", staged_order.size()));
       staged_order.delete();
     end
+`ifdef ARS_TB_SLICE_MONITOR
     for (int index = 0; index < 4; index++) begin
       $display("config: %0d meetings in mid-traffic in the %s row with stream %0d first",
                meeting_first[index] - first_before[index], (index < 2) ? "south" : "north", index % 2);
@@ -3716,6 +3901,7 @@ module ars_tb;
                        (index < 2) ? "south" : "north", index % 2));
       end
     end
+`endif
   endtask
 
   task automatic config_special_values();
@@ -4232,6 +4418,12 @@ module ars_tb;
   localparam int    INGRESS_RESETS = 3 * SLICES;
   localparam string HOLD_NAMES [3] = '{"chain stage", "exchange register", "own-row entry"};
 
+`ifdef ARS_TB_SLICE_MONITOR
+  localparam string HELD_WORDS = "flits in";
+`else
+  localparam string HELD_WORDS = "flits due by the cycle counts in";
+`endif
+
   function automatic string slice_bits(input bit [SLICES-1:0] bits);
     string text;
     text = "";
@@ -4278,8 +4470,8 @@ module ars_tb;
       stages   = stages | reset_stages;
       exchange = exchange | reset_exchange;
       own_row  = own_row | reset_own_row;
-      $display("reset_core: ingress reset %0d, flits in the stages %s, exchange registers %s, own-row entries %s of slices 0 to 5",
-               index, slice_bits(reset_stages), slice_bits(reset_exchange), slice_bits(reset_own_row));
+      $display("reset_core: ingress reset %0d, %s the stages %s, exchange registers %s, own-row entries %s of slices 0 to 5",
+               index, HELD_WORDS, slice_bits(reset_stages), slice_bits(reset_exchange), slice_bits(reset_own_row));
 
       // the flits presented are withdrawn, so the pointers stay at stream 0
       wait_cycles(3);
@@ -4669,10 +4861,12 @@ module ars_tb;
       fail("bist_fault needs +sram_fault_inst");
     end
     $display("blocks checked: %0d", blocks_checked);
+`ifdef ARS_TB_SLICE_MONITOR
     if (merge_meetings.sum() > 0) begin
       $display("merge points: %0d meetings, first from stream 0 or 1: south %0d %0d, north %0d %0d",
                merge_meetings.sum(), meeting_first[0], meeting_first[1], meeting_first[2], meeting_first[3]);
     end
+`endif
     if (order_blocks > 0) begin
       $display("egress order: %0d blocks checked after holds, %0d windows run to the end", order_blocks,
                order_windows);
