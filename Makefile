@@ -50,7 +50,7 @@ early-top: place-top
 # clock insertion delay. Each level's routed result is held to the open
 # items, and its last netlist is proved equal to the RTL.
 FLOW_STEPS := synth-slice equiv-slice place-slice early-slice abstract-slice \
-              route-slice gds-slice views-slice check-routed-slice equiv-slice-final \
+              route-slice gds-slice eco-slice views-slice check-routed-slice equiv-slice-final \
               synth-top equiv-top place-top early-top check-floorplan \
               route-top gds-top eco-top check-routed-top equiv-top-final
 
@@ -67,7 +67,7 @@ layout: views-slice eco-top
 # Routed results against the open items
 # ----------------------------------------------------------------------------
 
-ROUTED_SUMMARY_SLICE ?= $(BUILD)/slice/reports/asap7/ars_slice/base/routed.txt
+ROUTED_SUMMARY_SLICE ?= $(BUILD)/slice/reports/asap7/ars_slice/eco/routed.txt
 ROUTED_SUMMARY_TOP   ?= $(BUILD)/top/reports/asap7/ars_top/eco/routed.txt
 
 .PHONY: check-routed-slice check-routed-top

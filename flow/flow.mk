@@ -137,7 +137,11 @@ SLICE_ECO_REPORT := $(SLICE_WORK)/reports/asap7/ars_slice/eco
 ECO_SETUP_MARGIN ?= 3
 ECO_HOLD_MARGIN  ?= 3
 
-eco-slice: $(SLICE_RESULTS)/6_final.odb
+# The route report is the ECO's last file, so an ECO that stopped part way
+# runs again.
+eco-slice: $(SLICE_ECO)/6_final.odb
+
+$(SLICE_ECO)/6_final.odb $(SLICE_ECO_REPORT)/routed.txt &: $(SLICE_RESULTS)/6_final.odb $(call FLOW_FORCE,eco-slice)
 	rm -rf $(SLICE_ECO) $(SLICE_ECO_REPORT)
 	@mkdir -p $(SLICE_ECO) $(SLICE_ECO_REPORT)
 	cp -p $(SLICE_RESULTS)/6_final.odb $(SLICE_ECO)/6_0_routed.odb
@@ -157,8 +161,8 @@ eco-slice: $(SLICE_RESULTS)/6_final.odb
 	@cat $(SLICE_ECO_REPORT)/routed.txt
 
 # Views of the routed slice for the top, one session a corner as above, from
-# the ECO's database where there is one.
-SLICE_VARIANT = $(if $(wildcard $(SLICE_ECO)/6_final.odb),eco,base)
+# the ECO's database.
+SLICE_VARIANT = eco
 
 SLICE_VIEWS_FILES := $(SLICE_WORK)/views/ars_slice.lef \
                      $(foreach corner,slow typ fast,$(SLICE_WORK)/views/ars_slice_$(corner).lib \
@@ -166,7 +170,7 @@ SLICE_VIEWS_FILES := $(SLICE_WORK)/views/ars_slice.lef \
 
 views-slice: $(SLICE_VIEWS_FILES)
 
-$(SLICE_VIEWS_FILES) &: $(SLICE_RESULTS)/6_final.odb $(call FLOW_FORCE,views-slice)
+$(SLICE_VIEWS_FILES) &: $(SLICE_ECO)/6_final.odb $(call FLOW_FORCE,views-slice)
 	@mkdir -p $(SLICE_WORK)/views
 	for corner in slow typ fast; do \
 	  $(SLICE_FLOW) FLOW_VARIANT=$(SLICE_VARIANT) run RUN_SCRIPT=$(ROOT)/flow/abstract.tcl CORNERS=$$corner \
