@@ -16,16 +16,9 @@ set eco_window       [expr {0.5 * 5000 - 0.40 * 5000}]
 set eco_scan_budget  [expr {2.0 * $eco_period - 0.5 * $eco_period - $eco_window}]
 set_output_delay {*}$eco_core_outside -max $eco_scan_budget [get_ports scan_out*]
 
-# The ECO moves each top chain's output latch beside its port (the ECO hook
-# of the top), so that the wire across the die comes before the latch. That
-# wire then runs from a rising-edge flop to the latch, which closes on the
-# next rising edge of the 5 ns shift clock, as sign-off's shift mode times
-# it; the functional period of the layout SDC would hold it to 0.9 ns. These
-# pins see only shift data (scan_en selects their flops' scan inputs, and
-# func, capture and bist false-path the scan outputs), and the routed scan
-# shift simulation clocks every chain through them.
-set eco_latch_pins [get_pins -quiet scan_lockup_*_out/D]
-if {[llength $eco_latch_pins]} {
-  set_multicycle_path 2 -setup -to $eco_latch_pins
-  set_multicycle_path 1 -hold  -to $eco_latch_pins
-}
+# The chains' output latches get no multicycle here. With setup relaxed to
+# two periods and hold brought back by one, the ECO read +12.5 ps of hold at
+# chain 6's latch where sign-off's modes read -14.1 ps (run 11), so the
+# repair never reached it. At one functional period the wire from a chain's
+# last flop to its latch beside the port is timed tighter than shift needs,
+# and its hold as sign-off times it.

@@ -672,8 +672,9 @@ entries stay spread along the edge (finding R23).
 ``chain_out`` of ``u_slice2`` and ``u_slice5`` leaves the slices beside the
 middle channel's east end. The egress pins stand on M4 in bit order over the
 middle 200 um of the east edge, with ``egr_valid`` and ``egr_ready`` at its
-middle, and each bit's seven FIFO entries and output register stand in two
-rows beside its pin. The FIFO takes ``chain_out`` directly, with its write
+middle and the middle 12 um otherwise left to the chain wires that cross it,
+and each bit's seven FIFO entries and output register stand in two rows
+beside its pin. The FIFO takes ``chain_out`` directly, with its write
 enable and row select as the only logic after the pins, so the margin's block
 registers are those of the FIFO (7 x 284 bits) and the output register. The
 egress units (about 2,380 registers and the FIFO's read multiplexer, about
@@ -687,11 +688,12 @@ these densities.
 
 The configuration slave, TAP, BIST controller, clock divider and reset
 synchronizers serve pins on M7 on the south edge under ``u_slice1`` and the
-slices' configuration, BIST and test pins on their north edges. They stand
-either beside their south pins, in the south margin, which no longer carries
-a stream, or in the middle of the middle channel above ``u_slice1``, where
-the slices' answers converge from both sides. The top's placement decides
-between the two by its density and congestion maps. The top's scan ports
+slices' configuration, BIST and test pins on their north edges. Left to the
+top's placement without a fence, they stand in the middle channel from x 40
+to 330 um, beside the slices' configuration and BIST pins, where the slices'
+answers converge from both sides, and only the ``cfg_phase`` register stands
+beside its south pin. The placement's congestion map shows no overflow
+there, so no region holds them. The top's scan ports
 stand on M7 on the south edge, each slice scan port straight below the slice's
 own scan pin, so that their wires rise over the slices to the middle channel
 instead of running along the south margin. The global route keeps 10% of the

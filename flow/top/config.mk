@@ -47,10 +47,10 @@ export PRE_GLOBAL_ROUTE_TCL             = $(FLOW_DIR)/top/grt_repair.tcl
 
 export PRE_IO_PLACEMENT_TCL             = $(FLOW_DIR)/top/pins.tcl
 
-# The south pins on M7 rise straight over a slice, and the ingress and egress
-# pins reach registers beside them. Port buffers would stand in the margins
-# and turn every M7 pin's wire down through the margin's horizontal tracks.
-export DONT_BUFFER_PORTS                = 1
+# Every port gets a buffer beside it: sign-off's electrical check fails a
+# port that meets logic with no buffer between (38 ports in run 11 without
+# them), and the input buffers give the ingress inputs part of the delay
+# that their hold needs.
 export IO_PLACER_H                      = M4
 export IO_PLACER_V                      = M5
 
@@ -64,6 +64,8 @@ export GPL_ROUTABILITY_DRIVEN           = 1
 export PLACE_DENSITY                    = 0.70
 export PRE_GLOBAL_PLACE_TCL             = $(FLOW_DIR)/top/stacks.tcl
 export POST_GLOBAL_PLACE_TCL            = $(FLOW_DIR)/top/global_placed.tcl
+export PRE_DETAIL_PLACE_TCL             = $(FLOW_DIR)/top/scan_ports.tcl
+export POST_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_DIR)/top/scan_ports.tcl
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_DIR)/dont_use.tcl
 
 # ----------------------------------------------------------------------------
