@@ -32,14 +32,15 @@ ECO_MARKER_ROUNDS ?= 4
 # the 20,646 nets that it had to route again (run 08), so it stays off.
 ECO_REPAIR_DESIGN ?= 0
 # Sign-off read 2.3 ps of hold missed on a cfg_clk path where the ECO's own
-# timing had +2.9 ps at FF (run 08), so the top's ECO keeps 4 ps of hold and
-# 10 ps of setup in hand, and the second, fast-corner session 6 ps of hold.
-# Every ingress input needs hold buffers against the budgets' reference
-# register, and with 5 and 10 ps they came to 7.55% of the top's cell area
-# against the 7% limit (run 11).
+# timing had +2.9 ps at FF (run 08), so the top's ECO keeps 5 ps of hold and
+# 10 ps of setup in hand, and the second, fast-corner session 10 ps of hold:
+# with 6 ps there, sign-off read 0.2 ps of hold missed at FF on a slice's
+# configuration answer that the ECO read at +6.0 ps (run 11). With the ports
+# buffered, the hold buffers stay within the 7% of the top's cell area that
+# they came to exceed without port buffers (7.55%, run 11).
 TOP_ECO_SETUP_MARGIN ?= 10
-TOP_ECO_HOLD_MARGIN  ?= 4
-TOP_ECO_FAST_HOLD_MARGIN ?= 6
+TOP_ECO_HOLD_MARGIN  ?= 5
+TOP_ECO_FAST_HOLD_MARGIN ?= 10
 # The first session repairs twice, the second time on the wires that the
 # router drew for the first round's new and resized cells (run 09).
 TOP_ECO_REPAIR_ROUNDS ?= 2

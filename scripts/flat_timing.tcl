@@ -33,9 +33,36 @@ link_design ars_top
 if {$::env(FLAT_PROPAGATED)} {
   set ::clock_tree_built 1
 }
+
+# Sign-off times the top with the slices as macros, so its mean clock
+# arrival, and the reference register of every port budget, are the top's
+# own registers'. Here the slices' registers are in the netlist too, and
+# counted in, they moved the reference 68 ps later and read hold misses at
+# the ports that sign-off does not (run 11). While the SDCs are read, the
+# register list that the mean is taken over leaves them out.
+set ::flat_top_registers 0
+if {[info commands ::all_registers_of_design] eq ""} {
+  rename ::all_registers ::all_registers_of_design
+  proc ::all_registers {args} {
+    set found [::all_registers_of_design {*}$args]
+    if {!$::flat_top_registers} {
+      return $found
+    }
+    set own {}
+    foreach object $found {
+      if {![string match "u_slice*" [get_full_name $object]]} {
+        lappend own $object
+      }
+    }
+    return $own
+  }
+}
+
 foreach {mode sdc} $::env(FLAT_MODES) {
   set_mode $mode
+  set ::flat_top_registers 1
   read_sdc $sdc
+  set ::flat_top_registers 0
   define_scene $mode -mode $mode -liberty $libs
   if {$mode eq "bist"} {
     set bist_active [get_cells -hierarchical *bist_active_q*]
