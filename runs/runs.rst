@@ -276,6 +276,67 @@ macros.
      - 7,442
      - `10_scan_wires`_
 
+   * - 11
+     - slice
+     - placement
+     - +14.2
+     - 0
+     - +2.8
+     - 8 edges
+     - not routed
+     - 10,098
+     - `11_ingress_revision`_
+   * - 11
+     - slice
+     - detailed route (0 markers)
+     - -7.4
+     - -36.8
+     - +1.0
+     - 0
+     - 0
+     - 10,647
+     - `11_ingress_revision`_
+   * - 11
+     - slice
+     - ECO stage (sign-off: met)
+     - -0.5
+     - -0.5
+     - +1.0
+     - 0
+     - 0
+     - 10,644
+     - `11_ingress_revision`_
+   * - 11
+     - top
+     - placement
+     - +115.5
+     - 0
+     - +2.8
+     - 1
+     - not routed
+     - 3,242
+     - `11_ingress_revision`_
+   * - 11
+     - top
+     - detailed route (0 markers, 1 call)
+     - +73.9
+     - 0
+     - -65.2
+     - 2
+     - 0
+     - 3,334
+     - `11_ingress_revision`_
+   * - 11
+     - top
+     - ECO stage
+     - -0.0
+     - 0
+     - +7.6
+     - 2
+     - 0
+     - 3,562
+     - `11_ingress_revision`_
+
 .. _01_first_synthesis: 01_first_synthesis.rst
 .. _02_first_placement: 02_first_placement.rst
 .. _03_crossbar_rework: 03_crossbar_rework.rst
@@ -286,3 +347,4 @@ macros.
 .. _08_top_closure: 08_top_closure.rst
 .. _09_top_grid_and_eco: 09_top_grid_and_eco.rst
 .. _10_scan_wires: 10_scan_wires.rst
+.. _11_ingress_revision: 11_ingress_revision.rst
