@@ -14,35 +14,34 @@ between and around them. core_clk runs at 1.11 GHz at the SS corner (0.63 V,
 the internal structure in the Riseland-ARS specification. The figures below
 are those needed to place, connect, supply and test the block.
 
-The top's figures are from the whole sign-off run of run 10 (flow of
-commit cc882c0), made on the routed top after its ECO stage, whose route has
-0 router markers; the release run of release 1.0 (commit cf55b44) was made
-on run 08's layout, whose figures the README keeps. Sections that name run
-08 or run 09 describe those layouts and were not traced again on run 10's.
-The top is not signed off: the run 10 sign-off run left the checks listed
-below open, each held with its reason among the open items of the sign-off
-configuration.
+The top's figures are from run 11 (flow of commit cc380eb), routed after its
+ECO stage with 0 router markers, and from the whole sign-off run on that
+layout. The release run of release 1.0 (commit cf55b44) was made on run 08's
+layout, whose figures the README keeps. Sections that name an earlier run
+describe that run's layout and were not traced again on run 11's. After the
+ECO stage the top has about 22,100 placed cells, and hold buffers take 6.35%
+of its cell area (project check, limit 7%).
+
+The top is not signed off. The whole run of run 11 passed every check that
+it reached, as listed below for the checks that the earlier runs had left
+open, but it was stopped after its sdc check, so drc, mutants, faults,
+goals, levels and record were not run. Its drop figures also leave out the
+slices' current (section 4.3).
 
 =========== ======= ==========================================================
-Check       Result  Worst figure
+Check       Result  Figures
 =========== ======= ==========================================================
-slack       open    Setup -69.0 ps at SS in func, capture and bist, 5
-                    endpoints, on the streams' hops into columns 1 and 2
-                    (``u_ingress0.head_data[276]`` to
-                    ``u_xbar.u_stream0_column1.flit_data[276]``); hold
-                    -0.3 ps at FF on one endpoint
-                    (``u_slice3/cfg_rdata[5]``); shift met
-electrical  open    40 pins over the 0.32 ns slew limit at SS, worst
-                    1.097 ns at
-                    ``u_xbar.u_stream1_column2.flit_data[262]/D``; one
-                    capacitance miss (96.3 fF against 92.2)
-ir          open    2.32% on VDD and 1.84% on VSS against 1.6% (section 4.3)
-clocks      open    Port-register clock skew at SS: 130.2 ps against 45 on
-                    core_clk (``u_ingress0.entry_count[1]``), 106.7 ps
-                    against 90 on cfg_clk (``u_axi.result_code[0]``);
-                    clock slew 62.3 ps against 60 at TT on 23 pins
-record      open    No recorded run of the top
+slack       pass    84 of 84 items, setup and hold met in every mode and
+                    corner
+electrical  pass    25 of 25 items, the port buffers included
+ir          pass    0.95% on VDD and 1.06% on VSS against 1.6%, with each
+                    slice counted at 0 mW (section 4.3)
+clocks      pass    44 of 44 items, port-register skew and clock slew
+                    included, worst figures in the run record
 =========== ======= ==========================================================
+
+The slice of run 11 meets setup and hold in its whole sign-off run (slack,
+72 of 72 items), and its route fills 70.2% of its core (floorplan check).
 
 1 Outline and pins
 ==================
@@ -86,31 +85,30 @@ u_slice5   north   2        238.896      181.944      MX
 1.2 Layers
 ----------
 
-The slices route on M1 to M6 and the top on M2 to M7. M8 and M9 carry only
-the supply grid (section 4). Ingress inputs enter their skid registers beside
-the pins, the egress outputs come from the output register beside the pins,
-and the south pins rise on M7 straight over ``u_slice1`` or over the slice
-whose chains they serve. The design gives the ports no buffers of their own,
-but the repairs of the routed top of run 08 place a buffer at nearly every
-port. Each ingress bit reaches its skid registers through a chain of hold
-buffers, and 203 of the 288 egress bits leave through a hold buffer. The
-exceptions are the other 85 egress bits, driven by an inverter after the
-output register. The top's 14 scan outputs each leave through a buffer
-beside the port, after their lockup latches (section 6.1). Each of the 108
-slice scan outputs passes one BUFx12f beside its slice pin in the middle
-channel and then a straight M7 wire of about 172 um to its port. Each of
-the 108 slice scan inputs gets one BUFx12f beside its port at placement,
-which later repair may resize or extend: in run 10, 104 of them end with
-one buffer beside the port and a straight wire, and four, buffered again by
-the ECO stage, run through the channels between columns behind three or
-four buffers.
+The slices route on M1 to M6 and the top on M2 to M7. M8 and M9 carry only the
+supply grid (section 4). Ingress inputs enter their skid registers beside the
+pins, the egress outputs come from the output register beside the pins, and
+the south pins rise on M7 straight over ``u_slice1`` or over the slice whose
+chains they serve. The flow places a buffer at every connected port, which the
+later repairs may resize, replace or extend. In run 11 each ingress bit
+reaches its skid registers through a chain of buffers, most of them hold
+buffers, and each egress bit leaves through an output buffer within 2.2 um of
+its pin. The core_clk port drives one buffer of its own (section 2.1). The
+top's 7 scan outputs each leave through a buffer beside the port, after their
+lockup latches (section 6.1). Each of the 108 slice scan outputs passes one
+BUFx12f beside its slice pin in the middle channel and then a straight M7 wire
+of 172 to 181 um to its port. Each of the 108 slice scan inputs gets one
+BUFx12f beside its port at placement, which later repair may resize or extend.
+In run 11 every one of them ends with a smaller buffer within 2.3 um of the
+port and three to seven more buffers, most of them in the channel beside its
+slice, on the way to the middle channel.
 
 1.3 Pins
 --------
 
 The pins are grouped by interface as listed below. West and east pins are
 0.084 x 0.024 um shapes on M4 at the die edge, and south pins are
-0.032 x 0.064 um shapes on M7, except ``scan_in[13:0]`` and bits 0 and 1 of
+0.032 x 0.064 um shapes on M7, except ``scan_in[6:0]`` and bits 0 and 1 of
 ``s_axi_araddr`` and ``s_axi_awaddr``, which are 0.032 x 0.070 um. Spans are
 the centres of the first and last pin of each group. On the south edge the
 M7 supply straps take their own track and one track on either side, and the
@@ -125,33 +123,65 @@ Ingress stream 0    ``ing0_valid``,            West  M4    y 1.260 to 173.724   
 Ingress stream 1    ``ing1_valid``,            West  M4    y 180.204 to 352.668 From the north end down: valid,
                     ``ing1_ready``,                                             ready, flit bits 0 to 303
                     ``ing1_flit[303:0]``
-Egress              ``egr_block[287:0]``,      East  M4    y 1.596 to 352.332   From the south end up: bits 0 to
-                    ``egr_valid``,                                              143, valid (y 176.364), ready
-                    ``egr_ready``                                               (y 177.564), bits 144 to 287
+Egress              ``egr_block[287:0]``,      East  M4    y 77.292 to 276.636  From the south end up: bits 0 to
+                    ``egr_valid``,                                              143, valid (y 175.980), ready
+                    ``egr_ready``                                               (y 177.948), bits 144 to 287
 Divider phase       ``cfg_phase``              South M7    x 164.112            West end of the south group
-Clock and resets    ``cfg_rst_n``,             South M7    x 164.496 to 165.136 cfg_rst_n, core_clk, rst_n
+Clock and resets    ``cfg_rst_n``,             South M7    x 164.432 to 165.008 cfg_rst_n, core_clk, rst_n
                     ``core_clk``, ``rst_n``
-Configuration       ``s_axi_*`` (114 pins)     South M7    x 166.224 to 211.344 By name from araddr to wvalid,
+Configuration       ``s_axi_*`` (114 pins)     South M7    x 166.032 to 216.272 By name from araddr to wvalid,
                                                                                 each bus from bit 0
-Test control        ``scan_en``,               South M7    x 211.728 and        scan_en after the configuration
-                    ``test_mode``                          225.104              port, test_mode after tdo_en
-Scan, top chains    ``scan_in[13:0]``,         South M7    x 212.048 to 223.376 scan_in 0 to 13, then scan_out
-                    ``scan_out[13:0]``                                          0 to 13
-TAP                 ``tck``, ``tdi``, ``tdo``, South M7    x 223.760 to 225.808 tck, tdi, tdo, tdo_en,
+Test control        ``scan_en``,               South M7    x 216.592 and        scan_en after the configuration
+                    ``test_mode``                          225.168              port, test_mode after tdo_en
+Scan, top chains    ``scan_in[6:0]``,          South M7    x 217.552 to 221.520 scan_in 0 to 6, then scan_out
+                    ``scan_out[6:0]``                                           0 to 6
+TAP                 ``tck``, ``tdi``, ``tdo``, South M7    x 222.544 to 225.808 tck, tdi, tdo, tdo_en,
                     ``tdo_en``, ``tms``,                                        (test_mode), tms, trst_n
                     ``trst_n``
-Scan, slice chains  ``scan_in[121:14]``,       South M7    x 11.408 to 40.336,  Below the scan pins of the two
-                    ``scan_out[121:14]``                   125.904 to 154.832,  slices of each column, scan_in
-                                                           240.208 to 269.392   ports west of the scan_out
+Scan, slice chains  ``scan_in[114:7]``,        South M7    x 11.408 to 39.824,  Below the scan pins of the two
+                    ``scan_out[114:7]``                    125.904 to 154.384,  slices of each column, scan_in
+                                                           240.208 to 268.496   ports west of the scan_out
                                                                                 ports
 =================== ========================== ===== ===== ==================== ================================
 
-The group from ``cfg_phase`` to ``trst_n`` stands in x 163.960 to 225.960 um,
-under the east end of ``u_slice1``, in dictionary order of the port names.
-core_clk stands at x 164.816 um, within 12 um of the middle of the edge. The
-scan ports of a column serve its south slice (``u_slice0`` to ``u_slice2``)
-and its north slice (``u_slice3`` to ``u_slice5``) on alternate tracks, each
-slice in ascending chain order from west to east.
+The egress bits stand in bit order over the middle 200 um of the east edge.
+The middle 12 um (bits 143 and 144 at y 170.652 and 183.276 um) is left to
+the wires of the slices' chains that cross the east margin there, and holds
+only ``egr_valid`` and ``egr_ready``. The group from ``cfg_phase`` to
+``trst_n`` stands in x 163.960 to 225.960 um, under the east end of
+``u_slice1``, in dictionary order of the port names. core_clk stands at
+x 164.752 um, within 12 um of the middle of the edge. The scan ports of a
+column serve its south slice (``u_slice0`` to ``u_slice2``) and its north
+slice (``u_slice3`` to ``u_slice5``) on alternate tracks, each slice in
+ascending chain order from west to east.
+
+The slices' pins are listed below in the slice's own frame. The north row is
+mirrored about the x axis, so the north edge of every slice faces the middle
+channel. Both row chains stand in one band of 64 um next to the north edge,
+bit by bit in turn, and bit i of each input bus stands level with bit i of
+its output bus, so that the top joins neighbouring slices of a row by
+straight wires. Each ``cross_out`` bit stands on the track beside the
+``cross_in`` bit of the same index, and the slice across the middle channel
+has the same x positions.
+
+============== ===== ===== ==================== ==========================================
+Group          Edge  Layer Span (um)            Pins and use
+============== ===== ===== ==================== ==========================================
+Chain inputs   West  M4    y 94.092 to 157.932  ``flit_in_*`` and ``chain_in_*``, from the
+                                                column to the west, or at column 0 from the
+                                                dispatch register and the tie of
+                                                ``chain_in`` to 0
+Chain outputs  East  M4    y 94.092 to 157.932  ``flit_out_*`` and ``chain_out_*``, to the
+                                                next column, or at column 2 ``chain_out``
+                                                to the egress and ``flit_out`` open
+Egress grant   East  M4    y 158.028 and        ``out_request`` and ``out_grant``, to the
+                           160.044              egress arbiter
+Exchange       North M3    x 1.161 to 103.329   ``cross_out_*`` and ``cross_in_*``, to and
+                                                from the slice across the middle channel
+Control        North M5    x 1.596 to 103.212   From the west: scan, test, reset and
+                                                clock, ``north_row``, ``in_credit_cross``
+                                                and ``in_credit_row``, BIST and ``cfg_*``
+============== ===== ===== ==================== ==========================================
 
 1.4 Views
 ---------
@@ -190,19 +220,19 @@ Scan-chain definitions          ``doc/scan/ars_top_chains.json``,
 ----------
 
 The block has two clock ports and one internal clock, as listed below. tck is
-asynchronous to core_clk and cfg_clk. The arrivals are the means at SS in
-the release run of the top (run 08).
+asynchronous to core_clk and cfg_clk. The arrivals are the means over the
+top's own registers at SS in the whole sign-off run of run 11.
 
 ========= ============================ =============== ============== ==============
 Clock     Source                       Period, func,   Period, shift  Mean arrival
                                        capture, bist                  at registers,
                                                                       SS
 ========= ============================ =============== ============== ==============
-core_clk  Port                         0.9009 ns       5 ns           572.3 ps
-cfg_clk   Output of the gate           1.8018 ns,      5 ns, follows  636.6 ps
+core_clk  Port                         0.9009 ns       5 ns           447.4 ps
+cfg_clk   Output of the gate           1.8018 ns,      5 ns, follows  451.5 ps
           ``u_clk_div/u_gate``, edges  high 0.45045 ns core_clk
           1, 2 and 5 of core_clk
-tck       Port                         20 ns           20 ns          216.0 ps
+tck       Port                         20 ns           20 ns          185.7 ps
 ========= ============================ =============== ============== ==============
 
 cfg_clk is core_clk through a clock gate whose enable toggles on every core_clk
@@ -213,6 +243,16 @@ is a core_clk register output that is 1 in exactly the core_clk cycles that
 begin with a cfg_clk edge. A master of the configuration port runs its
 AXI4-Lite logic on core_clk and uses ``cfg_phase`` to tell which core_clk edges
 are cfg_clk edges (Riseland-ARS interface, section 1.4).
+
+One BUFx16f beside the core_clk port drives the roots of the top's tree and
+of the slices' clock pins. The slices' pins are fed ahead of the top's
+registers by the slice's insertion delay. The flow's own extraction on run
+11's first route (commit 6966e86) reads a lead of 273 to 297 ps at SS
+against the slice's 297.2 ps, and of 122 to 142 ps at FF against its
+164.2 ps, so the lead is balanced at SS only. The same extraction puts the
+mean arrival at the top's registers at 470.3 ps on core_clk and 478.6 ps on
+cfg_clk, 17.2 ps later than sign-off read on the same layout (453.1 ps and
+461.4 ps in run 11's first whole run).
 
 Setup uncertainty is 27 ps and hold uncertainty 8 ps on every clock. Cells and
 nets are derated by 5% early and late.
@@ -227,8 +267,9 @@ section 7.2).
 =========== ================================= ==========================================
 Reset       Minimum length                    Clears
 =========== ================================= ==========================================
-rst_n       8 core_clk cycles                 All core_clk logic: ingress, crossbar,
-                                              slices (slot counts, FANIN, SEED, error
+rst_n       8 core_clk cycles                 All core_clk logic: ingress, credit
+                                              return, slices (chain stages, merge
+                                              points, slot counts, FANIN, SEED, error
                                               counters, buffers), egress, BIST engines
                                               and BIST done
 cfg_rst_n   16 core_clk cycles (8 of cfg_clk) AXI4-Lite slave, cfg_clk logic, clock
@@ -285,7 +326,7 @@ Ports                          Clock     func, capture, bist     shift
 ============================== ========= ======================= =================
 
 ``ing0_ready`` and ``ing1_ready`` come from registers through buffers only,
-and the ingress inputs reach their skid registers through hold buffers only
+and the ingress inputs reach their skid registers through buffers only
 (section 1.2).
 ``egr_valid`` and ``egr_block`` come from the output register. ``egr_ready`` is
 the load enable of that register, which loads while ``egr_ready`` is 1 or
@@ -305,7 +346,7 @@ VDD and VSS bumps each stand on a 50 um grid, and the two grids are offset by
 half a pitch in x and in y. Each bump has a 16 um square pad, which feeds
 every M9 strap of its net that lies wholly under it at points 2 um apart
 along the strap. A pad covers two or three straps of its net. The bumps of
-each net and its feed points on the routed top of run 08 are listed below.
+each net and its feed points on the routed top of run 11 are listed below.
 
 ====== ========= ==================== ==================== ===========
 Net    Bumps     First centre (um)    Last centre (um)     Feed points
@@ -340,8 +381,7 @@ Top     M7       0.544           9.40         Vertical straps over each slice, V
                                               pairs 0.3 um apart, one pair astride the
                                               slice's centre line, joined to M6 and M8
 Top     M1, M2   0.018           0.54         Rails of the channel rows, fed from M7 at
-                                              every rail, but at every other rail of a net
-                                              in the south margin from x 100 to 240 um
+                                              every rail
 Slice   M6       0.288           10.80        Horizontal straps over the full width, the
                                               supply pins of the slice, fed from M7
 Slice   M5       0.120           2.70         Vertical straps of the core rows
@@ -353,13 +393,10 @@ Slice   M1, M2   0.018           0.54         Rails of the core rows
 The drop analysis of sign-off feeds each slice's current into its M6 supply
 pins at their middles, which all lie on the slice's vertical centre line, so
 one pair of the slice's M7 straps stands astride that line, each strap's
-middle 0.42 um from it (run 09). In the south margin from x 100 to 240 um,
-where the global route overflows on horizontal edges, each M7 strap feeds
-only every other rail of its net, alternating from strap to strap, to leave
-the horizontal tracks beside the rails to the buses; those rails are fed
-every 18.8 um. Everywhere else every strap feeds every rail of its net. The
-route of run 10 needed no stack dropped; its ECO stage dropped four VSS
-rail stacks at x 226.6 um in the middle channel to clear router markers.
+middle 0.42 um from it (run 09). Every M7 strap feeds every rail of its net
+in every margin and channel. The ingress streams now run through the slices,
+so the margins carry no long horizontal buses, and neither the route nor the
+ECO stage of run 11 removes a rail stack.
 
 4.3 Power and static drop
 -------------------------
@@ -376,35 +413,41 @@ latest sign-off runs are listed below.
 =================================== ========= ================ ====================
 Item                                Limit     Figure           Run
 =================================== ========= ================ ====================
-Power of one slice                  none      54.05 mW         07, recorded
-Power of the logic of the top       none      22.0 mW          10, whole run
-Power of the block                  none      346.3 mW         10, whole run
-Static drop, slice, VDD             0.8%      0.48%            07, recorded
-Static drop, slice, VSS             0.8%      0.49%            07, recorded
-Static drop, top, VDD and VSS       1.6%      2.32%, 1.84%     10, whole run
-Static drop of the block at         3%        about 3.5%       10, scaled
-1.25 times its power
+Power of one slice                  none      55.8 mW          11, slice whole run
+Power of the logic of the top       none      11.6 mW          11, whole run
+Power of the block                  none      about 346 mW     11, sum
+Static drop, slice, VDD             0.8%      0.48%            11, slice whole run
+Static drop, slice, VSS             0.8%      0.49%            11, slice whole run
+Static drop, top, VDD and VSS       1.6%      0.95%, 1.06%     11, whole run, the
+                                                               slices at 0 mW
+Static drop, block, 1.25 x power    3%        not estimated    none
 =================================== ========= ================ ====================
 
 Of the slice power, 16 mW is the four macros. The slice of run 06 missed its
 share at the row ends beside the macros (0.88% on VDD at the clock buffer
-``clkbuf_macro_0``). The slice of the egress revision has its core M5 straps
-every 2.7 um instead of 5.4 um, and its layout drops 0.48% on VDD and 0.49% on
-VSS in its recorded sign-off run (run 07). The slice was built again
-unchanged in run 08.
+``clkbuf_macro_0``). Since the egress revision (run 07) the slice has its
+core M5 straps every 2.7 um instead of 5.4 um. The slice of revision 2, with
+the chain stage and merge point, drops 0.48% on VDD and 0.49% on VSS in its
+whole sign-off run of run 11.
 
-The power of the logic of the top is the block's 346.3 mW less the six
-slices at 54.05 mW each. The top's worst VDD drop is 2.32% (16.2 mV) at the
-cell ``rebuffer21659`` at (117.585, 3.78) um in the south margin, on rails
-whose stacks stay thinned (section 4.2). Its worst VSS drop is 1.84%
-(12.9 mV) at ``rebuffer12995`` at (121.392, 2.43) um, also in the south
-margin, and the slices' pins read 8.8 to 13.0 mV. Run 09's layout read
-2.39% and 1.94%, and the release run on run 08's layout 4.24% and 3.08%.
-The block's drop at 1.25 times its power is scaled from the workload
-figures, since static drop is linear in current: 1.25 x (2.32% + 0.49%) is
-about 3.5%, against 3%. This is an estimate, not a run. The top's drop must come down to 1.6% in the
-south margin, the middle channel and at the slices before the block meets
-the limit.
+The power of the block is the sum of the logic of the top and six slices at
+55.8 mW each. The top's whole runs of run 11 were made before the slice's
+own whole run had passed, so they counted each slice at 0 mW in their power
+and drop analysis, where run 10's had counted the 54.05 mW of the slice's
+recorded run. The top's drop figures of run 11 therefore hold the current
+of its own cells only and leave out the slices' current through the top
+grid. Run 10 read 2.32% on VDD and 1.84% on VSS with that current, and the
+release run on run 08's layout 4.24% and 3.08%. The worst cells of run 11
+stand in the west margin beside the chain band of ``u_slice0``, where stream
+0's skid, head and dispatch registers stand (6.6 mV on VDD at
+``input1062``, (0.41, 132.84) um, and 7.4 mV on VSS at
+``clkbuf_leaf_32_core_clk``, (8.75, 157.95) um). With the slices' current
+the present grid drops about 14 mV at the slices' supply pins against the
+11.2 mV of the top's share, by the derivation of the Riseland-ARS
+specification (section 8.1), and no change of the top's straps alone
+brings it within the share. The top's share and the block's drop at 1.25
+times its power must be taken again with the slices' power counted before
+the block can be said to meet the limit.
 
 5 Use in the switch
 ===================
@@ -427,14 +470,14 @@ is 0.
 --------
 
 The scan ports are listed below. Every chain of the top and of each slice has
-a port pair of its own, 122 in each direction.
+a port pair of its own, 115 in each direction.
 
 ======================================= ======== ==================================
 Ports                                   Chains   Owner
 ======================================= ======== ==================================
-``scan_in[13:0]``, ``scan_out[13:0]``   14       Logic of the top
-``scan_in[14 + 18k + c]``,              18 each  Chain c (0 to 17) of ``u_slice``
-``scan_out[14 + 18k + c]``                       k (0 to 5), ports 14 to 121
+``scan_in[6:0]``, ``scan_out[6:0]``     7        Logic of the top
+``scan_in[7 + 18k + c]``,               18 each  Chain c (0 to 17) of ``u_slice``
+``scan_out[7 + 18k + c]``                        k (0 to 5), ports 7 to 114
 ======================================= ======== ==================================
 
 The test modes are set by two ports, as listed below.
@@ -460,17 +503,18 @@ The scan-chain definitions (section 1.4) give the flops of every chain in
 order with the parity before each flop, and whether the chain inverts. A
 slice definition applies to all six slices through the port map above. They
 are summarized in the documents "Scan chains of ars_top" and "Scan chains of
-ars_slice". They were traced from the routed netlists of run 08, which have
-14 top chains of 803 or 804 flops and 18 chains a slice of 833 or 834 flops.
+ars_slice". They were traced from the routed netlists of run 11, which have
+7 top chains of 782 flops each and 18 chains a slice of 865 or 866 flops.
 
-The ECO stage of run 08 moved the output latch of every top chain
-(``scan_lockup_N_out``) to the south margin beside its ``scan_out`` port, at
-x 212.5 to 236.7 um, with a buffer of its own (``scan_out_buf_N``) between
-the latch and the port. The 14 latches are clocked through one clock buffer
-(``scan_lockup_clkbuf``) from the ungated core_clk leaf nearest the ports
-(``clknet_leaf_7_core_clk``). The buffers that stood between the last flop
-and the port now stand ahead of the latch. The latches still launch on the
-falling edge, so the shift behaviour at the ports is unchanged.
+The ECO stage moves the output latch of every top chain
+(``scan_lockup_N_out``) to the south margin beside its ``scan_out`` port,
+with a buffer of its own (``scan_out_buf_N``) between the latch and the
+port. In run 11 the latches stand at x 216.1 to 226.6 um. The 7 latches are
+clocked through one clock buffer (``scan_lockup_clkbuf``) from the ungated
+core_clk leaf nearest the ports (``clknet_leaf_138_core_clk`` in run 11).
+The buffers that stood between the last flop and the port stand ahead of
+the latch. The latches still launch on the falling edge, so the shift
+behaviour at the ports is unchanged.
 
 6.2 TAP and memory BIST
 -----------------------
@@ -504,9 +548,10 @@ Macro power                     4 mW assigned to each instance, not          16 
                                 modelled                                     block, drop at the macros
 Macro layout                    No layout of its own in the slice GDS        DRC and LVS inside the macro
                                                                              footprints
-Slice power                     Workload activity without cell delays        54.05 mW and the block power
-Block drop at 1.25 times power  Scaled from the workload run                 About 3.6%
-Top timing, power and drop      Route of run 10 after its ECO stage, 0       Clock arrivals, top power, drop
+Slice power                     Workload activity without cell delays        55.8 mW and the block power
+Top drop                        Run 11's analysis with the slices at 0 mW    0.95% and 1.06%, and no figure for
+                                                                             the block at 1.25 times its power
+Top timing, power and drop      Route of run 11 after its ECO stage, 0       Clock arrivals, top power, drop
                                 router markers, not signed off
 Slice clock-pin lead            Balanced at SS only                          Hold across the slice boundary
                                                                              at FF

@@ -72,9 +72,13 @@ at 1 in lane 3's shift) changes a bit that reaches the result only at a
 shift of 18 or less, and every kept value has a shift of at least 23.
 Survivor 17 (line 226, bit 0 of ``s4_sign_q ? 8'h81 : 8'h7F`` stuck at 1
 in lane 2) changes nothing, since bit 0 is 1 in both constants. Both
-mutants, planted in every slice, leave all twelve bench runs passing, and
-no input reaches them; no test was added for them. This run's slice draw
-caught every mutant.
+mutants, planted in every slice, leave all twelve bench runs passing. The
+second sits in the branch for ``s4_overflow_q``, an overflow of the shifted
+value that no finite block reaches: saturation takes the floor-and-clamp
+branches instead, and a trial of the saturation test with both signs on
+every lane of every slice still passed with 8'h81 made 8'h89 in that branch
+(not kept). No test was added for them. This run's slice draw drew the same
+two and left them (28 of 30, 93.3%, against 85%).
 
 Slice
 =====
