@@ -136,6 +136,10 @@ figures had moved with the revision::
     FAIL  record       16 of 21 items passed
     SIGNOFF FAIL ars_slice (not signed off): 27 passed; failed: record
 
+The same run with ``--record`` (commit 3a9c20a, -j 8, 68 minutes) wrote the
+slice's 19 figures (power 55.8 mW, cell area 10,658.1 um2, static drop
+0.49%) and ended ``SIGNOFF PASS ars_slice: 28 passed``.
+
 Top
 ===
 
@@ -194,6 +198,22 @@ registers by 273 to 297 ps at SS against the slice's 297.2 ps insertion
 delay, and by 122 to 142 ps at FF against its 164.2 ps (measured on the
 layout of commit 6966e86); the top's registers take core_clk at 470.3 ps
 and cfg_clk at 478.6 ps on average at SS (run 10: 602.0 and 681.8 ps).
+
+Each top run above read the slices' power from the slice's own whole run,
+which it takes only from a run that passed; until the slice's recorded run
+passed, the slices drew nothing there, and ir passed on the top's own cells
+alone. With the slices' recorded 55.8 mW each (``signoff run --only ir``,
+layout of commit cc380eb)::
+
+    OPEN  ir  drop/VDD: 1.909 % (at most 1.6), 13.4 mV at u_slice1
+              drop/VSS: 1.7267 % (at most 1.6), 12.1 mV at u_slice5
+
+The slices' pins read 10.5 to 13.4 mV on VDD and 9.0 to 12.1 mV on VSS,
+close to the specification's derivation (section 8.1, about 14 mV at the
+worst pin for this grid), and the channel rails, with every margin's stacks
+back, 7.5 and 7.6 mV (1.07% and 1.09%). No change of the top's straps alone
+reaches 11.2 mV; the change that does is in the slice's grid and needs a
+new slice layout, which this run did not make.
 
 Flat timing (``make check-timing``) first counted the port budgets from a
 slice register 68 ps later than the top's and read -15.9 ps of hold at
