@@ -215,6 +215,21 @@ back, 7.5 and 7.6 mV (1.07% and 1.09%). No change of the top's straps alone
 reaches 11.2 mV; the change that does is in the slice's grid and needs a
 new slice layout, which this run did not make.
 
+The whole top run on the final layout, with the slice's recorded run in
+place (``signoff run signoff/ars_top.toml``, commit 52307ae, -j 8, 42
+minutes), ended::
+
+    OPEN  ir           0 of 2 items passed
+    PASS  slack        84 of 84 items passed
+    PASS  electrical   25 of 25 items passed
+    PASS  clocks       44 of 44 items passed
+    PASS  levels       1 of 1 items passed
+    OPEN  record       0 of 1 items passed
+    SIGNOFF OPEN ars_top (not signed off): 28 passed; open: ir, record
+    figures  power 346.4 mW, placed cells 22,729, all levels 309,318,
+             register clock arrival 447.4 ps (core_clk) and 451.5 ps
+             (cfg_clk) at SS
+
 Flat timing (``make check-timing``) first counted the port budgets from a
 slice register 68 ps later than the top's and read -15.9 ps of hold at
 ``cfg_phase``; counted from the top's own registers, as sign-off does, it
