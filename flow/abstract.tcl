@@ -64,6 +64,52 @@ set_clock_latency -source 0 [all_clocks]
 
 write_timing_model -corner $view_corner -library_name $::env(DESIGN_NAME)_$view_corner \
   $view_dir/$::env(DESIGN_NAME)_$view_corner.lib
+
+# Supply pins in pieces. The block draws its current along the whole length
+# of each supply strap, and the level above reaches a strap at every crossing
+# of its own straps. A pin shape that runs the full strap is fed at one point,
+# its middle, by the sign-off drop analysis of the level above, so the abstract
+# gives each strap as SUPPLY_PIN_PIECES abutting shapes of equal length, one
+# for each crossing. Only this session's copy of the database changes; the
+# metal is the same, and the block's own database and DEF keep whole straps.
+if {[info exists ::env(SUPPLY_PIN_PIECES)] && $::env(SUPPLY_PIN_PIECES) > 1} {
+  set pieces $::env(SUPPLY_PIN_PIECES)
+  set block  [ord::get_db_block]
+  foreach name {VDD VSS} {
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} {
+      utl::error FLW 782 "no supply pin $name to split"
+    }
+    set shapes {}
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        lappend shapes [list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+      odb::dbBPin_destroy $bpin
+    }
+    set count 0
+    foreach shape $shapes {
+      lassign $shape layer x1 y1 x2 y2
+      # Split along the strap's length, in database units
+      set horizontal [expr {($x2 - $x1) >= ($y2 - $y1)}]
+      set length [expr {$horizontal ? $x2 - $x1 : $y2 - $y1}]
+      for {set i 0} {$i < $pieces} {incr i} {
+        set a [expr {$i * $length / $pieces}]
+        set b [expr {$i == $pieces - 1 ? $length : ($i + 1) * $length / $pieces}]
+        set bpin [odb::dbBPin_create $bterm]
+        if {$horizontal} {
+          odb::dbBox_create $bpin $layer [expr {$x1 + $a}] $y1 [expr {$x1 + $b}] $y2
+        } else {
+          odb::dbBox_create $bpin $layer $x1 [expr {$y1 + $a}] $x2 [expr {$y1 + $b}]
+        }
+        $bpin setPlacementStatus FIRM
+        incr count
+      }
+    }
+    puts "abstract: $name given as $count pin shapes, $pieces to each of [llength $shapes] straps"
+  }
+}
+
 write_abstract_lef -bloat_occupied_layers $view_dir/$::env(DESIGN_NAME).lef
 
 # ----------------------------------------------------------------------------

@@ -30,6 +30,11 @@ export POST_FLOORPLAN_TCL               = $(FLOW_DIR)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL              = $(FLOW_DIR)/slice/macros.tcl
 export PDN_TCL                          = $(FLOW_DIR)/slice/pdn.tcl
 export POST_PDN_TCL                     = $(FLOW_DIR)/slice/supply_pins.tcl
+# The abstract gives each M6 supply strap as 11 pin shapes of 9.5 um, one for
+# each crossing of the top's M7 straps of its net (9.4 um pitch), so that the
+# top's drop analysis feeds the slice's current along the strap as the slice
+# draws it, not at the strap's middle alone (specification, section 8.1).
+export SUPPLY_PIN_PIECES                = 11
 
 export MACRO_PLACE_HALO                 = 2 2
 export MACRO_ROWS_HALO_X                = 2.0

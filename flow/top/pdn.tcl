@@ -48,14 +48,15 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114 -max_rows 8 -max_colu
 # The slices' supply pins are their M6 straps, reached from M7 straps of
 # their own, which take the place of the top mesh's over each slice. The
 # sign-off drop analysis feeds a block's current into each of its supply
-# pins at the pin's middle, which on every M6 strap of a slice is the
-# slice's vertical centre line. With the top mesh alone, the nearest M7
-# strap of a net stood 0.1 to 4.6 um from that line, and the slices' pins
-# read 15.1 to 21.5 mV (release run), about 4.9 mV more for each um. Here
-# the straps stand in VSS and VDD pairs 0.3 um apart, every 9.4 um as in
-# the mesh, with one pair astride the centre line (each strap's middle
-# 0.422 um from it): offset 4.85 um from the slice's west edge, as
-# (104.544 / 2 - 0.422) modulo 9.4.
+# pin shapes at the shape's middle. With each strap given as one shape, all
+# middles lay on the slice's vertical centre line, and the slices' pins read
+# 10.5 to 13.4 mV (run 11) against the top's 11.2 mV. The slice's abstract
+# now gives each strap as 11 shapes, one for each crossing of these M7
+# straps (flow/abstract.tcl). The straps stand in VSS and VDD pairs 0.3 um
+# apart, every 9.4 um as in the mesh, with one pair astride the centre line
+# (each strap's middle 0.422 um from it): offset 4.85 um from the slice's
+# west edge, as (104.544 / 2 - 0.422) modulo 9.4. No pair stands over a
+# boundary between two pin shapes (multiples of 9.504 um).
 define_pdn_grid -name slices -macro -cells ars_slice -voltage_domains CORE
 add_pdn_stripe -grid slices -layer M7 -width 0.544 -spacing 0.300 -pitch 9.40 -offset 4.85
 add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch 0.078
