@@ -84,14 +84,19 @@ signoff:
 	$(MAKE) --no-print-directory -j1 chains-top
 	$(MAKE) --no-print-directory -j1 -k signoff-slice signoff-top $(SIGNOFF_CHECKS)
 
-# Whole sign-off runs
+# Whole sign-off runs. SIGNOFF_RUN_ARGS passes options to both, such as
+# --record for a run that writes its figures to runs/signoff.csv, or
+# --release for the release bars (a run of its own: the command takes only
+# one of the two).
+SIGNOFF_RUN_ARGS ?=
+
 signoff-slice:
-	$(SIGNOFF) run signoff/ars_slice.toml --out $(SIGNOFF_OUT)/ars_slice
+	$(SIGNOFF) run signoff/ars_slice.toml --out $(SIGNOFF_OUT)/ars_slice $(SIGNOFF_RUN_ARGS)
 
 # The top's IR check reads the feed points that power-sources writes from
 # the final DEF.
 signoff-top: power-sources
-	$(SIGNOFF) run signoff/ars_top.toml --out $(SIGNOFF_OUT)/ars_top
+	$(SIGNOFF) run signoff/ars_top.toml --out $(SIGNOFF_OUT)/ars_top $(SIGNOFF_RUN_ARGS)
 
 # SLVT share
 check-slvt-slice:
