@@ -37,13 +37,14 @@ ECO_REPAIR_DESIGN ?= 0
 # with 6 ps there, sign-off read 0.2 ps of hold missed at FF on a slice's
 # configuration answer that the ECO read at +6.0 ps (run 11). With the ports
 # buffered, the hold buffers stay within the 7% of the top's cell area that
-# they came to exceed without port buffers (7.55%, run 11). With 10 ps there,
-# flat timing of both routed levels read 0.47 ps of hold missed at FF at an
-# AXI address input, where the ECO's own timing left no path under 9.6 ps
-# (run 11), so the fast session keeps 12 ps.
+# they came to exceed without port buffers (7.55%, run 11). With 12 ps in
+# the fast session they came to 7.66% (run 12), so it keeps 10 ps. Flat
+# timing of both levels reads +1.96 ps of hold at FF on the layout built with
+# 10 ps at 8 threads; the 0.47 ps missed in run 11 was on the layout built
+# at 6 threads.
 TOP_ECO_SETUP_MARGIN ?= 10
 TOP_ECO_HOLD_MARGIN  ?= 5
-TOP_ECO_FAST_HOLD_MARGIN ?= 12
+TOP_ECO_FAST_HOLD_MARGIN ?= 10
 # The first session repairs twice, the second time on the wires that the
 # router drew for the first round's new and resized cells (run 09).
 TOP_ECO_REPAIR_ROUNDS ?= 2
