@@ -11,6 +11,7 @@ import subprocess
 import sys
 import time
 from collections import defaultdict
+from concurrent.futures import ThreadPoolExecutor
 
 FIGURES = ("setup_wns", "setup_tns", "hold_wns", "hold_tns")
 SCRIPT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "flat_timing.tcl")
@@ -55,6 +56,7 @@ def main():
     parser.add_argument("--timer", required=True, help="command that runs a Tcl script, with {script}")
     parser.add_argument("--work", required=True)
     parser.add_argument("--timeout", type=int, default=1800, help="seconds for each session")
+    parser.add_argument("--jobs", type=int, default=4, help="sessions side by side (default 4)")
     args = parser.parse_args()
 
     modes = [item.split("=", 1) for item in args.mode]
@@ -73,10 +75,12 @@ def main():
     if os.path.exists(summary_path):
         os.remove(summary_path)
 
-    # One session for each corner, the modes as its scenes
-    summary = {}
-    for corner, corner_libs in libs.items():
-        folder = os.path.abspath(os.path.join(args.work, corner))
+    # One session for each corner and mode, as sign-off times them: with the
+    # modes as scenes of one session, each SDC picked its budgets' reference
+    # register among the scenes read before it, and a scene defined after
+    # the parasitics had been read timed without them (run 12).
+    def session(corner, mode, sdc):
+        folder = os.path.abspath(os.path.join(args.work, corner, mode))
         os.makedirs(folder, exist_ok=True)
         results = os.path.join(folder, "results.txt")
         if os.path.exists(results):
@@ -84,12 +88,12 @@ def main():
         environment = dict(os.environ,
                            FLAT_CORNER=corner,
                            FLAT_RESULTS=results,
-                           FLAT_LIBS=" ".join(os.path.abspath(path) for path in corner_libs),
+                           FLAT_LIBS=" ".join(os.path.abspath(path) for path in libs[corner]),
                            FLAT_TOP_NETLIST=os.path.abspath(args.top_netlist),
                            FLAT_SLICE_NETLIST=os.path.abspath(args.slice_netlist),
                            FLAT_TOP_SPEF=os.path.abspath(args.top_spef) if args.top_spef else "",
                            FLAT_SLICE_SPEF=os.path.abspath(args.slice_spef) if args.slice_spef else "",
-                           FLAT_MODES=" ".join(f"{mode} {os.path.abspath(sdc)}" for mode, sdc in modes),
+                           FLAT_MODES=f"{mode} {os.path.abspath(sdc)}",
                            FLAT_PROPAGATED="1" if args.propagated else "0")
         command = shlex.split(args.timer.format(script=SCRIPT))
         log_path = os.path.join(folder, "session.log")
@@ -99,20 +103,33 @@ def main():
                 result = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT, env=environment,
                                         cwd=folder, timeout=args.timeout)
         except subprocess.TimeoutExpired:
-            return fail(f"{corner} session passed its time-out of {args.timeout} s, log {log_path}")
+            return f"{corner} {mode} session passed its time-out of {args.timeout} s, log {log_path}"
         except OSError as error:
-            return fail(f"timer did not start: {error}")
+            return f"timer did not start: {error}"
         seconds = time.monotonic() - start
         if result.returncode != 0 or not os.path.exists(results):
             with open(log_path, errors="replace") as handle:
                 print("".join(handle.readlines()[-10:]), end="")
-            return fail(f"{corner} session ended with {result.returncode} and no results, log {log_path}")
+            return f"{corner} {mode} session ended with {result.returncode} and no results, log {log_path}"
         try:
-            header, figures = read_results(results, [mode for mode, sdc in modes])
+            header, figures = read_results(results, [mode])
         except ValueError as error:
-            return fail(str(error))
-        summary[corner] = {"parasitics": header, "seconds": round(seconds), "modes": figures}
-        print(f"flat timing: {corner} corner in {seconds:.0f} s, parasitics {header}")
+            return str(error)
+        return header, figures[mode], seconds
+
+    jobs = [(corner, mode, sdc) for corner in libs for mode, sdc in modes]
+    with ThreadPoolExecutor(max_workers=max(1, args.jobs)) as pool:
+        outcomes = list(pool.map(lambda job: session(*job), jobs))
+    errors = [outcome for outcome in outcomes if isinstance(outcome, str)]
+    if errors:
+        return fail("; ".join(errors))
+
+    summary = {}
+    for (corner, mode, sdc), (header, figures, seconds) in zip(jobs, outcomes):
+        entry = summary.setdefault(corner, {"parasitics": header, "seconds": {}, "modes": {}})
+        entry["seconds"][mode] = round(seconds)
+        entry["modes"][mode] = figures
+        print(f"flat timing: {corner} {mode} in {seconds:.0f} s, parasitics {header}")
 
     with open(summary_path, "w") as handle:
         json.dump(summary, handle, indent=1)

@@ -1,5 +1,5 @@
 # ============================================================================
-# flat_timing.tcl : top and six slices timed flat, one corner
+# flat_timing.tcl : top and six slices timed flat, one corner and mode
 # ============================================================================
 
 set corner     $::env(FLAT_CORNER)
@@ -19,6 +19,30 @@ foreach lib $::env(FLAT_LIBS) {
 read_verilog $::env(FLAT_SLICE_NETLIST)
 read_verilog $::env(FLAT_TOP_NETLIST)
 link_design ars_top
+
+# ----------------------------------------------------------------------------
+# Parasitics
+# ----------------------------------------------------------------------------
+
+# The parasitics come before the SDC, since it picks its port budgets'
+# reference register by the clock arrivals at the time it is read. Read after
+# it, the choice was made on arrivals without wires: at FF the cfg_clk
+# budgets counted from u_axi.access_wdata[0], 7.7 ps ahead of the register
+# that sign-off and the ECO stage take (u_axi.result_data[30], run 12). The
+# check runs one session for each mode, as sign-off does, since a scene
+# defined after the parasitics had been read for another timed without them.
+
+set parasitics "none, so wires have no delay"
+if {$::env(FLAT_SLICE_SPEF) ne ""} {
+  foreach slice $slices {
+    read_spef -path $slice $::env(FLAT_SLICE_SPEF)
+  }
+  set parasitics "slice SPEF on six instances"
+}
+if {$::env(FLAT_TOP_SPEF) ne ""} {
+  read_spef $::env(FLAT_TOP_SPEF)
+  append parasitics ", top SPEF"
+}
 
 # ----------------------------------------------------------------------------
 # Modes
@@ -62,6 +86,13 @@ foreach {mode sdc} $::env(FLAT_MODES) {
   set_mode $mode
   set ::flat_top_registers 1
   read_sdc $sdc
+  # The reference register of each clock's port budgets, for the log
+  foreach clock [all_clocks] {
+    set words [at_mean_arrival [get_name $clock]]
+    if {[llength $words] > 2} {
+      puts "flat timing: $mode [get_name $clock] budgets from [get_full_name [lindex $words 3]]"
+    }
+  }
   set ::flat_top_registers 0
   define_scene $mode -mode $mode -liberty $libs
   if {$mode eq "bist"} {
@@ -76,22 +107,6 @@ foreach {mode sdc} $::env(FLAT_MODES) {
   if {$::env(FLAT_PROPAGATED)} {
     set_propagated_clock [all_clocks]
   }
-}
-
-# ----------------------------------------------------------------------------
-# Parasitics
-# ----------------------------------------------------------------------------
-
-set parasitics "none, so wires have no delay"
-if {$::env(FLAT_SLICE_SPEF) ne ""} {
-  foreach slice $slices {
-    read_spef -path $slice $::env(FLAT_SLICE_SPEF)
-  }
-  set parasitics "slice SPEF on six instances"
-}
-if {$::env(FLAT_TOP_SPEF) ne ""} {
-  read_spef $::env(FLAT_TOP_SPEF)
-  append parasitics ", top SPEF"
 }
 
 # ----------------------------------------------------------------------------
