@@ -834,3 +834,16 @@ change 5, provided that the check feeds each pin shape at its middle as it
 feeds each strap now, which one top IR check on the new slice abstract shows,
 and change 4 otherwise. The top's sign-off IR check decides, with the drop at
 the slices' pins reported in its run record.
+
+Run 12 took change 5. The slice's abstract gives each M6 supply strap as 11
+abutting pin shapes of 9.504 um, one for each crossing of the top's M7 strap
+of its net (every 9.4 um), and no pair of the top's M7 straps stands over a
+boundary between two shapes. The slice's metal, database and DEF are
+unchanged. The top's sign-off IR check on run 11's layout with this abstract
+fed each of the 165 pin shapes of a net at its middle and read 1.05% on VDD
+(7.36 mV) and 1.16% on VSS (8.10 mV), both at cells in the west margin
+beside the chain band of ``u_slice0``. Its voltage report gives each slice
+instance's supply terminal at most 2.1 mV on VDD (``u_slice0``) and 1.9 mV
+on VSS (``u_slice3``), well below the estimate of 6.5 mV above for the west
+end of ``u_slice0``; the cause of that difference was not traced. The figures
+of the layout that was signed off are in its run record (run 12).
