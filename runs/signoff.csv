@@ -18,3 +18,23 @@ ars_slice,setup_slack_ns,0.002088
 ars_slice,synth_cells,50178
 ars_slice,timed_endpoints,149155
 ars_slice,wire_length_um,399438
+ars_top,bench_cycles,6634
+ars_top,bench_fp32_accumulations_per_cycle,47.99
+ars_top,bench_fp32_accumulations_per_cycle_fanin1,33.17
+ars_top,bench_fp32_accumulations_per_cycle_fanin1_window_end_ns,4165.2
+ars_top,bench_fp32_accumulations_per_cycle_fanin1_window_start_ns,3673.8
+ars_top,bench_fp32_accumulations_per_cycle_window_end_ns,4934.7
+ars_top,bench_fp32_accumulations_per_cycle_window_start_ns,3733.2
+ars_top,cell_area_um2,3588.27
+ars_top,core_area_um2,124798
+ars_top,die_area_um2,125070
+ars_top,excepted_endpoints,1294
+ars_top,exceptions,17
+ars_top,hold_slack_ns,0.001148
+ars_top,max_delays_ns,0.9
+ars_top,period_ns,0.9009
+ars_top,power_mw,346.447
+ars_top,setup_slack_ns,0
+ars_top,synth_cells,11160
+ars_top,timed_endpoints,72091
+ars_top,wire_length_um,277016
