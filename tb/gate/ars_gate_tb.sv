@@ -168,17 +168,29 @@ module ars_gate_tb;
       if (egr_valid === 1'b1 && $isunknown({egr_block[287:284], egr_block[279:272]})) begin
         fail($sformatf("egr_block slot %b, reserved %b", egr_block[279:272], egr_block[287:284]));
       end
-      check_slice(0, dut.u_slice0.in_credit, dut.u_slice0.chain_out_valid, dut.u_slice0.out_request,
+      check_slice(0, {dut.u_slice0.in_credit_row, dut.u_slice0.in_credit_cross, dut.u_slice0.cross_out_valid,
+                      dut.u_slice0.flit_out_row, dut.u_slice0.flit_out_cross},
+                  dut.u_slice0.chain_out_valid, dut.u_slice0.out_request,
                   dut.u_slice0.cfg_ack, dut.u_slice0.cfg_error, dut.u_slice0.bist_done);
-      check_slice(1, dut.u_slice1.in_credit, dut.u_slice1.chain_out_valid, dut.u_slice1.out_request,
+      check_slice(1, {dut.u_slice1.in_credit_row, dut.u_slice1.in_credit_cross, dut.u_slice1.cross_out_valid,
+                      dut.u_slice1.flit_out_row, dut.u_slice1.flit_out_cross},
+                  dut.u_slice1.chain_out_valid, dut.u_slice1.out_request,
                   dut.u_slice1.cfg_ack, dut.u_slice1.cfg_error, dut.u_slice1.bist_done);
-      check_slice(2, dut.u_slice2.in_credit, dut.u_slice2.chain_out_valid, dut.u_slice2.out_request,
+      check_slice(2, {dut.u_slice2.in_credit_row, dut.u_slice2.in_credit_cross, dut.u_slice2.cross_out_valid,
+                      dut.u_slice2.flit_out_row, dut.u_slice2.flit_out_cross},
+                  dut.u_slice2.chain_out_valid, dut.u_slice2.out_request,
                   dut.u_slice2.cfg_ack, dut.u_slice2.cfg_error, dut.u_slice2.bist_done);
-      check_slice(3, dut.u_slice3.in_credit, dut.u_slice3.chain_out_valid, dut.u_slice3.out_request,
+      check_slice(3, {dut.u_slice3.in_credit_row, dut.u_slice3.in_credit_cross, dut.u_slice3.cross_out_valid,
+                      dut.u_slice3.flit_out_row, dut.u_slice3.flit_out_cross},
+                  dut.u_slice3.chain_out_valid, dut.u_slice3.out_request,
                   dut.u_slice3.cfg_ack, dut.u_slice3.cfg_error, dut.u_slice3.bist_done);
-      check_slice(4, dut.u_slice4.in_credit, dut.u_slice4.chain_out_valid, dut.u_slice4.out_request,
+      check_slice(4, {dut.u_slice4.in_credit_row, dut.u_slice4.in_credit_cross, dut.u_slice4.cross_out_valid,
+                      dut.u_slice4.flit_out_row, dut.u_slice4.flit_out_cross},
+                  dut.u_slice4.chain_out_valid, dut.u_slice4.out_request,
                   dut.u_slice4.cfg_ack, dut.u_slice4.cfg_error, dut.u_slice4.bist_done);
-      check_slice(5, dut.u_slice5.in_credit, dut.u_slice5.chain_out_valid, dut.u_slice5.out_request,
+      check_slice(5, {dut.u_slice5.in_credit_row, dut.u_slice5.in_credit_cross, dut.u_slice5.cross_out_valid,
+                      dut.u_slice5.flit_out_row, dut.u_slice5.flit_out_cross},
+                  dut.u_slice5.chain_out_valid, dut.u_slice5.out_request,
                   dut.u_slice5.cfg_ack, dut.u_slice5.cfg_error, dut.u_slice5.bist_done);
     end
     if (cfg_checks_on) begin
@@ -197,12 +209,17 @@ module ars_gate_tb;
     end
   end
 
-  task automatic check_slice(input int index, input logic in_credit, input logic chain_out_valid,
+  // ingress: both credits, the exchange output's valid and the chain
+  // stage's row and cross destinations, in that order
+  task automatic check_slice(input int index, input logic [6:0] ingress, input logic chain_out_valid,
                              input logic out_request, input logic cfg_ack, input logic cfg_error,
                              input logic bist_done);
     string prefix;
     prefix = $sformatf("u_slice%0d.", index);
-    expect_known(in_credit, {prefix, "in_credit"});
+    if ($isunknown(ingress)) begin
+      fail($sformatf("%sin_credit_row, in_credit_cross, cross_out_valid, flit_out_row, flit_out_cross are %b",
+                     prefix, ingress));
+    end
     expect_known(chain_out_valid, {prefix, "chain_out_valid"});
     expect_known(out_request, {prefix, "out_request"});
     expect_known(cfg_ack, {prefix, "cfg_ack"});
