@@ -14,34 +14,33 @@ between and around them. core_clk runs at 1.11 GHz at the SS corner (0.63 V,
 the internal structure in the Riseland-ARS specification. The figures below
 are those needed to place, connect, supply and test the block.
 
-The top's figures are from run 11 (flow of commit cc380eb), routed after its
-ECO stage with 0 router markers, and from the whole sign-off run on that
-layout. The release run of release 1.0 (commit cf55b44) was made on run 08's
-layout, whose figures the README keeps. Sections that name an earlier run
-describe that run's layout and were not traced again on run 11's. After the
-ECO stage the top has about 22,100 placed cells, and hold buffers take 6.35%
-of its cell area (project check, limit 7%).
+The figures are from run 12 (release 1.1): both levels built by ``make
+signoff`` from a clean checkout of commit 263391f, whose final DEFs equal
+those of run 11 (flow of commit cc380eb), routed after their ECO stages with
+0 router markers, and the whole sign-off runs on those layouts. The release
+run of release 1.0 (commit cf55b44) was made on run 08's layout, whose
+figures the README keeps. Sections that name an earlier run describe that
+run's layout and were not traced again. After the ECO stage the top has
+22,729 placed cells by the sign-off count, and hold buffers take 6.35% of
+its cell area (project check, limit 7%).
 
-The top is not signed off. The whole run of run 11 passed every check that
-it reached, as listed below for the checks that the earlier runs had left
-open, but it was stopped after its sdc check, so drc, mutants, faults,
-goals, levels and record were not run. Its drop figures also leave out the
-slices' current (section 4.3).
+Both levels are signed off. The top's whole run ended SIGNOFF PASS with 29
+checks; the checks that earlier runs had left open read as below.
 
 =========== ======= ==========================================================
 Check       Result  Figures
 =========== ======= ==========================================================
 slack       pass    84 of 84 items, setup and hold met in every mode and
-                    corner
+                    corner (setup 0.0 ps at SS, hold +1.1 ps at FF)
 electrical  pass    25 of 25 items, the port buffers included
-ir          pass    0.95% on VDD and 1.06% on VSS against 1.6%, with each
-                    slice counted at 0 mW (section 4.3)
-clocks      pass    44 of 44 items, port-register skew and clock slew
-                    included, worst figures in the run record
+ir          pass    1.05% on VDD and 1.16% on VSS against 1.6%, with each
+                    slice at its recorded 55.8 mW (section 4.3)
+clocks      pass    44 of 44 items, port-register skew 15.5 ps on core_clk
+                    and 28.6 ps on cfg_clk at SS, clock slew 40.4 ps at TT
 =========== ======= ==========================================================
 
-The slice of run 11 meets setup and hold in its whole sign-off run (slack,
-72 of 72 items), and its route fills 70.2% of its core (floorplan check).
+The slice meets setup and hold in its whole sign-off run (slack, 72 of 72
+items), and its route fills 70.2% of its core (floorplan check).
 
 1 Outline and pins
 ==================
@@ -221,7 +220,7 @@ Scan-chain definitions          ``doc/scan/ars_top_chains.json``,
 
 The block has two clock ports and one internal clock, as listed below. tck is
 asynchronous to core_clk and cfg_clk. The arrivals are the means over the
-top's own registers at SS in the whole sign-off run of run 11.
+top's own registers at SS in the whole sign-off run of run 12.
 
 ========= ============================ =============== ============== ==============
 Clock     Source                       Period, func,   Period, shift  Mean arrival
@@ -246,13 +245,12 @@ are cfg_clk edges (Riseland-ARS interface, section 1.4).
 
 One BUFx16f beside the core_clk port drives the roots of the top's tree and
 of the slices' clock pins. The slices' pins are fed ahead of the top's
-registers by the slice's insertion delay. The flow's own extraction on run
-11's first route (commit 6966e86) reads a lead of 273 to 297 ps at SS
-against the slice's 297.2 ps, and of 122 to 142 ps at FF against its
-164.2 ps, so the lead is balanced at SS only. The same extraction puts the
-mean arrival at the top's registers at 470.3 ps on core_clk and 478.6 ps on
-cfg_clk, 17.2 ps later than sign-off read on the same layout (453.1 ps and
-461.4 ps in run 11's first whole run).
+registers by the slice's insertion delay. Measured on the final top with its
+SPEF, one corner a session (run 12), the lead is 272.9 to 295.9 ps at SS
+against the slice's 297.2 ps, and 120.8 to 139.4 ps at FF against its
+164.2 ps, so the lead is balanced at SS only, and at FF the slices'
+registers are clocked 25 to 43 ps after the top's. Sign-off's slack checks
+hold the paths across the slices' edges at every corner with it.
 
 Setup uncertainty is 27 ps and hold uncertainty 8 ps on every clock. Cells and
 nets are derated by 5% early and late.
@@ -346,7 +344,7 @@ VDD and VSS bumps each stand on a 50 um grid, and the two grids are offset by
 half a pitch in x and in y. Each bump has a 16 um square pad, which feeds
 every M9 strap of its net that lies wholly under it at points 2 um apart
 along the strap. A pad covers two or three straps of its net. The bumps of
-each net and its feed points on the routed top of run 11 are listed below.
+each net and its feed points on the routed top of run 12 are listed below.
 
 ====== ========= ==================== ==================== ===========
 Net    Bumps     First centre (um)    Last centre (um)     Feed points
@@ -390,13 +388,19 @@ Slice   M5       0.120           1.08         Straps over each macro, joining it
 Slice   M1, M2   0.018           0.54         Rails of the core rows
 ======= ======== =============== ============ ===============================================
 
-The drop analysis of sign-off feeds each slice's current into its M6 supply
-pins at their middles, which all lie on the slice's vertical centre line, so
-one pair of the slice's M7 straps stands astride that line, each strap's
-middle 0.42 um from it (run 09). Every M7 strap feeds every rail of its net
-in every margin and channel. The ingress streams now run through the slices,
-so the margins carry no long horizontal buses, and neither the route nor the
-ECO stage of run 11 removes a rail stack.
+The drop analysis of sign-off feeds a block's current at the middle of each
+of its supply pin shapes. The slice's abstract gives each M6 strap as 11
+abutting pin shapes of 9.504 um, one for each crossing of the top's M7 strap
+of its net, so the current enters the top's grid along the whole strap, as
+the slice draws it (Riseland-ARS specification, section 8.1). With whole
+straps as single shapes, every middle lay on the slice's vertical centre
+line, and the slices' pins read up to 13.4 mV (1.91%, run 11); the pair of
+the slice's M7 straps astride that line (each strap's middle 0.42 um from
+it, run 09) stays. The slice's own database, DEF and GDS keep whole straps.
+Every M7 strap feeds every rail of its net in every margin and channel. The
+ingress streams run through the slices, so the margins carry no long
+horizontal buses, and neither the route nor the ECO stage removes a rail
+stack.
 
 4.3 Power and static drop
 -------------------------
@@ -413,13 +417,13 @@ latest sign-off runs are listed below.
 =================================== ========= ================ ====================
 Item                                Limit     Figure           Run
 =================================== ========= ================ ====================
-Power of one slice                  none      55.8 mW          11, slice whole run
-Power of the logic of the top       none      11.6 mW          11, whole run
-Power of the block                  none      about 346 mW     11, sum
-Static drop, slice, VDD             0.8%      0.48%            11, slice whole run
-Static drop, slice, VSS             0.8%      0.49%            11, slice whole run
-Static drop, top, VDD and VSS       1.6%      0.95%, 1.06%     11, whole run, the
-                                                               slices at 0 mW
+Power of one slice                  none      55.8 mW          12, slice whole run
+Power of the logic of the top       none      11.6 mW          12, whole run
+Power of the block                  none      346.4 mW         12, whole run
+Static drop, slice, VDD             0.8%      0.48%            12, slice whole run
+Static drop, slice, VSS             0.8%      0.49%            12, slice whole run
+Static drop, top, VDD and VSS       1.6%      1.05%, 1.16%     12, whole run, the
+                                                               slices at 55.8 mW
 Static drop, block, 1.25 x power    3%        not estimated    none
 =================================== ========= ================ ====================
 
@@ -431,23 +435,21 @@ the chain stage and merge point, drops 0.48% on VDD and 0.49% on VSS in its
 whole sign-off run of run 11.
 
 The power of the block is the sum of the logic of the top and six slices at
-55.8 mW each. The top's whole runs of run 11 were made before the slice's
-own whole run had passed, so they counted each slice at 0 mW in their power
-and drop analysis, where run 10's had counted the 54.05 mW of the slice's
-recorded run. The top's drop figures of run 11 therefore hold the current
-of its own cells only and leave out the slices' current through the top
-grid. Run 10 read 2.32% on VDD and 1.84% on VSS with that current, and the
-release run on run 08's layout 4.24% and 3.08%. The worst cells of run 11
-stand in the west margin beside the chain band of ``u_slice0``, where stream
-0's skid, head and dispatch registers stand (6.6 mV on VDD at
-``input1062``, (0.41, 132.84) um, and 7.4 mV on VSS at
-``clkbuf_leaf_32_core_clk``, (8.75, 157.95) um). With the slices' current
-the present grid drops about 14 mV at the slices' supply pins against the
-11.2 mV of the top's share, by the derivation of the Riseland-ARS
-specification (section 8.1), and no change of the top's straps alone
-brings it within the share. The top's share and the block's drop at 1.25
-times its power must be taken again with the slices' power counted before
-the block can be said to meet the limit.
+55.8 mW each, as the top's whole run counts it from the slice's recorded
+run. With the slices' current through the top grid, the whole run of run 12
+reads its worst cells in the west margin beside the chain band of
+``u_slice0``, where stream 0's skid, head and dispatch registers stand
+(7.36 mV on VDD at ``input1062``, (0.41, 132.84) um, and 8.10 mV on VSS at
+``clkbuf_leaf_32_core_clk``, (8.75, 157.95) um), and the check's voltage
+report gives each slice's supply terminal at most 2.1 mV on VDD and 1.9 mV
+on VSS. Run 11 read 13.4 mV at the slices' pins on the same layout, with
+each M6 strap given as one pin shape (section 4.2); run 10 read 2.32% on VDD
+and 1.84% on VSS in the thinned south margin, and the release run on run
+08's layout 4.24% and 3.08%. The top's 1.16% and the slice's 0.49% come to
+1.65% at the workload power, within the 2.4% that the 3% at 1.25 times the
+power allows, by adding the two levels' worst figures, which lie at
+different places; no analysis of both grids as one was made, so the row for
+1.25 times the power stays unestimated.
 
 5 Use in the switch
 ===================
@@ -549,10 +551,12 @@ Macro power                     4 mW assigned to each instance, not          16 
 Macro layout                    No layout of its own in the slice GDS        DRC and LVS inside the macro
                                                                              footprints
 Slice power                     Workload activity without cell delays        55.8 mW and the block power
-Top drop                        Run 11's analysis with the slices at 0 mW    0.95% and 1.06%, and no figure for
-                                                                             the block at 1.25 times its power
-Top timing, power and drop      Route of run 11 after its ECO stage, 0       Clock arrivals, top power, drop
-                                router markers, not signed off
+Top drop                        The slice's abstract with each M6 strap as   1.05% and 1.16%, and no figure for
+                                11 pin shapes, fed at their middles, and     the block at 1.25 times its power
+                                the slices at their recorded 55.8 mW
+Top timing, power and drop      Route of run 11 after its ECO stage, rebuilt Clock arrivals, top power, drop
+                                in run 12 (same DEF), 0 router markers,
+                                signed off (release 1.1)
 Slice clock-pin lead            Balanced at SS only                          Hold across the slice boundary
                                                                              at FF
 =============================== ============================================ ==================================
