@@ -336,6 +336,26 @@ macros.
      - 0
      - 3,562
      - `11_ingress_revision`_
+   * - 12
+     - slice
+     - ECO stage, from a clean checkout
+     - -0.5
+     - -0.5
+     - +1.0
+     - 0
+     - 0
+     - 10,644
+     - `12_release`_
+   * - 12
+     - top
+     - ECO stage, from a clean checkout
+     - -0.0
+     - 0
+     - +7.6
+     - 2
+     - 0
+     - 3,562
+     - `12_release`_
 
 .. _01_first_synthesis: 01_first_synthesis.rst
 .. _02_first_placement: 02_first_placement.rst
@@ -348,3 +368,4 @@ macros.
 .. _09_top_grid_and_eco: 09_top_grid_and_eco.rst
 .. _10_scan_wires: 10_scan_wires.rst
 .. _11_ingress_revision: 11_ingress_revision.rst
+.. _12_release: 12_release.rst
