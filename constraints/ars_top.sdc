@@ -129,8 +129,8 @@ if {$mode eq "flow"} {
 
   # Scan shifts at the 5 ns shift period, where sign-off leaves these paths
   # 3 ns inside the top. Two functional periods (1.8 ns) stay tighter. The
-  # cfg_clk registers already have two periods, and a multicycle there would
-  # move their hold edge by a whole cfg_clk period.
+  # paths to cfg_clk registers keep one period: in shift cfg_clk follows
+  # core_clk, so they have one shift period, not two.
   set scan_starts [concat [get_ports scan_en] $scan_inputs]
   set_multicycle_path 2 -setup -from $scan_starts -to [get_clocks core_clk]
   set_multicycle_path 1 -hold  -from $scan_starts -to [get_clocks core_clk]
@@ -150,9 +150,11 @@ if {$mode in {func capture bist}} {
 # Asynchronous resets
 # ----------------------------------------------------------------------------
 
-# rst_n and cfg_rst_n enter two-stage synchronizers on core_clk, and trst_n
-# acts on the TAP's asynchronous resets. Each is bounded to one core_clk
-# period, and hold is not timed because the synchronizers take any arrival.
+# rst_n and cfg_rst_n enter two-stage synchronizers on core_clk, which take
+# any arrival. trst_n enters no synchronizer and acts on the TAP's
+# asynchronous resets, and tms is 1 at its release, so the TAP stays in
+# Test-Logic-Reset whatever the release's timing. Each is bounded to one
+# core_clk period, and hold is not timed on any of them.
 set reset_inputs [get_ports {rst_n cfg_rst_n trst_n}]
 set_max_delay 900 -ignore_clock_latency -from $reset_inputs
 set_false_path -hold -from $reset_inputs

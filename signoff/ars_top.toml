@@ -93,7 +93,7 @@ reason = "TAP reset acts directly on the TAP's asynchronous resets; tms is 1 whi
 scheme   = "synchroniser"
 from     = ["u_tap.mbist_start"]
 gated_by = ["test_mode"]
-reason   = "BIST start toggle on tck into a two-stage synchronizer on core_clk"
+reason   = "BIST start, a level held for one tck period, into a two-stage synchronizer on core_clk"
 
 [[crossing]]
 scheme = "synchroniser"
