@@ -16,7 +16,12 @@ overflowed in run 06, the egress was revised so that its merge chain runs
 through the slices, and R18 to R21 came from reading that revision against
 the specification. After run 10 the ingress streams were moved into the
 slices as well, and R22 to R24 came from reading that revision against the
-requirements and the specification.
+requirements and the specification. After release 1.1 the four credits of each
+slice were shared by both streams and the clock divider was kept running
+through a configuration reset in scan capture, and R25 to R29 came from
+reading that change against the requirements and the specification, with a
+cycle model of the dispatchers and credits that matched the RTL on the seven
+slot orders run in both.
 
 1 Findings
 ==========
@@ -303,3 +308,62 @@ The findings are listed with their severity and cover.
        (specification, section 8.1).
      - Top sign-off IR check, with the drop at the slices' pins reported in
        the run record
+   * - R25
+     - The throughput section claimed 48 accumulations a cycle for any slot
+       order in which the slices receive equal shares. Stream 0 repeating
+       slices 3, 1, 0, 4, 2, 5, 0, 2, 5, 1, 3, 4 and stream 1 repeating 0, 4,
+       1, 3, 5, 2, 5, 3, 2, 0, 4, 1 give every slice one flit in every six
+       of each stream, and the RTL transfers 1.41 flits a cycle (45.2
+       accumulations), because both column 2 slices spend their four credits
+       within 5 cycles and both heads then wait on them for 3 cycles.
+     - High
+     - The rate is claimed only where each stream repeats a fixed order of
+       the slices that it feeds, and the shortfall of other orders is stated
+       with the random sweep's figure (interface, section 5.4). In the model
+       every fixed order of the six slices on stream 1 against index order
+       on stream 0 (720), the same fixed order on both (720) and each stream
+       to its own row held 1.5 flits a cycle.
+     - ``workload``, ``single_stream`` (figure at least 47.5) and
+       ``random_order`` (figure printed)
+   * - R26
+     - The specification pointed to the throughput section for orders that
+       send runs of flits to one slice, which gave no limit. Both streams
+       sending slices 0, 0, 1, 1 to 5, 5 transfer 1.33 flits a cycle (42.7
+       accumulations), since a stream sends to one slice at most every
+       second cycle.
+     - Medium
+     - The throughput section gives the pacing limit, n / (n + r) flits a
+       cycle for r repeats in n flits.
+     - ``paced_dispatch`` assertion of the ingress unit
+   * - R27
+     - The boundary protocol still gave two of the four credits of a slice
+       to each stream, by which stream 0 alone could feed ``u_slice2`` at
+       only one flit per 6.5 cycles.
+     - Medium
+     - The sentence states the shared credits (specification, section 2.2).
+     - ``single_stream``, 48.0 accumulations a cycle with each stream on its
+       own row
+   * - R28
+     - The tie rule named the stream that did not take the last credit,
+       which two readings fit when both streams took a credit in one cycle,
+       or when the credit that emptied the count was not the most recent
+       one. At fan-in 3 the winner changes the order of the contributions and
+       so the bits of the sum, and a model could not be written from the
+       text.
+     - Medium
+     - The stream that did not take the most recent credit goes first, and
+       stream 0 after a cycle in which both took one or after a core reset
+       (interface, section 5.2).
+     - ``taken_when_open`` and ``taken_within_count`` assertions of the
+       credit return check the counts. No testbench run checks which stream
+       wins a tie.
+   * - R29
+     - The reset section said that a configuration reset in capture clears
+       the same registers as in functional mode, but the divider's toggle
+       is not cleared in capture, and cfg_clk keeps the phase that it had
+       before the reset.
+     - Low
+     - The sentence says that the divider is not cleared and keeps its
+       phase (interface, section 7.2).
+     - ``reset_cfg_capture``, which also checks that cfg_clk never stops in
+       capture

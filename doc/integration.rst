@@ -292,7 +292,8 @@ A core reset loses the flits, partial sums and finished blocks in the engine,
 and none of the lost blocks appears on egress after it. The macros are not
 cleared. The BIST fail bits are kept until the next BIST run starts. During a
 configuration reset the divider gate is held open and cfg_clk runs at the
-core_clk rate, except in capture. The release is arranged so that the first
+core_clk rate, except in capture, where cfg_clk goes on dividing core_clk by
+two through the reset. The release is arranged so that the first
 cfg_clk period after it, and every later one, is 1.8018 ns. The engine is not
 affected by a configuration reset.
 

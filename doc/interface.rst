@@ -278,10 +278,13 @@ nonexistent slot is dropped at the head without waiting.
 5.2 Crossbar
 ------------
 
-The four entries of each slice's staging FIFO are split two per stream, and
-each stream holds its own two credits for every slice. A stream sends its head
-flit to slice k when it holds a credit for k and did not send to slice k in the
-previous cycle. The decision never depends on the other stream.
+The four entries of each slice's staging FIFO give the slice four credits,
+which both streams share. A stream sends its head flit to slice k when a
+credit of k is free and it did not send to slice k in the previous cycle. When
+one credit is left and both heads wait for slice k, the stream that did not
+take the most recent credit of k goes first. When both streams took a credit
+of k in the same cycle, and after a core reset, stream 0 goes first. A stream
+can hold all four credits of a slice.
 
 Each slice has a merge point with one entry per stream and a one-bit
 round-robin pointer. When both entries hold a flit, the flit of the stream that
@@ -310,13 +313,25 @@ repeated.
 --------------
 
 Each slice issues one contribution every 32 / LANES cycles, which with 8 lanes
-is 48 FP32 accumulations per cycle over six slices. This rate holds at fan-in
-2 or more for any slot order in which the six slices receive equal shares. At
-fan-in 1 every contribution finishes a block, the single egress stream (one
+is 48 FP32 accumulations per cycle over six slices. This rate holds at fan-in 2
+or more when each stream repeats a fixed order of the slices that it feeds, all
+six of them or the three of its own row, so that every slice receives one flit
+in every 4 cycles, whether its flits come from one stream or from both. One
+stream can feed any slice of either row at this rate. The rate does not hold
+for every order in which the six slices receive equal shares. A stream never
+sends to one slice in two consecutive cycles, so a stream whose order has r
+flits that follow a flit for the same slice in every n flits sends at most n /
+(n + r) flits a cycle. A stream's head also waits for its slice (section 5.1),
+so an order that brings a slice's flits close together keeps the stream's other
+slices waiting. With each child's sweep over the 192 slots in its own random
+order, at fan-in 2 with child c on stream c mod 2, the engine performs about 33
+accumulations per cycle.
+
+At fan-in 1 every contribution finishes a block, the single egress stream (one
 block a cycle) becomes the limit, and the engine performs 32 accumulations a
-cycle. Each slice holds finished blocks in a fourteen-entry output buffer and
-a launch register, and the top holds up to seven more in a FIFO shared by the
-six slices, so that bursts of completions (one child's sweep over all slots
+cycle. Each slice holds finished blocks in a fourteen-entry output buffer and a
+launch register, and the top holds up to seven more in a FIFO shared by the six
+slices, so that bursts of completions (one child's sweep over all slots
 following another's) stop the ingress streams only briefly.
 
 6 Configuration registers
@@ -457,7 +472,10 @@ The configuration reset:
   reset's length (no mode times cfg_clk paths at that rate, and no transfer is
   in progress). The release is arranged so that the first cfg_clk period after
   it, and every later one, is 1.8018 ns. In scan capture (``test_mode`` = 1)
-  the reset does not open the gate.
+  the reset neither opens the gate nor clears the divider. cfg_clk then goes
+  on dividing core_clk by two and ``cfg_phase`` goes on alternating through
+  the reset and after it, in the phase that it had before, and the reset
+  clears every other register that it clears in functional mode.
 * The engine is not affected.
 
 The TAP reset acts at once and asynchronously on the TAP. tms must be 1 while

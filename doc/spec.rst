@@ -99,10 +99,10 @@ bist_fail[3:0]             out   Level: sticky fail bit of each macro
 2.2 Boundary protocol
 ---------------------
 
-The top starts with four ingress credits for each slice, two for each ingress
-stream, and sends a flit only while it holds one. The slice returns a credit
-when an entry of its staging FIFO is freed, on the wire of the stream that
-filled the entry. That is ``in_credit_row`` for the stream of the slice's own
+The top starts with four ingress credits for each slice, which both ingress
+streams share, and sends a flit only while one is free. The slice returns a
+credit when an entry of its staging FIFO is freed, on the wire of the stream
+that filled the entry. That is ``in_credit_row`` for the stream of the slice's own
 row and ``in_credit_cross`` for the other row's. A core reset returns every
 credit to its reset count.
 
@@ -193,14 +193,15 @@ Unit                      Instance                 Function
 ars_ingress               u_ingress0, 1            Two-entry skid buffer at the
                                                    west edge, slot decode into
                                                    the head register, dispatcher
-                                                   with two credits per slice,
+                                                   on the shared credits,
                                                    drop of nonexistent slots,
                                                    dispatch register that drives
                                                    the row's chain
 ars_credit_return         u_credit                 Staging credits of the six
-                                                   slices, sorted by stream and
-                                                   brought west through the
-                                                   middle channel
+                                                   slices, brought west through
+                                                   the middle channel, and the
+                                                   four credits of each slice
+                                                   shared by both streams
 ars_egress                u_egress                 Egress units of the east
                                                    margin
 ars_egress_arb            u_egress.u_arb           Request registers and counts,
@@ -267,11 +268,15 @@ merge entry before the staging FIFO.
 3.2 Credits and merge points
 ----------------------------
 
-Each slice's four staging entries are split two per stream. The dispatcher of
-a stream sends its head flit to slice k when it holds a credit for k and did
-not send to slice k in the previous cycle. It looks at no state of the other
-stream. A flit with a nonexistent slot is dropped and counted in its first
-cycle in the head register.
+The four credits of each slice, one for each staging entry, are shared by
+both streams. The dispatcher of a stream sends its head flit to slice k when a
+credit of k is free and it did not send to slice k in the previous cycle.
+When one credit is left and both heads wait for slice k, the stream that did
+not take the most recent credit of k goes first. When both streams took a
+credit of k in the same cycle, and after a core reset, stream 0 goes first. Each dispatcher's request comes from its head and pacing
+registers alone, so the credit counts decide both streams' dispatches in the
+same cycle without either waiting for the other. A flit with a nonexistent
+slot is dropped and counted in its first cycle in the head register.
 
 The merge point (``u_merge``) stands in the slice and has two entries and a
 one-bit pointer. The own-row entry takes the chain stage's flit, and the
@@ -289,14 +294,13 @@ same cycle meet there.
 The merge point records which entry filled each staging entry in a four-entry
 FIFO. The staging FIFO frees its entries in order, and its registered credit
 pulse reads the record and sets ``in_credit_row`` or ``in_credit_cross``,
-each from a register. The credit return (``u_credit``) gives stream 0
-``in_credit_row`` of ``u_slice0`` to ``u_slice2`` and ``in_credit_cross`` of
-``u_slice3`` to ``u_slice5``, and stream 1 the opposite. It brings the
-credits west through the middle channel, in an arrival register beside each
-column and one more register at each channel junction, 1 + c registers for a
-slice in column c, to the return register of the ingress unit, which raises
-the count. The table follows one credit for a slice in column c from the
-dispatch cycle d, without waits in the staging FIFO.
+each from a register. The credit return (``u_credit``) joins a slice's two
+credit pins, of which at most one is 1 in a cycle, and brings the credit west
+through the middle channel, in an arrival register beside each column and one
+more register at each channel junction, 1 + c registers for a slice in column
+c, to its return register, which raises the slice's count. The table follows
+one credit for a slice in column c from the dispatch cycle d, without waits in
+the staging FIFO.
 
 =============== ==============================================================
 Cycle           Register or step holding the flit or its credit
@@ -309,7 +313,7 @@ d+4+c           Head of the staging FIFO, popped by the accumulator
 d+5+c           Credit register of the staging FIFO
 d+6+c           Credit output register of the merge point
 d+7+c to d+7+2c Arrival register, then one register at each of c junctions
-d+8+2c          Return register of the ingress unit
+d+8+2c          Return register of the credit return
 d+9+2c          Count raised, the credit can be spent
 =============== ==============================================================
 
@@ -317,17 +321,27 @@ The table gives the resulting credit loop from the dispatch cycle to the first
 cycle in which the returned credit can be spent.
 
 ======= ============ ==========================================================
-Column  Loop         Limit from two credits, one stream to one slice
+Column  Loop         Credits in flight at one flit per 4 cycles, of 4
 ======= ============ ==========================================================
-0       9 cycles     one flit per 4.5 cycles
-1       11 cycles    one flit per 5.5 cycles
-2       13 cycles    one flit per 6.5 cycles
+0       9 cycles     2.25
+1       11 cycles    2.75
+2       13 cycles    3.25
 ======= ============ ==========================================================
 
-The workload needs 1.5 flits a cycle over both streams, which is one flit per 8
-cycles from each stream to each slice. The four credits of a slice also cover
-a loop of 16 cycles at the slice's rate of one flit per 4 cycles, so the
-credit loop never starves a slice.
+The workload needs 1.5 flits a cycle over both streams, which is one flit per 4
+cycles into each slice. Because a stream can hold all four credits of a
+slice, and four credits cover a loop of 16 cycles at that rate, one stream
+alone can feed any slice of either row at its full rate, and so can both
+streams sharing it in any proportion. The credit loop therefore never starves
+a slice while each stream's flits reach the slices of their order at an even
+rate, and the testbench's single-stream run, in which each stream feeds the
+three slices of its own row in turn, reads 48.0 accumulations a cycle. The
+credits cannot help an order that sends runs of flits of a stream to one
+slice, because the stream's head then waits for that slice, and the pacing
+rule alone limits such an order (interface, section 5.4). With each
+child's sweep over the 192 slots in its own random order, at fan-in 2 with
+child c on stream c mod 2, the engine performs about 33 accumulations a cycle
+(testbench run random_order, 32.2 to 33.5 over the seeds tried).
 
 3.3 Egress chain
 ----------------

@@ -21,17 +21,23 @@ module ars_clk_div (
 
   // The toggle resets to 0, so the edge at which the reset ends is followed
   // by a blocked edge and the first cfg_clk period after release is full.
+  // In scan capture the reset neither clears the toggle nor holds the gate
+  // open: cfg_clk goes on dividing by two, so the cfg_clk registers with
+  // synchronous resets still see the reset, and cfg_clk never has two
+  // consecutive core_clk edges.
+  logic functional_reset;
+
+  assign functional_reset = cfg_reset & ~test_mode;
+
   always_ff @(posedge core_clk) begin
-    if (cfg_reset) begin
+    if (functional_reset) begin
       toggle <= 1'b0;
     end else begin
       toggle <= ~toggle;
     end
   end
 
-  // The reset holds the gate open only outside test mode, so scan capture
-  // never gives cfg_clk two consecutive core_clk edges.
-  assign gate_enable = toggle | (cfg_reset & ~test_mode);
+  assign gate_enable = toggle | functional_reset;
 
   ars_clock_gate u_gate (
     .clk         (core_clk),

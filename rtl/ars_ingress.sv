@@ -4,8 +4,7 @@
 
 module ars_ingress #(
   parameter  bit NORTH_ROW = 1'b0,
-  localparam int SLICES    = 6,
-  localparam int CREDITS   = 2
+  localparam int SLICES    = 6
 ) (
   input  logic              core_clk,
   input  logic              core_reset,
@@ -21,8 +20,10 @@ module ars_ingress #(
   output logic [4:0]        flit_slot,
   output logic [279:0]      flit_data,
 
-  // credits returned through the middle channel
-  input  logic [SLICES-1:0] credit_return,
+  // shared credits
+  output logic [SLICES-1:0] credit_request,
+  output logic [SLICES-1:0] credit_taken,
+  input  logic [SLICES-1:0] credit_open,
 
   // ERR_SLOT counter
   input  logic              error_clear,
@@ -89,9 +90,10 @@ module ars_ingress #(
   assign oldest      = entries[read_pointer];
   assign oldest_slot = oldest.global_slot;
 
-  // The decision looks only at this stream's own credits. A slice that was
-  // sent a flit in the previous cycle is skipped, so the flits of one stream
-  // reach a merge point at least two cycles apart.
+  // A slice that was sent a flit in the previous cycle is skipped, so the
+  // flits of one stream reach a merge point at least two cycles apart. The
+  // request comes from registers alone, since the other stream's open bits
+  // depend on it.
   logic                   head_valid;
   logic [4:0]             head_slot;
   logic [279:0]           head_data;
@@ -101,24 +103,17 @@ module ars_ingress #(
   logic                   head_leaves;
   logic                   head_drop;
   logic                   head_load;
-  logic [SLICES-1:0][1:0] credit_count;
   logic [SLICES-1:0]      sent_last;
-  logic [SLICES-1:0]      open_slice;
   logic [SLICES-1:0]      sent;
-  logic [SLICES-1:0]      returned;
 
-  always_comb begin
-    for (int slice = 0; slice < SLICES; slice++) begin
-      open_slice[slice] = credit_count[slice] != 2'd0 && !sent_last[slice];
-    end
-  end
-
-  assign dispatch_valid = head_valid & |(head_target & open_slice);
+  assign credit_request = head_valid ? head_target & ~sent_last : '0;
+  assign dispatch_valid = |(credit_request & credit_open);
   assign head_drop      = head_valid & head_nonexistent;
   assign head_leaves    = dispatch_valid | head_drop;
   assign head_load      = ~head_valid | head_leaves;
   assign pop            = head_load & (entry_count != 2'd0);
   assign sent           = dispatch_valid ? head_target : '0;
+  assign credit_taken   = sent;
 
   // A nonexistent slot has an empty target, so it never dispatches.
   always_ff @(posedge core_clk) begin
@@ -174,17 +169,10 @@ module ars_ingress #(
     flit_data <= head_data;
   end
 
-  // credits of each slice, returned through one more register
   always_ff @(posedge core_clk) begin
     if (core_reset) begin
-      returned     <= '0;
-      credit_count <= {SLICES{2'(CREDITS)}};
-      sent_last    <= '0;
+      sent_last <= '0;
     end else begin
-      returned <= credit_return;
-      for (int slice = 0; slice < SLICES; slice++) begin
-        credit_count[slice] <= credit_count[slice] + 2'(returned[slice]) - 2'(sent[slice]);
-      end
       sent_last <= sent;
     end
   end
@@ -237,13 +225,6 @@ module ars_ingress #(
   );
 
   for (genvar slice = 0; slice < SLICES; slice++) begin : g_check
-    credit_in_range : assert property (
-      @(posedge core_clk) disable iff (core_reset !== 1'b0 || !checks_armed) credit_count[slice] <= 2'(CREDITS)
-    );
-    credit_not_over : assert property (
-      @(posedge core_clk) disable iff (core_reset !== 1'b0 || !checks_armed)
-        (returned[slice] && !sent[slice]) |-> credit_count[slice] != 2'(CREDITS)
-    );
     paced_dispatch : assert property (
       @(posedge core_clk) disable iff (core_reset !== 1'b0 || !checks_armed) sent[slice] |=> !sent[slice]
     );

@@ -91,7 +91,9 @@ module ars_top #(
 
   // Stream 0 enters the south row at u_slice0 and stream 1 the north row at
   // u_slice3, and each row's chain carries its flits east through the slices.
-  logic [1:0][SLICES-1:0]   credit_return;
+  logic [1:0][SLICES-1:0]   credit_request;
+  logic [1:0][SLICES-1:0]   credit_taken;
+  logic [1:0][SLICES-1:0]   credit_open;
   logic [1:0]               error_slot_clear;
   logic [1:0][31:0]         error_slot_count;
 
@@ -112,35 +114,39 @@ module ars_top #(
   ars_ingress #(
     .NORTH_ROW (1'b0)
   ) u_ingress0 (
-    .core_clk      (core_clk),
-    .core_reset    (core_reset),
-    .ing_valid     (ing0_valid),
-    .ing_ready     (ing0_ready),
-    .ing_flit      (ing0_flit),
-    .flit_row      (flit_in_row[0]),
-    .flit_cross    (flit_in_cross[0]),
-    .flit_slot     (flit_in_slot[0]),
-    .flit_data     (flit_in_data[0]),
-    .credit_return (credit_return[0]),
-    .error_clear   (error_slot_clear[0]),
-    .error_count   (error_slot_count[0])
+    .core_clk       (core_clk),
+    .core_reset     (core_reset),
+    .ing_valid      (ing0_valid),
+    .ing_ready      (ing0_ready),
+    .ing_flit       (ing0_flit),
+    .flit_row       (flit_in_row[0]),
+    .flit_cross     (flit_in_cross[0]),
+    .flit_slot      (flit_in_slot[0]),
+    .flit_data      (flit_in_data[0]),
+    .credit_request (credit_request[0]),
+    .credit_taken   (credit_taken[0]),
+    .credit_open    (credit_open[0]),
+    .error_clear    (error_slot_clear[0]),
+    .error_count    (error_slot_count[0])
   );
 
   ars_ingress #(
     .NORTH_ROW (1'b1)
   ) u_ingress1 (
-    .core_clk      (core_clk),
-    .core_reset    (core_reset),
-    .ing_valid     (ing1_valid),
-    .ing_ready     (ing1_ready),
-    .ing_flit      (ing1_flit),
-    .flit_row      (flit_in_row[3]),
-    .flit_cross    (flit_in_cross[3]),
-    .flit_slot     (flit_in_slot[3]),
-    .flit_data     (flit_in_data[3]),
-    .credit_return (credit_return[1]),
-    .error_clear   (error_slot_clear[1]),
-    .error_count   (error_slot_count[1])
+    .core_clk       (core_clk),
+    .core_reset     (core_reset),
+    .ing_valid      (ing1_valid),
+    .ing_ready      (ing1_ready),
+    .ing_flit       (ing1_flit),
+    .flit_row       (flit_in_row[3]),
+    .flit_cross     (flit_in_cross[3]),
+    .flit_slot      (flit_in_slot[3]),
+    .flit_data      (flit_in_data[3]),
+    .credit_request (credit_request[1]),
+    .credit_taken   (credit_taken[1]),
+    .credit_open    (credit_open[1]),
+    .error_clear    (error_slot_clear[1]),
+    .error_count    (error_slot_count[1])
   );
 
   // chain hops between neighbouring slices of a row
@@ -154,11 +160,13 @@ module ars_top #(
   end
 
   ars_credit_return u_credit (
-    .core_clk      (core_clk),
-    .core_reset    (core_reset),
-    .credit_row    (in_credit_row),
-    .credit_cross  (in_credit_cross),
-    .credit_return (credit_return)
+    .core_clk       (core_clk),
+    .core_reset     (core_reset),
+    .credit_row     (in_credit_row),
+    .credit_cross   (in_credit_cross),
+    .request        (credit_request),
+    .taken          (credit_taken),
+    .open           (credit_open)
   );
 
   // ---------------------------------------------------------------------------

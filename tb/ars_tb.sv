@@ -373,11 +373,11 @@ module ars_tb;
     return (stream == 0) ? ingress_queue_0[index] : ingress_queue_1[index];
   endfunction
 
-  function automatic void queue_drop_front(input int stream);
+  function automatic void queue_drop(input int stream, input int index);
     if (stream == 0) begin
-      ingress_queue_0.delete(0);
+      ingress_queue_0.delete(index);
     end else begin
-      ingress_queue_1.delete(0);
+      ingress_queue_1.delete(index);
     end
   endfunction
 
@@ -737,8 +737,37 @@ module ars_tb;
     return 1'b1;
   endfunction
 
+  // With lookahead on, a flit that must wait for an earlier round lets a
+  // later flit of another slot go first, so flits of one slot keep their
+  // order. Without it only the first flit of the queue is presented.
+  localparam int LOOKAHEAD = 16;
+
+  bit ingress_lookahead;
+
+  function automatic int ready_index(input int stream);
+    int         skipped [LOOKAHEAD];
+    bit         blocked;
+    flit_item_t item;
+    for (int index = 0; index < queue_size(stream) && index < LOOKAHEAD; index++) begin
+      item    = queue_item(stream, index);
+      blocked = 1'b0;
+      for (int previous = 0; previous < index; previous++) begin
+        blocked = blocked | (skipped[previous] == item.slot);
+      end
+      if (!blocked && item_ready(item)) begin
+        return index;
+      end
+      if (!ingress_lookahead) begin
+        return -1;
+      end
+      skipped[index] = item.slot;
+    end
+    return -1;
+  endfunction
+
   task automatic ingress_cycle();
     flit_item_t item;
+    int         index;
     for (int stream = 0; stream < 2; stream++) begin
       if (ingress_pending[stream]) begin
         accept_flit(stream, ingress_item[stream]);
@@ -750,9 +779,10 @@ module ars_tb;
         ing_flit[stream]  = random_flit_bits();
       end else begin
         if (!ing_valid[stream] && ingress_enable[stream] && queue_size(stream) > 0) begin
-          item = queue_item(stream, 0);
-          if (item_ready(item) && $urandom_range(99) < valid_percent[stream]) begin
-            queue_drop_front(stream);
+          index = ready_index(stream);
+          if (index >= 0 && $urandom_range(99) < valid_percent[stream]) begin
+            item = queue_item(stream, index);
+            queue_drop(stream, index);
             item.flit            = materialize(item);
             ingress_item[stream] = item;
             ing_valid[stream]    = 1'b1;
@@ -1144,6 +1174,7 @@ module ars_tb;
   bit           cfg_phase_alternating;
   logic         cfg_phase_previous;
   bit           capture_previous;
+  bit           capture_stop_reported;
   bit           egress_previous_judged;
   logic         egr_valid_previous;
   logic         egr_ready_previous;
@@ -1188,10 +1219,16 @@ module ars_tb;
         end
       end
 
-      // scan capture
+      // scan capture, where cfg_clk divides by two through a configuration reset
       if (capture_previous && test_mode === 1'b1 && scan_en === 1'b0 && cfg_phase === 1'b1 &&
           cfg_phase_previous === 1'b1) begin
         fail("cfg_clk on two consecutive core_clk edges in scan capture");
+      end
+      if (capture_previous && test_mode === 1'b1 && scan_en === 1'b0 && cfg_phase === 1'b0 &&
+          cfg_phase_previous === 1'b0 && !capture_stop_reported) begin
+        fail($sformatf("cfg_clk stops in scan capture, cfg_rst_n %b: cfg_phase low in two consecutive cycles",
+                       cfg_rst_n));
+        capture_stop_reported = 1'b1;
       end
 
       // cfg_clk period after the configuration reset
@@ -1223,12 +1260,15 @@ module ars_tb;
       end
     end
 
-    // In scan capture the gate stays closed for the synchronizer's delay
-    // after the release, so alternation is judged from the first edge on.
+    // Alternation is judged from the first cycle without a cfg_clk edge
+    // after the release.
     if (cfg_low_edges > 0) begin
       cfg_phase_alternating = 1'b0;
     end else if (cfg_phase === 1'b0 && cfg_phase_previous === 1'b1) begin
       cfg_phase_alternating = 1'b1;
+    end
+    if (cfg_phase === 1'b1) begin
+      capture_stop_reported = 1'b0;
     end
     cfg_phase_previous   = cfg_phase;
     axi_outputs_previous = axi_outputs;
@@ -1406,8 +1446,12 @@ module ars_tb;
 
   credit_tag_t  credit_tags          [$];
 
-  // flits of each stream sent to each slice whose credit has not left it
+  // flits of each stream sent to each slice whose credit has not left it,
+  // and the most that one stream has had at once
+  localparam int SLICE_CREDITS = 4;
+
   int           flits_unreturned     [2 * SLICES];
+  int           unreturned_peak      [2 * SLICES];
 
   // both entries filled in one cycle, and the stream that went first by row
   // (south stream 0, south stream 1, north stream 0, north stream 1)
@@ -1569,13 +1613,21 @@ module ars_tb;
   endfunction
 `endif
 
-  // The dispatch registers drive the pins of u_slice0 and u_slice3, so a
-  // stream may have at most two flits for a slice whose credits have not
-  // yet left the slice's pins.
+  // The dispatch registers drive the pins of u_slice0 and u_slice3. Both
+  // streams share a slice's four staging credits, so together they may have
+  // at most four flits for a slice whose credits have not yet left its pins,
+  // in any split between them. A dispatch is counted before a credit of the
+  // same cycle, since a credit at the pins is spent only cycles later.
   function automatic void count_dispatch(input int slice, input int stream, input bit judged [SLICES]);
+    int total;
     flits_unreturned[2 * slice + stream]++;
-    if (judged[slice] && flits_unreturned[2 * slice + stream] > 2) begin
-      fail($sformatf("stream %0d sends a third flit to u_slice%0d before a credit has come back", stream, slice));
+    if (flits_unreturned[2 * slice + stream] > unreturned_peak[2 * slice + stream]) begin
+      unreturned_peak[2 * slice + stream] = flits_unreturned[2 * slice + stream];
+    end
+    total = flits_unreturned[2 * slice] + flits_unreturned[2 * slice + 1];
+    if (judged[slice] && total > SLICE_CREDITS) begin
+      fail($sformatf("stream %0d sends u_slice%0d a flit beyond its %0d credits: %0d from stream 0 and %0d from stream 1 not yet credited back",
+                     stream, slice, SLICE_CREDITS, flits_unreturned[2 * slice], flits_unreturned[2 * slice + 1]));
     end
   endfunction
 
@@ -2174,6 +2226,7 @@ module ars_tb;
     axi_ready_percent     = 100;
     ingress_pending       = 2'b00;
     ingress_enable        = 2'b11;
+    ingress_lookahead     = 1'b0;
     valid_percent[0]      = 100;
     valid_percent[1]      = 100;
     accepted_flits[0]     = 0;
@@ -2224,6 +2277,7 @@ module ars_tb;
     cfg_phase_alternating = 1'b0;
     cfg_phase_previous    = 1'b0;
     capture_previous      = 1'b0;
+    capture_stop_reported = 1'b0;
     egress_previous_judged = 1'b0;
     egr_valid_previous    = 1'b0;
     egr_ready_previous    = 1'b0;
@@ -2274,6 +2328,8 @@ module ars_tb;
       meeting_pending[slice]    = 1'b0;
       flits_unreturned[2 * slice]     = 0;
       flits_unreturned[2 * slice + 1] = 0;
+      unreturned_peak[2 * slice]      = 0;
+      unreturned_peak[2 * slice + 1]  = 0;
 `ifdef ARS_TB_RTL_PROBES
       probe_waiting[slice]      = '0;
 `endif
@@ -2729,6 +2785,37 @@ module ars_tb;
     end
   endtask
 
+  // Contributions over a fixed number of core_clk edges, counted from the
+  // first flit taken. Each sample is taken just after an edge, so the span
+  // holds exactly that many edges, and a gap is an edge at which a stream
+  // presented no flit.
+  task automatic report_span(input string figure, input int lead, input int length, input real minimum,
+                             output int gaps);
+    longint start_count;
+    longint start_cycle;
+    real    rate;
+    gaps = 0;
+    while (accepted_contributions == 0 && !finished) begin
+      @(posedge core_clk);
+    end
+    repeat (lead) @(posedge core_clk);
+    start_count = accepted_contributions;
+    start_cycle = cycle;
+    for (int index = 0; index < length && !finished; index++) begin
+      @(posedge core_clk);
+      if (ing_valid != 2'b11) begin
+        gaps++;
+      end
+    end
+    rate = real'(accepted_contributions - start_count) * 32.0 / real'(length);
+    $display("FIGURE %s %0.2f", figure, rate);
+    $display("%s: %0d contributions in cycles %0d to %0d, %0d cycles with a stream not valid", figure,
+             accepted_contributions - start_count, start_cycle, cycle, gaps);
+    if (rate < minimum) begin
+      fail($sformatf("%s is %0.2f, below %0.2f", figure, rate, minimum));
+    end
+  endtask
+
   task automatic test_workload();
     watchdog_cycles = 30000;
     start_run();
@@ -2800,6 +2887,89 @@ module ars_tb;
       fail($sformatf("%0d flits entered staging FIFOs without a block", staged_order.size()));
     end
     report_window("fp32_accumulations_per_cycle_fanin1", 30.0);
+    check_registers();
+  endtask
+
+  // ==========================================================================
+  // Run: each row fed by one stream
+  // ==========================================================================
+
+  localparam int SINGLE_SWEEPS = 60;
+
+  // Stream 0 carries the slots of the south row's slices and stream 1 those
+  // of the north row, in slot order, so each stream feeds the three slices
+  // of its row in turn and alone. One slot is fed from one stream only, so
+  // rounded sums are checked and no flit waits for an earlier round.
+  task automatic test_single_stream();
+    int gaps;
+    watchdog_cycles = 40000;
+    start_run();
+    for (int slot = 0; slot < SLOTS && !finished; slot++) begin
+      set_fanin(slot, 2);
+    end
+    randomize_seeds();
+
+    // south row on stream 0, north row on stream 1
+    for (int sweep = 0; sweep < SINGLE_SWEEPS && !finished; sweep++) begin
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        queue_random((slot % SLICES) / 3, slot);
+      end
+    end
+
+    report_span("single_stream_accumulations_per_cycle", 400, 3000, 47.5, gaps);
+    if (gaps > 0) begin
+      fail($sformatf("a stream presented no flit in %0d cycles of the span", gaps));
+    end
+    wait_drained();
+    check_registers();
+  endtask
+
+  // ==========================================================================
+  // Run: sweeps in random slot order
+  // ==========================================================================
+
+  localparam int RANDOM_ROUNDS = 8;
+
+  // Child c sweeps all slots on stream c mod 2, each sweep in an order of
+  // its own. Both streams feed every slot, so a flit of the next round waits
+  // in the bench until the slot's block of the round before has left egress,
+  // and the lookahead keeps the stream valid meanwhile.
+  task automatic test_random_order();
+    int order [SLOTS];
+    int other;
+    int swap;
+    int gaps;
+    watchdog_cycles = 40000;
+    start_run();
+    for (int slot = 0; slot < SLOTS && !finished; slot++) begin
+      set_fanin(slot, 2);
+    end
+    randomize_seeds();
+    ingress_lookahead = 1'b1;
+
+    // one shuffled sweep for each child of each round
+    for (int round = 0; round < RANDOM_ROUNDS && !finished; round++) begin
+      for (int child = 0; child < 2; child++) begin
+        for (int index = 0; index < SLOTS; index++) begin
+          order[index] = index;
+        end
+        for (int index = SLOTS - 1; index > 0; index--) begin
+          other        = int'($urandom_range(index));
+          swap         = order[index];
+          order[index] = order[other];
+          order[other] = swap;
+        end
+        for (int index = 0; index < SLOTS; index++) begin
+          queue_exact(child % 2, order[index]);
+        end
+      end
+    end
+
+    report_span("random_order_accumulations_per_cycle", 400, 1500, 0.0, gaps);
+    if (ingress_queue_0.size() == 0 || ingress_queue_1.size() == 0) begin
+      fail("a stream ran out of flits within the span");
+    end
+    wait_drained();
     check_registers();
   endtask
 
@@ -4583,9 +4753,8 @@ module ars_tb;
     end
 
     // Scan capture: the configuration reset must not hold the gate open. It
-    // is asserted at both phases of the divider with the port idle. cfg_clk
-    // stops during it, so the port's cfg_clk registers are not reset, and a
-    // reset outside test mode brings the port back before the next access.
+    // is asserted at both phases of the divider with the port idle, and a
+    // reset outside test mode follows before the next access.
     test_mode = 1'b1;
     wait_cycles(4);
     for (int offset = 0; offset < 4 && !finished; offset++) begin
@@ -4602,6 +4771,147 @@ module ars_tb;
     clear_slot_errors();
     queue_shared_traffic(0, 60, 1);
     wait_drained();
+    check_registers();
+  endtask
+
+  // ==========================================================================
+  // Run: configuration reset in scan capture
+  // ==========================================================================
+
+  localparam int CAPTURE_ROUNDS   = 16;
+  localparam int CAPTURE_CLOSINGS = 4;
+
+  // A FANIN write and an ID read presented in the same cycle. The write is
+  // taken first, and both must end OKAY.
+  task automatic write_with_identity(input int slot, input logic [31:0] value);
+    bit          alive;
+    bit          address_now;
+    bit          read_now;
+    bit          write_response_now;
+    bit          read_response_now;
+    bit          write_done;
+    bit          read_done;
+    logic [1:0]  write_response;
+    logic [1:0]  read_response;
+    logic [31:0] data;
+    axi_edge(alive);
+    s_axi_awaddr  = fanin_address(slot);
+    s_axi_wdata   = value;
+    s_axi_wstrb   = 4'hF;
+    s_axi_awvalid = 1'b1;
+    s_axi_wvalid  = 1'b1;
+    s_axi_araddr  = REG_ID;
+    s_axi_arvalid = 1'b1;
+    s_axi_bready  = 1'b1;
+    s_axi_rready  = 1'b1;
+    write_done    = 1'b0;
+    read_done     = 1'b0;
+    for (int waited = 0; !(write_done && read_done) && !finished; waited++) begin
+      address_now        = s_axi_awvalid && s_axi_awready === 1'b1;
+      read_now           = s_axi_arvalid && s_axi_arready === 1'b1;
+      write_response_now = s_axi_bready && s_axi_bvalid === 1'b1;
+      read_response_now  = s_axi_rready && s_axi_rvalid === 1'b1;
+      write_response     = s_axi_bresp;
+      read_response      = s_axi_rresp;
+      data               = s_axi_rdata;
+      axi_edge(alive);
+      if (address_now) begin
+        s_axi_awvalid = 1'b0;
+        s_axi_wvalid  = 1'b0;
+      end
+      if (read_now) begin
+        s_axi_arvalid = 1'b0;
+      end
+      if (write_response_now) begin
+        write_done   = 1'b1;
+        s_axi_bready = 1'b0;
+        if (write_response !== 2'(RESP_OKAY)) begin
+          fail($sformatf("write of %h to %h presented with an ID read: response %0d", value,
+                         fanin_address(slot), write_response));
+        end
+      end
+      if (read_response_now) begin
+        read_done    = 1'b1;
+        s_axi_rready = 1'b0;
+        if (read_response !== 2'(RESP_OKAY) || data !== ID_VALUE) begin
+          fail($sformatf("ID read presented with a write: %h with response %0d", data, read_response));
+        end
+      end
+      if (waited > AXI_TIMEOUT) begin
+        fail($sformatf("write to %h and ID read presented together: write %s, read %s", fanin_address(slot),
+                       write_done ? "done" : "not done", read_done ? "done" : "not done"));
+        break;
+      end
+    end
+    axi_idle();
+  endtask
+
+  // Each round enters scan capture with the port idle and asserts cfg_rst_n.
+  // The slave must come out of the reset whole, so the first accesses after
+  // test mode need no reset in functional mode. Round r asserts the reset at
+  // cfg_phase r mod 2 and ends with closing access (r / 2) mod 4: a slice
+  // read, an ID read, an ERR_SLOT0 read or a read of an unmapped address.
+  // The first eight rounds also read back an earlier slot. Each kind of last
+  // access thus meets a reset at both phases, after odd and even numbers of
+  // slice accesses.
+  task automatic test_reset_cfg_capture();
+    int          slot;
+    int          earlier;
+    int          length;
+    int          phase_rounds [2];
+    logic        phase;
+    logic [31:0] value;
+    watchdog_cycles = 30000;
+    start_run();
+    earlier         = -1;
+    phase_rounds[0] = 0;
+    phase_rounds[1] = 0;
+
+    for (int round = 0; round < CAPTURE_ROUNDS && !finished; round++) begin
+      // reset in scan capture
+      axi_idle();
+      test_mode = 1'b1;
+      scan_en   = 1'b0;
+      wait_cycles(4);
+      if (cfg_phase !== 1'(round % 2)) begin
+        wait_cycles(1);
+      end
+      phase = cfg_phase;
+      phase_rounds[phase]++;
+      length    = int'($urandom_range(31, 16));
+      cfg_rst_n = 1'b0;
+      wait_cycles(length);
+      cfg_rst_n = 1'b1;
+      wait_cycles(40);
+      test_mode = 1'b0;
+      wait_cycles(4);
+
+      // accesses straight after test mode
+      slot  = int'($urandom_range(SLOTS - 1));
+      value = $urandom();
+      write_with_identity(slot, value);
+      fanin_model[slot] = int'(value[7:0]);
+      reg_expect(fanin_address(slot), 32'(value[7:0]));
+      if (earlier >= 0 && round < CAPTURE_ROUNDS / 2) begin
+        reg_expect(fanin_address(earlier), 32'(fanin_model[earlier]));
+      end
+
+      // closing access
+      case ((round / 2) % CAPTURE_CLOSINGS)
+        1:       reg_expect(REG_ID, ID_VALUE);
+        2:       reg_expect(REG_ERR_SLOT0, 32'(err_slot_model[0]));
+        3:       reg_expect(16'h7000 + 16'(4 * $urandom_range(16'h23FF)), 32'd0, RESP_DECERR);
+        default: ;
+      endcase
+      earlier = slot;
+      wait_cycles(int'($urandom_range(3)));
+    end
+
+    $display("reset_cfg_capture: %0d resets asserted at cfg_phase 0 and %0d at cfg_phase 1", phase_rounds[0],
+             phase_rounds[1]);
+    if (phase_rounds[0] == 0 || phase_rounds[1] == 0) begin
+      fail("the configuration resets in scan capture did not start at both cfg_clk phases");
+    end
     check_registers();
   endtask
 
@@ -4843,19 +5153,22 @@ module ars_tb;
     end
     $display("test %s", test_name);
     case (test_name)
-      "workload":     test_workload();
-      "fanin1":       test_fanin1();
-      "egress_stall": test_egress_stall();
-      "forwarding":   test_forwarding();
-      "numerics":     test_numerics();
-      "config":       test_config();
-      "bist":         test_bist();
-      "bist_fault":   test_bist();
-      "reset_core":   test_reset_core();
-      "reset_cfg":    test_reset_cfg();
-      "reset_all":    test_reset_all();
-      "tap":          test_tap();
-      default:        fail($sformatf("unknown test %s", test_name));
+      "workload":          test_workload();
+      "fanin1":            test_fanin1();
+      "single_stream":     test_single_stream();
+      "random_order":      test_random_order();
+      "egress_stall":      test_egress_stall();
+      "forwarding":        test_forwarding();
+      "numerics":          test_numerics();
+      "config":            test_config();
+      "bist":              test_bist();
+      "bist_fault":        test_bist();
+      "reset_core":        test_reset_core();
+      "reset_cfg":         test_reset_cfg();
+      "reset_cfg_capture": test_reset_cfg_capture();
+      "reset_all":         test_reset_all();
+      "tap":               test_tap();
+      default:             fail($sformatf("unknown test %s", test_name));
     endcase
     if (test_name == "bist_fault" && !fault_planted) begin
       fail("bist_fault needs +sram_fault_inst");
@@ -4865,6 +5178,12 @@ module ars_tb;
     if (merge_meetings.sum() > 0) begin
       $display("merge points: %0d meetings, first from stream 0 or 1: south %0d %0d, north %0d %0d",
                merge_meetings.sum(), meeting_first[0], meeting_first[1], meeting_first[2], meeting_first[3]);
+    end
+    if (unreturned_peak.sum() > 0) begin
+      $display("credits: most flits of stream 0 in flight to u_slice0 to u_slice5 %0d %0d %0d %0d %0d %0d, of stream 1 %0d %0d %0d %0d %0d %0d",
+               unreturned_peak[0], unreturned_peak[2], unreturned_peak[4], unreturned_peak[6], unreturned_peak[8],
+               unreturned_peak[10], unreturned_peak[1], unreturned_peak[3], unreturned_peak[5], unreturned_peak[7],
+               unreturned_peak[9], unreturned_peak[11]);
     end
 `endif
     if (order_blocks > 0) begin
