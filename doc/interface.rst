@@ -47,7 +47,9 @@ scan_out[N-1:0] out   Scan chain outputs
 
 Each ingress stream (prefix ``ing0_`` and ``ing1_``) is a valid/ready stream.
 A flit is transferred on a rising edge of core_clk where valid and ready are
-both 1. ``ing0_ready`` and ``ing1_ready`` come straight from registers.
+both 1. ``ing0_ready`` and ``ing1_ready`` come straight from registers. A
+source may lower ingX_valid, or change ingX_flit, in a cycle in which
+ingX_ready is 0.
 
 =================== ===== ==================================================
 Port                Dir   Description
@@ -399,7 +401,7 @@ returns the count from before both.
 -----------------
 
 A write with ``s_axi_wstrb`` other than 0xF changes nothing and ends with
-SLVERR.
+SLVERR, at every address.
 
 6.6 Transactions
 ----------------
@@ -467,7 +469,9 @@ The configuration reset:
 
 * The AXI4-Lite slave drops any access in progress and gives no response for
   it. A slice write that had already been forwarded still acts in the slice.
-  Every ready output of the port is 0 during the reset.
+  A slice write whose two valids the slave has seen may act even if the
+  reset comes before its handshake. Every ready output of the port is 0
+  during the reset.
 * The clock gate is held open, so cfg_clk runs at the core_clk rate for the
   reset's length (no mode times cfg_clk paths at that rate, and no transfer is
   in progress). The release is arranged so that the first cfg_clk period after
@@ -476,7 +480,7 @@ The configuration reset:
   on dividing core_clk by two and ``cfg_phase`` goes on alternating through
   the reset and after it, in the phase that it had before, and the reset
   clears every other register that it clears in functional mode.
-* The engine is not affected.
+* The engine, ERR_SLOT0 and ERR_SLOT1 included, is not affected.
 
 The TAP reset acts at once and asynchronously on the TAP. tms must be 1 while
 trst_n rises, so that the TAP stays in Test-Logic-Reset until tms falls. The

@@ -153,7 +153,7 @@ the same cycle.
 ``bist_start`` clears ``bist_done`` and ``bist_fail`` in the slice, and
 ``bist_done`` rises when its March C- engine has finished with all four
 macros. ``bist_fail`` is kept through a core reset and cleared only by the next
-``bist_start``.
+``bist_start``. The top sends ``bist_start`` only while ``test_mode`` is 0.
 
 2.3 Reset
 ---------
@@ -215,7 +215,7 @@ ars_egress_slot           u_egress.u_slot          Global slot on the FIFO's
 ars_egress_out            u_egress.u_output        Output register at the east
                                                    edge
 ars_axi_regs              u_axi                    AXI4-Lite slave on cfg_clk,
-                                                   global registers, forwarding
+                                                   ID and CONFIG, forwarding
                                                    to the slices
 ars_clk_div               u_clk_div                cfg_clk gate and
                                                    ``cfg_phase``
