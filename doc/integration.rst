@@ -341,24 +341,29 @@ edge of tck and is taken on the next rising edge outside.
 4.1 Bumps
 ---------
 
-VDD and VSS bumps each stand on a 50 um grid, and the two grids are offset by
-half a pitch in x and in y. Each bump has a 16 um square pad, which feeds
-every M9 strap of its net that lies wholly under it at points 2 um apart
-along the strap. A pad covers two or three straps of its net. The bumps of
-each net and its feed points on the routed top of run 12 are listed below.
+VDD and VSS bumps stand on one grid of 50 um pitch over the whole block, and
+the nets alternate along every row and every column, so that neighbouring
+bumps of either net are 50 um apart and the nearest bumps of one net 70.7 um.
+Each bump has a 16 um square pad, which feeds every M9 strap of its net that
+lies wholly under it at points 2 um apart along the strap. A pad covers two
+or three straps of its net. The bumps of each net and its feed points on the
+routed top of run 13 are listed below, with i the column and j the row of the
+grid from 0.
 
-====== ========= ==================== ==================== ===========
-Net    Bumps     First centre (um)    Last centre (um)     Feed points
-====== ========= ==================== ==================== ===========
-VDD    7 x 7     (49.200, 49.470)     (349.200, 349.470)   1,080
-VSS    7 x 7     (24.200, 24.470)     (324.200, 324.470)   1,120
-====== ========= ==================== ==================== ===========
+====== ======= ================================ ===========
+Net    Bumps   Centres (um)                     Feed points
+====== ======= ================================ ===========
+VSS    25      (24.2 + 50i, 24.47 + 50j),       568
+               i + j even, i and j 0 to 6
+VDD    24      (24.2 + 50i, 24.47 + 50j),       408
+               i + j odd, i and j 0 to 6
+====== ======= ================================ ===========
 
-The pads of the north row of VDD bumps reach past the die edge, and their
-points beyond it are dropped, so VDD has fewer points than VSS. The supply
-pins of the block are its M9 straps, 63 of each net, which run from y 0.261 to
-353.439 um. The routed DEF also lists as pin shapes of each net the ends of
-its M8 straps and of its M1 and M2 rails at the west and east die edges.
+Every pad lies wholly inside the die. Most VDD pads cover two straps of
+their net and most VSS pads three (21 of each), so VDD has fewer points. The supply pins of the block are its M9 straps, 63 of each net, which
+run from y 0.261 to 353.439 um. The routed DEF also lists as pin shapes of
+each net the ends of its M8 straps and of its M1 and M2 rails at the west and
+east die edges.
 
 4.2 Grid
 --------

@@ -187,8 +187,8 @@ check-clock-slew:
 
 # Supply feed points for the top's IR-drop check
 power-sources:
-	$(CHECK_PYTHON) scripts/power_sources.py --def $(CHECK_TOP_DEF) --net VDD=49.2,49.47 --net VSS=24.2,24.47 \
-	  --layer M9 --pitch 50 --pad 16 --output $(CHECK_SOURCES)
+	$(CHECK_PYTHON) scripts/power_sources.py --def $(CHECK_TOP_DEF) --nets VSS,VDD --origin 24.2,24.47 \
+	  --layer M9 --pitch 50 --min-pitch 50 --pad 16 --output $(CHECK_SOURCES)
 	@mkdir -p $(CHECK_WORK)
 	echo 'include = ["signoff/ars_top.limits.toml", "$(CHECK_SOURCES)"]' > $(CHECK_WORK)/sources.toml
 	$(SIGNOFF) validate $(CHECK_WORK)/sources.toml

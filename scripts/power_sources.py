@@ -73,26 +73,36 @@ def read_straps(path, nets, layers):
 # Feed points
 # ----------------------------------------------------------------------------
 
-def feed_points(net, die, straps, layer, origin, pitch, pad, step):
-    """The net's bumps stand on a grid of the given pitch from its origin.
-    Each bump's pad, a square of the given side, feeds every strap of the net
-    on the feed layer that lies wholly under it, at points one step apart
-    along the strap and inside the pad and the die."""
+def bump_array(die, origin, pitch, nets):
+    """Bumps on a square grid of the given pitch from the origin, over the
+    whole die, with the nets alternating along every row and column."""
+    bumps = defaultdict(list)
+    column = 0
+    x = origin[0]
+    while x <= die[2]:
+        row = 0
+        y = origin[1]
+        while y <= die[3]:
+            bumps[nets[(column + row) % len(nets)]].append((x, y))
+            y += pitch
+            row += 1
+        x += pitch
+        column += 1
+    for net in nets:
+        if not bumps[net]:
+            raise SourceError(f"{net} has no bump inside the die")
+    return bumps
+
+
+def feed_points(net, bumps, die, straps, layer, pad, step):
+    """Each bump's pad, a square of the given side, feeds every strap of the
+    net on the feed layer that lies wholly under it, at points one step
+    apart along the strap and inside the pad and the die."""
     feed = straps.get((net, layer), [])
     if not feed:
         raise SourceError(f"{net} has no straps on {layer}")
     vertical = sum(1 for x0, y0, x1, y1 in feed if y1 - y0 > x1 - x0) > len(feed) / 2
     half = pad / 2
-    bumps = []
-    x = origin[0]
-    while x <= die[2]:
-        y = origin[1]
-        while y <= die[3]:
-            bumps.append((x, y))
-            y += pitch
-        x += pitch
-    if not bumps:
-        raise SourceError(f"{net} has no bump inside the die")
 
     points = []
     for bx, by in bumps:
@@ -115,7 +125,16 @@ def feed_points(net, die, straps, layer, origin, pitch, pad, step):
                 offset += step
         if fed == 0:
             raise SourceError(f"{net} bump at ({bx:.3f}, {by:.3f}) covers none of its {layer} straps")
-    return bumps, points
+    return points
+
+
+def nearest_spacing(bumps):
+    """Smallest centre distance between two bumps of any nets."""
+    every = [bump for net_bumps in bumps.values() for bump in net_bumps]
+    if len(every) < 2:
+        raise SourceError("fewer than two bumps")
+    return min(((ax - bx) ** 2 + (ay - by) ** 2) ** 0.5
+               for index, (ax, ay) in enumerate(every) for bx, by in every[index + 1:])
 
 
 # ----------------------------------------------------------------------------
@@ -143,39 +162,37 @@ def write_toml(path, def_path, layer, pad, points):
 def main():
     parser = argparse.ArgumentParser(description="Writes the feed points of each supply for sign-off.")
     parser.add_argument("--def", dest="def_path", required=True)
-    parser.add_argument("--net", action="append", required=True,
-                        help="NET=X,Y: a supply and the centre of its first bump, um")
+    parser.add_argument("--nets", required=True,
+                        help="NET,NET: the supplies in the order in which they alternate")
+    parser.add_argument("--origin", required=True, help="X,Y: centre of the first bump, um")
     parser.add_argument("--layer", default="M9")
-    parser.add_argument("--pitch", type=float, default=50.0, help="bump pitch of each rail, um")
+    parser.add_argument("--pitch", type=float, default=50.0, help="pitch of the bump array, um")
+    parser.add_argument("--min-pitch", type=float, default=50.0,
+                        help="required centre distance of neighbouring bumps, either net, um")
     parser.add_argument("--pad", type=float, default=16.0, help="side of a bump's pad, um")
     parser.add_argument("--step", type=float, default=2.0, help="feed points' spacing along a strap, um")
     parser.add_argument("--output", required=True)
     args = parser.parse_args()
 
     try:
-        origins = {}
-        for text in args.net:
-            match = re.fullmatch(r"(\w+)=(-?[\d.]+),(-?[\d.]+)", text)
-            if not match:
-                raise SourceError(f"--net wants NET=X,Y: {text}")
-            origins[match.group(1)] = (float(match.group(2)), float(match.group(3)))
+        nets = args.nets.split(",")
+        if len(nets) < 2 or len(set(nets)) != len(nets) or not all(re.fullmatch(r"\w+", net) for net in nets):
+            raise SourceError(f"--nets wants two or more distinct supplies: {args.nets}")
+        match = re.fullmatch(r"(-?[\d.]+),(-?[\d.]+)", args.origin)
+        if not match:
+            raise SourceError(f"--origin wants X,Y: {args.origin}")
+        origin = (float(match.group(1)), float(match.group(2)))
         if not os.path.exists(args.def_path):
             raise SourceError(f"missing {args.def_path}")
-        die, straps = read_straps(args.def_path, set(origins), {args.layer})
-        points = {}
-        bumps = {}
-        for net, origin in origins.items():
-            bumps[net], points[net] = feed_points(net, die, straps, args.layer, origin,
-                                                  args.pitch, args.pad, args.step)
-        for net, net_bumps in bumps.items():
-            for other, other_bumps in bumps.items():
-                if other <= net:
-                    continue
-                for ax, ay in net_bumps:
-                    for bx, by in other_bumps:
-                        if abs(ax - bx) < args.pad and abs(ay - by) < args.pad:
-                            raise SourceError(f"pads of {net} ({ax:.3f}, {ay:.3f}) and {other} "
-                                              f"({bx:.3f}, {by:.3f}) overlap")
+        die, straps = read_straps(args.def_path, set(nets), {args.layer})
+        bumps = bump_array(die, origin, args.pitch, nets)
+        spacing = nearest_spacing(bumps)
+        if spacing < args.min_pitch - 1e-6:
+            raise SourceError(f"bumps stand {spacing:.3f} um apart, under the {args.min_pitch:g} um pitch")
+        if spacing < args.pad:
+            raise SourceError(f"pads of {args.pad:g} um overlap at a {spacing:.3f} um spacing")
+        points = {net: feed_points(net, bumps[net], die, straps, args.layer, args.pad, args.step)
+                  for net in nets}
         taken = [point for net_points in points.values() for point in net_points]
         if len(set(taken)) != len(taken):
             raise SourceError("two nets share a feed point")
@@ -185,7 +202,8 @@ def main():
 
     write_toml(args.output, args.def_path, args.layer, args.pad, points)
     counts = ", ".join(f"{net} {len(points[net])} points under {len(bumps[net])} bumps" for net in points)
-    print(f"power sources: PASS: {counts}, {args.pad:g} um pads on {args.layer} at a {args.pitch:g} um pitch, "
+    print(f"power sources: PASS: {counts}, {args.pad:g} um pads on {args.layer}, nearest bumps "
+          f"{spacing:.3f} um apart, "
           f"die {die[2] - die[0]:.3f} x {die[3] - die[1]:.3f} um, written to {args.output}")
     return 0
 
