@@ -117,7 +117,7 @@ The findings are listed with their severity and cover.
      - Medium
      - 48 a cycle is specified for fan-in 2 and more, and the fan-in 1 rate is
        stated.
-     - ``fanin1`` prints its own rate
+     - ``rates`` prints the fan-in 1 rate
    * - R12
      - An 85 by 115 um slice holds its cells and macros only at 87%
        utilization.
@@ -323,8 +323,8 @@ The findings are listed with their severity and cover.
        every fixed order of the six slices on stream 1 against index order
        on stream 0 (720), the same fixed order on both (720) and each stream
        to its own row held 1.5 flits a cycle.
-     - ``workload``, ``single_stream`` (figure at least 47.5) and
-       ``random_order`` (figure printed)
+     - ``workload``, and ``rates`` with its single-stream figure (at least
+       47.5) and its random-order figure (printed)
    * - R26
      - The specification pointed to the throughput section for orders that
        send runs of flits to one slice, which gave no limit. Both streams
@@ -341,8 +341,8 @@ The findings are listed with their severity and cover.
        only one flit per 6.5 cycles.
      - Medium
      - The sentence states the shared credits (specification, section 2.2).
-     - ``single_stream``, 48.0 accumulations a cycle with each stream on its
-       own row
+     - ``rates``, 48.0 accumulations a cycle with each stream on its own
+       row
    * - R28
      - The tie rule named the stream that did not take the last credit,
        which two readings fit when both streams took a credit in one cycle,
@@ -365,5 +365,5 @@ The findings are listed with their severity and cover.
      - Low
      - The sentence says that the divider is not cleared and keeps its
        phase (interface, section 7.2).
-     - ``reset_cfg_capture``, which also checks that cfg_clk never stops in
-       capture
+     - ``reset_cfg``, whose last rounds reset the slave in capture, and the
+       testbench's check that cfg_clk never stops in capture

@@ -46,9 +46,7 @@ BENCH = ["tb/ars_tb_pkg.sv", "tb/ars_tb.sv"]
 # bench runs
 RUNS = [
     "+test=workload",
-    "+test=fanin1",
-    "+test=single_stream",
-    "+test=random_order",
+    "+test=rates",
     "+test=egress_stall",
     "+test=forwarding",
     "+test=numerics",
@@ -57,7 +55,6 @@ RUNS = [
     "+test=bist_fault +sram_fault_inst=u_slice3.u_accum.u_sram1.u_macro +sram_fault_addr=127 +sram_fault_bit=37 +sram_fault_value=1",
     "+test=reset_core",
     "+test=reset_cfg",
-    "+test=reset_cfg_capture",
     "+test=reset_all",
     "+test=tap",
 ]

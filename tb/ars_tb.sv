@@ -2786,7 +2786,7 @@ module ars_tb;
   endtask
 
   // Contributions over a fixed number of core_clk edges, counted from the
-  // first flit taken. Each sample is taken just after an edge, so the span
+  // first flit taken after the call. Each sample is taken just after an edge, so the span
   // holds exactly that many edges, and a gap is an edge at which a stream
   // presented no flit.
   task automatic report_span(input string figure, input int lead, input int length, input real minimum,
@@ -2794,8 +2794,9 @@ module ars_tb;
     longint start_count;
     longint start_cycle;
     real    rate;
-    gaps = 0;
-    while (accepted_contributions == 0 && !finished) begin
+    gaps        = 0;
+    start_count = accepted_contributions;
+    while (accepted_contributions == start_count && !finished) begin
       @(posedge core_clk);
     end
     repeat (lead) @(posedge core_clk);
@@ -2860,7 +2861,7 @@ module ars_tb;
   endtask
 
   // ==========================================================================
-  // Run: fan-in 1
+  // Run: rates, and fan-in 1
   // ==========================================================================
 
   task automatic test_fanin1();
@@ -2890,8 +2891,16 @@ module ars_tb;
     check_registers();
   endtask
 
+  // Rates at fan-in 1, with each row fed by one stream, and with sweeps in
+  // random slot order, one after the other
+  task automatic test_rates();
+    test_fanin1();
+    single_stream_phase();
+    random_order_phase();
+  endtask
+
   // ==========================================================================
-  // Run: each row fed by one stream
+  // Rates: each row fed by one stream
   // ==========================================================================
 
   localparam int SINGLE_SWEEPS = 60;
@@ -2900,10 +2909,9 @@ module ars_tb;
   // of the north row, in slot order, so each stream feeds the three slices
   // of its row in turn and alone. One slot is fed from one stream only, so
   // rounded sums are checked and no flit waits for an earlier round.
-  task automatic test_single_stream();
+  task automatic single_stream_phase();
     int gaps;
-    watchdog_cycles = 40000;
-    start_run();
+    watchdog_cycles = cycle + 40000;
     for (int slot = 0; slot < SLOTS && !finished; slot++) begin
       set_fanin(slot, 2);
     end
@@ -2925,7 +2933,7 @@ module ars_tb;
   endtask
 
   // ==========================================================================
-  // Run: sweeps in random slot order
+  // Rates: sweeps in random slot order
   // ==========================================================================
 
   localparam int RANDOM_ROUNDS = 8;
@@ -2934,13 +2942,12 @@ module ars_tb;
   // its own. Both streams feed every slot, so a flit of the next round waits
   // in the bench until the slot's block of the round before has left egress,
   // and the lookahead keeps the stream valid meanwhile.
-  task automatic test_random_order();
+  task automatic random_order_phase();
     int order [SLOTS];
     int other;
     int swap;
     int gaps;
-    watchdog_cycles = 40000;
-    start_run();
+    watchdog_cycles = cycle + 40000;
     for (int slot = 0; slot < SLOTS && !finished; slot++) begin
       set_fanin(slot, 2);
     end
@@ -4772,10 +4779,11 @@ module ars_tb;
     queue_shared_traffic(0, 60, 1);
     wait_drained();
     check_registers();
+    reset_cfg_capture_phase();
   endtask
 
   // ==========================================================================
-  // Run: configuration reset in scan capture
+  // Configuration reset in scan capture, closing the configuration reset run
   // ==========================================================================
 
   localparam int CAPTURE_ROUNDS   = 16;
@@ -4854,15 +4862,14 @@ module ars_tb;
   // The first eight rounds also read back an earlier slot. Each kind of last
   // access thus meets a reset at both phases, after odd and even numbers of
   // slice accesses.
-  task automatic test_reset_cfg_capture();
+  task automatic reset_cfg_capture_phase();
     int          slot;
     int          earlier;
     int          length;
     int          phase_rounds [2];
     logic        phase;
     logic [31:0] value;
-    watchdog_cycles = 30000;
-    start_run();
+    watchdog_cycles = cycle + 30000;
     earlier         = -1;
     phase_rounds[0] = 0;
     phase_rounds[1] = 0;
@@ -5153,22 +5160,19 @@ module ars_tb;
     end
     $display("test %s", test_name);
     case (test_name)
-      "workload":          test_workload();
-      "fanin1":            test_fanin1();
-      "single_stream":     test_single_stream();
-      "random_order":      test_random_order();
-      "egress_stall":      test_egress_stall();
-      "forwarding":        test_forwarding();
-      "numerics":          test_numerics();
-      "config":            test_config();
-      "bist":              test_bist();
-      "bist_fault":        test_bist();
-      "reset_core":        test_reset_core();
-      "reset_cfg":         test_reset_cfg();
-      "reset_cfg_capture": test_reset_cfg_capture();
-      "reset_all":         test_reset_all();
-      "tap":               test_tap();
-      default:             fail($sformatf("unknown test %s", test_name));
+      "workload":     test_workload();
+      "rates":        test_rates();
+      "egress_stall": test_egress_stall();
+      "forwarding":   test_forwarding();
+      "numerics":     test_numerics();
+      "config":       test_config();
+      "bist":         test_bist();
+      "bist_fault":   test_bist();
+      "reset_core":   test_reset_core();
+      "reset_cfg":    test_reset_cfg();
+      "reset_all":    test_reset_all();
+      "tap":          test_tap();
+      default:        fail($sformatf("unknown test %s", test_name));
     endcase
     if (test_name == "bist_fault" && !fault_planted) begin
       fail("bist_fault needs +sram_fault_inst");
