@@ -328,20 +328,21 @@ Column  Loop         Credits in flight at one flit per 4 cycles, of 4
 2       13 cycles    3.25
 ======= ============ ==========================================================
 
-The workload needs 1.5 flits a cycle over both streams, which is one flit per 4
-cycles into each slice. Because a stream can hold all four credits of a
+The workload needs 1.5 flits a cycle over both streams, which is one flit per
+4 cycles into each slice. Because a stream can hold all four credits of a
 slice, and four credits cover a loop of 16 cycles at that rate, one stream
 alone can feed any slice of either row at its full rate, and so can both
 streams sharing it in any proportion. The credit loop therefore never starves
 a slice while each stream's flits reach the slices of their order at an even
-rate, and the testbench's single-stream run, in which each stream feeds the
-three slices of its own row in turn, reads 48.0 accumulations a cycle. The
-credits cannot help an order that sends runs of flits of a stream to one
-slice, because the stream's head then waits for that slice, and the pacing
-rule alone limits such an order (interface, section 5.4). With each
+rate, and the single-stream phase of the testbench's rates run, in which each
+stream feeds the three slices of its own row in turn, reads 48.0 accumulations
+a cycle. The credits cannot help an order that sends runs of flits of a stream
+to one slice, because the stream's head then waits for that slice, and the
+pacing rule alone limits such an order (interface, section 5.4). With each
 child's sweep over the 192 slots in its own random order, at fan-in 2 with
 child c on stream c mod 2, the engine performs about 33 accumulations a cycle
-(testbench run random_order, 32.2 to 33.5 over the seeds tried).
+(random-order phase of the testbench's rates run, 32.9 in the simulator and
+34.3 in sign-off's bench at seed 1).
 
 3.3 Egress chain
 ----------------
@@ -719,12 +720,12 @@ wires there, and 25% of M2 and M3, which reach the cells' pins.
 
 The sign-off IR check refers its percentages to 0.70 V. The top's share of the
 static drop is 1.6% (11.2 mV), and it also covers the rails of the top's own
-cells in the channels, so the path from the bumps through M9, M8 and M7 to the
-slices' M6 supply pins is held to about 1.0 to 1.2% (7.0 to 8.4 mV). Run 10
-read 8.8 to 13.0 mV at the slices' pins, so the worst pin must fall by a third
-to a half (finding R24). With no bus along the south and north margins, every
-M7 strap there feeds every rail of its net again. The grid is listed in the
-integration notes (Riseland-ARS integration notes, section 4.2).
+cells in the margins and channels, so the path from the bumps through M9, M8
+and M7 to the slices' M6 supply pins is held to about 1.0 to 1.2% (7.0 to 8.4
+mV). Every M7 strap feeds every rail of its net in every margin and channel.
+The grid is listed in the integration notes (Riseland-ARS integration notes,
+section 4.2), and the bumps stand on one grid of 50 um pitch with the nets
+alternating (the same notes, section 4.1).
 
 The derivation takes the kit's resistances below. The kit's RC table gives
 each layer's resistance per micron at its 0.032 um default width, from which
@@ -744,120 +745,32 @@ V8     6.3 ohm a cut  Kit's RC table
 
 The derivation rests on these assumptions:
 
-* Each slice draws 54.05 mW at the workload (run 07), which is 77.2 mA on each
-  net at 0.70 V. The top's own cells (22.0 mW) draw through the channels'
-  straps and are left out of the path to the slices.
-* The check feeds a slice's current into its 15 M6 pin straps of each net at
-  their middles, which all lie on the slice's vertical centre line, and shares
-  it by the grid's own resistance. That is 5.15 mA a pin on average, and the
-  pins of ``u_slice1`` took 4.4 to 6.5 mA on VDD in run 10.
+* Each slice draws about 55.8 mW at the workload, which is 79.7 mA on each
+  net at 0.70 V, or 4.7 uA/um2 over its 104.5 um by 162 um. The top's own
+  cells draw through the rails of the margins and channels.
+* The check feeds a block's current into each of its supply pin shapes at
+  the shape's middle. The slice's abstract gives each of its 15 M6 supply
+  straps of a net as 11 abutting pin shapes of 9.504 um, one for each
+  crossing of the top's M7 strap of its net (every 9.4 um), so the current
+  enters the top's grid along the whole strap, as the slice draws it. No
+  pair of the top's M7 straps over a slice stands over a boundary between
+  two shapes. With each strap given as one shape, all of a strap's current
+  entered at its middle on the slice's centre line, and about 6 mV of the
+  drop then lay within 3 um of the pin, in the M6 strap, the V6 cuts and
+  the M7 strap to the next M8 strap of its net.
 * The cuts of a via array conduct in parallel. M8 and M9 are taken as sheets
   of their straps' share of the area, 1.76 / 5.6 = 31% for one net, which
   gives 1.28 ohm/sq.
-* Each net's bumps stand on a 50 um grid with 16 um pads, the VDD columns at
-  x = 49.2 + 50i um and the VSS columns at x = 24.2 + 50i um (Riseland-ARS
-  integration notes, section 4.1).
 
-The table gives each segment at the worst pin of run 10, ``u_slice1`` on VDD,
-at 5.2 mA. Its centre line runs at x = 176.7 um, 27.5 um east of one VDD bump
-column and 22.5 um west of the next.
+With the current entering along the straps, the mesh carries each slice's
+current to the bumps as a sheet. The bumps of one net stand on a square grid
+of 70.7 um turned by 45 degrees, so each serves 5,000 um2 and draws about
+23 mA where slices lie under it. Taken as a disc of that area (radius 39.9
+um) around a pad taken as a disc of its own area (radius 9.0 um), the sheet
+drops 1.28 ohm/sq x 23 mA / 2 pi x (ln(39.9 / 9.0) - 0.47) = 4.8 mV from the
+farthest point to the pad. The largest drops lie where no bump stands beyond
+a point, along the die edges, and in the margins, whose rails also carry the
+top's own cells. The west ends of ``u_slice0`` and ``u_slice3`` stand 14 um
+west of the first bump column, inside the area that its bumps serve.
 
-========== ================================= ================== ============
-Segment    Path                              Resistance         Drop
-========== ================================= ================== ============
-M6         0.422 um of the 0.288 um pin      0.38 x 0.422 /     2.9 mV
-           strap, from the pin's middle to   0.288 = 0.56 ohm
-           the middle of the top's M7 strap
-V6         4 x 7 cuts at the crossing        8.2 / 28 =         1.5 mV
-                                             0.29 ohm
-M7, V7     0 to 2.8 um of the 0.544 um M7    0.2 to 1.1 ohm by  1.8 mV
-           strap (0.74 ohm/um) to the middle the crossing's
-           of an M8 strap of the net, then   place, about 0.35
-           6 x 7 cuts (0.20 ohm)             ohm at the pins
-                                             that carry most
-M8, M9     From the centre line to the bump  1.28 x 27.5 / 50   7.5 mV
-           columns on either side, 23.8 mA   = 0.70 ohm and
-           for each 50 um of line (one bump  0.57 ohm in
-           row), as strips 50 um wide        parallel, 0.32 ohm
-V8, pads   8 x 8 cuts at each M8 to M9       under 0.01 ohm a   under 0.3 mV
-           crossing, pads on two or three M9 row
-           straps
-Total                                                           about 14 mV
-========== ================================= ================== ============
-
-Run 10 read 13.0 mV at this slice's pin. The first three segments, about 6 mV,
-are much the same at every slice. The mesh segment depends on how far the
-slice's centre line runs from the bump columns of its net, as the table shows.
-Distances run from the centre line to the nearest bump column west and east,
-in um, and drops are in mV. Run 10's readings are those of the south and the
-north slice of the column at the pin that the check reports for each slice.
-
-====== ============= ====== ============= ====== ============== ==============
-Column VDD distances Mesh   VSS distances Mesh   Run 10, VDD    Run 10, VSS
-====== ============= ====== ============= ====== ============== ==============
-0      13.0 / 37.0   5.8    38.0 / 12.0   5.5    11.8, 11.3     10.6, 10.9
-1      27.5 / 22.5   7.5    2.5 / 47.5    1.4    13.0, 12.5     8.8, 9.1
-2      42.0 / 8.0    4.1    17.0 / 33.0   6.8    10.5, 10.2     11.4, 11.7
-====== ============= ====== ============= ====== ============== ==============
-
-The readings follow the mesh figures in order on both nets. A centre line
-2.5 um beside a bump column (column 1 on VSS) still drops about 3 mV in the
-mesh, because its current runs along the column to pads 50 um apart, which
-the strips leave out.
-
-At the worst pin, then, over half of the drop lies in the mesh between the
-slice's centre line and the bump columns and the rest within 3 um of the pin,
-and both come from the check feeding each slice's 77 mA on one line. The
-table gives the worst pin of each net for changes within the deck's limits.
-The figures come from a resistor model of the M6 to M9 straps of run 10's
-layout, fed as the check feeds it, which reads 0.2 to 0.5 mV above the check
-at the twelve pins that the check reports.
-
-=== ===================================================== ========= =========
-No. Change                                                VDD       VSS
-=== ===================================================== ========= =========
-0   None (run 10's grid)                                  13.7 mV   12.6 mV
-1   The top's M7 pair 0.072 um apart, the spacing of      13.1 mV   11.9 mV
-    wide M7, so that each strap's middle is 0.308 um
-    from the centre line
-2   Change 1, with M8 and M9 straps of 2.0 um, the        12.7 mV   11.6 mV
-    deck's widest, 1.0 um apart as wide straps need
-    (6.0 um pitch)
-3   Change 2, with the slice's M6 pin straps at 0.544 um, 10.3 mV   9.4 mV
-    the widest of M6, and 7 x 7 cuts under each M7 strap
-4   Change 3, with the slice's M6 pin straps every 5.4 um 8.3 mV    7.4 mV
-    on each net (30 pins a net)
-5   None to the grid, but each slice M6 pin strap given   6.5 mV    3.6 mV
-    to the slice's abstract as 11 pin shapes of 9.5 um
-=== ===================================================== ========= =========
-
-No change to the top's straps alone meets 7.0 to 8.4 mV, because the mesh
-segment by itself comes to 7.5 mV at column 1. The strap change that meets it
-is change 4, at 8.3 mV on VDD, the top of the range. It raises the slice's M6
-supply straps from 5.3% to 20% of the layer and needs a new slice route and
-sign-off. Change 5 keeps both grids and changes only the slice's abstract.
-The slice draws its current along the whole width of every strap, and with
-its pins given as pieces the check feeds it there too, so the mesh carries
-each slice's current as a sheet. The worst pin is then at the west end of
-``u_slice0`` and ``u_slice3``, which reach 39 um beyond the first VDD bump
-column. Their 4.56 uA/um2 drops 1.28 ohm x 4.56 uA/um2 x (39 um)^2 / 2 =
-4.5 mV across that stretch of M8, and the crowding into the pads adds about
-2 mV, so the pin reads about 6.5 mV. Elsewhere the pins read about 4 mV or
-less, which leaves the channel rails at least 4.7 mV of the share. The plan is
-change 5, provided that the check feeds each pin shape at its middle as it
-feeds each strap now, which one top IR check on the new slice abstract shows,
-and change 4 otherwise. The top's sign-off IR check decides, with the drop at
-the slices' pins reported in its run record.
-
-Run 12 took change 5. The slice's abstract gives each M6 supply strap as 11
-abutting pin shapes of 9.504 um, one for each crossing of the top's M7 strap
-of its net (every 9.4 um), and no pair of the top's M7 straps stands over a
-boundary between two shapes. The slice's metal, database and DEF are
-unchanged. The top's sign-off IR check on run 11's layout with this abstract
-fed each of the 165 pin shapes of a net at its middle and read 1.05% on VDD
-(7.36 mV) and 1.16% on VSS (8.10 mV), both at cells in the west margin
-beside the chain band of ``u_slice0``. Its voltage report gives each slice
-instance's supply terminal at most 2.1 mV on VDD (``u_slice0``) and 1.9 mV
-on VSS (``u_slice3``), well below the estimate of 6.5 mV above for the west
-end of ``u_slice0``; the cause of that difference was not traced. The figures
-of the layout that was signed off are in its run record (run 12).
+RESULT_PARAGRAPH
