@@ -23,19 +23,19 @@ written to ``doc/scan/ars_top_chains.json``.
 2 Chains
 ========
 
-The 7 chains of the level's own flops hold 5474 flops, 782 to 782 a chain, as
+The 7 chains of the level's own flops hold 5456 flops, 779 to 780 a chain, as
 listed below.
 
 ===== ========== =========== ===== ======== ======= ========================================= =========================================
 Chain Scan in    Scan out    Flops Inverted Latches First flop                                Last flop
 ===== ========== =========== ===== ======== ======= ========================================= =========================================
-0     scan_in[0] scan_out[0] 782   no       1       u_reset_sync.u_cfg_sync.meta$_DFF_P_      u_ingress0.entries[1][269]$_DFFE_PP_
-1     scan_in[1] scan_out[1] 782   no       1       u_ingress0.entries[1][268]$_DFFE_PP_      u_ingress1.head_data[68]$_DFFE_PP_
-2     scan_in[2] scan_out[2] 782   no       1       u_ingress1.head_data[69]$_DFFE_PP_        u_ingress0.error_count[5]$_DFFE_PP_
-3     scan_in[3] scan_out[3] 782   no       1       u_ingress0.error_count[6]$_DFFE_PP_       u_axi.ack_return[5]$_DFF_P_
-4     scan_in[4] scan_out[4] 782   no       1       u_reset_sync.slice_rst_n[5]$_DFF_P_       u_egress.u_fifo.entries[6][115]$_DFFE_PP_
-5     scan_in[5] scan_out[5] 782   no       1       u_egress.u_fifo.entries[2][115]$_DFFE_PP_ u_egress.u_fifo.entries[6][29]$_DFFE_PP_
-6     scan_in[6] scan_out[6] 782   no       2       u_egress.u_fifo.entries[2][30]$_DFFE_PP_  u_axi.access_address[13]$_DFFE_PP_
+0     scan_in[0] scan_out[0] 779   yes      1       u_clk_div.cfg_phase$_DFF_P_               u_ingress0.head_data[193]$_DFFE_PP_
+1     scan_in[1] scan_out[1] 780   no       1       u_ingress0.head_data[194]$_DFFE_PP_       u_ingress1.head_data[72]$_DFFE_PP_
+2     scan_in[2] scan_out[2] 779   yes      1       u_ingress1.head_data[73]$_DFFE_PP_        u_axi.rdata_return[4][14]$_DFF_P_
+3     scan_in[3] scan_out[3] 780   no       1       u_axi.rdata_return[4][11]$_DFF_P_         u_reset_sync.slice_rst_n[5]$_DFF_P_
+4     scan_in[4] scan_out[4] 779   yes      1       u_egress.u_arb.stage_row[3]$_DFF_P_       u_egress.u_fifo.entries[6][109]$_DFFE_PP_
+5     scan_in[5] scan_out[5] 780   no       1       u_egress.u_fifo.entries[2][110]$_DFFE_PP_ u_egress.u_fifo.entries[6][19]$_DFFE_PP_
+6     scan_in[6] scan_out[6] 779   yes      2       u_egress.u_fifo.entries[2][19]$_DFFE_PP_  u_axi.result_data[13]$_DFFE_PP_
 ===== ========== =========== ===== ======== ======= ========================================= =========================================
 
 3 Slice chains
