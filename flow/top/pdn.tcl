@@ -14,8 +14,9 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Channel rails, M7 mesh and bump straps
 # ----------------------------------------------------------------------------
 
-# VDD and VSS bumps stand each on a 50 um grid, offset by half a pitch. The
-# M7 straps repeat every 9.4 um, so that a VDD and a VSS strap fall wholly
+# VDD and VSS bumps stand on one 50 um grid, alternating along its rows and
+# columns, so the bumps of one net are 70.7 um apart. The M7 straps repeat
+# every 9.4 um, so that a VDD and a VSS strap fall wholly
 # inside every 10 um channel between columns and feed its rails.
 #
 # M8 and M9 carry no signal, so they are nearly solid: straps of 1.76 um (the
@@ -29,6 +30,15 @@ define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 4.156 -pitch 9.40 -offset 1.0
+
+# The mesh leaves one strap of each net in the west and east margins, so the
+# ingress and egress registers on the margins' far sides drew up to 9 um of
+# M1 and M2 rail from their VSS (west) or VDD (east) strap, and VSS read
+# 1.84% at x = 8.6 um on the 50 um bump array. One more strap of that net
+# stands beside the slices in the west margin and beside the die edge in
+# the east margin.
+add_pdn_stripe -grid top -layer M7 -width 0.544 -pitch 400 -offset 9.2 -number_of_straps 1 -nets VSS
+add_pdn_stripe -grid top -layer M7 -width 0.544 -pitch 400 -offset 352.6 -number_of_straps 1 -nets VDD
 add_pdn_stripe -grid top -layer M8 -width 1.760 -spacing 1.040 -pitch 5.60 -offset 1.0
 add_pdn_stripe -grid top -layer M9 -width 1.760 -spacing 1.040 -pitch 5.60 -offset 1.0
 
