@@ -1688,6 +1688,181 @@ module ars_tb;
     end
   endfunction
 
+  // ==========================================================================
+  // Dispatcher model
+  // ==========================================================================
+
+  // Both ingress units and the shared credits are followed from the stream
+  // ports and the slice pins. In every cycle the dispatch registers, seen at
+  // the flit_in pins of u_slice0 and u_slice3, and both ready outputs must
+  // match the model. The slot is compared whenever a destination bit is set.
+  //
+  // The top's registers take the core reset at each edge that leaves 0 on
+  // the rst_n pin of u_slice0, because that pin is a top register loaded
+  // from the same synchronized reset. A credit on a slice's pins in cycle p
+  // can be spent from cycle p + 3 + c, where c is the slice's column. The
+  // model is armed by the first core reset it sees and is judged whenever
+  // checks are on, through resets as well, since it predicts their cleared
+  // registers too.
+  localparam int CREDIT_DELAY = 5;
+  localparam int TAKER_NONE   = -1;
+  localparam int TAKER_BOTH   = 2;
+
+  bit                    dispatch_armed;
+  int                    skid_slot          [4];
+  int                    skid_count         [2];
+  bit                    skid_ready         [2];
+  bit                    head_valid         [2];
+  int                    head_slot          [2];
+  bit [SLICES-1:0]       head_paced         [2];
+  bit [2:0]              dispatch_row       [2];
+  bit [2:0]              dispatch_cross     [2];
+  bit [4:0]              dispatch_slot      [2];
+  int                    credits_free       [SLICES];
+  int                    credit_taker       [SLICES];
+  bit [CREDIT_DELAY-1:0] credit_history     [SLICES];
+
+  // Judged cycles in which both heads want one slice, with two or more
+  // credits free, and with one, by the slice's most recent taker: none
+  // since the reset, stream 0, stream 1, both.
+  int                    heads_paired       [SLICES];
+  int                    heads_tied         [4];
+  longint                dispatches_checked [2];
+
+  // state after a core reset
+  function automatic void dispatch_reset();
+    for (int stream = 0; stream < 2; stream++) begin
+      skid_count[stream]     = 0;
+      skid_ready[stream]     = 1'b0;
+      head_valid[stream]     = 1'b0;
+      head_paced[stream]     = '0;
+      dispatch_row[stream]   = '0;
+      dispatch_cross[stream] = '0;
+    end
+    for (int slice = 0; slice < SLICES; slice++) begin
+      credits_free[slice]   = SLICE_CREDITS;
+      credit_taker[slice]   = TAKER_NONE;
+      credit_history[slice] = '0;
+    end
+  endfunction
+
+  // edge of both ingress units
+  function automatic void dispatch_edge(input bit judged);
+    bit [SLICES-1:0] request [2];
+    bit [SLICES-1:0] sent    [2];
+    int              slice;
+    int              first;
+
+    // head requests
+    for (int stream = 0; stream < 2; stream++) begin
+      request[stream] = '0;
+      if (head_valid[stream] && head_slot[stream] < SLOTS) begin
+        slice                  = head_slot[stream] % SLICES;
+        request[stream][slice] = !head_paced[stream][slice];
+      end
+    end
+
+    // shared credits
+    for (slice = 0; slice < SLICES; slice++) begin
+      first = (credit_taker[slice] == 0) ? 1 : 0;
+      for (int stream = 0; stream < 2; stream++) begin
+        sent[stream][slice] = request[stream][slice] && credits_free[slice] > 0 &&
+                              (credits_free[slice] > 1 || !request[1 - stream][slice] || first == stream);
+      end
+      if (judged && request[0][slice] && request[1][slice]) begin
+        if (credits_free[slice] > 1) begin
+          heads_paired[slice]++;
+        end else if (credits_free[slice] == 1) begin
+          heads_tied[credit_taker[slice] + 1]++;
+        end
+      end
+      credits_free[slice] += int'(credit_history[slice][2 + slice % 3]) - int'(sent[0][slice]) -
+                             int'(sent[1][slice]);
+      if (sent[0][slice] && sent[1][slice]) begin
+        credit_taker[slice] = TAKER_BOTH;
+      end else if (sent[0][slice] || sent[1][slice]) begin
+        credit_taker[slice] = sent[1][slice] ? 1 : 0;
+      end
+    end
+
+    for (int stream = 0; stream < 2; stream++) begin
+      // dispatch register
+      dispatch_row[stream]   = '0;
+      dispatch_cross[stream] = '0;
+      dispatch_slot[stream]  = 5'(head_slot[stream] / SLICES);
+      if (sent[stream] != '0) begin
+        slice = head_slot[stream] % SLICES;
+        if (slice / 3 == stream) begin
+          dispatch_row[stream][slice % 3] = 1'b1;
+        end else begin
+          dispatch_cross[stream][slice % 3] = 1'b1;
+        end
+      end
+      head_paced[stream] = sent[stream];
+
+      // head register
+      if (!head_valid[stream] || sent[stream] != '0 || head_slot[stream] >= SLOTS) begin
+        head_valid[stream] = skid_count[stream] > 0;
+        if (head_valid[stream]) begin
+          head_slot[stream]     = skid_slot[2 * stream];
+          skid_slot[2 * stream] = skid_slot[2 * stream + 1];
+          skid_count[stream]--;
+        end
+      end
+
+      // skid buffer
+      if (skid_ready[stream] && ing_valid[stream] === 1'b1) begin
+        skid_slot[2 * stream + skid_count[stream]] = int'(ing_flit[stream][287:280]);
+        skid_count[stream]++;
+      end
+      skid_ready[stream] = skid_count[stream] < 2;
+    end
+  endfunction
+
+  // dispatch registers and ready
+  function automatic void check_dispatch();
+    int slice;
+    bit sending;
+    for (int stream = 0; stream < 2; stream++) begin
+      slice   = 3 * stream;
+      sending = (dispatch_row[stream] | dispatch_cross[stream]) != 3'b000;
+      if (pin_row_in[slice] !== dispatch_row[stream] || pin_cross_in[slice] !== dispatch_cross[stream] ||
+          (sending && pin_slot_in[slice] !== dispatch_slot[stream])) begin
+        fail($sformatf("stream %0d dispatch register: u_slice%0d takes row %b cross %b slot %0d, but the dispatcher model sends row %b cross %b slot %0d (credits now %0d %0d %0d %0d %0d %0d)",
+                       stream, slice, pin_row_in[slice], pin_cross_in[slice], pin_slot_in[slice],
+                       dispatch_row[stream], dispatch_cross[stream], dispatch_slot[stream], credits_free[0],
+                       credits_free[1], credits_free[2], credits_free[3], credits_free[4], credits_free[5]));
+      end
+      if (ing_ready[stream] !== skid_ready[stream]) begin
+        fail($sformatf("ing%0d_ready is %b, but the dispatcher model gives %b with %0d flits in the skid buffer",
+                       stream, ing_ready[stream], skid_ready[stream], skid_count[stream]));
+      end
+      dispatches_checked[stream] += longint'(sending);
+    end
+  endfunction
+
+  // Called before the bench drives the next flits, so ing_valid and
+  // ing_flit still hold what this cycle's edge took.
+  function automatic void dispatch_cycle();
+    bit judged;
+    judged = checks_on && dispatch_armed;
+    if (pin_reset_n[0] === 1'b0) begin
+      dispatch_reset();
+      dispatch_armed = 1'b1;
+    end else if (pin_reset_n[0] !== 1'b1) begin
+      dispatch_armed = 1'b0;
+    end else if (dispatch_armed) begin
+      dispatch_edge(judged);
+    end
+    for (int slice = 0; slice < SLICES; slice++) begin
+      credit_history[slice] = {credit_history[slice][CREDIT_DELAY-2:0],
+                               pin_credit_row[slice] === 1'b1 || pin_credit_cross[slice] === 1'b1};
+    end
+    if (checks_on && dispatch_armed) begin
+      check_dispatch();
+    end
+  endfunction
+
   // the register of the round holds a flit, and at first six of the
   // eighteen must
   function automatic bit reset_hold_met();
@@ -1735,6 +1910,7 @@ module ars_tb;
       end
     end
     count_credits(judged);
+    dispatch_cycle();
     for (int slice = 0; slice < SLICES; slice++) begin
       if (checks_on && slice_armed[slice] && slice_armed[(slice + 3) % SLICES] &&
           (slice % 3 == 0 || slice_armed[slice - 1])) begin
@@ -2336,7 +2512,15 @@ module ars_tb;
     end
     for (int index = 0; index < 4; index++) begin
       meeting_first[index] = 0;
+      heads_tied[index]    = 0;
     end
+    for (int slice = 0; slice < SLICES; slice++) begin
+      heads_paired[slice] = 0;
+    end
+    dispatches_checked[0] = 0;
+    dispatches_checked[1] = 0;
+    dispatch_armed        = 1'b0;
+    dispatch_reset();
 `else
     for (int stream = 0; stream < 2; stream++) begin
       for (int age = 0; age < CHAIN_AGES; age++) begin
@@ -4423,6 +4607,10 @@ module ars_tb;
 
     // flits in the ingress chains
     reset_ingress_flits();
+
+    // both streams at full rate from a core reset
+    core_reset_pulse(8);
+    reset_ingress_full_rate();
   endtask
 
   // ==========================================================================
@@ -4683,6 +4871,79 @@ module ars_tb;
     randomize_seeds();
     queue_shared_traffic(0, 48, 2);
     wait_drained();
+    check_registers();
+  endtask
+
+  // ==========================================================================
+  // Ingress at full rate after a core reset
+  // ==========================================================================
+
+  // Both streams carry slots of the same slice at the same position, slices
+  // 0 to 5 twice over, so the two heads want each slice in the same cycle
+  // twice: first with its four credits free, then six cycles later with two,
+  // since a credit can be spent again nine cycles after it was taken at the
+  // soonest. No stream sends to one slice in consecutive cycles either, so
+  // no head may wait and each stream takes a flit in every cycle.
+  //
+  // Flit n is taken at edge n and leaves the head register in cycle n + 2. A
+  // head that waits fills the skid buffer at edge n + 2, so its ready is low
+  // in cycle n + 3. Ready is checked from the first flit to one cycle after
+  // the last, 13 cycles. No flit follows the last two heads, so a wait of
+  // theirs would leave ready high; every slice's first pair comes before.
+  localparam int FULL_RATE_FLITS = 2 * SLICES;
+
+  task automatic reset_ingress_full_rate();
+    int     slice;
+    int     waited;
+    bit     stalled;
+    longint first_cycle;
+    for (int slot = 0; slot < 2 * FULL_RATE_FLITS && !finished; slot++) begin
+      set_fanin(slot, 1);
+      stale_slot[slot] = 1'b0;
+    end
+
+    // slot k + 12 r from stream 0 and k + 6 + 12 r from stream 1, both in slice k
+    staged_order_on = 1'b1;
+    for (int index = 0; index < FULL_RATE_FLITS; index++) begin
+      slice = index % SLICES;
+      for (int stream = 0; stream < 2; stream++) begin
+        queue_random(stream, slice + SLICES * (2 * (index / SLICES) + stream));
+      end
+    end
+
+    // first edge with flits presented
+    waited = 0;
+    do begin
+      @(posedge core_clk);
+      waited++;
+    end while (ing_valid === 2'b00 && waited < 8 && !finished);
+    first_cycle = cycle;
+
+    // Sampled at each edge, before the edge loads the ready registers.
+    stalled = 1'b0;
+    for (int index = 0; index <= FULL_RATE_FLITS && !stalled && !finished; index++) begin
+      if (index > 0) begin
+        @(posedge core_clk);
+      end
+      for (int stream = 0; stream < 2; stream++) begin
+        if (ing_ready[stream] !== 1'b1 || (index < FULL_RATE_FLITS && ing_valid[stream] !== 1'b1)) begin
+          fail($sformatf("stream %0d stalls in cycle %0d of its flits after a core reset (valid %b, ready %b), though each head found two or more credits of its slice free",
+                         stream, index, ing_valid[stream], ing_ready[stream]));
+          stalled = 1'b1;
+        end
+      end
+    end
+    if (!stalled) begin
+      $display("reset_core: both streams took %0d flits back to back from cycle %0d after a core reset",
+               FULL_RATE_FLITS, first_cycle);
+    end
+
+    wait_drained();
+    staged_order_on = 1'b0;
+    if (staged_order.size() != 0) begin
+      fail($sformatf("%0d flits entered staging FIFOs after the core reset without a block", staged_order.size()));
+      staged_order.delete();
+    end
     check_registers();
   endtask
 
@@ -5189,6 +5450,11 @@ module ars_tb;
                unreturned_peak[10], unreturned_peak[1], unreturned_peak[3], unreturned_peak[5], unreturned_peak[7],
                unreturned_peak[9], unreturned_peak[11]);
     end
+    $display("dispatchers: %0d and %0d flits checked at the dispatch registers of streams 0 and 1", dispatches_checked[0],
+             dispatches_checked[1]);
+    $display("dispatchers: both heads for one slice with two or more credits free in %0d cycles (u_slice0 to u_slice5 %0d %0d %0d %0d %0d %0d); ties at one credit after a take by stream 0 %0d, by stream 1 %0d, by both %0d, none since the reset %0d",
+             heads_paired.sum(), heads_paired[0], heads_paired[1], heads_paired[2], heads_paired[3], heads_paired[4],
+             heads_paired[5], heads_tied[1], heads_tied[2], heads_tied[3], heads_tied[0]);
 `endif
     if (order_blocks > 0) begin
       $display("egress order: %0d blocks checked after holds, %0d windows run to the end", order_blocks,
