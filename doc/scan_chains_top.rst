@@ -29,13 +29,13 @@ listed below.
 ===== ========== =========== ===== ======== ======= ========================================= =========================================
 Chain Scan in    Scan out    Flops Inverted Latches First flop                                Last flop
 ===== ========== =========== ===== ======== ======= ========================================= =========================================
-0     scan_in[0] scan_out[0] 779   yes      1       u_clk_div.cfg_phase$_DFF_P_               u_ingress0.head_data[193]$_DFFE_PP_
-1     scan_in[1] scan_out[1] 780   no       1       u_ingress0.head_data[194]$_DFFE_PP_       u_ingress1.head_data[72]$_DFFE_PP_
-2     scan_in[2] scan_out[2] 779   yes      1       u_ingress1.head_data[73]$_DFFE_PP_        u_axi.rdata_return[4][14]$_DFF_P_
-3     scan_in[3] scan_out[3] 780   no       1       u_axi.rdata_return[4][11]$_DFF_P_         u_reset_sync.slice_rst_n[5]$_DFF_P_
-4     scan_in[4] scan_out[4] 779   yes      1       u_egress.u_arb.stage_row[3]$_DFF_P_       u_egress.u_fifo.entries[6][109]$_DFFE_PP_
-5     scan_in[5] scan_out[5] 780   no       1       u_egress.u_fifo.entries[2][110]$_DFFE_PP_ u_egress.u_fifo.entries[6][19]$_DFFE_PP_
-6     scan_in[6] scan_out[6] 779   yes      2       u_egress.u_fifo.entries[2][19]$_DFFE_PP_  u_axi.result_data[13]$_DFFE_PP_
+0     scan_in[0] scan_out[0] 779   yes      1       u_clk_div.cfg_phase$_DFF_P_               u_ingress0.head_data[195]$_DFFE_PP_
+1     scan_in[1] scan_out[1] 780   no       1       u_ingress0.head_data[197]$_DFFE_PP_       u_ingress1.head_data[74]$_DFFE_PP_
+2     scan_in[2] scan_out[2] 779   yes      1       u_ingress1.head_data[75]$_DFFE_PP_        u_axi.rdata_return[4][13]$_DFF_P_
+3     scan_in[3] scan_out[3] 780   no       1       u_axi.rdata_return[4][14]$_DFF_P_         u_egress.u_arb.stage_row[3]$_DFF_P_
+4     scan_in[4] scan_out[4] 779   yes      1       u_egress.u_arb.stage_valid[2]$_DFF_P_     u_egress.u_fifo.entries[6][108]$_DFFE_PP_
+5     scan_in[5] scan_out[5] 780   no       1       u_egress.u_fifo.entries[6][109]$_DFFE_PP_ u_egress.u_fifo.entries[6][20]$_DFFE_PP_
+6     scan_in[6] scan_out[6] 779   yes      2       u_egress.u_fifo.entries[6][19]$_DFFE_PP_  u_axi.result_data[13]$_DFFE_PP_
 ===== ========== =========== ===== ======== ======= ========================================= =========================================
 
 3 Slice chains
