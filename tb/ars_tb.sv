@@ -4021,6 +4021,30 @@ module ars_tb;
     reg_expect(REG_ERR_SLOT1, 32'd0);
   endtask
 
+  // drops at fan-in 0 in every slice
+  task automatic config_fanin0_slices();
+    int          slot;
+    int          saved [SLICES];
+    logic [31:0] count;
+    for (int slice = 0; slice < SLICES && !finished; slice++) begin
+      slot         = SLICES * 2 + slice;
+      saved[slice] = fanin_model[slot];
+      set_fanin(slot, 0);
+      queue_random(0, slot);
+      queue_random(1, slot);
+    end
+    wait_drained();
+    for (int slice = 0; slice < SLICES && !finished; slice++) begin
+      slot = SLICES * 2 + slice;
+      reg_read(slice_address(slice, OFF_ERR_FANIN0), count);
+      if (count !== 32'(err_fanin0_model[slice])) begin
+        fail($sformatf("ERR_FANIN0 of slice %0d reads %0d, expected %0d", slice, count,
+                       err_fanin0_model[slice]));
+      end
+      set_fanin(slot, saved[slice]);
+    end
+  endtask
+
   // A read or a clear of ERR_FANIN0 with a dropped flit moved through every
   // cycle around it. The read must switch from the count with the event to
   // the count without it, and the clear from 0 to 1, at the same offset.
@@ -4294,6 +4318,7 @@ module ars_tb;
     config_fanin_midround();
     config_crossbar_order();
     config_bad_slots();
+    config_fanin0_slices();
     config_special_values();
     config_write_read_tie();
     config_counter_collision();
