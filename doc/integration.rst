@@ -381,6 +381,10 @@ Top     M8       1.760           5.60         Horizontal straps, VDD and VSS alt
 Top     M7       0.544           9.40         Vertical straps over the channels, a VDD and
                                               a VSS strap inside every channel between
                                               columns
+Top     M7       0.544           one each     One more VSS strap at x = 9.2 um in the west
+                                              margin and one more VDD strap at x = 352.6 um
+                                              in the east margin, so that each margin cell
+                                              has a strap of both nets within 5.4 um
 Top     M7       0.544           9.40         Vertical straps over each slice, VSS and VDD
                                               pairs 0.3 um apart, one pair astride the
                                               slice's centre line, joined to M6 and M8

@@ -773,4 +773,15 @@ a point, along the die edges, and in the margins, whose rails also carry the
 top's own cells. The west ends of ``u_slice0`` and ``u_slice3`` stand 14 um
 west of the first bump column, inside the area that its bumps serve.
 
-RESULT_PARAGRAPH
+The margins between the die edges and the slices' west and east sides are
+10 um wide, and the mesh's pitch leaves one M7 strap of each net in each of
+them. The ingress and egress registers on the far side of a margin from
+their net's strap then draw up to 9 um of the M1 and M2 rails, which added
+6 to 7 mV to the drop there. Each of these margins therefore carries one
+more strap of the far net (Riseland-ARS integration notes, section 4.2).
+
+On the layout of run 13 the top's whole sign-off run, with each slice at its
+own whole run's 55.8 mW, reads 1.42% on VDD (9.93 mV at a cell at x = 0.4 um, y
+= 29.2 um, on the west edge) and 0.86% on VSS (6.04 mV at a clock buffer in
+the channel between columns 1 and 2), and each slice's supply terminal at most 4.1 mV on VDD and
+3.5 mV on VSS.
