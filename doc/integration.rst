@@ -14,15 +14,13 @@ between and around them. core_clk runs at 1.11 GHz at the SS corner (0.63 V,
 the internal structure in the Riseland-ARS specification. The figures below
 are those needed to place, connect, supply and test the block.
 
-The figures are from run 12 (release 1.1): both levels built by ``make
-signoff`` from a clean checkout of commit 263391f, whose final DEFs equal
-those of run 11 (flow of commit cc380eb), routed after their ECO stages with
-0 router markers, and the whole sign-off runs on those layouts. The release
-run of release 1.0 (commit cf55b44) was made on run 08's layout, whose
-figures the README keeps. Sections that name an earlier run describe that
-run's layout and were not traced again. After the ECO stage the top has
-22,729 placed cells by the sign-off count, and hold buffers take 6.35% of
-its cell area (project check, limit 7%).
+The figures are from run 13: both levels built at 8 threads with the shared
+ingress credits and the top's margin straps (layout of commit 2e1b410),
+routed after their ECO stages with 0 router markers, and the whole sign-off
+runs on those layouts. Sections that name an earlier run describe that run's
+layout and were not traced again. After the ECO stage the top has 22,792
+placed cells by the sign-off count, and hold buffers take 6.59% of its cell
+area (project check, limit 7%).
 
 Both levels are signed off. The top's whole run ended SIGNOFF PASS with 29
 checks; the checks that earlier runs had left open read as below.
@@ -31,12 +29,12 @@ checks; the checks that earlier runs had left open read as below.
 Check       Result  Figures
 =========== ======= ==========================================================
 slack       pass    84 of 84 items, setup and hold met in every mode and
-                    corner (setup 0.0 ps at SS, hold +1.1 ps at FF)
+                    corner (setup 0.0 ps at SS, hold +4.3 ps at FF)
 electrical  pass    25 of 25 items, the port buffers included
-ir          pass    1.05% on VDD and 1.16% on VSS against 1.6%, with each
-                    slice at its recorded 55.8 mW (section 4.3)
-clocks      pass    44 of 44 items, port-register skew 15.5 ps on core_clk
-                    and 28.6 ps on cfg_clk at SS, clock slew 40.4 ps at TT
+ir          pass    1.42% on VDD and 0.86% on VSS against 1.6%, on the 50 um
+                    bump array, with each slice at 55.8 mW (section 4.3)
+clocks      pass    44 of 44 items, port-register skew 30.7 ps on core_clk
+                    and 10.2 ps on cfg_clk at SS, clock slew 31.9 ps at TT
 =========== ======= ==========================================================
 
 The slice meets setup and hold in its whole sign-off run (slack, 72 of 72
@@ -220,18 +218,18 @@ Scan-chain definitions          ``doc/scan/ars_top_chains.json``,
 
 The block has two clock ports and one internal clock, as listed below. tck is
 asynchronous to core_clk and cfg_clk. The arrivals are the means over the
-top's own registers at SS in the whole sign-off run of run 12.
+top's own registers at SS in the whole sign-off run of run 13.
 
 ========= ============================ =============== ============== ==============
 Clock     Source                       Period, func,   Period, shift  Mean arrival
                                        capture, bist                  at registers,
                                                                       SS
 ========= ============================ =============== ============== ==============
-core_clk  Port                         0.9009 ns       5 ns           447.4 ps
-cfg_clk   Output of the gate           1.8018 ns,      5 ns, follows  451.5 ps
+core_clk  Port                         0.9009 ns       5 ns           404.8 ps
+cfg_clk   Output of the gate           1.8018 ns,      5 ns, follows  430.6 ps
           ``u_clk_div/u_gate``, edges  high 0.45045 ns core_clk
           1, 2 and 5 of core_clk
-tck       Port                         20 ns           20 ns          185.7 ps
+tck       Port                         20 ns           20 ns          185.2 ps
 ========= ============================ =============== ============== ==============
 
 cfg_clk is core_clk through a clock gate whose enable toggles on every core_clk
@@ -245,12 +243,14 @@ are cfg_clk edges (Riseland-ARS interface, section 1.4).
 
 One BUFx16f beside the core_clk port drives the roots of the top's tree and
 of the slices' clock pins. The slices' pins are fed ahead of the top's
-registers by the slice's insertion delay. Measured on the final top with its
-SPEF, one corner a session (run 12), the lead is 272.9 to 295.9 ps at SS
-against the slice's 297.2 ps, and 120.8 to 139.4 ps at FF against its
-164.2 ps, so the lead is balanced at SS only, and at FF the slices'
-registers are clocked 25 to 43 ps after the top's. Sign-off's slack checks
-hold the paths across the slices' edges at every corner with it.
+registers by up to the slice's insertion delay. Measured on the final top of
+run 13 with its SPEF, one corner's parasitics a session, against the mean
+late arrival at the top's 5,374 core_clk registers (429.1 ps at SS, 244.1
+ps at FF), the lead is 253.3 to 283.3 ps at SS against the slice's 297.2 ps,
+and 140.4 to 147.9 ps at FF against its 164.2 ps. The slices' registers are
+therefore clocked 14 to 44 ps after the top's at SS and 16 to 24 ps after
+them at FF, and the slices of column 1 are the latest. Sign-off's slack
+checks hold the paths across the slices' edges at every corner with it.
 
 Setup uncertainty is 27 ps and hold uncertainty 8 ps on every clock. Cells and
 nets are derated by 5% early and late.
@@ -360,7 +360,10 @@ VDD    24      (24.2 + 50i, 24.47 + 50j),       408
 ====== ======= ================================ ===========
 
 Every pad lies wholly inside the die. Most VDD pads cover two straps of
-their net and most VSS pads three (21 of each), so VDD has fewer points. The supply pins of the block are its M9 straps, 63 of each net, which
+their net and most VSS pads three (21 of each), so VDD has fewer points. The
+switch's bump array must stand at this alignment to the block, with a VSS
+bump centred at (24.2, 24.47) um from the block's origin, since the drop
+figures of section 4.3 were taken there. The supply pins of the block are its M9 straps, 63 of each net, which
 run from y 0.261 to 353.439 um. The routed DEF also lists as pin shapes of
 each net the ends of its M8 straps and of its M1 and M2 rails at the west and
 east die edges.
@@ -427,12 +430,12 @@ latest sign-off runs are listed below.
 =================================== ========= ================ ====================
 Item                                Limit     Figure           Run
 =================================== ========= ================ ====================
-Power of one slice                  none      55.8 mW          12, slice whole run
-Power of the logic of the top       none      11.6 mW          12, whole run
-Power of the block                  none      346.4 mW         12, whole run
-Static drop, slice, VDD             0.8%      0.48%            12, slice whole run
-Static drop, slice, VSS             0.8%      0.49%            12, slice whole run
-Static drop, top, VDD and VSS       1.6%      1.05%, 1.16%     12, whole run, the
+Power of one slice                  none      55.8 mW          13, slice whole run
+Power of the logic of the top       none      11.7 mW          13, whole run
+Power of the block                  none      346.6 mW         13, whole run
+Static drop, slice, VDD             0.8%      0.48%            13, slice whole run
+Static drop, slice, VSS             0.8%      0.49%            13, slice whole run
+Static drop, top, VDD and VSS       1.6%      1.42%, 0.86%     13, whole run, the
                                                                slices at 55.8 mW
 Static drop, block, 1.25 x power    3%        not estimated    none
 =================================== ========= ================ ====================
@@ -445,21 +448,20 @@ the chain stage and merge point, drops 0.48% on VDD and 0.49% on VSS in its
 whole sign-off run of run 11.
 
 The power of the block is the sum of the logic of the top and six slices at
-55.8 mW each, as the top's whole run counts it from the slice's recorded
-run. With the slices' current through the top grid, the whole run of run 12
-reads its worst cells in the west margin beside the chain band of
-``u_slice0``, where stream 0's skid, head and dispatch registers stand
-(7.36 mV on VDD at ``input1062``, (0.41, 132.84) um, and 8.10 mV on VSS at
-``clkbuf_leaf_32_core_clk``, (8.75, 157.95) um), and the check's voltage
-report gives each slice's supply terminal at most 2.1 mV on VDD and 1.9 mV
-on VSS. Run 11 read 13.4 mV at the slices' pins on the same layout, with
-each M6 strap given as one pin shape (section 4.2); run 10 read 2.32% on VDD
-and 1.84% on VSS in the thinned south margin, and the release run on run
-08's layout 4.24% and 3.08%. The top's 1.16% and the slice's 0.49% come to
-1.65% at the workload power, within the 2.4% that the 3% at 1.25 times the
-power allows, by adding the two levels' worst figures, which lie at
-different places; no analysis of both grids as one was made, so the row for
-1.25 times the power stays unestimated.
+55.8 mW each, as the top's whole run counts it from the slice's own run.
+With the slices' current through the top grid and the bumps of section 4.1,
+the whole run of run 13 reads its worst VDD cell on the west edge
+(``FILLER_107_7``, (0.41, 29.16) um, 9.93 mV), 5.3 um from the west
+margin's VDD strap, and its worst VSS cell at a clock buffer in the channel
+between columns 1 and 2 (``clkbuf_2_2_0_core_clk``, (230.09, 52.11) um,
+6.04 mV); the check's voltage report gives each slice's supply terminal at
+most 4.1 mV on VDD and 3.5 mV on VSS. On the same bumps, the layout before
+the margin straps read 1.84% on VSS at the east side of the west margin
+(run 13's record). The top's 1.42% and the slice's 0.49% come to 1.91% at
+the workload power, within the 2.4% that the 3% at 1.25 times the power
+allows, by adding the two levels' worst figures, which lie at different
+places; no analysis of both grids as one was made, so the row for 1.25
+times the power stays unestimated.
 
 5 Use in the switch
 ===================
@@ -561,12 +563,12 @@ Macro power                     4 mW assigned to each instance, not          16 
 Macro layout                    No layout of its own in the slice GDS        DRC and LVS inside the macro
                                                                              footprints
 Slice power                     Workload activity without cell delays        55.8 mW and the block power
-Top drop                        The slice's abstract with each M6 strap as   1.05% and 1.16%, and no figure for
-                                11 pin shapes, fed at their middles, and     the block at 1.25 times its power
-                                the slices at their recorded 55.8 mW
-Top timing, power and drop      Route of run 11 after its ECO stage, rebuilt Clock arrivals, top power, drop
-                                in run 12 (same DEF), 0 router markers,
-                                signed off (release 1.1)
-Slice clock-pin lead            Balanced at SS only                          Hold across the slice boundary
-                                                                             at FF
+Top drop                        The slice's abstract with each M6 strap as   1.42% and 0.86%, and no figure for
+                                11 pin shapes, fed at their middles, the     the block at 1.25 times its power
+                                slices at their run's 55.8 mW, and the
+                                bump array's alignment (section 4.1)
+Top timing, power and drop      Route of run 13 after its ECO stage, 0       Clock arrivals, top power, drop
+                                router markers, whole run signed off
+Slice clock-pin lead            Not balanced at either corner                Hold across the slice boundary
+                                                                             at both corners
 =============================== ============================================ ==================================

@@ -356,6 +356,36 @@ macros.
      - 0
      - 3,562
      - `12_release`_
+   * - 13
+     - slice
+     - ECO stage
+     - -0.5
+     - -0.5
+     - +1.0
+     - 0
+     - 0
+     - 10,644
+     - `13_shared_credits`_
+   * - 13
+     - top
+     - ECO stage, shared credits, first bump array (whole run fails ir)
+     - -0.0
+     - 0
+     - +2.9
+     - 2
+     - 0
+     - 3,605
+     - `13_shared_credits`_
+   * - 13
+     - top
+     - ECO stage, margin straps
+     - -0.0
+     - 0
+     - +7.8
+     - 1
+     - 0
+     - 3,555
+     - `13_shared_credits`_
 
 .. _01_first_synthesis: 01_first_synthesis.rst
 .. _02_first_placement: 02_first_placement.rst
@@ -369,3 +399,4 @@ macros.
 .. _10_scan_wires: 10_scan_wires.rst
 .. _11_ingress_revision: 11_ingress_revision.rst
 .. _12_release: 12_release.rst
+.. _13_shared_credits: 13_shared_credits.rst
