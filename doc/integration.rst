@@ -455,9 +455,7 @@ the whole run of run 13 reads its worst VDD cell on the west edge
 margin's VDD strap, and its worst VSS cell at a clock buffer in the channel
 between columns 1 and 2 (``clkbuf_2_2_0_core_clk``, (230.09, 52.11) um,
 6.04 mV); the check's voltage report gives each slice's supply terminal at
-most 4.1 mV on VDD and 3.5 mV on VSS. On the same bumps, the layout before
-the margin straps read 1.84% on VSS at the east side of the west margin
-(run 13's record). The top's 1.42% and the slice's 0.49% come to 1.91% at
+most 4.1 mV on VDD and 3.5 mV on VSS. The top's 1.42% and the slice's 0.49% come to 1.91% at
 the workload power, within the 2.4% that the 3% at 1.25 times the power
 allows, by adding the two levels' worst figures, which lie at different
 places; no analysis of both grids as one was made, so the row for 1.25

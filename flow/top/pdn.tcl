@@ -22,21 +22,19 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # M8 and M9 carry no signal, so they are nearly solid: straps of 1.76 um (the
 # deck allows 2.0 at most) with 1.04 um between them, VDD and VSS alternating,
 # each net every 5.6 um. A bump's pad covers two or three of its net's M9
-# straps, and no M7 strap runs more than 2.8 um to an M8 strap of its net.
-# With 1.6 um straps every 50 um (run 07), the M7 straps carried the slices'
-# current up to 25 um and the top's drop was 8.35%.
+# straps, and no M7 strap runs more than 2.8 um to an M8 strap of its net,
+# so the M7 straps carry the slices' current only a few um sideways.
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 4.156 -pitch 9.40 -offset 1.0
 
-# The mesh leaves one strap of each net in the west and east margins, so the
-# ingress and egress registers on the margins' far sides drew up to 9 um of
-# M1 and M2 rail from their VSS (west) or VDD (east) strap, and VSS read
-# 1.84% at x = 8.6 um on the 50 um bump array. One more strap of that net
-# stands beside the slices in the west margin and beside the die edge in
-# the east margin.
+# The mesh gives each of the west and east margins one strap of each net,
+# which leaves the margin's registers on its far side up to 9 um of M1 and
+# M2 rail from their VSS (west) or VDD (east) strap. One more strap of that
+# net stands next to those registers: beside the slices in the west margin
+# and beside the die edge in the east margin.
 add_pdn_stripe -grid top -layer M7 -width 0.544 -pitch 400 -offset 9.2 -number_of_straps 1 -nets VSS
 add_pdn_stripe -grid top -layer M7 -width 0.544 -pitch 400 -offset 352.6 -number_of_straps 1 -nets VDD
 add_pdn_stripe -grid top -layer M8 -width 1.760 -spacing 1.040 -pitch 5.60 -offset 1.0
@@ -58,11 +56,10 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114 -max_rows 8 -max_colu
 # The slices' supply pins are their M6 straps, reached from M7 straps of
 # their own, which take the place of the top mesh's over each slice. The
 # sign-off drop analysis feeds a block's current into each of its supply
-# pin shapes at the shape's middle. With each strap given as one shape, all
-# middles lay on the slice's vertical centre line, and the slices' pins read
-# 10.5 to 13.4 mV (run 11) against the top's 11.2 mV. The slice's abstract
-# now gives each strap as 11 shapes, one for each crossing of these M7
-# straps (flow/abstract.tcl). The straps stand in VSS and VDD pairs 0.3 um
+# pin shapes at the shape's middle. A strap given as one shape would be fed
+# only on the slice's vertical centre line, so the slice's abstract gives
+# each strap as 11 shapes, one for each crossing of these M7 straps
+# (flow/abstract.tcl). The straps stand in VSS and VDD pairs 0.3 um
 # apart, every 9.4 um as in the mesh, with one pair astride the centre line
 # (each strap's middle 0.422 um from it): offset 4.85 um from the slice's
 # west edge, as (104.544 / 2 - 0.422) modulo 9.4. No pair stands over a
