@@ -386,6 +386,26 @@ macros.
      - 0
      - 3,555
      - `13_shared_credits`_
+   * - 14
+     - slice
+     - ECO stage, make signoff from a clean checkout (layout equal to run 13's)
+     - -0.5
+     - -0.5
+     - +1.0
+     - 0
+     - 0
+     - 10,644
+     - `14_clean_signoff`_
+   * - 14
+     - top
+     - ECO stage, make signoff from a clean checkout (layout equal to run 13's)
+     - -0.0
+     - 0
+     - +7.8
+     - 1
+     - 0
+     - 3,555
+     - `14_clean_signoff`_
 
 .. _01_first_synthesis: 01_first_synthesis.rst
 .. _02_first_placement: 02_first_placement.rst
@@ -400,3 +420,4 @@ macros.
 .. _11_ingress_revision: 11_ingress_revision.rst
 .. _12_release: 12_release.rst
 .. _13_shared_credits: 13_shared_credits.rst
+.. _14_clean_signoff: 14_clean_signoff.rst
