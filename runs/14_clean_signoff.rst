@@ -80,13 +80,22 @@ The project's checks all passed::
 The feed points written by the run equal the committed
 ``signoff/ars_top.sources.toml``: the clone's tree was clean after the run.
 
+CI
+==
+
+A replay of ``.ci/run`` on a clean clone of commit 14a325a with an empty
+HOME, after the ``make signoff`` run and alone on the machine, passed in
+18.7 minutes. Its routed check read the slice at -0.5 ps of setup at SS,
+within the pending row's bound, and the top with no negative slack. The
+commits after 14a325a change documents only.
+
 Not run or not checked
 ======================
 
 No release run was made on this build; release 1.2's release runs are
 those of run 13 on commit 1cd52de, whose layout this run rebuilt. The
 routed check (``check_routed.py``) is not part of ``make signoff`` and did
-not run here; it runs in CI's ``make test``. The clock-slew check still
+not run here; it runs in CI's ``make test`` and passed in the CI replay above. The clock-slew check still
 passes with nothing to judge, as before. The other items of run 13's list
 (the slice clock-pin lead measured by hand, the launch-on-shift boundary of
 cfg_clk, the random-order figure's dependence on the seed, the tie winner
